@@ -14,13 +14,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each stage reads the database before it and writes its own, so make
 # restarts from the stage whose script or input changed.
 RUN_STAGE = @mkdir -p $(FLOW_LOGS) && \
-  /usr/bin/time -f "$(1): %e s, %M kB" openroad -no_init -threads $(FLOW_THREADS) -exit flow/$(1).tcl \
+  /usr/bin/time -f "$(1): %e s, %M kB" openroad -no_init -threads $(or $(2),$(FLOW_THREADS)) -exit flow/$(1).tcl \
   > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }; tail -1 $(FLOW_LOGS)/$(1).log
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/pucch_decoder.sdc
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place ci-flow ci-flow-steps early flow-checks ir-estimate bumps floorplan-image FORCE
+.PHONY: synth floorplan place cts route final gds final-checks signoff ci-flow ci-flow-steps early flow-checks ir-estimate bumps floorplan-image FORCE
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -70,6 +70,38 @@ $(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/repair.tcl 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_3_repair.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call RUN_STAGE,detail_place)
 
+# CLOCK TREE
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call RUN_STAGE,cts)
+
+# ROUTING
+# Detailed routing takes the most threads. The router's result depends on the
+# thread count, so it is pinned here.
+ROUTE_THREADS := 12
+
+route: $(FLOW_BUILD)/5_2_route.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call RUN_STAGE,global_route)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call RUN_STAGE,detail_route,$(ROUTE_THREADS))
+
+# FILL AND VIEWS
+final: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call RUN_STAGE,finish)
+
+# The memories have no layout in the kit, so their cells stay empty in the
+# GDS.
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+
 # POWER GRID ESTIMATE
 # A rough placement with Liberty gives the logic's power, then a session
 # without Liberty solves the grid with each cell's share of it.
@@ -101,6 +133,16 @@ flow-checks: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_2_scan_stitch.odb
 	done; \
 	exit $$status
 
+# The routed design against the same floorplan and scan targets, and the
+# cell flavours after repair and the tree.
+final-checks: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/6_final.odb
+	@set -o pipefail; status=0; \
+	$(call CHECK,$(FLOW_BUILD)/2_1_floorplan.odb,utilization) || status=1; \
+	for check in keepouts pin_sides macro_orientation routing_layers scan_chains slvt_share; do \
+	  $(call CHECK,$(FLOW_BUILD)/6_final.odb,$$check) || status=1; \
+	done; \
+	exit $$status
+
 early: $(FLOW_BUILD)/3_2_scan_stitch.odb
 	signoff run signoff/pucch_decoder.toml --early $(FLOW_BUILD)/3_2_scan_stitch.odb --out build/signoff-early
 
@@ -113,4 +155,14 @@ ci-flow-steps: $(FLOW_BUILD)/3_2_scan_stitch.odb
 	@status=0; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory flow-checks || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# The whole command on the routed design, then the project's own scripts for
+# what it does not measure. Every part runs even when an earlier one fails.
+signoff: $(FLOW_BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/pucch_decoder.toml -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	tests/xcheck/run.sh || status=1; \
 	exit $$status

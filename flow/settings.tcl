@@ -28,9 +28,22 @@ set bump_pad 16.0
 set place_density 0.65
 set tap_distance 25
 
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10                  ;# ps, over the SDC's 8 ps uncertainty
+set hold_buffer_percent 20
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
+set route_adjustment 0.25
+set route_iterations 64
+
+# FILL
+set fill_cells {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # REPAIR
 set repair_passes 200
+set late_repair_passes 50           ;# after the tree and at global route

@@ -25,9 +25,15 @@ if {[info exists timing] && $timing} {
       read_liberty -corner $corner $platform_dir/lib/NLDM/$memory.lib
     }
   }
-  read_sdc constraints/pucch_decoder.sdc
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+
+  # Port budgets count from the registers' mean clock arrival, so once the
+  # tree is built its nets need parasitics before the SDC is read.
+  if {[info exists clock_tree_built] && $clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_sdc constraints/pucch_decoder.sdc
 
   # The fractional-drive cells and the scan-less DFFHQx4 stay out, as in
   # synthesis.

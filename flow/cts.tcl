@@ -1,0 +1,100 @@
+set input 3_place
+set timing 1
+source flow/setup.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers that meet them. Their clock pins are taken off the
+# gated nets here and joined to the nearest leaf of the same net's register
+# tree after it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {$name ni {clk wclk rclk}} continue
+    lappend macro_clocks [list $inst $name [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# TREE
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers
+
+# Leaf nets below a gated net: every net that a tree buffer under it drives
+# and that reaches a register's clock pin.
+proc leaf_nets {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    set registers 0
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV|CLKBUF)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$registers} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+foreach entry $macro_clocks {
+  lassign $entry inst name net
+  set pin [$inst findITerm $name]
+  lassign [$pin getAvgXY] found x y
+  set best $net
+  set best_distance 1e30
+  foreach leaf [leaf_nets $net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "[$inst getName]/$name on [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um from its driver"
+}
+
+# TIMING
+# The SDC is read again with the tree built, so port budgets count from the
+# registers' mean arrival.
+set clock_tree_built 1
+estimate_parasitics -placement
+read_sdc constraints/pucch_decoder.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+global_connect
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,11 @@
+set input 5_1_grt
+source flow/setup.tcl
+
+# ROUTE
+# The seed and thread count are fixed, so a rerun gives the same wires.
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
+  -or_seed 1 -verbose 1
+
+global_connect
+write_db $build_dir/5_2_route.odb

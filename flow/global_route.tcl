@@ -1,0 +1,38 @@
+set input 4_cts
+set timing 1
+set clock_tree_built 1
+source flow/setup.tcl
+
+# LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# ROUTE
+# Overflow is reported rather than fatal, so that the congestion map and the
+# database of a crowded run can be read.
+pin_access
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $build_dir/reports/congestion.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+global_connect
+write_db $build_dir/5_1_grt.odb
