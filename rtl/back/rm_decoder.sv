@@ -38,6 +38,20 @@ module rm_decoder (
     end
   endfunction
 
+  function automatic logic [159:0] label_masks();
+    for (int u = 0; u < 32; u++) begin
+      label_masks[5*u +: 5] = BASIS[position_of_label(u)][10:6];
+    end
+  endfunction
+
+  localparam logic [159:0] LABEL_MASKS = label_masks();
+
+  function automatic logic [31:0] mask_signs(input logic [4:0] mask);
+    for (int u = 0; u < 32; u++) begin
+      mask_signs[u] = ^(mask & LABEL_MASKS[5*u +: 5]);
+    end
+  endfunction
+
   // JOB CONTROL
   typedef enum logic [1:0] {
     IDLE,
@@ -46,26 +60,16 @@ module rm_decoder (
     DONE
   } state_e;
 
-  state_e     state;
-  logic [4:0] mask;
-  logic [4:0] last_mask;
-  logic       issue;
-  logic       issue_last;
-  logic [31:0] lane_enable;
+  state_e      state;
+  logic [4:0]  mask;
+  logic [4:0]  last_mask;
+  logic [31:0] flip;               // sign of each label under the current mask
+  logic        issue_last;
+  logic [15:0] pair_enable;
+  logic        search_valid;
+  logic        search_last;
 
-  typedef struct packed {
-    logic [15:0] magnitude;
-    logic        negative;
-    logic [4:0]  index;
-  } candidate_t;
-
-  candidate_t tree_best;
-  logic       tree_valid;
-  logic       tree_last;
-  logic [4:0] tree_mask;
-
-  assign issue      = (state == ISSUE);
-  assign issue_last = issue && (mask == last_mask);
+  assign issue_last = (state == ISSUE) && (mask == last_mask);
   assign acc_ready  = issue_last;
 
   always_ff @(posedge clk) begin
@@ -73,27 +77,30 @@ module rm_decoder (
       state       <= IDLE;
       mask        <= '0;
       last_mask   <= '0;
-      lane_enable <= '0;
+      flip        <= '0;
+      pair_enable <= '0;
     end else begin
       case (state)
         IDLE: begin
+          mask <= '0;
+          flip <= '0;
           if (acc_valid) begin
             state     <= ISSUE;
-            mask      <= '0;
             last_mask <= (acc_k > 4'd6) ? 5'((1 << (acc_k - 4'd6)) - 1) : 5'd0;
-            for (int v = 0; v < 32; v++) begin
-              lane_enable[v] <= (acc_k >= 4'd6) || (v < (1 << (acc_k - 4'd1)));
+            for (int p = 0; p < 16; p++) begin
+              pair_enable[p] <= (acc_k >= 4'd6) || (p < (1 << (acc_k - 4'd2)));
             end
           end
         end
         ISSUE: begin
           mask <= mask + 5'd1;
+          flip <= mask_signs(mask + 5'd1);
           if (issue_last) begin
             state <= DRAIN;
           end
         end
         DRAIN: begin
-          if (tree_valid && tree_last) begin
+          if (search_valid && search_last) begin
             state <= DONE;
           end
         end
@@ -109,189 +116,144 @@ module rm_decoder (
     end
   end
 
-  // MASKED INPUT AND FIRST BUTTERFLY
-  logic signed [11:0] x [32];
+  // MASK PIPELINE
+  localparam int DEPTH = 10;
 
-  for (genvar u = 0; u < 32; u++) begin : g_input
-    localparam int POSITION = position_of_label(u);
-    localparam logic [4:0] MASK_BITS = BASIS[POSITION][10:6];
-    logic flip;
-    assign flip = ^(mask & MASK_BITS);
-    assign x[u] = flip ? -$signed(acc_data[12*POSITION +: 12]) : $signed(acc_data[12*POSITION +: 12]);
-  end
-
-  // Stage s combines indices that differ in bit s-1, and its sums grow by one bit.
-  logic signed [12:0] stage1 [32];
-  logic signed [13:0] stage2 [32];
-  logic signed [14:0] stage3 [32];
-  logic signed [15:0] stage4 [32];
-  logic [15:0]        magnitude [32];
-  logic [31:0]        negative;
-  logic [4:0]         stage_valid;
-  logic [4:0]         stage_mask [5];
-  logic [4:0]         stage_last;
+  logic [DEPTH-1:0] stage_valid;
+  logic [DEPTH-1:0] stage_last;
+  logic [4:0]       stage_mask [DEPTH];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
       stage_last  <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:0], issue};
-      stage_last  <= {stage_last[3:0], issue_last};
+      stage_valid <= {stage_valid[DEPTH-2:0], state == ISSUE};
+      stage_last  <= {stage_last[DEPTH-2:0], issue_last};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_mask[0] <= mask;
-    for (int s = 1; s < 5; s++) begin
+    for (int s = 1; s < DEPTH; s++) begin
       stage_mask[s] <= stage_mask[s-1];
     end
   end
 
-  // BUTTERFLY STAGES
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < 32; u++) begin
-      if (u[0] == 1'b0) begin
-        stage1[u] <= 13'(x[u]) + 13'(x[u+1]);
-      end else begin
-        stage1[u] <= 13'(x[u-1]) - 13'(x[u]);
-      end
-    end
+  // MASKED INPUT AND LABEL BIT 1
+  // Each butterfly level combines labels that differ in one bit, and its sums grow by one bit.
+  logic signed [11:0] x [32];
+  logic signed [12:0] level1 [32];
+
+  for (genvar u = 0; u < 32; u++) begin : g_input
+    localparam int POSITION = position_of_label(u);
+    assign x[u] = flip[u] ? -$signed(acc_data[12*POSITION +: 12]) : $signed(acc_data[12*POSITION +: 12]);
   end
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 32; u++) begin
       if (u[1] == 1'b0) begin
-        stage2[u] <= 14'(stage1[u]) + 14'(stage1[u+2]);
+        level1[u] <= 13'(x[u]) + 13'(x[u+2]);
       end else begin
-        stage2[u] <= 14'(stage1[u-2]) - 14'(stage1[u]);
+        level1[u] <= 13'(x[u-2]) - 13'(x[u]);
       end
     end
   end
+
+  // LABEL BITS 2 TO 4
+  logic signed [13:0] level2 [32];
+  logic signed [14:0] level3 [32];
+  logic signed [15:0] level4 [32];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 32; u++) begin
       if (u[2] == 1'b0) begin
-        stage3[u] <= 15'(stage2[u]) + 15'(stage2[u+4]);
+        level2[u] <= 14'(level1[u]) + 14'(level1[u+4]);
       end else begin
-        stage3[u] <= 15'(stage2[u-4]) - 15'(stage2[u]);
+        level2[u] <= 14'(level1[u-4]) - 14'(level1[u]);
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
     for (int u = 0; u < 32; u++) begin
       if (u[3] == 1'b0) begin
-        stage4[u] <= 16'(stage3[u]) + 16'(stage3[u+8]);
+        level3[u] <= 15'(level2[u]) + 15'(level2[u+8]);
       end else begin
-        stage4[u] <= 16'(stage3[u-8]) - 16'(stage3[u]);
+        level3[u] <= 15'(level2[u-8]) - 15'(level2[u]);
       end
     end
-  end
-
-  // LAST STAGE AND MAGNITUDE
-  // |F| is at most 32 x 2047, so it fits 16 bits without saturation.
-  logic signed [16:0] transform [32];
-
-  always_comb begin
     for (int u = 0; u < 32; u++) begin
       if (u[4] == 1'b0) begin
-        transform[u] = 17'(stage4[u]) + 17'(stage4[u+16]);
+        level4[u] <= 16'(level3[u]) + 16'(level3[u+16]);
       end else begin
-        transform[u] = 17'(stage4[u-16]) - 17'(stage4[u]);
+        level4[u] <= 16'(level3[u-16]) - 16'(level3[u]);
       end
     end
   end
 
+  // LABEL BIT 0
+  // With a = level4[2p] and b = level4[2p+1], F(2p) = a + b and F(2p+1) = a - b. Only the larger
+  // is formed, |a| + |b|: the difference when a and b are nonzero with opposite signs, else the
+  // sum, which also wins a tie. Either way its sign is that of a, or of b when a is 0.
+  typedef struct packed {
+    logic [15:0] magnitude;
+    logic        negative;
+    logic [4:0]  index;
+  } candidate_t;
+
+  logic signed [16:0] pair_value [16];
+  logic [15:0]        pair_odd;
+  logic [15:0]        pair_negative;
+
   always_ff @(posedge clk) begin
-    for (int u = 0; u < 32; u++) begin
-      if (!lane_enable[u]) begin
-        magnitude[u] <= '0;
-        negative[u]  <= 1'b0;
-      end else if (transform[u] < 0) begin
-        magnitude[u] <= 16'(-transform[u]);
-        negative[u]  <= 1'b1;
+    for (int p = 0; p < 16; p++) begin
+      pair_odd[p]      <= (level4[2*p][15] != level4[2*p+1][15]) && (level4[2*p] != 16'sd0) && (level4[2*p+1] != 16'sd0);
+      pair_negative[p] <= (level4[2*p] != 16'sd0) ? level4[2*p][15] : level4[2*p+1][15];
+      if (level4[2*p][15] != level4[2*p+1][15]) begin
+        pair_value[p] <= 17'(level4[2*p]) - 17'(level4[2*p+1]);
       end else begin
-        magnitude[u] <= 16'(transform[u]);
-        negative[u]  <= 1'b0;
+        pair_value[p] <= 17'(level4[2*p]) + 17'(level4[2*p+1]);
+      end
+    end
+  end
+
+  // MAGNITUDE
+  // |F| is at most 32 x 2047, so it fits 16 bits without saturation.
+  candidate_t pair_best [16];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 16; p++) begin
+      pair_best[p].index <= {4'(p), pair_odd[p]};
+      if (!pair_enable[p]) begin
+        pair_best[p].magnitude <= '0;
+        pair_best[p].negative  <= 1'b0;
+      end else begin
+        pair_best[p].magnitude <= pair_value[p][16] ? 16'(-pair_value[p]) : 16'(pair_value[p]);
+        pair_best[p].negative  <= pair_negative[p];
       end
     end
   end
 
   // MAXIMUM OVER INDICES
-  // Disabled lanes read 0 and sit above every enabled lane, so ties keep the lower index.
-  candidate_t lane [32];
+  // Disabled pairs read 0 and sit above every enabled pair, so ties keep the lower index.
+  candidate_t best8 [8];
+  candidate_t best4 [4];
+  candidate_t best2 [2];
+  candidate_t best1;
 
-  always_comb begin
-    for (int u = 0; u < 32; u++) begin
-      lane[u] = '{magnitude: magnitude[u], negative: negative[u], index: 5'(u)};
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      best8[j] <= (pair_best[2*j+1].magnitude > pair_best[2*j].magnitude) ? pair_best[2*j+1] : pair_best[2*j];
     end
+    for (int j = 0; j < 4; j++) begin
+      best4[j] <= (best8[2*j+1].magnitude > best8[2*j].magnitude) ? best8[2*j+1] : best8[2*j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      best2[j] <= (best4[2*j+1].magnitude > best4[2*j].magnitude) ? best4[2*j+1] : best4[2*j];
+    end
+    best1 <= (best2[1].magnitude > best2[0].magnitude) ? best2[1] : best2[0];
   end
 
-  // Levels 1 and 3 are combinational and share a cycle with the level after them.
-  for (genvar level = 1; level < 6; level++) begin : g_tree
-    localparam int WIDTH = 32 >> level;
-    localparam bit REGISTERED = (level % 2 == 0) || (level == 5);
-
-    candidate_t in_c [2*WIDTH];
-    candidate_t pick [WIDTH];
-    candidate_t out_c [WIDTH];
-    logic       in_valid;
-    logic       in_last;
-    logic [4:0] in_mask;
-    logic       out_valid;
-    logic       out_last;
-    logic [4:0] out_mask;
-
-    if (level == 1) begin : g_first
-      assign in_c     = lane;
-      assign in_valid = stage_valid[4];
-      assign in_last  = stage_last[4];
-      assign in_mask  = stage_mask[4];
-    end else begin : g_next
-      assign in_c     = g_tree[level-1].out_c;
-      assign in_valid = g_tree[level-1].out_valid;
-      assign in_last  = g_tree[level-1].out_last;
-      assign in_mask  = g_tree[level-1].out_mask;
-    end
-
-    always_comb begin
-      for (int j = 0; j < WIDTH; j++) begin
-        if (in_c[2*j+1].magnitude > in_c[2*j].magnitude) begin
-          pick[j] = in_c[2*j+1];
-        end else begin
-          pick[j] = in_c[2*j];
-        end
-      end
-    end
-
-    if (REGISTERED) begin : g_register
-      always_ff @(posedge clk) begin
-        out_c    <= pick;
-        out_mask <= in_mask;
-      end
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          out_valid <= 1'b0;
-          out_last  <= 1'b0;
-        end else begin
-          out_valid <= in_valid;
-          out_last  <= in_last;
-        end
-      end
-    end else begin : g_pass
-      assign out_c     = pick;
-      assign out_valid = in_valid;
-      assign out_last  = in_last;
-      assign out_mask  = in_mask;
-    end
-  end
-
-  assign tree_best  = g_tree[5].out_c[0];
-  assign tree_valid = g_tree[5].out_valid;
-  assign tree_last  = g_tree[5].out_last;
-  assign tree_mask  = g_tree[5].out_mask;
+  assign search_valid = stage_valid[DEPTH-1];
+  assign search_last  = stage_last[DEPTH-1];
 
   // MAXIMUM OVER MASKS
   // Masks arrive in ascending order, so only a strictly larger value replaces the best.
@@ -301,7 +263,7 @@ module rm_decoder (
   logic [4:0]  best_mask;
   logic        take;
 
-  assign take = tree_valid && ((tree_mask == 5'd0) || (tree_best.magnitude > best_magnitude));
+  assign take = search_valid && ((stage_mask[DEPTH-1] == 5'd0) || (best1.magnitude > best_magnitude));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -311,10 +273,10 @@ module rm_decoder (
       best_mask      <= '0;
     end else begin
       if (take) begin
-        best_magnitude <= tree_best.magnitude;
-        best_negative  <= tree_best.negative;
-        best_index     <= tree_best.index;
-        best_mask      <= tree_mask;
+        best_magnitude <= best1.magnitude;
+        best_negative  <= best1.negative;
+        best_index     <= best1.index;
+        best_mask      <= stage_mask[DEPTH-1];
       end
     end
   end
