@@ -61,13 +61,9 @@ module crc_out (
   logic [2:0]  queue_count;
   logic        queue_pop;
   descriptor_t head;
-  logic [10:0] head_k_r;
 
   assign desc_ready = (queue_count != 3'(QUEUE_DEPTH));
   assign head       = queue[queue_read];
-
-  // Only polar jobs of 12 to 19 bits carry CRC-6, and they are never segmented.
-  assign head_k_r = 11'(head.a_r) + ((head.a_r < 10'd20) ? 11'd6 : 11'd11);
 
   always_ff @(posedge clk) begin
     if (desc_valid && desc_ready) begin
@@ -103,6 +99,7 @@ module crc_out (
     IDLE,
     RM_WAIT,
     POLAR_WAIT,
+    PICK,
     CHOOSE,
     TRACE,
     PAYLOAD,
@@ -116,12 +113,18 @@ module crc_out (
   logic [5:0]  word_count;         // payload words still to send
   logic [9:0]  bits_left;           // payload bits still to send
   logic        skip_filler;
+  logic [10:0] last_entry;         // K_r - 1
   logic        beat;
   logic        trace_end;
   logic [2:0]  chosen_slot;
   logic [15:0] chosen_metric;
   logic        chosen_crc_ok;
   logic        last_block;
+  logic        word_full;          // a payload word waits in word_data
+  logic [31:0] word_data;
+  logic        fetch_valid;
+  logic [4:0]  fetch_data_group;
+  logic [31:0] fetch_data;
 
   assign beat       = out_valid && out_ready;
   assign last_block = !head.polar || !head.two_blocks || block || head.malformed;
@@ -137,6 +140,7 @@ module crc_out (
       word_count  <= '0;
       bits_left   <= '0;
       skip_filler <= 1'b0;
+      last_entry  <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -164,20 +168,25 @@ module crc_out (
         end
         POLAR_WAIT: begin
           skip_filler <= head.filler && !block;
+          bits_left   <= head.a_r - 10'(head.filler && !block);
+          // Only polar jobs of 12 to 19 bits carry CRC-6, and they are never segmented.
+          last_entry  <= 11'(head.a_r) + ((head.a_r < 10'd20) ? 11'd5 : 11'd10);
           if (pol_valid) begin
-            state <= CHOOSE;
+            state <= PICK;
           end
         end
+        PICK: begin
+          state      <= CHOOSE;
+          word_count <= 6'((11'(bits_left) + 11'd31) >> 5);
+        end
         CHOOSE: begin
-          state      <= TRACE;
-          metric     <= chosen_metric;
-          crc_ok     <= chosen_crc_ok;
-          bits_left  <= head.a_r - 10'(skip_filler);
-          word_count <= 6'((11'(head.a_r) - 11'(skip_filler) + 11'd31) >> 5);
+          state  <= TRACE;
+          metric <= chosen_metric;
+          crc_ok <= chosen_crc_ok;
         end
         TRACE: begin
           if (trace_end) begin
-            state <= (word_count == 6'd0) ? STATUS : PAYLOAD;
+            state <= PAYLOAD;
           end
         end
         PAYLOAD: begin
@@ -203,6 +212,36 @@ module crc_out (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // PAYLOAD WORD
+  // With the filler bit skipped, payload word j is bits 32j+1 to 32j+32 of the block, so it also
+  // takes bit 0 of the group of 32 decided bits after its own.
+  logic [31:0] previous_group;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_full <= 1'b0;
+    end else begin
+      if ((state == RM_WAIT) && rm_valid) begin
+        word_full <= 1'b1;
+      end else if (fetch_valid && !(skip_filler && (fetch_data_group == 5'd0))) begin
+        word_full <= 1'b1;
+      end else if ((state == PAYLOAD) && beat) begin
+        word_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == RM_WAIT) && rm_valid) begin
+      word_data <= {21'd0, rm_payload};
+    end else if (fetch_valid) begin
+      word_data <= skip_filler ? {fetch_data[0], previous_group[31:1]} : fetch_data;
+    end
+    if (fetch_valid) begin
+      previous_group <= fetch_data;
     end
   end
 
@@ -241,14 +280,17 @@ module crc_out (
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
       if (pair_key[2*j+1][20:3] < pair_key[2*j][20:3]) begin
-        quad_key[j] = pair_key[2*j+1];
+        quad_key[j] <= pair_key[2*j+1];
       end else begin
-        quad_key[j] = pair_key[2*j];
+        quad_key[j] <= pair_key[2*j];
       end
     end
+  end
+
+  always_comb begin
     if (quad_key[1][20:3] < quad_key[0][20:3]) begin
       best_key = quad_key[1];
     end else begin
@@ -261,51 +303,71 @@ module crc_out (
   assign chosen_crc_ok = !best_key.crc_fail;
 
   // TRACEBACK
-  // Reads run one word a cycle from the last entry down, and the slot chain follows one cycle behind.
+  // Reads run one word a cycle from the last entry down. The read data is registered before the
+  // slot chain, which resolves four entries a cycle, because the macro's clock to output is too
+  // slow for both in one cycle.
+  // Each group of 32 decided bits is written back over the lowest history word that held it, in
+  // a cycle taken from the reads, so the payload words can then be read in order.
   logic         trace_issue;
   logic [7:0]   trace_addr;
+  logic         trace_read;
+  logic         trace_read_valid;
+  logic [7:0]   trace_read_addr;
   logic         trace_data_valid;
+  logic [7:0]   trace_data_addr;
   logic         trace_first;
-  logic         trace_data_last;
   logic [1:0]   first_entries;     // entries used in the first word, minus one
   logic [2:0]   trace_slot;
   logic [127:0] hist_rdata;
+  logic [127:0] hist_data;
   logic [3:0]   decided;
   logic [2:0]   next_slot;
+  logic [31:0]  group;
+  logic         group_write;
+  logic [7:0]   group_addr;
+
+  assign trace_read = trace_issue && !group_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       trace_issue      <= 1'b0;
       trace_addr       <= '0;
+      trace_read_valid <= 1'b0;
+      trace_read_addr  <= '0;
       trace_data_valid <= 1'b0;
+      trace_data_addr  <= '0;
       trace_first      <= 1'b0;
-      trace_data_last  <= 1'b0;
       first_entries    <= '0;
       trace_slot       <= '0;
+      group_write      <= 1'b0;
+      group_addr       <= '0;
     end else begin
       if (state == CHOOSE) begin
         trace_issue   <= 1'b1;
-        trace_addr    <= 8'((head_k_r - 11'd1) >> 2);
-        first_entries <= 2'(head_k_r - 11'd1);
+        trace_addr    <= 8'(last_entry >> 2);
+        first_entries <= last_entry[1:0];
         trace_slot    <= chosen_slot;
         trace_first   <= 1'b1;
-      end else if (trace_issue) begin
+      end else if (trace_read) begin
         trace_addr <= trace_addr - 8'd1;
         if (trace_addr == 8'd0) begin
           trace_issue <= 1'b0;
         end
       end
-      trace_data_valid <= trace_issue;
-      trace_data_last  <= trace_issue && (trace_addr == 8'd0);
+      trace_read_valid <= trace_read;
+      trace_read_addr  <= trace_addr;
+      trace_data_valid <= trace_read_valid;
+      trace_data_addr  <= trace_read_addr;
       if (trace_data_valid) begin
         trace_slot  <= next_slot;
         trace_first <= 1'b0;
       end
+      group_write <= trace_data_valid && (trace_data_addr[2:0] == 3'd0);
+      group_addr  <= trace_data_addr;
     end
   end
 
-  assign trace_end = trace_data_valid && trace_data_last;
-  assign pol_ready = trace_end;
+  assign trace_end = group_write && (group_addr == 8'd0);
 
   always_comb begin
     logic [2:0] slot;
@@ -313,61 +375,82 @@ module crc_out (
     decided = '0;
     for (int e = 3; e >= 0; e--) begin
       if (!trace_first || (2'(e) <= first_entries)) begin
-        decided[e] = hist_rdata[32*e + 4*slot + 3];
-        slot       = hist_rdata[32*e + 4*slot +: 3];
+        decided[e] = hist_data[32*e + 4*slot + 3];
+        slot       = hist_data[32*e + 4*slot +: 3];
       end
     end
     next_slot = slot;
   end
 
+  always_ff @(posedge clk) begin
+    hist_data <= hist_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CHOOSE) begin
+      group <= '0;
+    end else if (trace_data_valid) begin
+      group <= {group[27:0], decided};
+    end
+  end
+
+  // PAYLOAD READS
+  // A group is read only while no payload word waits, and a skipped filler bit needs one group more.
+  logic [4:0] fetch_group;
+  logic [4:0] fetch_last;
+  logic       fetch_issue;
+  logic       fetch_done;
+
+  assign fetch_issue = (state == PAYLOAD) && head.polar && !fetch_done && !fetch_valid && !word_full;
+  assign fetch_data  = hist_rdata[31:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_group      <= '0;
+      fetch_last       <= '0;
+      fetch_data_group <= '0;
+      fetch_valid      <= 1'b0;
+      fetch_done       <= 1'b0;
+    end else begin
+      if (state == CHOOSE) begin
+        fetch_group <= '0;
+        fetch_last  <= 5'((bits_left - 10'd1) >> 5) + 5'(skip_filler);
+        fetch_done  <= 1'b0;
+      end else if (fetch_issue) begin
+        fetch_group <= fetch_group + 5'd1;
+        if (fetch_group == fetch_last) begin
+          fetch_done <= 1'b1;
+        end
+      end
+      fetch_valid      <= fetch_issue;
+      fetch_data_group <= fetch_group;
+    end
+  end
+
+  assign pol_ready = fetch_valid && fetch_done;
+
   // HISTORY MEMORY
+  // A written-back group needs only the low 32 bits, so the rest of the word keeps the decoder's data.
+  logic       hist_read;
+  logic [7:0] read_addr;
+
+  assign hist_read = trace_read || fetch_issue;
+  assign read_addr = trace_issue ? trace_addr : {fetch_group, 3'd0};
+
   ram_256x128 u_hist_mem (
     .clk   (clk),
-    .ce    (hist_we || trace_issue),
-    .we    (hist_we),
-    .addr  (hist_we ? hist_addr : trace_addr),
-    .wdata (hist_wdata),
+    .ce    (hist_we || group_write || hist_read),
+    .we    (hist_we || group_write),
+    .addr  (hist_we ? hist_addr : (group_write ? group_addr : read_addr)),
+    .wdata ({hist_wdata[127:32], group_write ? group : hist_wdata[31:0]}),
     .rdata (hist_rdata)
   );
 
-  // PAYLOAD STACK
-  // Traceback yields the bits last first, so they are pushed in at the bottom and popped from
-  // the bottom a word at a time. Bit i of the stack holds c_i once the traceback is done.
-  logic [1023:0] stack;
-
-  always_ff @(posedge clk) begin
-    if (trace_data_valid) begin
-      stack <= {stack[1019:0], decided};
-    end else if ((state == PAYLOAD) && beat) begin
-      stack <= {32'd0, stack[1023:32]};
-    end
-  end
-
-  // RM RESULT
-  logic [10:0] rm_word;
-
-  always_ff @(posedge clk) begin
-    if (rm_valid && rm_ready) begin
-      rm_word <= rm_payload;
-    end
-  end
-
   // OUTPUT WORDS
-  logic [31:0] payload_word;
   logic [31:0] payload_mask;
   logic [31:0] status_word;
 
   assign payload_mask = (bits_left >= 10'd32) ? 32'hFFFF_FFFF : ((32'd1 << bits_left[4:0]) - 32'd1);
-
-  always_comb begin
-    if (!head.polar) begin
-      payload_word = {21'd0, rm_word};
-    end else if (skip_filler) begin
-      payload_word = stack[32:1] & payload_mask;
-    end else begin
-      payload_word = stack[31:0] & payload_mask;
-    end
-  end
 
   assign status_word = {
     11'd0,
@@ -379,8 +462,8 @@ module crc_out (
     metric
   };
 
-  assign out_valid = (state == PAYLOAD) || (state == STATUS);
-  assign out_data  = (state == STATUS) ? status_word : payload_word;
+  assign out_valid = ((state == PAYLOAD) && word_full) || (state == STATUS);
+  assign out_data  = (state == STATUS) ? status_word : (word_data & payload_mask);
   assign out_last  = (state == STATUS) && last_block;
 
   // COUNTER EVENTS
