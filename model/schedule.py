@@ -75,7 +75,7 @@ def polar_cycles(flags, pc, k, payload_bits, timing):
     return result
 
 
-def rm_cycles(k, fht_stages=6, search_cycles=4, output_latency=2):
+def rm_cycles(k, fht_stages=5, search_cycles=4, output_latency=2):
     """One 32-point transform per mask per cycle, pipelined, then the search and two beats."""
     masks = 1 << (k - 6) if k > 6 else 1
     return masks + fht_stages + search_cycles + 2 + output_latency

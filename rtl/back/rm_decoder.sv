@@ -117,7 +117,7 @@ module rm_decoder (
   end
 
   // MASK PIPELINE
-  localparam int DEPTH = 10;
+  localparam int DEPTH = 9;
 
   logic [DEPTH-1:0] stage_valid;
   logic [DEPTH-1:0] stage_last;
@@ -160,10 +160,8 @@ module rm_decoder (
     end
   end
 
-  // LABEL BITS 2 TO 4
+  // LABEL BIT 2
   logic signed [13:0] level2 [32];
-  logic signed [14:0] level3 [32];
-  logic signed [15:0] level4 [32];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 32; u++) begin
@@ -173,13 +171,23 @@ module rm_decoder (
         level2[u] <= 14'(level1[u-4]) - 14'(level1[u]);
       end
     end
+  end
+
+  // LABEL BITS 3 AND 4
+  logic signed [14:0] level3 [32];
+  logic signed [15:0] level4 [32];
+
+  always_comb begin
     for (int u = 0; u < 32; u++) begin
       if (u[3] == 1'b0) begin
-        level3[u] <= 15'(level2[u]) + 15'(level2[u+8]);
+        level3[u] = 15'(level2[u]) + 15'(level2[u+8]);
       end else begin
-        level3[u] <= 15'(level2[u-8]) - 15'(level2[u]);
+        level3[u] = 15'(level2[u-8]) - 15'(level2[u]);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int u = 0; u < 32; u++) begin
       if (u[4] == 1'b0) begin
         level4[u] <= 16'(level3[u]) + 16'(level3[u+16]);
