@@ -359,7 +359,9 @@ module crc_out (
       trace_data_valid <= trace_read_valid;
       trace_data_addr  <= trace_read_addr;
       if (trace_data_valid) begin
-        trace_slot  <= next_slot;
+        trace_slot <= next_slot;
+      end
+      if (trace_read_valid) begin
         trace_first <= 1'b0;
       end
       group_write <= trace_data_valid && (trace_data_addr[2:0] == 3'd0);
@@ -374,16 +376,24 @@ module crc_out (
     slot = trace_slot;
     decided = '0;
     for (int e = 3; e >= 0; e--) begin
-      if (!trace_first || (2'(e) <= first_entries)) begin
-        decided[e] = hist_data[32*e + 4*slot + 3];
-        slot       = hist_data[32*e + 4*slot +: 3];
-      end
+      decided[e] = hist_data[32*e + 4*slot + 3];
+      slot       = hist_data[32*e + 4*slot +: 3];
     end
     next_slot = slot;
   end
 
+  // Entries past K_r - 1 in the first word are replaced on capture by ones that keep every slot
+  // and decide 0, which keeps the check out of the slot chain.
+  localparam logic [31:0] KEEP_SLOT = 32'h7654_3210;
+
   always_ff @(posedge clk) begin
-    hist_data <= hist_rdata;
+    for (int e = 0; e < 4; e++) begin
+      if (trace_first && (2'(e) > first_entries)) begin
+        hist_data[32*e +: 32] <= KEEP_SLOT;
+      end else begin
+        hist_data[32*e +: 32] <= hist_rdata[32*e +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -395,13 +405,14 @@ module crc_out (
   end
 
   // PAYLOAD READS
-  // A group is read only while no payload word waits, and a skipped filler bit needs one group more.
+  // A group is read when the payload word register will be free for its data, and a skipped
+  // filler bit needs one group more.
   logic [4:0] fetch_group;
   logic [4:0] fetch_last;
   logic       fetch_issue;
   logic       fetch_done;
 
-  assign fetch_issue = (state == PAYLOAD) && head.polar && !fetch_done && !fetch_valid && !word_full;
+  assign fetch_issue = (state == PAYLOAD) && head.polar && !fetch_done && !fetch_valid && (!word_full || beat);
   assign fetch_data  = hist_rdata[31:0];
 
   always_ff @(posedge clk) begin
