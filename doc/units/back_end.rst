@@ -12,30 +12,44 @@ RM decoder
 ``acc_ready``. The decoder reads them in place and raises ``acc_ready`` in the cycle that issues the last
 mask, so it needs no copy of the accumulators.
 
-One mask enters the transform every cycle, masks in ascending order. The mask signs are applied in
-front of the first butterfly level. The 32-point transform is five butterfly levels with one register
-after each, and the last level also forms ``|F|`` and its sign. ``|F|`` is at most 32 x 2047 = 65,504,
-so the metric never saturates. Indices outside ``0 .. 2^(min(K,6)-1) - 1`` read a magnitude of 0. They
-sit above every searched index, so with ties going to the lower index they never win.
+One mask enters the transform every cycle, masks in ascending order. The signs of each mask are
+registered a cycle ahead in ``flip`` and applied to the accumulators in front of the first butterfly
+level. The levels over label bits 1, 2, 3 and 4 take three register stages, with bits 3 and 4 in one
+cycle. Label bit 0 gets no butterfly level. For the pair of indices 2p and 2p+1, with a and b the
+values at those positions, F(2p) = a + b and F(2p+1) = a - b, so the larger magnitude of the two is
+always |a| + |b|. The pair stage forms a + b or a - b, whichever has that magnitude, and the next stage
+takes the magnitude. The pair reports index 2p+1 only when a and b are both nonzero with opposite signs,
+otherwise 2p, which also gives a tie to the lower index. The sign of the reported F is that of a, or of
+b when a is 0. ``|F|`` is at most 32 x 2047 = 65,504, so the metric never saturates.
 
-The maximum over the 32 indices is a tree of five compare levels in three register stages (levels 1
-and 2 share a cycle, as do 3 and 4). The maximum over masks keeps the running best and replaces it
-only on a strictly larger value, which gives the first largest ``|F|`` in search order.
+Pairs outside ``0 .. 2^(min(K,6)-1) - 1`` read a magnitude of 0. Both indices of a pair fall on the same
+side of that limit because K is at least 3. The disabled pairs sit above every searched index, so with
+ties going to the lower index they never win.
+
+The maximum over the 16 pairs is a tree of four compare levels with a register after each. The maximum
+over masks keeps the running best and replaces it only on a strictly larger value, which gives the first
+largest ``|F|`` in search order.
 
 ========================== ==========================================
 Step                       Cycles after the accumulators are valid
 ========================== ==========================================
 start                      1
 masks issued               ``2^(K-6)`` for K > 6, else 1 (at most 32)
-transform and magnitude    5
-index tree                 3
+transform                  3
+pair and magnitude         2
+index tree                 4
 best over masks            1
 ========================== ==========================================
 
-The unit bench measures 41 cycles from valid accumulators to ``rm_valid`` at K = 11. ``crc_out`` then
-sends the payload word and the status word through the output slice in three more cycles, so the
-decoder and the output take about 45 of the 64 cycles that ``rm_cycles`` allows. Counted from the last
-antenna beat, as the top-level testbench counts, a format 2 job at K = 11 took 54 cycles.
+The unit bench measures 42 cycles from valid accumulators to ``rm_valid`` at K = 11, and the top-level
+bench reports ``rm_cycles`` of 45 against the limit of 64. ``model/schedule.py`` counts the same 45.
+
+We kept one mask a cycle, because 32 masks must pass in about 48 cycles to leave room for the pipeline
+and the output. Half a mask a cycle would take 64 cycles for the masks alone. At two masks in three
+cycles the levels would have to be shared between masks, and by our estimate the operand multiplexers
+and extra registers cost about what the shared adders save. The levels over bits 3 and 4 share a
+stage at a slack of +396 ps in ``scripts/unit_synth.sh``. The same merge for the sign flip and bits 1
+and 2 gave +369 ps and 13,969 cells against 13,732 for separate stages, so those stay apart.
 
 Output unit
 -----------
@@ -46,33 +60,39 @@ malformed job gives its status word at once, because no decoder result follows i
 once per code block.
 
 * Path choice. The eight slot keys (inactive, CRC failed, metric, slot) are compared in a three-level
-  tree over two cycles, and the smallest key wins. Slot 0 is always active, so the choice is never empty.
+  tree over three cycles, and the smallest key wins. Slot 0 is always active, so the choice is never
+  empty. The payload length and ``K_r - 1`` are taken from the descriptor in the same cycles.
 * Traceback. ``K_r`` is ``A_r + 6`` for ``A_r`` below 20 and ``A_r + 11`` otherwise. The history macro
-  (``u_hist_mem``) is read from word ``(K_r - 1) / 4`` down to word 0, one word a cycle. The slot chain
-  follows one cycle behind and resolves four entries a cycle straight from the macro's read data. In
-  the first word only entries up to ``K_r - 1`` are used.
-* Payload. The decided bits enter a 1,024-bit stack at the bottom, four a cycle, so bit ``i`` of the
-  stack holds ``c_i`` when the traceback ends. Payload words are popped from the bottom, 32 bits at a
-  time, starting at bit 1 when the block carries the filler bit. Bits past ``P_r`` are masked to 0.
-* ``pol_ready`` is high in the cycle that consumes the last history word. The decoder may then start
-  its next block and overwrite the history while the payload words are still leaving.
+  (``u_hist_mem``) is read from word ``(K_r - 1) / 4`` down to word 0, one word a cycle. The read data
+  is registered, and the slot chain resolves four entries a cycle from that register. In the first word
+  the entries above ``K_r - 1`` are replaced on capture by entries that keep every slot and decide 0.
+* Write-back. The decided bits enter a 32-bit group register, four a cycle. Once word ``8j`` has been
+  resolved the group holds ``c_32j`` to ``c_32j+31``, and in the next cycle it is written to bits 31:0 of
+  history word ``8j``, which that word no longer needs. The write takes the place of one read.
+* Payload. History word ``8j`` is read back for j = 0 upward, one group for each payload word, whenever
+  the payload word register is empty or being sent. A block with the filler bit reads one group more and
+  forms each word from bits 31:1 of its own group and bit 0 of the next. Bits past ``P_r`` are masked
+  to 0.
+* ``pol_ready`` is high in the cycle that takes the last group from the macro. The decoder may then start
+  its next block and overwrite the history while the last payload words are still leaving.
 
-The history macro has one port. The decoder's writes (``hist_we``) and the traceback reads never
-overlap, because the decoder writes only between a ``pol_ready`` and its next result.
+The history macro has one port. The decoder's writes (``hist_we``) never meet the unit's own reads and
+write-backs, because the decoder writes only between a ``pol_ready`` and its next result.
 
 ======================================= ======================================
 Step (N = 1,024, A = 500, K_r = 511)    Cycles
 ======================================= ======================================
-path choice                             2
-traceback, 128 words                    130
-payload words                           16
+path choice                             3
+traceback, 128 reads, 16 write-backs    147
+payload words, two cycles each          32
 status word                             1
-output slice                            1
-total                                   150
+total                                   183
 ======================================= ======================================
 
-The unit bench measures 148 cycles from ``pol_valid`` to the status word leaving ``crc_out`` with
-``out_ready`` held high, which agrees with the table.
+The unit bench measures 183 cycles from ``pol_valid`` to the status word leaving ``crc_out`` with
+``out_ready`` held high. The earlier design kept the decided bits in a 1,024-bit stack and took 148
+cycles. The write-back costs 35 cycles of the polar job and saves about 3,300 cells, and the top-level
+bench reports ``polar1024_cycles`` of 4,087 against the limit of 4,600.
 
 Status words follow the decoded-stream format of the interface document. A malformed job reports a
 metric of 0, ``crc_ok`` clear and block 0. The counter events are ``event_job`` on every last status
@@ -176,18 +196,20 @@ other four sources are single flops inside their units.
 Size
 ----
 
-Yosys estimates for these units, mapped to the ASAP7 LVT cells at the slow corner (``synth -flatten``,
-``dfflibmap`` and ``abc`` with a 1,111 ps target). The history macro is counted as one cell.
+Yosys estimates for these units from ``scripts/unit_synth.sh``, mapped to the ASAP7 cells at the slow
+corner (``synth -flatten``, ``dfflibmap`` and ``abc`` with a 1,111 ps target). The history macro is
+counted as one cell. The slack is the worst register-to-register slack with ideal wires at 1,111 ps,
+and we keep it at +380 ps or more because placement adds 35 to 40% to these delays.
 
-============== ============ ========
-Unit           ASAP7 cells  Flops
-============== ============ ========
-rm_decoder     16,680       2,601
-crc_out        6,785        1,239
-core_crossing  868          214
-apb_regs       675          164
-============== ============ ========
+============== ============ ======== ===========
+Unit           ASAP7 cells  Flops    Worst slack
+============== ============ ======== ===========
+rm_decoder     13,732       2,406    +396 ps
+crc_out        2,560        521      +400 ps
+core_crossing  1,312        312
+apb_regs       718          197
+============== ============ ======== ===========
 
-The RM transform is most of the total. Its five butterfly levels hold 160 adders of 13 to 17 bits,
-because one mask a cycle is needed to meet the 64-cycle budget at K = 11. The payload stack is about
-1,024 of the flops in ``crc_out``.
+The RM transform is most of the total: four butterfly levels of 32 adders, 16 pair adders and the
+registers between them. In ``crc_out`` the largest registers are the captured history word (128 flops)
+and the payload word and groups (96 flops).
