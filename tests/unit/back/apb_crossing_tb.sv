@@ -194,7 +194,8 @@ module apb_crossing_tb;
     expect_write(12'h000, 32'h1234_5678, 1'b1);
     expect_write(12'h008, 32'd0, 1'b1);
     expect_read(12'h018, 32'd0, 1'b1);
-    expect_read(12'h01c, 32'd0, 1'b1);
+    expect_read(12'h01c, 32'd0, 1'b0);
+    expect_read(12'h020, 32'd0, 1'b1);
     expect_read(12'h006, 32'd0, 1'b1);
     expect_read(12'h000, 32'h5055_4343, 1'b0);
 
