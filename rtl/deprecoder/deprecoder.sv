@@ -82,7 +82,7 @@ module deprecoder (
 
   logic [7:0]      size;
   logic [5:0]      quarter;
-  logic [8:0]      rom_base;
+  logic [7:0]      rom_base;
   logic [1:0]      last_stage;
   logic [3:0][2:0] radix;
   logic [3:0][7:0] sub;

@@ -4,7 +4,7 @@ module deprecoder_butterfly (
   input  logic                rst,
 
   input  logic [5:0]          quarter,
-  input  logic [8:0]          rom_base,
+  input  logic [7:0]          rom_base,
 
   input  logic                in_valid,
   output logic                in_ready,

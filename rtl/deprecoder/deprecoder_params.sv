@@ -3,7 +3,7 @@ module deprecoder_params (
   input  logic [4:0]      mrb,
   output logic [7:0]      size,        // M = 12 mrb
   output logic [5:0]      quarter,     // M/4
-  output logic [8:0]      rom_base,    // first table entry of this size
+  output logic [7:0]      rom_base,    // first table entry of this size
   output logic [1:0]      last_stage,
   output logic [3:0][2:0] radix,
   output logic [3:0][7:0] sub,         // butterfly input distance, also the digit weight
@@ -14,7 +14,7 @@ module deprecoder_params (
   always_comb begin
     size       = 8'd12;
     quarter    = 6'd3;
-    rom_base   = 9'd0;
+    rom_base   = 8'd0;
     last_stage = 2'd1;
     radix      = {3'd1, 3'd1, 3'd3, 3'd4};
     sub        = {8'd1, 8'd1, 8'd1, 8'd3};
@@ -23,7 +23,7 @@ module deprecoder_params (
       5'd2: begin
         size       = 8'd24;
         quarter    = 6'd6;
-        rom_base   = 9'd4;
+        rom_base   = 8'd2;
         last_stage = 2'd2;
         radix      = {3'd1, 3'd3, 3'd2, 3'd4};
         sub        = {8'd1, 8'd1, 8'd3, 8'd6};
@@ -32,7 +32,7 @@ module deprecoder_params (
       5'd3: begin
         size       = 8'd36;
         quarter    = 6'd9;
-        rom_base   = 9'd11;
+        rom_base   = 8'd6;
         last_stage = 2'd2;
         radix      = {3'd1, 3'd3, 3'd3, 3'd4};
         sub        = {8'd1, 8'd1, 8'd3, 8'd9};
@@ -41,7 +41,7 @@ module deprecoder_params (
       5'd4: begin
         size       = 8'd48;
         quarter    = 6'd12;
-        rom_base   = 9'd21;
+        rom_base   = 8'd11;
         last_stage = 2'd2;
         radix      = {3'd1, 3'd3, 3'd4, 3'd4};
         sub        = {8'd1, 8'd1, 8'd3, 8'd12};
@@ -50,7 +50,7 @@ module deprecoder_params (
       5'd5: begin
         size       = 8'd60;
         quarter    = 6'd15;
-        rom_base   = 9'd34;
+        rom_base   = 8'd18;
         last_stage = 2'd2;
         radix      = {3'd1, 3'd5, 3'd3, 3'd4};
         sub        = {8'd1, 8'd1, 8'd5, 8'd15};
@@ -59,7 +59,7 @@ module deprecoder_params (
       5'd6: begin
         size       = 8'd72;
         quarter    = 6'd18;
-        rom_base   = 9'd50;
+        rom_base   = 8'd26;
         last_stage = 2'd3;
         radix      = {3'd3, 3'd3, 3'd2, 3'd4};
         sub        = {8'd1, 8'd3, 8'd9, 8'd18};
@@ -68,7 +68,7 @@ module deprecoder_params (
       5'd8: begin
         size       = 8'd96;
         quarter    = 6'd24;
-        rom_base   = 9'd69;
+        rom_base   = 8'd36;
         last_stage = 2'd3;
         radix      = {3'd3, 3'd2, 3'd4, 3'd4};
         sub        = {8'd1, 8'd3, 8'd6, 8'd24};
@@ -77,7 +77,7 @@ module deprecoder_params (
       5'd9: begin
         size       = 8'd108;
         quarter    = 6'd27;
-        rom_base   = 9'd94;
+        rom_base   = 8'd49;
         last_stage = 2'd3;
         radix      = {3'd3, 3'd3, 3'd3, 3'd4};
         sub        = {8'd1, 8'd3, 8'd9, 8'd27};
@@ -86,7 +86,7 @@ module deprecoder_params (
       5'd10: begin
         size       = 8'd120;
         quarter    = 6'd30;
-        rom_base   = 9'd122;
+        rom_base   = 8'd63;
         last_stage = 2'd3;
         radix      = {3'd5, 3'd3, 3'd2, 3'd4};
         sub        = {8'd1, 8'd5, 8'd15, 8'd30};
@@ -95,7 +95,7 @@ module deprecoder_params (
       5'd12: begin
         size       = 8'd144;
         quarter    = 6'd36;
-        rom_base   = 9'd153;
+        rom_base   = 8'd79;
         last_stage = 2'd3;
         radix      = {3'd3, 3'd3, 3'd4, 3'd4};
         sub        = {8'd1, 8'd3, 8'd9, 8'd36};
@@ -104,7 +104,7 @@ module deprecoder_params (
       5'd15: begin
         size       = 8'd180;
         quarter    = 6'd45;
-        rom_base   = 9'd190;
+        rom_base   = 8'd98;
         last_stage = 2'd3;
         radix      = {3'd5, 3'd3, 3'd3, 3'd4};
         sub        = {8'd1, 8'd5, 8'd15, 8'd45};
@@ -113,7 +113,7 @@ module deprecoder_params (
       5'd16: begin
         size       = 8'd192;
         quarter    = 6'd48;
-        rom_base   = 9'd236;
+        rom_base   = 8'd121;
         last_stage = 2'd3;
         radix      = {3'd3, 3'd4, 3'd4, 3'd4};
         sub        = {8'd1, 8'd3, 8'd12, 8'd48};

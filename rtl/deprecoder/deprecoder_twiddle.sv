@@ -1,10 +1,10 @@
-// Twiddle factor T(k) from the quarter-wave cosine table, four cycles after k.
+// Twiddle factor T(k) from the eighth-wave table, four cycles after k.
 module deprecoder_twiddle (
   input  logic        clk,
 
   input  logic [7:0]  index,
   input  logic [5:0]  quarter,
-  input  logic [8:0]  rom_base,
+  input  logic [7:0]  rom_base,
 
   output logic [15:0] twiddle_re,
   output logic [16:0] twiddle_sum,    // re + im
@@ -38,44 +38,47 @@ module deprecoder_twiddle (
   end
 
   logic [1:0] quadrant_a;
-  logic [7:0] offset_a;
+  logic [5:0] offset_a;
 
   always_ff @(posedge clk) begin
     quadrant_a <= quadrant;
-    offset_a   <= offset;
+    offset_a   <= offset[5:0];
   end
 
-  // TABLE ADDRESSES
-  // Sine of j is read as the cosine of M/4 - j, so one table serves both parts.
+  // OCTANT FOLD
+  // Past M/8 the pair is read at M/4 - j with cosine and sine swapped.
+  logic       fold;
+  logic [5:0] entry;
   logic [1:0] quadrant_b;
-  logic [8:0] cos_addr;
-  logic [8:0] sin_addr;
+  logic       swap_b;
+  logic [7:0] addr_b;
+
+  assign fold  = ({offset_a, 1'b0} > {1'b0, quarter});
+  assign entry = fold ? quarter - offset_a : offset_a;
 
   always_ff @(posedge clk) begin
     quadrant_b <= quadrant_a;
-    cos_addr   <= rom_base + 9'(offset_a);
-    sin_addr   <= rom_base + 9'(quarter) - 9'(offset_a);
+    swap_b     <= fold;
+    addr_b     <= rom_base + 8'(entry);
   end
 
   // TABLE LOOKUP
   logic [14:0] cos_value;
-  logic [14:0] sin_value;
+  logic [13:0] sin_value;
   logic [1:0]  quadrant_c;
+  logic        swap_c;
   logic [14:0] cos_c;
-  logic [14:0] sin_c;
+  logic [13:0] sin_c;
 
-  deprecoder_twiddle_rom u_cos_rom (
-    .addr  (cos_addr),
-    .value (cos_value)
-  );
-
-  deprecoder_twiddle_rom u_sin_rom (
-    .addr  (sin_addr),
-    .value (sin_value)
+  deprecoder_twiddle_rom u_rom (
+    .addr      (addr_b),
+    .cos_value (cos_value),
+    .sin_value (sin_value)
   );
 
   always_ff @(posedge clk) begin
     quadrant_c <= quadrant_b;
+    swap_c     <= swap_b;
     cos_c      <= cos_value;
     sin_c      <= sin_value;
   end
@@ -87,8 +90,8 @@ module deprecoder_twiddle (
   logic signed [16:0] rotated_im;
 
   always_comb begin
-    cos_signed = {2'b0, cos_c};
-    sin_signed = {2'b0, sin_c};
+    cos_signed = swap_c ? {3'b0, sin_c} : {2'b0, cos_c};
+    sin_signed = swap_c ? {2'b0, cos_c} : {3'b0, sin_c};
     case (quadrant_c)
       2'd0: begin
         rotated_re = cos_signed;
