@@ -278,7 +278,7 @@ module deprecoder_butterfly (
   logic signed [17:0] s1_w_re;
   logic signed [17:0] s1_w_im;
   logic [1:0]         s1_scale;
-  logic               s1_bypass;
+  logic               s1_radix_3;
   logic [2:0]         s1_slot;
   logic [2:0]         s1_lane;
 
@@ -301,7 +301,7 @@ module deprecoder_butterfly (
     s1_z_im     <= z_im;
     s1_w_re     <= w_re;
     s1_w_im     <= w_im;
-    s1_bypass   <= (twiddle_index == 8'd0);
+    s1_radix_3  <= (radix == 3'd3);
     s1_slot     <= slot[output_index];
     s1_lane     <= lane[output_index];
     case (radix)
@@ -312,48 +312,84 @@ module deprecoder_butterfly (
   end
 
   // TWIDDLE LOOKUP
-  logic signed [15:0] twiddle_re;
-  logic signed [16:0] twiddle_sum;
-  logic signed [16:0] twiddle_diff;
+  logic [7:0] re_neg;
+  logic [7:0] re_one;
+  logic [7:0] re_two;
+  logic [7:0] im_neg;
+  logic [7:0] im_one;
+  logic [7:0] im_two;
 
   deprecoder_twiddle u_twiddle (
-    .clk          (clk),
-    .index        (twiddle_index),
-    .quarter      (quarter),
-    .rom_base     (rom_base),
-    .twiddle_re   (twiddle_re),
-    .twiddle_sum  (twiddle_sum),
-    .twiddle_diff (twiddle_diff)
+    .clk      (clk),
+    .index    (twiddle_index),
+    .quarter  (quarter),
+    .rom_base (rom_base),
+    .re_neg   (re_neg),
+    .re_one   (re_one),
+    .re_two   (re_two),
+    .im_neg   (im_neg),
+    .im_one   (im_one),
+    .im_two   (im_two)
   );
 
   // STAGE 2: CONSTANT PRODUCTS
-  // Shift-and-add forms of 15582, 9630, 14189 and 9159, one sum of partial products per component.
-  logic signed [35:0] x_wide_re;
-  logic signed [35:0] x_wide_im;
-  logic signed [35:0] y_wide_re;
-  logic signed [35:0] y_wide_im;
-  logic signed [35:0] z_wide_re;
-  logic signed [35:0] z_wide_im;
-  logic signed [35:0] w_wide_re;
-  logic signed [35:0] w_wide_im;
+  // Shift-and-add forms of 15582 x, 9630 y, 14189 z and 9159 w in offset-binary rows, as in the rotation.
+  // Radix 3 never uses x, y and w, so z takes over their rows at shifts 14, 11, 7 and 0 and keeps only
+  // two of its own. The offset constant depends on which rows are negated.
+  function automatic logic [33:0] row_offset(input int shift, input bit negated);
+    return 34'(-(64'sd1 <<< (17 + shift)) + (negated ? (64'sd1 <<< shift) : 64'sd0));
+  endfunction
+
+  localparam logic [33:0] OFFSET_RADIX_5 =
+      row_offset(14, 0) + row_offset(10, 1) + row_offset(8, 0) + row_offset(5, 1) + row_offset(1, 1)
+    + row_offset(13, 0) + row_offset(11, 0) + row_offset(9, 1) + row_offset(7, 1) + row_offset(5, 0)
+    + row_offset(1, 1) + row_offset(4, 1) + row_offset(2, 1) + row_offset(0, 1) + row_offset(13, 0)
+    + row_offset(10, 0) + row_offset(6, 1) + row_offset(3, 0);
+  localparam logic [33:0] OFFSET_RADIX_3 = OFFSET_RADIX_5 - row_offset(11, 0) + row_offset(11, 1)
+                                           - row_offset(0, 1) + row_offset(0, 0);
+
+  function automatic logic [33:0] constant_products(input logic [17:0] x, input logic [17:0] y,
+                                                    input logic [17:0] z, input logic [17:0] w,
+                                                    input logic radix_3);
+    logic [17:0] ux;
+    logic [17:0] uy;
+    logic [17:0] uz;
+    logic [17:0] uw;
+    logic [17:0] nx;
+    logic [17:0] ny;
+    logic [17:0] nz;
+    logic [17:0] nw;
+    logic [17:0] row_14;
+    logic [17:0] row_11;
+    logic [17:0] row_7;
+    logic [17:0] row_0;
+    ux     = {~x[17], x[16:0]};
+    uy     = {~y[17], y[16:0]};
+    uz     = {~z[17], z[16:0]};
+    uw     = {~w[17], w[16:0]};
+    nx     = ~ux;
+    ny     = ~uy;
+    nz     = ~uz;
+    nw     = ~uw;
+    row_14 = radix_3 ? uz : ux;
+    row_11 = radix_3 ? nz : uy;
+    row_7  = radix_3 ? nz : ny;
+    row_0  = radix_3 ? uz : nw;
+    return (34'(row_14) << 14) + (34'(nx) << 10) + (34'(ux) << 8) + (34'(nx) << 5) + (34'(nx) << 1)
+         + (34'(uy) << 13) + (34'(row_11) << 11) + (34'(ny) << 9) + (34'(row_7) << 7) + (34'(uy) << 5)
+         + (34'(ny) << 1) + (34'(nz) << 4) + (34'(nz) << 2) + 34'(row_0)
+         + (34'(uw) << 13) + (34'(uw) << 10) + (34'(nw) << 6) + (34'(uw) << 3)
+         + (radix_3 ? OFFSET_RADIX_3 : OFFSET_RADIX_5);
+  endfunction
+
   logic               s2_valid;
   logic signed [20:0] s2_exact_re;
   logic signed [20:0] s2_exact_im;
-  logic signed [35:0] s2_product_re;
-  logic signed [35:0] s2_product_im;
+  logic [33:0]        s2_product_re;
+  logic [33:0]        s2_product_im;
   logic [1:0]         s2_scale;
-  logic               s2_bypass;
   logic [2:0]         s2_slot;
   logic [2:0]         s2_lane;
-
-  assign x_wide_re = 36'(s1_x_re);
-  assign x_wide_im = 36'(s1_x_im);
-  assign y_wide_re = 36'(s1_y_re);
-  assign y_wide_im = 36'(s1_y_im);
-  assign z_wide_re = 36'(s1_z_re);
-  assign z_wide_im = 36'(s1_z_im);
-  assign w_wide_re = 36'(s1_w_re);
-  assign w_wide_im = 36'(s1_w_im);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -366,33 +402,25 @@ module deprecoder_butterfly (
   always_ff @(posedge clk) begin
     s2_exact_re   <= s1_exact_re;
     s2_exact_im   <= s1_exact_im;
-    s2_product_re <= (x_wide_re <<< 14) - (x_wide_re <<< 10) + (x_wide_re <<< 8) - (x_wide_re <<< 5) - (x_wide_re <<< 1)
-                   + (y_wide_re <<< 13) + (y_wide_re <<< 11) - (y_wide_re <<< 9) - (y_wide_re <<< 7) + (y_wide_re <<< 5) - (y_wide_re <<< 1)
-                   + (z_wide_re <<< 14) - (z_wide_re <<< 11) - (z_wide_re <<< 7) - (z_wide_re <<< 4) - (z_wide_re <<< 2) + z_wide_re
-                   + (w_wide_re <<< 13) + (w_wide_re <<< 10) - (w_wide_re <<< 6) + (w_wide_re <<< 3) - w_wide_re;
-    s2_product_im <= (x_wide_im <<< 14) - (x_wide_im <<< 10) + (x_wide_im <<< 8) - (x_wide_im <<< 5) - (x_wide_im <<< 1)
-                   + (y_wide_im <<< 13) + (y_wide_im <<< 11) - (y_wide_im <<< 9) - (y_wide_im <<< 7) + (y_wide_im <<< 5) - (y_wide_im <<< 1)
-                   + (z_wide_im <<< 14) - (z_wide_im <<< 11) - (z_wide_im <<< 7) - (z_wide_im <<< 4) - (z_wide_im <<< 2) + z_wide_im
-                   + (w_wide_im <<< 13) + (w_wide_im <<< 10) - (w_wide_im <<< 6) + (w_wide_im <<< 3) - w_wide_im;
+    s2_product_re <= constant_products(s1_x_re, s1_y_re, s1_z_re, s1_w_re, s1_radix_3);
+    s2_product_im <= constant_products(s1_x_im, s1_y_im, s1_z_im, s1_w_im, s1_radix_3);
     s2_scale      <= s1_scale;
-    s2_bypass     <= s1_bypass;
     s2_slot       <= s1_slot;
     s2_lane       <= s1_lane;
   end
 
   // STAGE 3: BUTTERFLY SUM, rsu(., 14)
-  logic signed [35:0] sum_re;
-  logic signed [35:0] sum_im;
+  logic [33:0]        sum_re;
+  logic [33:0]        sum_im;
   logic               s3_valid;
   logic signed [18:0] s3_b_re;
   logic signed [18:0] s3_b_im;
   logic [1:0]         s3_scale;
-  logic               s3_bypass;
   logic [2:0]         s3_slot;
   logic [2:0]         s3_lane;
 
-  assign sum_re = (36'(s2_exact_re) <<< 12) + s2_product_re + 36'sd8192;
-  assign sum_im = (36'(s2_exact_im) <<< 12) + s2_product_im + 36'sd8192;
+  assign sum_re = (34'(s2_exact_re) << 12) + s2_product_re + 34'd8192;
+  assign sum_im = (34'(s2_exact_im) << 12) + s2_product_im + 34'd8192;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -406,22 +434,41 @@ module deprecoder_butterfly (
     s3_b_re   <= sum_re[32:14];
     s3_b_im   <= sum_im[32:14];
     s3_scale  <= s2_scale;
-    s3_bypass <= s2_bypass;
     s3_slot   <= s2_slot;
     s3_lane   <= s2_lane;
   end
 
-  // STAGE 4: OPERANDS OF THE THREE-MULTIPLIER ROTATION
-  // Only radix 2, 3 and 4 outputs are rotated, and their b fits 18 bits. A radix 5 stage is always the
-  // last, where every twiddle is T(0) and the rotation is bypassed.
-  logic               s4_valid;
-  logic signed [18:0] s4_b_re;
-  logic signed [18:0] s4_b_im;
-  logic signed [18:0] s4_b_sum;
-  logic [1:0]         s4_scale;
-  logic               s4_bypass;
-  logic [2:0]         s4_slot;
-  logic [2:0]         s4_lane;
+  // STAGE 4: TWIDDLE PRODUCTS
+  // Each of the four real products takes eight Booth rows. A row is stored in offset binary (top bit
+  // inverted), so it needs no sign extension, and the offsets of all 16 rows of a component are one
+  // constant added in the next stage.
+  function automatic logic [34:0] booth_product(input logic signed [18:0] b, input logic [7:0] neg,
+                                                input logic [7:0] one, input logic [7:0] two);
+    logic [34:0] total;
+    logic [19:0] selected;
+    logic [19:0] row;
+    total = 35'd0;
+    for (int k = 0; k < 8; k++) begin
+      selected = one[k] ? 20'(b) : (two[k] ? {b, 1'b0} : 20'd0);
+      row      = selected ^ {20{neg[k]}};
+      total    = total + (35'({~row[19], row[18:0]}) << (2 * k)) + (35'(neg[k]) << (2 * k));
+    end
+    return total;
+  endfunction
+
+  localparam logic [34:0] ROW_OFFSETS = 35'(-(64'sd2 * (64'sd1 <<< 19) * 64'sd21845));
+
+  logic [7:0]  minus_im_neg;
+  logic        s4_valid;
+  logic [34:0] s4_re_by_re;
+  logic [34:0] s4_im_by_im;
+  logic [34:0] s4_re_by_im;
+  logic [34:0] s4_im_by_re;
+  logic [1:0]  s4_scale;
+  logic [2:0]  s4_slot;
+  logic [2:0]  s4_lane;
+
+  assign minus_im_neg = (im_one | im_two) & ~im_neg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -432,49 +479,31 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s4_b_re   <= s3_b_re;
-    s4_b_im   <= s3_b_im;
-    s4_b_sum  <= 19'(signed'(s3_b_re[17:0])) + 19'(signed'(s3_b_im[17:0]));
-    s4_scale  <= s3_scale;
-    s4_bypass <= s3_bypass;
-    s4_slot   <= s3_slot;
-    s4_lane   <= s3_lane;
+    s4_re_by_re <= booth_product(s3_b_re, re_neg, re_one, re_two);
+    s4_im_by_im <= booth_product(s3_b_im, minus_im_neg, im_one, im_two);
+    s4_re_by_im <= booth_product(s3_b_re, im_neg, im_one, im_two);
+    s4_im_by_re <= booth_product(s3_b_im, re_neg, re_one, re_two);
+    s4_scale    <= s3_scale;
+    s4_slot     <= s3_slot;
+    s4_lane     <= s3_lane;
   end
 
-  // STAGE 5: PARTIAL TWIDDLE PRODUCTS
-  // Each product is split at bit 8 of the twiddle operand and summed in the next stage to meet the clock.
-  // Twiddle sums and differences stay within plus or minus 23170, so 16 bits carry them.
-  logic signed [7:0]  twiddle_re_high;
-  logic signed [8:0]  twiddle_re_low;
-  logic signed [7:0]  twiddle_sum_high;
-  logic signed [8:0]  twiddle_sum_low;
-  logic signed [7:0]  twiddle_diff_high;
-  logic signed [8:0]  twiddle_diff_low;
-  logic signed [17:0] b_re_short;
-  logic signed [17:0] b_im_short;
+  // STAGE 5: ROTATED VALUE WITH ITS ROUNDING TERM
+  // The register keeps bits 15 and up of t + 2^(13 + s), and the rest of the shift follows.
+  logic [34:0]        round_term;
+  logic [34:0]        rotated_re;
+  logic [34:0]        rotated_im;
   logic               s5_valid;
-  logic signed [26:0] s5_common_high;
-  logic signed [27:0] s5_common_low;
-  logic signed [25:0] s5_re_high;
-  logic signed [26:0] s5_re_low;
-  logic signed [25:0] s5_im_high;
-  logic signed [26:0] s5_im_low;
-  logic signed [18:0] s5_b_re;
-  logic signed [18:0] s5_b_im;
+  logic signed [19:0] s5_rounded_re;
+  logic signed [19:0] s5_rounded_im;
   logic [1:0]         s5_scale;
-  logic               s5_bypass;
   logic [2:0]         s5_slot;
   logic [2:0]         s5_lane;
 
   always_comb begin
-    twiddle_re_high   = twiddle_re[15:8];
-    twiddle_re_low    = {1'b0, twiddle_re[7:0]};
-    twiddle_sum_high  = twiddle_sum[15:8];
-    twiddle_sum_low   = {1'b0, twiddle_sum[7:0]};
-    twiddle_diff_high = twiddle_diff[15:8];
-    twiddle_diff_low  = {1'b0, twiddle_diff[7:0]};
-    b_re_short        = s4_b_re[17:0];
-    b_im_short        = s4_b_im[17:0];
+    round_term = ROW_OFFSETS + (35'd1 << (5'd13 + 5'(s4_scale)));
+    rotated_re = s4_re_by_re + s4_im_by_im + round_term;
+    rotated_im = s4_re_by_im + s4_im_by_re + round_term;
   end
 
   always_ff @(posedge clk) begin
@@ -486,71 +515,22 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s5_common_high <= s4_b_sum * twiddle_re_high;
-    s5_common_low  <= s4_b_sum * twiddle_re_low;
-    s5_re_high     <= b_im_short * twiddle_sum_high;
-    s5_re_low      <= b_im_short * twiddle_sum_low;
-    s5_im_high     <= b_re_short * twiddle_diff_high;
-    s5_im_low      <= b_re_short * twiddle_diff_low;
-    s5_b_re        <= s4_b_re;
-    s5_b_im        <= s4_b_im;
-    s5_scale       <= s4_scale;
-    s5_bypass      <= s4_bypass;
-    s5_slot        <= s4_slot;
-    s5_lane        <= s4_lane;
+    s5_rounded_re <= rotated_re[34:15];
+    s5_rounded_im <= rotated_im[34:15];
+    s5_scale      <= s4_scale;
+    s5_slot       <= s4_slot;
+    s5_lane       <= s4_lane;
   end
 
-  // STAGE 6: ROTATED VALUE WITH ITS ROUNDING TERM
-  // t = b T(0) is exactly b times 16384, so a bypassed output takes that in place of the products. The
-  // register keeps bits 15 and up of t + 2^(13 + s), and the rest of the shift follows.
-  logic signed [34:0] common;
-  logic signed [34:0] round_term;
-  logic signed [34:0] rotated_re;
-  logic signed [34:0] rotated_im;
-  logic               s6_valid;
-  logic signed [19:0] s6_rounded_re;
-  logic signed [19:0] s6_rounded_im;
-  logic [1:0]         s6_scale;
-  logic [2:0]         s6_slot;
-  logic [2:0]         s6_lane;
-
-  always_comb begin
-    common     = (35'(s5_common_high) <<< 8) + 35'(s5_common_low);
-    round_term = 35'sd1 <<< (5'd13 + 5'(s5_scale));
-    if (s5_bypass) begin
-      rotated_re = (35'(s5_b_re) <<< 14) + round_term;
-      rotated_im = (35'(s5_b_im) <<< 14) + round_term;
-    end else begin
-      rotated_re = common - (35'(s5_re_high) <<< 8) - 35'(s5_re_low) + round_term;
-      rotated_im = common + (35'(s5_im_high) <<< 8) + 35'(s5_im_low) + round_term;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s6_valid <= 1'b0;
-    end else begin
-      s6_valid <= s5_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s6_rounded_re <= rotated_re[34:15];
-    s6_rounded_im <= rotated_im[34:15];
-    s6_scale      <= s5_scale;
-    s6_slot       <= s5_slot;
-    s6_lane       <= s5_lane;
-  end
-
-  // STAGE 7: REST OF THE SHIFT AND SATURATION
+  // STAGE 6: REST OF THE SHIFT AND SATURATION
   logic signed [19:0] shifted_re;
   logic signed [19:0] shifted_im;
   logic signed [15:0] clipped_re;
   logic signed [15:0] clipped_im;
 
   always_comb begin
-    shifted_re = s6_rounded_re >>> (s6_scale - 2'd1);
-    shifted_im = s6_rounded_im >>> (s6_scale - 2'd1);
+    shifted_re = s5_rounded_re >>> (s5_scale - 2'd1);
+    shifted_im = s5_rounded_im >>> (s5_scale - 2'd1);
     if (shifted_re > 20'sd32767) begin
       clipped_re = 16'sd32767;
     end else if (shifted_re < -20'sd32767) begin
@@ -571,14 +551,14 @@ module deprecoder_butterfly (
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= s6_valid;
+      out_valid <= s5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     out_sample <= {clipped_im, clipped_re};
-    out_slot   <= s6_slot;
-    out_lane   <= s6_lane;
+    out_slot   <= s5_slot;
+    out_lane   <= s5_lane;
   end
 
 endmodule

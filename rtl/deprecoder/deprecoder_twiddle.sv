@@ -1,4 +1,4 @@
-// Twiddle factor T(k) from the eighth-wave table, four cycles after k.
+// Twiddle factor T(k) from the eighth-wave table as radix-4 Booth digits, three cycles after k.
 module deprecoder_twiddle (
   input  logic        clk,
 
@@ -6,10 +6,28 @@ module deprecoder_twiddle (
   input  logic [5:0]  quarter,
   input  logic [7:0]  rom_base,
 
-  output logic [15:0] twiddle_re,
-  output logic [16:0] twiddle_sum,    // re + im
-  output logic [16:0] twiddle_diff    // im - re
+  // digit k of each part is (one - or two) times 4^k, negated when neg is set
+  output logic [7:0]  re_neg,
+  output logic [7:0]  re_one,
+  output logic [7:0]  re_two,
+  output logic [7:0]  im_neg,
+  output logic [7:0]  im_one,
+  output logic [7:0]  im_two
 );
+
+  function automatic logic [23:0] booth_digits(input logic [15:0] value, input logic negate);
+    logic [16:0] bits;
+    logic [7:0]  neg;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      one[k] = bits[2*k+1] ^ bits[2*k];
+      two[k] = (bits[2*k+2] ^ bits[2*k+1]) & ~one[k];
+      neg[k] = (one[k] | two[k]) & (bits[2*k+2] ^ negate);
+    end
+    return {neg, one, two};
+  endfunction
 
   logic [7:0]  quarter_1;
   logic [7:0]  quarter_2;
@@ -62,13 +80,16 @@ module deprecoder_twiddle (
     addr_b     <= rom_base + 8'(entry);
   end
 
-  // TABLE LOOKUP
+  // TABLE LOOKUP AND DIGITS
+  // The quadrant only swaps the two table values and sets signs, and a Booth digit changes sign without a
+  // carry, so the digits are formed straight from the table.
   logic [14:0] cos_value;
   logic [13:0] sin_value;
-  logic [1:0]  quadrant_c;
-  logic        swap_c;
-  logic [14:0] cos_c;
-  logic [13:0] sin_c;
+  logic        take_sin_re;
+  logic        negate_re;
+  logic        negate_im;
+  logic [15:0] value_re;
+  logic [15:0] value_im;
 
   deprecoder_twiddle_rom u_rom (
     .addr      (addr_b),
@@ -76,46 +97,17 @@ module deprecoder_twiddle (
     .sin_value (sin_value)
   );
 
-  always_ff @(posedge clk) begin
-    quadrant_c <= quadrant_b;
-    swap_c     <= swap_b;
-    cos_c      <= cos_value;
-    sin_c      <= sin_value;
-  end
-
-  // ROTATION BY QUADRANT
-  logic signed [16:0] cos_signed;
-  logic signed [16:0] sin_signed;
-  logic signed [16:0] rotated_re;
-  logic signed [16:0] rotated_im;
-
   always_comb begin
-    cos_signed = swap_c ? {3'b0, sin_c} : {2'b0, cos_c};
-    sin_signed = swap_c ? {2'b0, cos_c} : {3'b0, sin_c};
-    case (quadrant_c)
-      2'd0: begin
-        rotated_re = cos_signed;
-        rotated_im = sin_signed;
-      end
-      2'd1: begin
-        rotated_re = -sin_signed;
-        rotated_im = cos_signed;
-      end
-      2'd2: begin
-        rotated_re = -cos_signed;
-        rotated_im = -sin_signed;
-      end
-      default: begin
-        rotated_re = sin_signed;
-        rotated_im = -cos_signed;
-      end
-    endcase
+    take_sin_re = quadrant_b[0] ^ swap_b;
+    negate_re   = quadrant_b[1] ^ quadrant_b[0];
+    negate_im   = quadrant_b[1];
+    value_re    = take_sin_re ? {2'b0, sin_value} : {1'b0, cos_value};
+    value_im    = take_sin_re ? {1'b0, cos_value} : {2'b0, sin_value};
   end
 
   always_ff @(posedge clk) begin
-    twiddle_re   <= rotated_re[15:0];
-    twiddle_sum  <= rotated_re + rotated_im;
-    twiddle_diff <= rotated_im - rotated_re;
+    {re_neg, re_one, re_two} <= booth_digits(value_re, negate_re);
+    {im_neg, im_one, im_two} <= booth_digits(value_im, negate_im);
   end
 
 endmodule
