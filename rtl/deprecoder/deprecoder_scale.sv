@@ -16,43 +16,34 @@ module deprecoder_scale (
   output logic [2:0]  out_lane
 );
 
+  // ROUNDING BIAS
+  // Ties away from zero: a negative value takes half a step less one, so the floor of the shift rounds it
+  // the same way as its magnitude. Shifts above 25 give 0 like 25 does, and are clamped to keep the sum
+  // within 26 bits.
+  logic [4:0]  shift_clamped;
   logic [25:0] half;
-  logic [25:0] re_wide;
-  logic [25:0] im_wide;
-  logic        re_negative;
-  logic        im_negative;
-  logic [25:0] re_magnitude;
-  logic [25:0] im_magnitude;
+  logic [25:0] half_less_one;
+  logic [25:0] bias_re;
+  logic [25:0] bias_im;
 
-  logic        round_valid;
-  logic [25:0] round_re;
-  logic [25:0] round_im;
-  logic        round_re_negative;
-  logic        round_im_negative;
-  logic [4:0]  round_shift;
-  logic [2:0]  round_slot;
-  logic [2:0]  round_lane;
-
-  logic [25:0] shifted_re;
-  logic [25:0] shifted_im;
-  logic [14:0] clipped_re;
-  logic [14:0] clipped_im;
-  logic [15:0] result_re;
-  logic [15:0] result_im;
-
-  // MAGNITUDE AND ROUNDING BIAS
   always_comb begin
-    half = 26'd0;
-    if (shift != 5'd0) begin
-      half = 26'd1 << (shift - 5'd1);
+    shift_clamped = (shift > 5'd25) ? 5'd25 : shift;
+    half          = 26'd0;
+    half_less_one = 26'd0;
+    if (shift_clamped != 5'd0) begin
+      half          = 26'd1 << (shift_clamped - 5'd1);
+      half_less_one = half - 26'd1;
     end
-    re_wide      = {in_re[24], in_re};
-    im_wide      = {in_im[24], in_im};
-    re_negative  = in_re[24];
-    im_negative  = in_im[24];
-    re_magnitude = re_negative ? -re_wide : re_wide;
-    im_magnitude = im_negative ? -im_wide : im_wide;
+    bias_re = in_re[24] ? half_less_one : half;
+    bias_im = in_im[24] ? half_less_one : half;
   end
+
+  logic               round_valid;
+  logic signed [25:0] round_re;
+  logic signed [25:0] round_im;
+  logic [4:0]         round_shift;
+  logic [2:0]         round_slot;
+  logic [2:0]         round_lane;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,23 +54,30 @@ module deprecoder_scale (
   end
 
   always_ff @(posedge clk) begin
-    round_re          <= re_magnitude + half;
-    round_im          <= im_magnitude + half;
-    round_re_negative <= re_negative;
-    round_im_negative <= im_negative;
-    round_shift       <= shift;
-    round_slot        <= in_slot;
-    round_lane        <= in_lane;
+    round_re    <= 26'(signed'(in_re)) + bias_re;
+    round_im    <= 26'(signed'(in_im)) + bias_im;
+    round_shift <= shift_clamped;
+    round_slot  <= in_slot;
+    round_lane  <= in_lane;
   end
 
-  // SHIFT, SATURATE, RESTORE SIGN
+  // SHIFT AND SATURATION
+  // Bits 25 to 15 of the shifted value all equal its sign unless it is out of range, and -32768 is clamped
+  // as well to keep the saturation symmetric.
+  logic signed [25:0] shifted_re;
+  logic signed [25:0] shifted_im;
+  logic               inside_re;
+  logic               inside_im;
+  logic signed [15:0] clipped_re;
+  logic signed [15:0] clipped_im;
+
   always_comb begin
-    shifted_re = round_re >> round_shift;
-    shifted_im = round_im >> round_shift;
-    clipped_re = (shifted_re > 26'd32767) ? 15'd32767 : shifted_re[14:0];
-    clipped_im = (shifted_im > 26'd32767) ? 15'd32767 : shifted_im[14:0];
-    result_re  = round_re_negative ? -{1'b0, clipped_re} : {1'b0, clipped_re};
-    result_im  = round_im_negative ? -{1'b0, clipped_im} : {1'b0, clipped_im};
+    shifted_re = round_re >>> round_shift;
+    shifted_im = round_im >>> round_shift;
+    inside_re  = (shifted_re[25:15] == {11{shifted_re[25]}}) && (shifted_re[15:0] != 16'h8000);
+    inside_im  = (shifted_im[25:15] == {11{shifted_im[25]}}) && (shifted_im[15:0] != 16'h8000);
+    clipped_re = inside_re ? shifted_re[15:0] : {shifted_re[25], {15{!shifted_re[25]}}} | 16'd1;
+    clipped_im = inside_im ? shifted_im[15:0] : {shifted_im[25], {15{!shifted_im[25]}}} | 16'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -91,7 +89,7 @@ module deprecoder_scale (
   end
 
   always_ff @(posedge clk) begin
-    out_sample <= {result_im, result_re};
+    out_sample <= {clipped_im, clipped_re};
     out_slot   <= round_slot;
     out_lane   <= round_lane;
   end
