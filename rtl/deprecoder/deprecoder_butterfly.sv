@@ -43,18 +43,29 @@ module deprecoder_butterfly (
     end
   end
 
+  // The twiddle lookup takes one cycle more than the butterfly sum, so it starts from the next index.
+  logic [7:0] next_twiddle_index;
+
+  always_comb begin
+    next_twiddle_index = twiddle_index;
+    if (in_valid && in_ready) begin
+      next_twiddle_index = 8'd0;
+    end else if (held) begin
+      next_twiddle_index = twiddle_index + step;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (in_valid && in_ready) begin
-      slot          <= in_slot;
-      lane          <= in_lane;
-      radix         <= in_radix;
-      step          <= in_twiddle_step;
-      output_index  <= 3'd0;
-      twiddle_index <= 8'd0;
+      slot         <= in_slot;
+      lane         <= in_lane;
+      radix        <= in_radix;
+      step         <= in_twiddle_step;
+      output_index <= 3'd0;
     end else if (held) begin
-      output_index  <= output_index + 3'd1;
-      twiddle_index <= twiddle_index + step;
+      output_index <= output_index + 3'd1;
     end
+    twiddle_index <= next_twiddle_index;
   end
 
   // PAIRS
@@ -321,7 +332,7 @@ module deprecoder_butterfly (
 
   deprecoder_twiddle u_twiddle (
     .clk      (clk),
-    .index    (twiddle_index),
+    .index    (next_twiddle_index),
     .quarter  (quarter),
     .rom_base (rom_base),
     .re_neg   (re_neg),
@@ -332,10 +343,11 @@ module deprecoder_butterfly (
     .im_two   (im_two)
   );
 
-  // STAGE 2: CONSTANT PRODUCTS
-  // Shift-and-add forms of 15582 x, 9630 y, 14189 z and 9159 w in offset-binary rows, as in the rotation.
-  // Radix 3 never uses x, y and w, so z takes over their rows at shifts 14, 11, 7 and 0 and keeps only
-  // two of its own. The offset constant depends on which rows are negated.
+  // STAGE 2: BUTTERFLY SUM, rsu(., 14)
+  // 4096 e and the shift-and-add forms of 15582 x, 9630 y, 14189 z and 9159 w go into one sum of rows.
+  // Each row is kept in offset binary (top bit inverted), so it needs no sign extension, and the offsets
+  // join the rounding term in one constant. Radix 3 never uses x, y and w, so z takes over their rows at
+  // shifts 14, 11, 7 and 0 and keeps only two of its own. The constant depends on which rows are negated.
   function automatic logic [33:0] row_offset(input int shift, input bit negated);
     return 34'(-(64'sd1 <<< (17 + shift)) + (negated ? (64'sd1 <<< shift) : 64'sd0));
   endfunction
@@ -344,13 +356,15 @@ module deprecoder_butterfly (
       row_offset(14, 0) + row_offset(10, 1) + row_offset(8, 0) + row_offset(5, 1) + row_offset(1, 1)
     + row_offset(13, 0) + row_offset(11, 0) + row_offset(9, 1) + row_offset(7, 1) + row_offset(5, 0)
     + row_offset(1, 1) + row_offset(4, 1) + row_offset(2, 1) + row_offset(0, 1) + row_offset(13, 0)
-    + row_offset(10, 0) + row_offset(6, 1) + row_offset(3, 0);
+    + row_offset(10, 0) + row_offset(6, 1) + row_offset(3, 0)
+    - (34'd1 << 32) + 34'd8192;
   localparam logic [33:0] OFFSET_RADIX_3 = OFFSET_RADIX_5 - row_offset(11, 0) + row_offset(11, 1)
                                            - row_offset(0, 1) + row_offset(0, 0);
 
-  function automatic logic [33:0] constant_products(input logic [17:0] x, input logic [17:0] y,
-                                                    input logic [17:0] z, input logic [17:0] w,
-                                                    input logic radix_3);
+  function automatic logic [18:0] butterfly_sum(input logic [20:0] e, input logic [17:0] x,
+                                                input logic [17:0] y, input logic [17:0] z,
+                                                input logic [17:0] w, input logic radix_3);
+    logic [20:0] ue;
     logic [17:0] ux;
     logic [17:0] uy;
     logic [17:0] uz;
@@ -363,6 +377,8 @@ module deprecoder_butterfly (
     logic [17:0] row_11;
     logic [17:0] row_7;
     logic [17:0] row_0;
+    logic [33:0] total;
+    ue     = {~e[20], e[19:0]};
     ux     = {~x[17], x[16:0]};
     uy     = {~y[17], y[16:0]};
     uz     = {~z[17], z[16:0]};
@@ -375,18 +391,18 @@ module deprecoder_butterfly (
     row_11 = radix_3 ? nz : uy;
     row_7  = radix_3 ? nz : ny;
     row_0  = radix_3 ? uz : nw;
-    return (34'(row_14) << 14) + (34'(nx) << 10) + (34'(ux) << 8) + (34'(nx) << 5) + (34'(nx) << 1)
-         + (34'(uy) << 13) + (34'(row_11) << 11) + (34'(ny) << 9) + (34'(row_7) << 7) + (34'(uy) << 5)
-         + (34'(ny) << 1) + (34'(nz) << 4) + (34'(nz) << 2) + 34'(row_0)
-         + (34'(uw) << 13) + (34'(uw) << 10) + (34'(nw) << 6) + (34'(uw) << 3)
-         + (radix_3 ? OFFSET_RADIX_3 : OFFSET_RADIX_5);
+    total  = (34'(ue) << 12)
+           + (34'(row_14) << 14) + (34'(nx) << 10) + (34'(ux) << 8) + (34'(nx) << 5) + (34'(nx) << 1)
+           + (34'(uy) << 13) + (34'(row_11) << 11) + (34'(ny) << 9) + (34'(row_7) << 7) + (34'(uy) << 5)
+           + (34'(ny) << 1) + (34'(nz) << 4) + (34'(nz) << 2) + 34'(row_0)
+           + (34'(uw) << 13) + (34'(uw) << 10) + (34'(nw) << 6) + (34'(uw) << 3)
+           + (radix_3 ? OFFSET_RADIX_3 : OFFSET_RADIX_5);
+    return total[32:14];
   endfunction
 
   logic               s2_valid;
-  logic signed [20:0] s2_exact_re;
-  logic signed [20:0] s2_exact_im;
-  logic [33:0]        s2_product_re;
-  logic [33:0]        s2_product_im;
+  logic signed [18:0] s2_b_re;
+  logic signed [18:0] s2_b_im;
   logic [1:0]         s2_scale;
   logic [2:0]         s2_slot;
   logic [2:0]         s2_lane;
@@ -400,50 +416,18 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s2_exact_re   <= s1_exact_re;
-    s2_exact_im   <= s1_exact_im;
-    s2_product_re <= constant_products(s1_x_re, s1_y_re, s1_z_re, s1_w_re, s1_radix_3);
-    s2_product_im <= constant_products(s1_x_im, s1_y_im, s1_z_im, s1_w_im, s1_radix_3);
-    s2_scale      <= s1_scale;
-    s2_slot       <= s1_slot;
-    s2_lane       <= s1_lane;
+    s2_b_re  <= butterfly_sum(s1_exact_re, s1_x_re, s1_y_re, s1_z_re, s1_w_re, s1_radix_3);
+    s2_b_im  <= butterfly_sum(s1_exact_im, s1_x_im, s1_y_im, s1_z_im, s1_w_im, s1_radix_3);
+    s2_scale <= s1_scale;
+    s2_slot  <= s1_slot;
+    s2_lane  <= s1_lane;
   end
 
-  // STAGE 3: BUTTERFLY SUM, rsu(., 14)
-  logic [33:0]        sum_re;
-  logic [33:0]        sum_im;
-  logic               s3_valid;
-  logic signed [18:0] s3_b_re;
-  logic signed [18:0] s3_b_im;
-  logic [1:0]         s3_scale;
-  logic [2:0]         s3_slot;
-  logic [2:0]         s3_lane;
-
-  assign sum_re = (34'(s2_exact_re) << 12) + s2_product_re + 34'd8192;
-  assign sum_im = (34'(s2_exact_im) << 12) + s2_product_im + 34'd8192;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s3_b_re   <= sum_re[32:14];
-    s3_b_im   <= sum_im[32:14];
-    s3_scale  <= s2_scale;
-    s3_slot   <= s2_slot;
-    s3_lane   <= s2_lane;
-  end
-
-  // STAGE 4: TWIDDLE PRODUCTS
-  // Each of the four real products takes eight Booth rows. A row is stored in offset binary (top bit
-  // inverted), so it needs no sign extension, and the offsets of all 16 rows of a component are one
-  // constant added in the next stage.
-  function automatic logic [34:0] booth_product(input logic signed [18:0] b, input logic [7:0] neg,
-                                                input logic [7:0] one, input logic [7:0] two);
+  // STAGE 3: ROTATED VALUE WITH ITS ROUNDING TERM
+  // Each of the four real products takes eight Booth rows, again in offset binary. The register keeps bits
+  // 15 and up of t + 2^(13 + s), and the rest of the shift follows.
+  function automatic logic [34:0] booth_rows(input logic signed [18:0] b, input logic [7:0] neg,
+                                             input logic [7:0] one, input logic [7:0] two);
     logic [34:0] total;
     logic [19:0] selected;
     logic [19:0] row;
@@ -458,79 +442,51 @@ module deprecoder_butterfly (
 
   localparam logic [34:0] ROW_OFFSETS = 35'(-(64'sd2 * (64'sd1 <<< 19) * 64'sd21845));
 
-  logic [7:0]  minus_im_neg;
-  logic        s4_valid;
-  logic [34:0] s4_re_by_re;
-  logic [34:0] s4_im_by_im;
-  logic [34:0] s4_re_by_im;
-  logic [34:0] s4_im_by_re;
-  logic [1:0]  s4_scale;
-  logic [2:0]  s4_slot;
-  logic [2:0]  s4_lane;
-
-  assign minus_im_neg = (im_one | im_two) & ~im_neg;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s4_re_by_re <= booth_product(s3_b_re, re_neg, re_one, re_two);
-    s4_im_by_im <= booth_product(s3_b_im, minus_im_neg, im_one, im_two);
-    s4_re_by_im <= booth_product(s3_b_re, im_neg, im_one, im_two);
-    s4_im_by_re <= booth_product(s3_b_im, re_neg, re_one, re_two);
-    s4_scale    <= s3_scale;
-    s4_slot     <= s3_slot;
-    s4_lane     <= s3_lane;
-  end
-
-  // STAGE 5: ROTATED VALUE WITH ITS ROUNDING TERM
-  // The register keeps bits 15 and up of t + 2^(13 + s), and the rest of the shift follows.
+  logic [7:0]         minus_im_neg;
   logic [34:0]        round_term;
   logic [34:0]        rotated_re;
   logic [34:0]        rotated_im;
-  logic               s5_valid;
-  logic signed [19:0] s5_rounded_re;
-  logic signed [19:0] s5_rounded_im;
-  logic [1:0]         s5_scale;
-  logic [2:0]         s5_slot;
-  logic [2:0]         s5_lane;
+  logic               s3_valid;
+  logic signed [19:0] s3_rounded_re;
+  logic signed [19:0] s3_rounded_im;
+  logic [1:0]         s3_scale;
+  logic [2:0]         s3_slot;
+  logic [2:0]         s3_lane;
 
   always_comb begin
-    round_term = ROW_OFFSETS + (35'd1 << (5'd13 + 5'(s4_scale)));
-    rotated_re = s4_re_by_re + s4_im_by_im + round_term;
-    rotated_im = s4_re_by_im + s4_im_by_re + round_term;
+    minus_im_neg = (im_one | im_two) & ~im_neg;
+    round_term   = ROW_OFFSETS + (35'd1 << (5'd13 + 5'(s2_scale)));
+    rotated_re   = booth_rows(s2_b_re, re_neg, re_one, re_two) + booth_rows(s2_b_im, minus_im_neg, im_one, im_two)
+                 + round_term;
+    rotated_im   = booth_rows(s2_b_re, im_neg, im_one, im_two) + booth_rows(s2_b_im, re_neg, re_one, re_two)
+                 + round_term;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s5_valid <= 1'b0;
+      s3_valid <= 1'b0;
     end else begin
-      s5_valid <= s4_valid;
+      s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s5_rounded_re <= rotated_re[34:15];
-    s5_rounded_im <= rotated_im[34:15];
-    s5_scale      <= s4_scale;
-    s5_slot       <= s4_slot;
-    s5_lane       <= s4_lane;
+    s3_rounded_re <= rotated_re[34:15];
+    s3_rounded_im <= rotated_im[34:15];
+    s3_scale      <= s2_scale;
+    s3_slot       <= s2_slot;
+    s3_lane       <= s2_lane;
   end
 
-  // STAGE 6: REST OF THE SHIFT AND SATURATION
+  // STAGE 4: REST OF THE SHIFT AND SATURATION
   logic signed [19:0] shifted_re;
   logic signed [19:0] shifted_im;
   logic signed [15:0] clipped_re;
   logic signed [15:0] clipped_im;
 
   always_comb begin
-    shifted_re = s5_rounded_re >>> (s5_scale - 2'd1);
-    shifted_im = s5_rounded_im >>> (s5_scale - 2'd1);
+    shifted_re = s3_rounded_re >>> (s3_scale - 2'd1);
+    shifted_im = s3_rounded_im >>> (s3_scale - 2'd1);
     if (shifted_re > 20'sd32767) begin
       clipped_re = 16'sd32767;
     end else if (shifted_re < -20'sd32767) begin
@@ -551,14 +507,14 @@ module deprecoder_butterfly (
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= s5_valid;
+      out_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     out_sample <= {clipped_im, clipped_re};
-    out_slot   <= s5_slot;
-    out_lane   <= s5_lane;
+    out_slot   <= s3_slot;
+    out_lane   <= s3_lane;
   end
 
 endmodule
