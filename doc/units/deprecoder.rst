@@ -53,37 +53,51 @@ Arithmetic
 The integer sums of the specification's loop are formed exactly and rounded at the same points, so the
 unit is bit-exact with the reference model.
 
-* Input: ``q = sat(rs(z, pre_shift), 32767)`` as magnitude plus half a step, shift, clamp and sign.
+* Input: ``q = sat(rs(z, pre_shift), 32767)``. A negative value gets a bias of half a step less one, so
+  the arithmetic shift rounds ties away from zero as the magnitude would. Shifts above 25 give 0 and are
+  clamped to 25.
 * Butterfly: ``b = rsu(sum, 14)``. Because ``ra`` is odd, ``T(M-k)`` is exactly the conjugate of
-  ``T(k)``, so inputs ``n`` and ``r-n`` enter as one sum and one difference. The terms in 16384 and
-  -8192 are shifts, and the five remaining constants (``T(M/3)`` and ``T(M/5)``, ``T(2M/5)``) are the
-  same for every ``M`` and are fixed shift-and-add products.
-* Rotation: ``t = b T`` with three products, ``T_re (b_re + b_im)``, ``b_im (T_re + T_im)`` and
-  ``b_re (T_im - T_re)``, each split at bit 8 of its twiddle operand. Then ``rsu(t, 14 + s_r)`` with
-  ``s_r`` = 1, 2, 2, 3 for radix 2, 3, 4, 5, and saturation to plus or minus 32767.
+  ``T(k)``, so inputs ``n`` and ``r-n`` enter as one sum and one difference. The sum is then
+  ``4096 e + 15582 x + 9630 y + 14189 z + 9159 w``. The exact part ``e`` holds ``a_0`` and the terms in
+  16384, 8192 and 4096. ``x`` and ``y`` carry the radix 5 sines and ``z`` the radix 3 sine. The radix 5
+  cosines 5063 and -13255 add up to -8192, so their products are written as
+  ``-4096 (s_A + s_B) + 9159 (s_A - s_B)`` and need one constant instead of two.
+* Rotation: ``t = b T`` as four real products. ``b`` fits 19 bits for every radix, and ``T(0)`` passes
+  it through exactly, so the last stage needs no bypass.
+* Output: ``rsu(t, 14 + s_r)`` with ``s_r`` = 1, 2, 2, 3 for radix 2, 3, 4, 5, and saturation to plus or
+  minus 32767.
+
+Every constant product is a sum of shifted rows (15582 and 9159 take five, 9630 and 14189 six), and every
+twiddle product takes eight radix-4 Booth rows. A row is kept in offset binary, with its top bit
+inverted, so no row is sign-extended, and the offsets of all rows go into one constant with the rounding
+term. Radix 3 never uses ``x``, ``y`` and ``w``, so ``z`` takes over their rows at shifts 14, 11, 7
+and 0 and keeps two rows of its own. The constant then depends on whether the stage is radix 3.
 
 =================== =========================================================
 Stage               Work
 =================== =========================================================
 hold                operand set of one butterfly, output index ``m``
-1                   exact part, product operands for ``m``
-2                   constant products
-3                   ``b``
-4                   ``b_re + b_im``
-5                   partial twiddle products
-6                   ``t``
-7                   rounding and saturation, then written into its word slot
+1                   ``e`` and the row operands for ``m``
+2                   ``b``, one sum of 19 rows per component
+3                   ``t + 2^(13 + s_r)`` from bit 15 up, one sum of 16 rows
+4                   rest of the shift and saturation, then written into its word slot
 =================== =========================================================
 
 Twiddle table
 -------------
 
-One quarter-wave cosine table covers all twelve sizes: ``C(j) = ra(16384 cos(2 pi j / M))`` for
-``j = 0 .. M/4``, which is 285 entries of 15 bits. ``T(k)`` is read as ``C(j)`` and ``C(M/4 - j)`` with
-``k = q M/4 + j`` and rotated by the quadrant ``q``. The lookup takes four cycles and starts from the
-hold stage. ``rtl/deprecoder/gen_twiddles.py`` writes ``deprecoder_twiddle_rom.sv``, and the unit bench
-checks that the committed file matches it. The table and the per-size plan in ``deprecoder_params``
-give the same ``T(k)`` as the reference for every ``k`` and ``M``.
+One eighth-wave table covers all twelve sizes: ``C(j) = ra(16384 cos(2 pi j / M))`` and
+``S(j) = ra(16384 sin(2 pi j / M))`` for ``j = 0 .. M/8``, which is 146 pairs of 15 and 14 bits.
+With ``k = q M/4 + j``, ``T(k)`` is read at ``j``, or at ``M/4 - j`` with the pair swapped when
+``2 j > M/4``, and then rotated by the quadrant ``q``. The rotation only swaps the two values and sets
+signs, and a Booth digit changes sign without a carry, so the twiddle leaves the unit as Booth digits
+formed straight from the table.
+
+The lookup takes three cycles, one more than the butterfly needs for ``b``, so it starts from the index
+of the next output. ``rtl/deprecoder/gen_twiddles.py`` writes ``deprecoder_twiddle_rom.sv`` and fails
+unless the folded lookup gives the reference ``T(k)`` for every ``k`` and ``M``. The unit bench checks
+that the committed file matches the generator, and ``deprecoder_params`` holds the first entry of each
+size.
 
 Memory access
 -------------
@@ -114,21 +128,23 @@ M      fill         compute,     compute,     drain,       drain,       port
                     port every   port every   port every   port every   uses
                     cycle        2nd cycle    cycle        2nd cycle
 ====== ============ ============ ============ ============ ============ ======
-12     12           55           55           12           12           4
-48     48           188          188          48           48           25
-96     96           525          545          96           143          150
-120    120          583          606          120          179          216
-180    180          870          912          180          272          355
-192    192          1,028        1,093        192          288          367
+12     12           49           49           12           12           4
+48     48           179          179          48           48           25
+60     60           232          238          60           62           70
+96     96           507          527          96           143          150
+120    120          570          588          120          179          216
+144    144          729          770          144          215          260
+180    180          841          882          180          272          355
+192    192          992          1,051        192          288          367
 ====== ============ ============ ============ ============ ============ ======
 
 In the block the fill is paced by the antenna stream (two beats per resource element, 384 cycles for
 ``M = 192``) and the drain by rate recovery, which accumulates the two LLRs of an output in about four
-cycles and shares the port with the drain reads. A 16-PRB symbol then takes about 384 + 1,030 + 770,
-or 2,200 cycles.
+cycles and shares the port with the drain reads. A 16-PRB symbol then takes about 384 + 1,000 + 770,
+or 2,150 cycles.
 
 * 16 PRBs and 2 data symbols (``E`` = 768, the largest 16-PRB job with ``A`` = 500 in one block):
-  about 4,400 cycles, just within the 4,600 of the decode ahead.
+  about 4,300 cycles, within the 4,600 of the decode ahead.
 * 16 PRBs and 12 data symbols: about 26,000 cycles, some 21,000 over. The antenna stream alone needs
   4,608 cycles for this job and rate recovery about 9,200 port cycles, so no inverse DFT can bring it
   within 4,600. Reaching the input rate would need storage for a second symbol (so the fill overlaps
@@ -138,14 +154,28 @@ or 2,200 cycles.
 Size and timing
 ---------------
 
-Yosys with ABC, mapped to the LVT slow-corner Liberty of the kit, gives about 31,000 cells and 3,550
-flops. The butterfly with its twiddle table is about 16,000 cells, the word slots about 11,200 (1,536
-bits of words with their write and read multiplexers), the input scaling about 1,000. Four slots
-instead of six save about 3,100 cells and cost 22% (``M`` = 192) to 51% (``M`` = 144) more compute
-cycles. On that netlist, after OpenROAD's gain buffering and with ideal clocks and no placement, the slow
-corner misses 1.111 ns by up to 32 ps, and OpenROAD's repair meets it by upsizing eight cells. The
-tightest paths are the choice of the missing word and its slot, then the partial twiddle products.
-These figures come before placement and with LVT cells only, so the margin is thin.
+``scripts/unit_synth.sh`` (Yosys and ABC on the slow-corner cells of the kit, ideal wires) gives the
+following counts. The butterfly row includes its twiddle unit, and the twiddle row its table.
+
+======================== ======= ======
+Module                   Cells   Flops
+======================== ======= ======
+``deprecoder``           28,720  2,949
+``deprecoder_butterfly`` 12,415  640
+``deprecoder_twiddle``   1,157   88
+``deprecoder_cache``     12,016  1,624
+``deprecoder_scale``     1,049   103
+``deprecoder_params``    82      0
+======================== ======= ======
+
+The word slots are the largest part: 1,536 bits of words, each with a three-way input multiplexer,
+and the read and write-back multiplexers. Five slots instead of six would save 256 of these bits but
+cost 5% to 10% more cycles per symbol for ``M`` from 60 to 192, so six are kept.
+
+The script's worst slack is -501 ps in the butterfly, on the carry chain of the 16-row rotation sum,
+because ABC maps carry-propagate adders as ripple chains at the 1.111 ns target. In the whole unit the
+slot write enables reach a fanout of several hundred, and the script does not buffer them, so its worst
+figure there (-1,561 ps) measures those nets. Neither figure leaves the margin that placement needs.
 
 Verification
 ------------
