@@ -258,11 +258,20 @@ module deprecoder_cache #(
   assign planner_idle = (miss_state == MISS_IDLE);
   assign direct_gnt   = planner_idle && direct_req && sto_gnt;
 
+  logic [255:0] victim_word;
+
+  always_comb begin
+    victim_word = 256'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      victim_word = victim_word | (data[256*s +: 256] & {256{victim == 3'(s)}});
+    end
+  end
+
   always_comb begin
     sto_req   = direct_req;
     sto_we    = 1'b0;
     sto_addr  = direct_addr;
-    sto_wdata = data[256*victim +: 256];
+    sto_wdata = victim_word;
     case (miss_state)
       MISS_WRITE,
       MISS_CLEAN: begin
@@ -327,17 +336,37 @@ module deprecoder_cache #(
 
   // Slots and lanes are written through decoded loops, not variable part-selects. Yosys writes such a select
   // back as one with a negative offset, which Verilator reads as out of range, and the mutation runs simulate that.
+  // The three sources of a lane are selected one-hot, a sample write ahead of a load.
+  logic [SLOTS-1:0]      load_slot;
+  logic [SLOTS-1:0][7:0] write_lane_enable;
+  logic [SLOTS-1:0][7:0] hold_lane;
+  logic [SLOTS*256-1:0]  data_next;
+
+  // The slot to load is decoded a cycle early, so each slot's 256 loads hang on one flop.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (miss_state == MISS_LOAD && victim == 3'(s)) begin
-        data[256*s +: 256] <= sto_rdata;
-      end
-      for (int l = 0; l < 8; l++) begin
-        if (write_en && write_slot == 3'(s) && write_lane == 3'(l)) begin
-          data[256*s + 32*l +: 32] <= write_sample;
-        end
+    if (rst) begin
+      load_slot <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        load_slot[s] <= (miss_state == MISS_READ) && !need_claim && sto_gnt && (victim == 3'(s));
       end
     end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        write_lane_enable[s][l] = write_en && (write_slot == 3'(s)) && (write_lane == 3'(l));
+        hold_lane[s][l]         = !write_lane_enable[s][l] && !load_slot[s];
+        data_next[256*s + 32*l +: 32] = (write_sample & {32{write_lane_enable[s][l]}})
+                                      | (sto_rdata[32*l +: 32] & {32{load_slot[s] && !write_lane_enable[s][l]}})
+                                      | (data[256*s + 32*l +: 32] & {32{hold_lane[s][l]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data <= data_next;
   end
 
   // OUTSTANDING WRITES
@@ -365,6 +394,15 @@ module deprecoder_cache #(
   end
 
   // SAMPLE READ
-  assign read_sample = data[256*read_slot + 32*read_lane +: 32];
+  // Slot and lane are decoded one-hot and the samples combined by AND and OR, which maps to far fewer
+  // cells than a multiplexer tree.
+  always_comb begin
+    read_sample = 32'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        read_sample = read_sample | (data[256*s + 32*l +: 32] & {32{read_slot == 3'(s) && read_lane == 3'(l)}});
+      end
+    end
+  end
 
 endmodule
