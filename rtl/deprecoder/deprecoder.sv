@@ -475,7 +475,12 @@ module deprecoder (
     end
   end
 
-  assign read_result = read_direct ? sto_rdata[32*read_word_lane +: 32] : read_held;
+  always_comb begin
+    read_result = read_held & {32{!read_direct}};
+    for (int l = 0; l < 8; l++) begin
+      read_result = read_result | (sto_rdata[32*l +: 32] & {32{read_direct && read_word_lane == 3'(l)}});
+    end
+  end
 
   // OUTPUT QUEUE
   // Three entries let the drain issue a read every cycle without looking at x_ready.
@@ -489,7 +494,14 @@ module deprecoder (
   assign drain_room = ({1'b0, queue_count} + {2'b0, read_valid}) <= 3'd2;
   assign queue_pop  = x_valid && x_ready;
   assign x_valid    = (queue_count != 2'd0);
-  assign queue_out  = queue[queue_head];
+
+  always_comb begin
+    queue_out = 33'd0;
+    for (int e = 0; e < 3; e++) begin
+      queue_out = queue_out | (queue[e] & {33{queue_head == 2'(e)}});
+    end
+  end
+
   assign x_re       = queue_out[15:0];
   assign x_im       = queue_out[31:16];
   assign x_last     = queue_out[32];

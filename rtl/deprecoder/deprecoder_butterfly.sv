@@ -142,152 +142,125 @@ module deprecoder_butterfly (
   // EXACT PART AND PRODUCT OPERANDS
   // The sum before rsu(., 14) is exact = 4096 e + 15582 x + 9630 y + 14189 z + 9159 w. The radix 5 cosines
   // 5063 and -13255 add up to -8192, so their two products become -4096 (sA + sB) in e and one product
-  // 9159 (sA - sB) in w. Radix 2 and 4 outputs and every m = 0 output have e alone.
-  logic signed [20:0] exact_re;
-  logic signed [20:0] exact_im;
-  logic signed [20:0] extra_1_re;
-  logic signed [20:0] extra_1_im;
-  logic signed [20:0] extra_2_re;
-  logic signed [20:0] extra_2_im;
-  logic signed [17:0] cos_diff_re;
-  logic signed [17:0] cos_diff_im;
-  logic signed [17:0] x_re;
-  logic signed [17:0] x_im;
-  logic signed [17:0] y_re;
-  logic signed [17:0] y_im;
-  logic signed [17:0] z_re;
-  logic signed [17:0] z_im;
-  logic signed [17:0] w_re;
-  logic signed [17:0] w_im;
+  // 9159 (sA - sB) in w. Radix 2 and 4 outputs and every m = 0 output have e alone. Nothing is negated
+  // here: a negative term is inverted and its missing one (or, for a product operand, its missing
+  // constant) is added in the sums. Index 0 is the real part and 1 the imaginary part, and the real part
+  // of j v is -Im v.
+  logic signed [15:0] a0_part [2];
+  logic signed [16:0] sum_a_part [2];
+  logic signed [16:0] diff_a_part [2];
+  logic signed [16:0] sum_b_part [2];
+  logic signed [16:0] diff_b_part [2];
+  logic signed [17:0] cos_diff_part [2];
+  logic signed [20:0] term_1 [2];
+  logic signed [20:0] term_2 [2];
+  logic               term_1_negate [2];
+  logic               term_2_negate [2];
+  logic signed [16:0] x_source [2];
+  logic signed [16:0] y_source [2];
+  logic signed [16:0] z_source [2];
+  logic signed [17:0] w_source [2];
+  logic               x_negate [2];
+  logic               y_negate [2];
+  logic               z_negate [2];
+  logic               w_negate [2];
+  logic signed [20:0] exact [2];
+  logic signed [17:0] x_value [2];
+  logic signed [17:0] y_value [2];
+  logic signed [17:0] z_value [2];
+  logic signed [17:0] w_value [2];
+  logic               j_negate;
 
-  assign cos_diff_re = 18'(sum_a_re) - 18'(sum_b_re);
-  assign cos_diff_im = 18'(sum_a_im) - 18'(sum_b_im);
+  assign a0_part[0]     = a0_re;
+  assign a0_part[1]     = a0_im;
+  assign sum_a_part[0]  = sum_a_re;
+  assign sum_a_part[1]  = sum_a_im;
+  assign diff_a_part[0] = diff_a_re;
+  assign diff_a_part[1] = diff_a_im;
+  assign sum_b_part[0]  = sum_b_re;
+  assign sum_b_part[1]  = sum_b_im;
+  assign diff_b_part[0] = diff_b_re;
+  assign diff_b_part[1] = diff_b_im;
 
   always_comb begin
-    extra_1_re = 21'sd0;
-    extra_1_im = 21'sd0;
-    extra_2_re = 21'sd0;
-    extra_2_im = 21'sd0;
-    x_re       = 18'sd0;
-    x_im       = 18'sd0;
-    y_re       = 18'sd0;
-    y_im       = 18'sd0;
-    z_re       = 18'sd0;
-    z_im       = 18'sd0;
-    w_re       = 18'sd0;
-    w_im       = 18'sd0;
-    case (radix)
-      3'd2: begin
-        extra_1_re = output_index[0] ? -(21'(sum_a_re) <<< 2) : 21'(sum_a_re) <<< 2;
-        extra_1_im = output_index[0] ? -(21'(sum_a_im) <<< 2) : 21'(sum_a_im) <<< 2;
-      end
-      3'd3: begin
-        if (output_index == 3'd0) begin
-          extra_1_re = 21'(sum_a_re) <<< 2;
-          extra_1_im = 21'(sum_a_im) <<< 2;
-        end else begin
-          extra_1_re = -(21'(sum_a_re) <<< 1);
-          extra_1_im = -(21'(sum_a_im) <<< 1);
+    for (int c = 0; c < 2; c++) begin
+      j_negate         = (c == 0);
+      cos_diff_part[c] = 18'(sum_a_part[c]) - 18'(sum_b_part[c]);
+      term_1[c]        = 21'(sum_a_part[c]) <<< 2;
+      term_2[c]        = 21'sd0;
+      term_1_negate[c] = 1'b0;
+      term_2_negate[c] = 1'b0;
+      x_source[c]      = 17'sd0;
+      y_source[c]      = 17'sd0;
+      z_source[c]      = 17'sd0;
+      w_source[c]      = 18'sd0;
+      x_negate[c]      = 1'b0;
+      y_negate[c]      = 1'b0;
+      z_negate[c]      = 1'b0;
+      w_negate[c]      = 1'b0;
+      case (radix)
+        3'd2: begin
+          term_1_negate[c] = output_index[0];
         end
-        // j (a1 - a2) for m = 1, its negative for m = 2
-        if (output_index == 3'd1) begin
-          z_re = -18'(diff_a_im);
-          z_im = 18'(diff_a_re);
-        end else if (output_index == 3'd2) begin
-          z_re = 18'(diff_a_im);
-          z_im = -18'(diff_a_re);
+        3'd3: begin
+          if (output_index != 3'd0) begin
+            term_1[c]        = 21'(sum_a_part[c]) <<< 1;
+            term_1_negate[c] = 1'b1;
+            z_source[c]      = diff_a_part[1-c];
+            z_negate[c]      = j_negate ^ (output_index == 3'd2);
+          end
         end
-      end
-      3'd4: begin
-        extra_2_re = output_index[0] ? -(21'(sum_b_re) <<< 2) : 21'(sum_b_re) <<< 2;
-        extra_2_im = output_index[0] ? -(21'(sum_b_im) <<< 2) : 21'(sum_b_im) <<< 2;
-        case (output_index[1:0])
-          2'd0: begin
-            extra_1_re = 21'(sum_a_re) <<< 2;
-            extra_1_im = 21'(sum_a_im) <<< 2;
+        3'd4: begin
+          term_2[c]        = 21'(sum_b_part[c]) <<< 2;
+          term_2_negate[c] = output_index[0];
+          term_1_negate[c] = output_index[1];
+          if (output_index[0]) begin
+            term_1[c]        = 21'(diff_a_part[1-c]) <<< 2;
+            term_1_negate[c] = j_negate ^ output_index[1];
           end
-          2'd1: begin
-            extra_1_re = -(21'(diff_a_im) <<< 2);
-            extra_1_im = 21'(diff_a_re) <<< 2;
-          end
-          2'd2: begin
-            extra_1_re = -(21'(sum_a_re) <<< 2);
-            extra_1_im = -(21'(sum_a_im) <<< 2);
-          end
-          default: begin
-            extra_1_re = 21'(diff_a_im) <<< 2;
-            extra_1_im = -(21'(diff_a_re) <<< 2);
-          end
-        endcase
-      end
-      3'd5: begin
-        if (output_index == 3'd0) begin
-          extra_1_re = 21'(sum_a_re) <<< 2;
-          extra_1_im = 21'(sum_a_im) <<< 2;
-          extra_2_re = 21'(sum_b_re) <<< 2;
-          extra_2_im = 21'(sum_b_im) <<< 2;
-        end else begin
-          extra_1_re = -21'(sum_a_re);
-          extra_1_im = -21'(sum_a_im);
-          extra_2_re = -21'(sum_b_re);
-          extra_2_im = -21'(sum_b_im);
         end
-        case (output_index)
-          3'd1: begin
-            w_re = cos_diff_re;
-            w_im = cos_diff_im;
-            x_re = -18'(diff_a_im);
-            x_im = 18'(diff_a_re);
-            y_re = -18'(diff_b_im);
-            y_im = 18'(diff_b_re);
+        3'd5: begin
+          term_2[c] = 21'(sum_b_part[c]) <<< 2;
+          if (output_index != 3'd0) begin
+            term_1[c]        = 21'(sum_a_part[c]);
+            term_2[c]        = 21'(sum_b_part[c]);
+            term_1_negate[c] = 1'b1;
+            term_2_negate[c] = 1'b1;
+            w_source[c]      = cos_diff_part[c];
+            w_negate[c]      = (output_index == 3'd2) || (output_index == 3'd3);
+            if (output_index == 3'd1 || output_index == 3'd4) begin
+              x_source[c] = diff_a_part[1-c];
+              y_source[c] = diff_b_part[1-c];
+              x_negate[c] = j_negate ^ (output_index == 3'd4);
+              y_negate[c] = j_negate ^ (output_index == 3'd4);
+            end else begin
+              x_source[c] = diff_b_part[1-c];
+              y_source[c] = diff_a_part[1-c];
+              x_negate[c] = j_negate ^ (output_index == 3'd2);
+              y_negate[c] = j_negate ^ (output_index == 3'd3);
+            end
           end
-          3'd2: begin
-            w_re = -cos_diff_re;
-            w_im = -cos_diff_im;
-            x_re = 18'(diff_b_im);
-            x_im = -18'(diff_b_re);
-            y_re = -18'(diff_a_im);
-            y_im = 18'(diff_a_re);
-          end
-          3'd3: begin
-            w_re = -cos_diff_re;
-            w_im = -cos_diff_im;
-            x_re = -18'(diff_b_im);
-            x_im = 18'(diff_b_re);
-            y_re = 18'(diff_a_im);
-            y_im = -18'(diff_a_re);
-          end
-          3'd4: begin
-            w_re = cos_diff_re;
-            w_im = cos_diff_im;
-            x_re = 18'(diff_a_im);
-            x_im = -18'(diff_a_re);
-            y_re = 18'(diff_b_im);
-            y_im = -18'(diff_b_re);
-          end
-          default: begin
-          end
-        endcase
-      end
-      default: begin
-      end
-    endcase
-    exact_re = (21'(a0_re) <<< 2) + extra_1_re + extra_2_re;
-    exact_im = (21'(a0_im) <<< 2) + extra_1_im + extra_2_im;
+        end
+        default: begin
+        end
+      endcase
+      exact[c]   = (21'(a0_part[c]) <<< 2) + (term_1[c] ^ {21{term_1_negate[c]}}) + 21'(term_1_negate[c])
+                 + (term_2[c] ^ {21{term_2_negate[c]}}) + 21'(term_2_negate[c]);
+      x_value[c] = 18'(x_source[c]) ^ {18{x_negate[c]}};
+      y_value[c] = 18'(y_source[c]) ^ {18{y_negate[c]}};
+      z_value[c] = 18'(z_source[c]) ^ {18{z_negate[c]}};
+      w_value[c] = w_source[c] ^ {18{w_negate[c]}};
+    end
   end
 
   // STAGE 1
   logic               s1_valid;
-  logic signed [20:0] s1_exact_re;
-  logic signed [20:0] s1_exact_im;
-  logic signed [17:0] s1_x_re;
-  logic signed [17:0] s1_x_im;
-  logic signed [17:0] s1_y_re;
-  logic signed [17:0] s1_y_im;
-  logic signed [17:0] s1_z_re;
-  logic signed [17:0] s1_z_im;
-  logic signed [17:0] s1_w_re;
-  logic signed [17:0] s1_w_im;
+  logic signed [20:0] s1_exact [2];
+  logic signed [17:0] s1_x [2];
+  logic signed [17:0] s1_y [2];
+  logic signed [17:0] s1_z [2];
+  logic signed [17:0] s1_w [2];
+  logic [3:0]         s1_negate [2];                // x, y, z, w
   logic [1:0]         s1_scale;
   logic               s1_radix_3;
   logic [2:0]         s1_slot;
@@ -302,19 +275,17 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s1_exact_re <= exact_re;
-    s1_exact_im <= exact_im;
-    s1_x_re     <= x_re;
-    s1_x_im     <= x_im;
-    s1_y_re     <= y_re;
-    s1_y_im     <= y_im;
-    s1_z_re     <= z_re;
-    s1_z_im     <= z_im;
-    s1_w_re     <= w_re;
-    s1_w_im     <= w_im;
-    s1_radix_3  <= (radix == 3'd3);
-    s1_slot     <= slot[output_index];
-    s1_lane     <= lane[output_index];
+    for (int c = 0; c < 2; c++) begin
+      s1_exact[c]  <= exact[c];
+      s1_x[c]      <= x_value[c];
+      s1_y[c]      <= y_value[c];
+      s1_z[c]      <= z_value[c];
+      s1_w[c]      <= w_value[c];
+      s1_negate[c] <= {w_negate[c], z_negate[c], y_negate[c], x_negate[c]};
+    end
+    s1_radix_3 <= (radix == 3'd3);
+    s1_slot    <= slot[output_index];
+    s1_lane    <= lane[output_index];
     case (radix)
       3'd2: s1_scale <= 2'd1;
       3'd5: s1_scale <= 2'd3;
@@ -363,7 +334,8 @@ module deprecoder_butterfly (
 
   function automatic logic [18:0] butterfly_sum(input logic [20:0] e, input logic [17:0] x,
                                                 input logic [17:0] y, input logic [17:0] z,
-                                                input logic [17:0] w, input logic radix_3);
+                                                input logic [17:0] w, input logic [3:0] negate,
+                                                input logic radix_3);
     logic [20:0] ue;
     logic [17:0] ux;
     logic [17:0] uy;
@@ -396,6 +368,8 @@ module deprecoder_butterfly (
            + (34'(uy) << 13) + (34'(row_11) << 11) + (34'(ny) << 9) + (34'(row_7) << 7) + (34'(uy) << 5)
            + (34'(ny) << 1) + (34'(nz) << 4) + (34'(nz) << 2) + 34'(row_0)
            + (34'(uw) << 13) + (34'(uw) << 10) + (34'(nw) << 6) + (34'(uw) << 3)
+           + (negate[0] ? 34'd15582 : 34'd0) + (negate[1] ? 34'd9630 : 34'd0)
+           + (negate[2] ? 34'd14189 : 34'd0) + (negate[3] ? 34'd9159 : 34'd0)
            + (radix_3 ? OFFSET_RADIX_3 : OFFSET_RADIX_5);
     return total[32:14];
   endfunction
@@ -416,8 +390,8 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s2_b_re  <= butterfly_sum(s1_exact_re, s1_x_re, s1_y_re, s1_z_re, s1_w_re, s1_radix_3);
-    s2_b_im  <= butterfly_sum(s1_exact_im, s1_x_im, s1_y_im, s1_z_im, s1_w_im, s1_radix_3);
+    s2_b_re  <= butterfly_sum(s1_exact[0], s1_x[0], s1_y[0], s1_z[0], s1_w[0], s1_negate[0], s1_radix_3);
+    s2_b_im  <= butterfly_sum(s1_exact[1], s1_x[1], s1_y[1], s1_z[1], s1_w[1], s1_negate[1], s1_radix_3);
     s2_scale <= s1_scale;
     s2_slot  <= s1_slot;
     s2_lane  <= s1_lane;
