@@ -71,7 +71,9 @@ Every constant product is a sum of shifted rows (15582 and 9159 take five, 9630 
 twiddle product takes eight radix-4 Booth rows. A row is kept in offset binary, with its top bit
 inverted, so no row is sign-extended, and the offsets of all rows go into one constant with the rounding
 term. Radix 3 never uses ``x``, ``y`` and ``w``, so ``z`` takes over their rows at shifts 14, 11, 7
-and 0 and keeps two rows of its own. The constant then depends on whether the stage is radix 3.
+and 0 and keeps two rows of its own. The constant then depends on whether the stage is radix 3. No
+operand is negated before the sums. A negative term of ``e`` is inverted and its missing one added,
+and an inverted product operand brings its own constant (``-v C = C (not v) + C``) into the sum.
 
 =================== =========================================================
 Stage               Work
@@ -86,18 +88,20 @@ hold                operand set of one butterfly, output index ``m``
 Twiddle table
 -------------
 
-One eighth-wave table covers all twelve sizes: ``C(j) = ra(16384 cos(2 pi j / M))`` and
-``S(j) = ra(16384 sin(2 pi j / M))`` for ``j = 0 .. M/8``, which is 146 pairs of 15 and 14 bits.
-With ``k = q M/4 + j``, ``T(k)`` is read at ``j``, or at ``M/4 - j`` with the pair swapped when
-``2 j > M/4``, and then rotated by the quadrant ``q``. The rotation only swaps the two values and sets
-signs, and a Booth digit changes sign without a carry, so the twiddle leaves the unit as Booth digits
-formed straight from the table.
+One eighth-wave table serves all twelve sizes. It holds ``C(j) = ra(16384 cos(2 pi j / G))`` and
+``S(j) = ra(16384 sin(2 pi j / G))`` for ``j = 0 .. G/8`` and ``G`` = 192, 144, 108, 120 and 180, which
+is 97 pairs of 15 and 14 bits. A size ``M`` reads the table of the ``G`` that it divides (192 for 12, 24,
+48 and 96, 144 for 36 and 72, 120 for 60), and ``deprecoder_params`` gives its twiddle strides in units
+of that table, so the index ``k`` arrives already scaled by ``G/M``. With ``k = q G/4 + j``, ``T(k)`` is
+read at ``j``, or at ``G/4 - j`` with the pair swapped when ``2 j > G/4``, and then rotated by the
+quadrant ``q``. The rotation only swaps the two values and sets signs, and a Booth digit changes sign
+without a carry, so the twiddle leaves the unit as Booth digits formed straight from the table.
 
 The lookup takes three cycles, one more than the butterfly needs for ``b``, so it starts from the index
 of the next output. ``rtl/deprecoder/gen_twiddles.py`` writes ``deprecoder_twiddle_rom.sv`` and fails
-unless the folded lookup gives the reference ``T(k)`` for every ``k`` and ``M``. The unit bench checks
-that the committed file matches the generator, and ``deprecoder_params`` holds the first entry of each
-size.
+unless the scaled and folded lookup gives the reference ``T(k)`` for every ``k`` and ``M``. The unit
+bench checks that the committed file matches the generator, and ``deprecoder_params`` holds the first
+entry of each table.
 
 Memory access
 -------------
