@@ -27,7 +27,7 @@ module deprecoder_butterfly (
   logic [2:0]       radix;
   logic [7:0]       step;
   logic [2:0]       output_index;
-  logic [7:0]       twiddle_index;
+  logic [7:0]       twiddle_ahead;    // twiddle index of the next output of this butterfly
   logic             last_output;
 
   assign last_output = (output_index == radix - 3'd1);
@@ -43,29 +43,21 @@ module deprecoder_butterfly (
     end
   end
 
-  // The twiddle lookup takes one cycle more than the butterfly sum, so it starts from the next index.
-  logic [7:0] next_twiddle_index;
-
-  always_comb begin
-    next_twiddle_index = twiddle_index;
-    if (in_valid && in_ready) begin
-      next_twiddle_index = 8'd0;
-    end else if (held) begin
-      next_twiddle_index = twiddle_index + step;
-    end
-  end
-
+  // The twiddle lookup takes one cycle more than the butterfly sum, so it starts from the index of the
+  // next output. Output 0 of every butterfly has T(0), which the twiddle unit puts in place of its lookup,
+  // so a new butterfly never has to reach the lookup in the cycle it is taken.
   always_ff @(posedge clk) begin
     if (in_valid && in_ready) begin
-      slot         <= in_slot;
-      lane         <= in_lane;
-      radix        <= in_radix;
-      step         <= in_twiddle_step;
-      output_index <= 3'd0;
+      slot          <= in_slot;
+      lane          <= in_lane;
+      radix         <= in_radix;
+      step          <= in_twiddle_step;
+      output_index  <= 3'd0;
+      twiddle_ahead <= in_twiddle_step;
     end else if (held) begin
-      output_index <= output_index + 3'd1;
+      output_index  <= output_index + 3'd1;
+      twiddle_ahead <= twiddle_ahead + step;
     end
-    twiddle_index <= next_twiddle_index;
   end
 
   // PAIRS
@@ -263,6 +255,7 @@ module deprecoder_butterfly (
   logic [3:0]         s1_negate [2];                // x, y, z, w
   logic [1:0]         s1_scale;
   logic               s1_radix_3;
+  logic               s1_first;
   logic [2:0]         s1_slot;
   logic [2:0]         s1_lane;
 
@@ -284,6 +277,7 @@ module deprecoder_butterfly (
       s1_negate[c] <= {w_negate[c], z_negate[c], y_negate[c], x_negate[c]};
     end
     s1_radix_3 <= (radix == 3'd3);
+    s1_first   <= (output_index == 3'd0);
     s1_slot    <= slot[output_index];
     s1_lane    <= lane[output_index];
     case (radix)
@@ -303,7 +297,8 @@ module deprecoder_butterfly (
 
   deprecoder_twiddle u_twiddle (
     .clk      (clk),
-    .index    (next_twiddle_index),
+    .index    (twiddle_ahead),
+    .first    (s1_first),
     .quarter  (quarter),
     .rom_base (rom_base),
     .re_neg   (re_neg),

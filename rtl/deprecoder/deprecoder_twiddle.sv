@@ -5,6 +5,7 @@ module deprecoder_twiddle (
   input  logic [7:0]  index,
   input  logic [5:0]  quarter,
   input  logic [7:0]  rom_base,
+  input  logic        first,          // the digits go to output 0 of a butterfly, which takes T(0)
 
   // digit k of each part is (one - or two) times 4^k, negated when neg is set
   output logic [7:0]  re_neg,
@@ -105,9 +106,15 @@ module deprecoder_twiddle (
     value_im    = take_sin_re ? {1'b0, cos_value} : {2'b0, sin_value};
   end
 
+  // T(0) = 16384 is the single digit 1 at 4^7.
   always_ff @(posedge clk) begin
-    {re_neg, re_one, re_two} <= booth_digits(value_re, negate_re);
-    {im_neg, im_one, im_two} <= booth_digits(value_im, negate_im);
+    if (first) begin
+      {re_neg, re_one, re_two} <= {8'd0, 8'b1000_0000, 8'd0};
+      {im_neg, im_one, im_two} <= 24'd0;
+    end else begin
+      {re_neg, re_one, re_two} <= booth_digits(value_re, negate_re);
+      {im_neg, im_one, im_two} <= booth_digits(value_im, negate_im);
+    end
   end
 
 endmodule
