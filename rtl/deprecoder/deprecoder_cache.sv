@@ -140,41 +140,61 @@ module deprecoder_cache #(
   logic             prefetch_found;
   logic [2:0]       prefetch_next;
 
+  // {found, index} of the first candidate at or after start, wrapping round.
+  function automatic logic [3:0] round_robin(input logic [SLOTS-1:0] candidates, input logic [2:0] start);
+    logic       later;
+    logic [2:0] first_later;
+    logic [2:0] first_any;
+    later       = 1'b0;
+    first_later = 3'd0;
+    first_any   = 3'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (candidates[s]) begin
+        first_any = 3'(s);
+        if (3'(s) >= start) begin
+          later       = 1'b1;
+          first_later = 3'(s);
+        end
+      end
+    end
+    return {|candidates, later ? first_later : first_any};
+  endfunction
+
+  logic [SLOTS-1:0] empty;
+  logic [3:0]       idle_choice;
+  logic [3:0]       spare_choice;
+  logic [3:0]       prefetch_choice;
+  logic [2:0]       first_empty;
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       idle[s]           = !needed[s] && pending[s] == 5'd0;
       spare[s]          = idle[s] && !wanted[s];
       prefetch_spare[s] = spare[s] && !(valid[s] && dirty[s]);
+      empty[s]          = !valid[s] && pending[s] == 5'd0;
     end
-    victim_found   = 1'b0;
-    victim_next    = 3'd0;
-    victim_dirty   = 1'b0;
-    prefetch_found = 1'b0;
-    prefetch_next  = 3'd0;
-    for (int o = SLOTS - 1; o >= 0; o--) begin
-      if (idle[(32'(replace_pointer) + o) % SLOTS]) begin
-        victim_found = 1'b1;
-        victim_next  = 3'((32'(replace_pointer) + o) % SLOTS);
-        victim_dirty = valid[(32'(replace_pointer) + o) % SLOTS] && dirty[(32'(replace_pointer) + o) % SLOTS];
-      end
-    end
-    for (int o = SLOTS - 1; o >= 0; o--) begin
-      if (spare[(32'(replace_pointer) + o) % SLOTS]) begin
-        victim_next  = 3'((32'(replace_pointer) + o) % SLOTS);
-        victim_dirty = valid[(32'(replace_pointer) + o) % SLOTS] && dirty[(32'(replace_pointer) + o) % SLOTS];
-      end
-      if (prefetch_spare[(32'(replace_pointer) + o) % SLOTS]) begin
-        prefetch_found = 1'b1;
-        prefetch_next  = 3'((32'(replace_pointer) + o) % SLOTS);
-      end
-    end
+    idle_choice     = round_robin(idle, replace_pointer);
+    spare_choice    = round_robin(spare, replace_pointer);
+    prefetch_choice = round_robin(prefetch_spare, replace_pointer);
+    first_empty     = 3'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!valid[s] && pending[s] == 5'd0) begin
-        victim_found   = 1'b1;
-        victim_next    = 3'(s);
-        victim_dirty   = 1'b0;
-        prefetch_found = 1'b1;
-        prefetch_next  = 3'(s);
+      if (empty[s]) begin
+        first_empty = 3'(s);
+      end
+    end
+    victim_found   = idle_choice[3] || (|empty);
+    prefetch_found = prefetch_choice[3] || (|empty);
+    if (|empty) begin
+      victim_next   = first_empty;
+      prefetch_next = first_empty;
+    end else begin
+      victim_next   = spare_choice[3] ? spare_choice[2:0] : idle_choice[2:0];
+      prefetch_next = prefetch_choice[2:0];
+    end
+    victim_dirty = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (victim_next == 3'(s)) begin
+        victim_dirty = valid[s] && dirty[s];
       end
     end
   end
