@@ -159,27 +159,30 @@ Size and timing
 ---------------
 
 ``scripts/unit_synth.sh`` (Yosys and ABC on the slow-corner cells of the kit, ideal wires) gives the
-following counts. The butterfly row includes its twiddle unit, and the twiddle row its table.
+following figures. The butterfly row includes its twiddle unit, and the twiddle row its table (464
+cells, +727 ps).
 
-======================== ======= ======
-Module                   Cells   Flops
-======================== ======= ======
-``deprecoder``           28,720  2,949
-``deprecoder_butterfly`` 12,415  640
-``deprecoder_twiddle``   1,157   88
-``deprecoder_cache``     12,016  1,624
-``deprecoder_scale``     1,049   103
-``deprecoder_params``    82      0
-======================== ======= ======
+======================== ======= ====== ===========
+Module                   Cells   Flops  Worst slack
+======================== ======= ====== ===========
+``deprecoder``           22,960  2,958  -544 ps
+``deprecoder_butterfly`` 11,431  643    -558 ps
+``deprecoder_twiddle``   1,007   89     +424 ps
+``deprecoder_cache``     7,779   1,630  +46 ps
+``deprecoder_scale``     1,049   103    +269 ps
+``deprecoder_params``    82      0      +897 ps
+======================== ======= ====== ===========
 
-The word slots are the largest part: 1,536 bits of words, each with a three-way input multiplexer,
-and the read and write-back multiplexers. Five slots instead of six would save 256 of these bits but
-cost 5% to 10% more cycles per symbol for ``M`` from 60 to 192, so six are kept.
+The word slots hold 1,536 bits of words. Each bit takes its next value from a one-hot AND-OR of the
+read word, the sample being written and itself, and the sample read and the write-back word are
+one-hot AND-OR selections as well. ABC maps these to one AO222 or OA222 cell a bit, far fewer cells
+than the multiplexer trees of indexed selects. Five slots instead of six would save 256 of these bits
+but cost 5% to 10% more cycles per symbol for ``M`` from 60 to 192, so six are kept.
 
-The script's worst slack is -501 ps in the butterfly, on the carry chain of the 16-row rotation sum,
-because ABC maps carry-propagate adders as ripple chains at the 1.111 ns target. In the whole unit the
-slot write enables reach a fanout of several hundred, and the script does not buffer them, so its worst
-figure there (-1,561 ps) measures those nets. Neither figure leaves the margin that placement needs.
+The worst paths are the butterfly's row sums, about 1.6 ns. Their row trees take some 13 XOR levels,
+ABC maps the carry-propagate adders that follow as ripple chains at the 1.111 ns target, and the
+registers that select the rows drive 150 to 250 loads, which the script's ``repair_design`` leaves
+unbuffered. These paths do not leave the margin that placement needs.
 
 Verification
 ------------
