@@ -30,8 +30,7 @@ module deprecoder_butterfly (
   logic [7:0]       twiddle_ahead;    // twiddle index of the next output of this butterfly
   logic             last_output;
 
-  assign last_output = (output_index == radix - 3'd1);
-  assign in_ready    = !held || last_output;
+  assign in_ready = !held || last_output;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,6 +56,17 @@ module deprecoder_butterfly (
     end else if (held) begin
       output_index  <= output_index + 3'd1;
       twiddle_ahead <= twiddle_ahead + step;
+    end
+  end
+
+  // The last output is known a cycle ahead, to keep the count compare off the take enable.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_output <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      last_output <= 1'b0;
+    end else if (held) begin
+      last_output <= (output_index + 3'd2 == radix);
     end
   end
 
