@@ -165,8 +165,8 @@ cells, +727 ps).
 ======================== ======= ====== ===========
 Module                   Cells   Flops  Worst slack
 ======================== ======= ====== ===========
-``deprecoder``           22,960  2,958  -544 ps
-``deprecoder_butterfly`` 11,431  643    -558 ps
+``deprecoder``           22,925  2,959  -552 ps
+``deprecoder_butterfly`` 11,475  644    -516 ps
 ``deprecoder_twiddle``   1,007   89     +424 ps
 ``deprecoder_cache``     7,779   1,630  +46 ps
 ``deprecoder_scale``     1,049   103    +269 ps
@@ -182,7 +182,9 @@ but cost 5% to 10% more cycles per symbol for ``M`` from 60 to 192, so six are k
 The worst paths are the butterfly's row sums, about 1.6 ns. Their row trees take some 13 XOR levels,
 ABC maps the carry-propagate adders that follow as ripple chains at the 1.111 ns target, and the
 registers that select the rows drive 150 to 250 loads, which the script's ``repair_design`` leaves
-unbuffered. These paths do not leave the margin that placement needs.
+unbuffered. The butterfly's take enable, which loads its hold registers, has about 240 loads as well.
+These paths do not leave the margin that placement needs, and the figures move by up to 250 ps between
+ABC runs on nearly the same logic.
 
 Verification
 ------------
