@@ -4,7 +4,7 @@ module deprecoder_butterfly (
   input  logic                rst,
 
   input  logic [5:0]          quarter,
-  input  logic [8:0]          rom_base,
+  input  logic [7:0]          rom_base,
 
   input  logic                in_valid,
   output logic                in_ready,
@@ -20,38 +20,6 @@ module deprecoder_butterfly (
   output logic [2:0]          out_lane
 );
 
-  // CONSTANT PRODUCTS
-  // The radix 3 and 5 constants T(k M/r) are the same for every M, so they are fixed shift-add products.
-  function automatic logic signed [35:0] times_cos_5_1(input logic signed [17:0] x);
-    logic signed [35:0] w;
-    w = 36'(x);
-    return (w <<< 12) + (w <<< 10) - (w <<< 6) + (w <<< 3) - w;
-  endfunction
-
-  function automatic logic signed [35:0] times_cos_5_2(input logic signed [17:0] x);
-    logic signed [35:0] w;
-    w = 36'(x);
-    return -(w <<< 14) + (w <<< 12) - (w <<< 10) + (w <<< 6) - (w <<< 3) + w;
-  endfunction
-
-  function automatic logic signed [35:0] times_sin_5_1(input logic signed [17:0] x);
-    logic signed [35:0] w;
-    w = 36'(x);
-    return (w <<< 14) - (w <<< 10) + (w <<< 8) - (w <<< 5) - (w <<< 1);
-  endfunction
-
-  function automatic logic signed [35:0] times_sin_5_2(input logic signed [17:0] x);
-    logic signed [35:0] w;
-    w = 36'(x);
-    return (w <<< 13) + (w <<< 11) - (w <<< 9) - (w <<< 7) + (w <<< 5) - (w <<< 1);
-  endfunction
-
-  function automatic logic signed [35:0] times_sin_3(input logic signed [17:0] x);
-    logic signed [35:0] w;
-    w = 36'(x);
-    return (w <<< 14) - (w <<< 11) - (w <<< 7) - (w <<< 4) - (w <<< 2) + w;
-  endfunction
-
   // OPERAND HOLD
   logic             held;
   logic [4:0][2:0]  slot;
@@ -59,11 +27,10 @@ module deprecoder_butterfly (
   logic [2:0]       radix;
   logic [7:0]       step;
   logic [2:0]       output_index;
-  logic [7:0]       twiddle_index;
+  logic [7:0]       twiddle_ahead;    // twiddle index of the next output of this butterfly
   logic             last_output;
 
-  assign last_output = (output_index == radix - 3'd1);
-  assign in_ready    = !held || last_output;
+  assign in_ready = !held || last_output;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,6 +42,9 @@ module deprecoder_butterfly (
     end
   end
 
+  // The twiddle lookup takes one cycle more than the butterfly sum, so it starts from the index of the
+  // next output. Output 0 of every butterfly has T(0), which the twiddle unit puts in place of its lookup,
+  // so a new butterfly never has to reach the lookup in the cycle it is taken.
   always_ff @(posedge clk) begin
     if (in_valid && in_ready) begin
       slot          <= in_slot;
@@ -82,16 +52,27 @@ module deprecoder_butterfly (
       radix         <= in_radix;
       step          <= in_twiddle_step;
       output_index  <= 3'd0;
-      twiddle_index <= 8'd0;
+      twiddle_ahead <= in_twiddle_step;
     end else if (held) begin
       output_index  <= output_index + 3'd1;
-      twiddle_index <= twiddle_index + step;
+      twiddle_ahead <= twiddle_ahead + step;
+    end
+  end
+
+  // The last output is known a cycle ahead, to keep the count compare off the take enable.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_output <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      last_output <= 1'b0;
+    end else if (held) begin
+      last_output <= (output_index + 3'd2 == radix);
     end
   end
 
   // PAIRS
-  // Inputs n and r-n see conjugate constants, so each pair needs one sum and one difference. They are
-  // formed as the operands are taken.
+  // Inputs n and r-n see conjugate constants, so they enter as one sum and one difference. Radix 2 keeps
+  // its second input in sum_a and radix 4 its third in sum_b.
   logic signed [15:0] first_a_re;
   logic signed [15:0] first_a_im;
   logic signed [15:0] second_a_re;
@@ -118,6 +99,8 @@ module deprecoder_butterfly (
       3'd4: begin
         second_a_re = in_operand[3][15:0];
         second_a_im = in_operand[3][31:16];
+        first_b_re  = in_operand[2][15:0];
+        first_b_im  = in_operand[2][31:16];
       end
       3'd5: begin
         second_a_re = in_operand[4][15:0];
@@ -134,10 +117,6 @@ module deprecoder_butterfly (
 
   logic signed [15:0] a0_re;
   logic signed [15:0] a0_im;
-  logic signed [15:0] a1_re;
-  logic signed [15:0] a1_im;
-  logic signed [15:0] a2_re;
-  logic signed [15:0] a2_im;
   logic signed [16:0] sum_a_re;
   logic signed [16:0] sum_a_im;
   logic signed [16:0] diff_a_re;
@@ -151,10 +130,6 @@ module deprecoder_butterfly (
     if (in_valid && in_ready) begin
       a0_re     <= in_operand[0][15:0];
       a0_im     <= in_operand[0][31:16];
-      a1_re     <= in_operand[1][15:0];
-      a1_im     <= in_operand[1][31:16];
-      a2_re     <= in_operand[2][15:0];
-      a2_im     <= in_operand[2][31:16];
       sum_a_re  <= 17'(first_a_re) + 17'(second_a_re);
       sum_a_im  <= 17'(first_a_im) + 17'(second_a_im);
       diff_a_re <= 17'(first_a_re) - 17'(second_a_re);
@@ -167,164 +142,130 @@ module deprecoder_butterfly (
   end
 
   // EXACT PART AND PRODUCT OPERANDS
-  // Radix 2 and 4 outputs and the m = 0 outputs need no product. The exact part is kept in units of 2^13
-  // so that the radix 3 term -8192 (a1 + a2) joins it without a multiplier.
-  logic signed [19:0] extra_1_re;
-  logic signed [19:0] extra_1_im;
-  logic signed [19:0] extra_2_re;
-  logic signed [19:0] extra_2_im;
-  logic signed [19:0] exact_re;
-  logic signed [19:0] exact_im;
-  logic signed [20:0] exact_13_re;
-  logic signed [20:0] exact_13_im;
-  logic signed [16:0] cos_1_re;
-  logic signed [16:0] cos_1_im;
-  logic signed [16:0] cos_2_re;
-  logic signed [16:0] cos_2_im;
-  logic signed [17:0] sin_1_re;
-  logic signed [17:0] sin_1_im;
-  logic signed [17:0] sin_2_re;
-  logic signed [17:0] sin_2_im;
-  logic signed [17:0] sin_3_re;
-  logic signed [17:0] sin_3_im;
-  logic               half_units;
+  // The sum before rsu(., 14) is exact = 4096 e + 15582 x + 9630 y + 14189 z + 9159 w. The radix 5 cosines
+  // 5063 and -13255 add up to -8192, so their two products become -4096 (sA + sB) in e and one product
+  // 9159 (sA - sB) in w. Radix 2 and 4 outputs and every m = 0 output have e alone. Nothing is negated
+  // here: a negative term is inverted and its missing one (or, for a product operand, its missing
+  // constant) is added in the sums. Index 0 is the real part and 1 the imaginary part, and the real part
+  // of j v is -Im v.
+  logic signed [15:0] a0_part [2];
+  logic signed [16:0] sum_a_part [2];
+  logic signed [16:0] diff_a_part [2];
+  logic signed [16:0] sum_b_part [2];
+  logic signed [16:0] diff_b_part [2];
+  logic signed [17:0] cos_diff_part [2];
+  logic signed [20:0] term_1 [2];
+  logic signed [20:0] term_2 [2];
+  logic               term_1_negate [2];
+  logic               term_2_negate [2];
+  logic signed [16:0] x_source [2];
+  logic signed [16:0] y_source [2];
+  logic signed [16:0] z_source [2];
+  logic signed [17:0] w_source [2];
+  logic               x_negate [2];
+  logic               y_negate [2];
+  logic               z_negate [2];
+  logic               w_negate [2];
+  logic signed [20:0] exact [2];
+  logic signed [17:0] x_value [2];
+  logic signed [17:0] y_value [2];
+  logic signed [17:0] z_value [2];
+  logic signed [17:0] w_value [2];
+  logic               j_negate;
+
+  assign a0_part[0]     = a0_re;
+  assign a0_part[1]     = a0_im;
+  assign sum_a_part[0]  = sum_a_re;
+  assign sum_a_part[1]  = sum_a_im;
+  assign diff_a_part[0] = diff_a_re;
+  assign diff_a_part[1] = diff_a_im;
+  assign sum_b_part[0]  = sum_b_re;
+  assign sum_b_part[1]  = sum_b_im;
+  assign diff_b_part[0] = diff_b_re;
+  assign diff_b_part[1] = diff_b_im;
 
   always_comb begin
-    extra_1_re = 20'sd0;
-    extra_1_im = 20'sd0;
-    extra_2_re = 20'sd0;
-    extra_2_im = 20'sd0;
-    cos_1_re   = 17'sd0;
-    cos_1_im   = 17'sd0;
-    cos_2_re   = 17'sd0;
-    cos_2_im   = 17'sd0;
-    sin_1_re   = 18'sd0;
-    sin_1_im   = 18'sd0;
-    sin_2_re   = 18'sd0;
-    sin_2_im   = 18'sd0;
-    sin_3_re   = 18'sd0;
-    sin_3_im   = 18'sd0;
-    case (radix)
-      3'd2: begin
-        extra_1_re = output_index[0] ? -20'(a1_re) : 20'(a1_re);
-        extra_1_im = output_index[0] ? -20'(a1_im) : 20'(a1_im);
-      end
-      3'd3: begin
-        if (output_index == 3'd0) begin
-          extra_2_re = 20'(sum_a_re);
-          extra_2_im = 20'(sum_a_im);
-        end else begin
-          extra_1_re = 20'(a0_re);
-          extra_1_im = 20'(a0_im);
-          extra_2_re = -20'(sum_a_re);
-          extra_2_im = -20'(sum_a_im);
+    for (int c = 0; c < 2; c++) begin
+      j_negate         = (c == 0);
+      cos_diff_part[c] = 18'(sum_a_part[c]) - 18'(sum_b_part[c]);
+      term_1[c]        = 21'(sum_a_part[c]) <<< 2;
+      term_2[c]        = 21'sd0;
+      term_1_negate[c] = 1'b0;
+      term_2_negate[c] = 1'b0;
+      x_source[c]      = 17'sd0;
+      y_source[c]      = 17'sd0;
+      z_source[c]      = 17'sd0;
+      w_source[c]      = 18'sd0;
+      x_negate[c]      = 1'b0;
+      y_negate[c]      = 1'b0;
+      z_negate[c]      = 1'b0;
+      w_negate[c]      = 1'b0;
+      case (radix)
+        3'd2: begin
+          term_1_negate[c] = output_index[0];
         end
-        // j (a1 - a2) for m = 1, its negative for m = 2
-        if (output_index == 3'd1) begin
-          sin_3_re = -18'(diff_a_im);
-          sin_3_im = 18'(diff_a_re);
-        end else if (output_index == 3'd2) begin
-          sin_3_re = 18'(diff_a_im);
-          sin_3_im = -18'(diff_a_re);
+        3'd3: begin
+          if (output_index != 3'd0) begin
+            term_1[c]        = 21'(sum_a_part[c]) <<< 1;
+            term_1_negate[c] = 1'b1;
+            z_source[c]      = diff_a_part[1-c];
+            z_negate[c]      = j_negate ^ (output_index == 3'd2);
+          end
         end
-      end
-      3'd4: begin
-        extra_1_re = output_index[0] ? -20'(a2_re) : 20'(a2_re);
-        extra_1_im = output_index[0] ? -20'(a2_im) : 20'(a2_im);
-        case (output_index[1:0])
-          2'd0: begin
-            extra_2_re = 20'(sum_a_re);
-            extra_2_im = 20'(sum_a_im);
+        3'd4: begin
+          term_2[c]        = 21'(sum_b_part[c]) <<< 2;
+          term_2_negate[c] = output_index[0];
+          term_1_negate[c] = output_index[1];
+          if (output_index[0]) begin
+            term_1[c]        = 21'(diff_a_part[1-c]) <<< 2;
+            term_1_negate[c] = j_negate ^ output_index[1];
           end
-          2'd1: begin
-            extra_2_re = -20'(diff_a_im);
-            extra_2_im = 20'(diff_a_re);
+        end
+        3'd5: begin
+          term_2[c] = 21'(sum_b_part[c]) <<< 2;
+          if (output_index != 3'd0) begin
+            term_1[c]        = 21'(sum_a_part[c]);
+            term_2[c]        = 21'(sum_b_part[c]);
+            term_1_negate[c] = 1'b1;
+            term_2_negate[c] = 1'b1;
+            w_source[c]      = cos_diff_part[c];
+            w_negate[c]      = (output_index == 3'd2) || (output_index == 3'd3);
+            if (output_index == 3'd1 || output_index == 3'd4) begin
+              x_source[c] = diff_a_part[1-c];
+              y_source[c] = diff_b_part[1-c];
+              x_negate[c] = j_negate ^ (output_index == 3'd4);
+              y_negate[c] = j_negate ^ (output_index == 3'd4);
+            end else begin
+              x_source[c] = diff_b_part[1-c];
+              y_source[c] = diff_a_part[1-c];
+              x_negate[c] = j_negate ^ (output_index == 3'd2);
+              y_negate[c] = j_negate ^ (output_index == 3'd3);
+            end
           end
-          2'd2: begin
-            extra_2_re = -20'(sum_a_re);
-            extra_2_im = -20'(sum_a_im);
-          end
-          default: begin
-            extra_2_re = 20'(diff_a_im);
-            extra_2_im = -20'(diff_a_re);
-          end
-        endcase
-      end
-      3'd5: begin
-        case (output_index)
-          3'd1: begin
-            cos_1_re = sum_a_re;
-            cos_1_im = sum_a_im;
-            cos_2_re = sum_b_re;
-            cos_2_im = sum_b_im;
-            sin_1_re = -18'(diff_a_im);
-            sin_1_im = 18'(diff_a_re);
-            sin_2_re = -18'(diff_b_im);
-            sin_2_im = 18'(diff_b_re);
-          end
-          3'd2: begin
-            cos_1_re = sum_b_re;
-            cos_1_im = sum_b_im;
-            cos_2_re = sum_a_re;
-            cos_2_im = sum_a_im;
-            sin_1_re = 18'(diff_b_im);
-            sin_1_im = -18'(diff_b_re);
-            sin_2_re = -18'(diff_a_im);
-            sin_2_im = 18'(diff_a_re);
-          end
-          3'd3: begin
-            cos_1_re = sum_b_re;
-            cos_1_im = sum_b_im;
-            cos_2_re = sum_a_re;
-            cos_2_im = sum_a_im;
-            sin_1_re = -18'(diff_b_im);
-            sin_1_im = 18'(diff_b_re);
-            sin_2_re = 18'(diff_a_im);
-            sin_2_im = -18'(diff_a_re);
-          end
-          3'd4: begin
-            cos_1_re = sum_a_re;
-            cos_1_im = sum_a_im;
-            cos_2_re = sum_b_re;
-            cos_2_im = sum_b_im;
-            sin_1_re = 18'(diff_a_im);
-            sin_1_im = -18'(diff_a_re);
-            sin_2_re = 18'(diff_b_im);
-            sin_2_im = -18'(diff_b_re);
-          end
-          default: begin
-            extra_1_re = 20'(sum_a_re);
-            extra_1_im = 20'(sum_a_im);
-            extra_2_re = 20'(sum_b_re);
-            extra_2_im = 20'(sum_b_im);
-          end
-        endcase
-      end
-      default: begin
-      end
-    endcase
-    exact_re = 20'(a0_re) + extra_1_re + extra_2_re;
-    exact_im = 20'(a0_im) + extra_1_im + extra_2_im;
-    half_units  = (radix == 3'd3) && (output_index != 3'd0);
-    exact_13_re = half_units ? 21'(exact_re) : 21'(exact_re) <<< 1;
-    exact_13_im = half_units ? 21'(exact_im) : 21'(exact_im) <<< 1;
+        end
+        default: begin
+        end
+      endcase
+      exact[c]   = (21'(a0_part[c]) <<< 2) + (term_1[c] ^ {21{term_1_negate[c]}}) + 21'(term_1_negate[c])
+                 + (term_2[c] ^ {21{term_2_negate[c]}}) + 21'(term_2_negate[c]);
+      x_value[c] = 18'(x_source[c]) ^ {18{x_negate[c]}};
+      y_value[c] = 18'(y_source[c]) ^ {18{y_negate[c]}};
+      z_value[c] = 18'(z_source[c]) ^ {18{z_negate[c]}};
+      w_value[c] = w_source[c] ^ {18{w_negate[c]}};
+    end
   end
 
   // STAGE 1
   logic               s1_valid;
-  logic signed [20:0] s1_exact_re;
-  logic signed [20:0] s1_exact_im;
-  logic signed [16:0] s1_cos_1_re;
-  logic signed [16:0] s1_cos_1_im;
-  logic signed [16:0] s1_cos_2_re;
-  logic signed [16:0] s1_cos_2_im;
-  logic signed [17:0] s1_sin_1_re;
-  logic signed [17:0] s1_sin_1_im;
-  logic signed [17:0] s1_sin_2_re;
-  logic signed [17:0] s1_sin_2_im;
-  logic signed [17:0] s1_sin_3_re;
-  logic signed [17:0] s1_sin_3_im;
+  logic signed [20:0] s1_exact [2];
+  logic signed [17:0] s1_x [2];
+  logic signed [17:0] s1_y [2];
+  logic signed [17:0] s1_z [2];
+  logic signed [17:0] s1_w [2];
+  logic [3:0]         s1_negate [2];                // x, y, z, w
   logic [1:0]         s1_scale;
+  logic               s1_radix_3;
+  logic               s1_first;
   logic [2:0]         s1_slot;
   logic [2:0]         s1_lane;
 
@@ -337,20 +278,18 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s1_exact_re      <= exact_13_re;
-    s1_exact_im      <= exact_13_im;
-    s1_cos_1_re      <= cos_1_re;
-    s1_cos_1_im      <= cos_1_im;
-    s1_cos_2_re      <= cos_2_re;
-    s1_cos_2_im      <= cos_2_im;
-    s1_sin_1_re      <= sin_1_re;
-    s1_sin_1_im      <= sin_1_im;
-    s1_sin_2_re      <= sin_2_re;
-    s1_sin_2_im      <= sin_2_im;
-    s1_sin_3_re      <= sin_3_re;
-    s1_sin_3_im      <= sin_3_im;
-    s1_slot          <= slot[output_index];
-    s1_lane          <= lane[output_index];
+    for (int c = 0; c < 2; c++) begin
+      s1_exact[c]  <= exact[c];
+      s1_x[c]      <= x_value[c];
+      s1_y[c]      <= y_value[c];
+      s1_z[c]      <= z_value[c];
+      s1_w[c]      <= w_value[c];
+      s1_negate[c] <= {w_negate[c], z_negate[c], y_negate[c], x_negate[c]};
+    end
+    s1_radix_3 <= (radix == 3'd3);
+    s1_first   <= (output_index == 3'd0);
+    s1_slot    <= slot[output_index];
+    s1_lane    <= lane[output_index];
     case (radix)
       3'd2: s1_scale <= 2'd1;
       3'd5: s1_scale <= 2'd3;
@@ -359,30 +298,90 @@ module deprecoder_butterfly (
   end
 
   // TWIDDLE LOOKUP
-  logic signed [15:0] twiddle_re;
-  logic signed [16:0] twiddle_sum;
-  logic signed [16:0] twiddle_diff;
+  logic [7:0] re_neg;
+  logic [7:0] re_one;
+  logic [7:0] re_two;
+  logic [7:0] im_neg;
+  logic [7:0] im_one;
+  logic [7:0] im_two;
 
   deprecoder_twiddle u_twiddle (
-    .clk          (clk),
-    .index        (twiddle_index),
-    .quarter      (quarter),
-    .rom_base     (rom_base),
-    .twiddle_re   (twiddle_re),
-    .twiddle_sum  (twiddle_sum),
-    .twiddle_diff (twiddle_diff)
+    .clk      (clk),
+    .index    (twiddle_ahead),
+    .first    (s1_first),
+    .quarter  (quarter),
+    .rom_base (rom_base),
+    .re_neg   (re_neg),
+    .re_one   (re_one),
+    .re_two   (re_two),
+    .im_neg   (im_neg),
+    .im_one   (im_one),
+    .im_two   (im_two)
   );
 
-  // STAGE 2: CONSTANT PRODUCTS
+  // STAGE 2: BUTTERFLY SUM, rsu(., 14)
+  // 4096 e and the shift-and-add forms of 15582 x, 9630 y, 14189 z and 9159 w go into one sum of rows.
+  // Each row is kept in offset binary (top bit inverted), so it needs no sign extension, and the offsets
+  // join the rounding term in one constant. Radix 3 never uses x, y and w, so z takes over their rows at
+  // shifts 14, 11, 7 and 0 and keeps only two of its own. The constant depends on which rows are negated.
+  function automatic logic [33:0] row_offset(input int shift, input bit negated);
+    return 34'(-(64'sd1 <<< (17 + shift)) + (negated ? (64'sd1 <<< shift) : 64'sd0));
+  endfunction
+
+  localparam logic [33:0] OFFSET_RADIX_5 =
+      row_offset(14, 0) + row_offset(10, 1) + row_offset(8, 0) + row_offset(5, 1) + row_offset(1, 1)
+    + row_offset(13, 0) + row_offset(11, 0) + row_offset(9, 1) + row_offset(7, 1) + row_offset(5, 0)
+    + row_offset(1, 1) + row_offset(4, 1) + row_offset(2, 1) + row_offset(0, 1) + row_offset(13, 0)
+    + row_offset(10, 0) + row_offset(6, 1) + row_offset(3, 0)
+    - (34'd1 << 32) + 34'd8192;
+  localparam logic [33:0] OFFSET_RADIX_3 = OFFSET_RADIX_5 - row_offset(11, 0) + row_offset(11, 1)
+                                           - row_offset(0, 1) + row_offset(0, 0);
+
+  function automatic logic [18:0] butterfly_sum(input logic [20:0] e, input logic [17:0] x,
+                                                input logic [17:0] y, input logic [17:0] z,
+                                                input logic [17:0] w, input logic [3:0] negate,
+                                                input logic radix_3);
+    logic [20:0] ue;
+    logic [17:0] ux;
+    logic [17:0] uy;
+    logic [17:0] uz;
+    logic [17:0] uw;
+    logic [17:0] nx;
+    logic [17:0] ny;
+    logic [17:0] nz;
+    logic [17:0] nw;
+    logic [17:0] row_14;
+    logic [17:0] row_11;
+    logic [17:0] row_7;
+    logic [17:0] row_0;
+    logic [33:0] total;
+    ue     = {~e[20], e[19:0]};
+    ux     = {~x[17], x[16:0]};
+    uy     = {~y[17], y[16:0]};
+    uz     = {~z[17], z[16:0]};
+    uw     = {~w[17], w[16:0]};
+    nx     = ~ux;
+    ny     = ~uy;
+    nz     = ~uz;
+    nw     = ~uw;
+    row_14 = radix_3 ? uz : ux;
+    row_11 = radix_3 ? nz : uy;
+    row_7  = radix_3 ? nz : ny;
+    row_0  = radix_3 ? uz : nw;
+    total  = (34'(ue) << 12)
+           + (34'(row_14) << 14) + (34'(nx) << 10) + (34'(ux) << 8) + (34'(nx) << 5) + (34'(nx) << 1)
+           + (34'(uy) << 13) + (34'(row_11) << 11) + (34'(ny) << 9) + (34'(row_7) << 7) + (34'(uy) << 5)
+           + (34'(ny) << 1) + (34'(nz) << 4) + (34'(nz) << 2) + 34'(row_0)
+           + (34'(uw) << 13) + (34'(uw) << 10) + (34'(nw) << 6) + (34'(uw) << 3)
+           + (negate[0] ? 34'd15582 : 34'd0) + (negate[1] ? 34'd9630 : 34'd0)
+           + (negate[2] ? 34'd14189 : 34'd0) + (negate[3] ? 34'd9159 : 34'd0)
+           + (radix_3 ? OFFSET_RADIX_3 : OFFSET_RADIX_5);
+    return total[32:14];
+  endfunction
+
   logic               s2_valid;
-  logic signed [20:0] s2_exact_re;
-  logic signed [20:0] s2_exact_im;
-  logic signed [35:0] s2_cos_re;
-  logic signed [35:0] s2_cos_im;
-  logic signed [35:0] s2_sin_re;
-  logic signed [35:0] s2_sin_im;
-  logic signed [35:0] s2_sin_3_re;
-  logic signed [35:0] s2_sin_3_im;
+  logic signed [18:0] s2_b_re;
+  logic signed [18:0] s2_b_im;
   logic [1:0]         s2_scale;
   logic [2:0]         s2_slot;
   logic [2:0]         s2_lane;
@@ -396,32 +395,50 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s2_exact_re <= s1_exact_re;
-    s2_exact_im <= s1_exact_im;
-    s2_cos_re   <= times_cos_5_1(18'(s1_cos_1_re)) + times_cos_5_2(18'(s1_cos_2_re));
-    s2_cos_im   <= times_cos_5_1(18'(s1_cos_1_im)) + times_cos_5_2(18'(s1_cos_2_im));
-    s2_sin_re   <= times_sin_5_1(s1_sin_1_re) + times_sin_5_2(s1_sin_2_re);
-    s2_sin_im   <= times_sin_5_1(s1_sin_1_im) + times_sin_5_2(s1_sin_2_im);
-    s2_sin_3_re <= times_sin_3(s1_sin_3_re);
-    s2_sin_3_im <= times_sin_3(s1_sin_3_im);
-    s2_scale    <= s1_scale;
-    s2_slot     <= s1_slot;
-    s2_lane     <= s1_lane;
+    s2_b_re  <= butterfly_sum(s1_exact[0], s1_x[0], s1_y[0], s1_z[0], s1_w[0], s1_negate[0], s1_radix_3);
+    s2_b_im  <= butterfly_sum(s1_exact[1], s1_x[1], s1_y[1], s1_z[1], s1_w[1], s1_negate[1], s1_radix_3);
+    s2_scale <= s1_scale;
+    s2_slot  <= s1_slot;
+    s2_lane  <= s1_lane;
   end
 
-  // STAGE 3: BUTTERFLY SUM, rsu(., 14)
-  logic signed [35:0] sum_re;
-  logic signed [35:0] sum_im;
+  // STAGE 3: ROTATED VALUE WITH ITS ROUNDING TERM
+  // Each of the four real products takes eight Booth rows, again in offset binary. The register keeps bits
+  // 15 and up of t + 2^(13 + s), and the rest of the shift follows.
+  function automatic logic [34:0] booth_rows(input logic signed [18:0] b, input logic [7:0] neg,
+                                             input logic [7:0] one, input logic [7:0] two);
+    logic [34:0] total;
+    logic [19:0] selected;
+    logic [19:0] row;
+    total = 35'd0;
+    for (int k = 0; k < 8; k++) begin
+      selected = one[k] ? 20'(b) : (two[k] ? {b, 1'b0} : 20'd0);
+      row      = selected ^ {20{neg[k]}};
+      total    = total + (35'({~row[19], row[18:0]}) << (2 * k)) + (35'(neg[k]) << (2 * k));
+    end
+    return total;
+  endfunction
+
+  localparam logic [34:0] ROW_OFFSETS = 35'(-(64'sd2 * (64'sd1 <<< 19) * 64'sd21845));
+
+  logic [7:0]         minus_im_neg;
+  logic [34:0]        round_term;
+  logic [34:0]        rotated_re;
+  logic [34:0]        rotated_im;
   logic               s3_valid;
-  logic signed [19:0] s3_b_re;
-  logic signed [19:0] s3_b_im;
+  logic signed [19:0] s3_rounded_re;
+  logic signed [19:0] s3_rounded_im;
   logic [1:0]         s3_scale;
   logic [2:0]         s3_slot;
   logic [2:0]         s3_lane;
 
   always_comb begin
-    sum_re = (36'(s2_exact_re) <<< 13) + s2_cos_re + s2_sin_re + s2_sin_3_re + 36'sd8192;
-    sum_im = (36'(s2_exact_im) <<< 13) + s2_cos_im + s2_sin_im + s2_sin_3_im + 36'sd8192;
+    minus_im_neg = (im_one | im_two) & ~im_neg;
+    round_term   = ROW_OFFSETS + (35'd1 << (5'd13 + 5'(s2_scale)));
+    rotated_re   = booth_rows(s2_b_re, re_neg, re_one, re_two) + booth_rows(s2_b_im, minus_im_neg, im_one, im_two)
+                 + round_term;
+    rotated_im   = booth_rows(s2_b_re, im_neg, im_one, im_two) + booth_rows(s2_b_im, re_neg, re_one, re_two)
+                 + round_term;
   end
 
   always_ff @(posedge clk) begin
@@ -433,139 +450,32 @@ module deprecoder_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    s3_b_re  <= sum_re[33:14];
-    s3_b_im  <= sum_im[33:14];
-    s3_scale <= s2_scale;
-    s3_slot  <= s2_slot;
-    s3_lane  <= s2_lane;
+    s3_rounded_re <= rotated_re[34:15];
+    s3_rounded_im <= rotated_im[34:15];
+    s3_scale      <= s2_scale;
+    s3_slot       <= s2_slot;
+    s3_lane       <= s2_lane;
   end
 
-  // STAGE 4: OPERANDS OF THE THREE-MULTIPLIER ROTATION
-  logic               s4_valid;
-  logic signed [19:0] s4_b_re;
-  logic signed [19:0] s4_b_im;
-  logic signed [20:0] s4_b_sum;
-  logic [1:0]         s4_scale;
-  logic [2:0]         s4_slot;
-  logic [2:0]         s4_lane;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s4_b_re  <= s3_b_re;
-    s4_b_im  <= s3_b_im;
-    s4_b_sum <= 21'(s3_b_re) + 21'(s3_b_im);
-    s4_scale <= s3_scale;
-    s4_slot  <= s3_slot;
-    s4_lane  <= s3_lane;
-  end
-
-  // STAGE 5: PARTIAL TWIDDLE PRODUCTS
-  // Each product is split at bit 8 of the twiddle operand and summed in the next stage to meet the clock.
-  logic signed [7:0]  twiddle_re_high;
-  logic signed [8:0]  twiddle_re_low;
-  logic signed [8:0]  twiddle_sum_high;
-  logic signed [8:0]  twiddle_sum_low;
-  logic signed [8:0]  twiddle_diff_high;
-  logic signed [8:0]  twiddle_diff_low;
-  logic               s5_valid;
-  logic signed [29:0] s5_common_high;
-  logic signed [29:0] s5_common_low;
-  logic signed [29:0] s5_re_high;
-  logic signed [29:0] s5_re_low;
-  logic signed [29:0] s5_im_high;
-  logic signed [29:0] s5_im_low;
-  logic [1:0]         s5_scale;
-  logic [2:0]         s5_slot;
-  logic [2:0]         s5_lane;
-
-  always_comb begin
-    twiddle_re_high   = twiddle_re[15:8];
-    twiddle_re_low    = {1'b0, twiddle_re[7:0]};
-    twiddle_sum_high  = twiddle_sum[16:8];
-    twiddle_sum_low   = {1'b0, twiddle_sum[7:0]};
-    twiddle_diff_high = twiddle_diff[16:8];
-    twiddle_diff_low  = {1'b0, twiddle_diff[7:0]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s5_valid <= 1'b0;
-    end else begin
-      s5_valid <= s4_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s5_common_high <= s4_b_sum * twiddle_re_high;
-    s5_common_low  <= s4_b_sum * twiddle_re_low;
-    s5_re_high     <= s4_b_im * twiddle_sum_high;
-    s5_re_low      <= s4_b_im * twiddle_sum_low;
-    s5_im_high     <= s4_b_re * twiddle_diff_high;
-    s5_im_low      <= s4_b_re * twiddle_diff_low;
-    s5_scale       <= s4_scale;
-    s5_slot        <= s4_slot;
-    s5_lane        <= s4_lane;
-  end
-
-  // STAGE 6: ROTATED VALUE
-  logic signed [37:0] common;
-  logic               s6_valid;
-  logic signed [37:0] s6_product_re;
-  logic signed [37:0] s6_product_im;
-  logic [1:0]         s6_scale;
-  logic [2:0]         s6_slot;
-  logic [2:0]         s6_lane;
-
-  assign common = (38'(s5_common_high) <<< 8) + 38'(s5_common_low);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s6_valid <= 1'b0;
-    end else begin
-      s6_valid <= s5_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s6_product_re <= common - (38'(s5_re_high) <<< 8) - 38'(s5_re_low);
-    s6_product_im <= common + (38'(s5_im_high) <<< 8) + 38'(s5_im_low);
-    s6_scale      <= s5_scale;
-    s6_slot       <= s5_slot;
-    s6_lane       <= s5_lane;
-  end
-
-  // STAGE 7: rsu(., 14 + s) AND SATURATION
-  logic signed [37:0] rounded_re;
-  logic signed [37:0] rounded_im;
-  logic signed [37:0] shifted_re;
-  logic signed [37:0] shifted_im;
+  // STAGE 4: REST OF THE SHIFT AND SATURATION
+  logic signed [19:0] shifted_re;
+  logic signed [19:0] shifted_im;
   logic signed [15:0] clipped_re;
   logic signed [15:0] clipped_im;
-  logic [4:0]         shift_amount;
 
   always_comb begin
-    shift_amount = 5'd14 + 5'(s6_scale);
-    rounded_re   = s6_product_re + (38'sd1 <<< (shift_amount - 5'd1));
-    rounded_im   = s6_product_im + (38'sd1 <<< (shift_amount - 5'd1));
-    shifted_re   = rounded_re >>> shift_amount;
-    shifted_im   = rounded_im >>> shift_amount;
-    if (shifted_re > 38'sd32767) begin
+    shifted_re = s3_rounded_re >>> (s3_scale - 2'd1);
+    shifted_im = s3_rounded_im >>> (s3_scale - 2'd1);
+    if (shifted_re > 20'sd32767) begin
       clipped_re = 16'sd32767;
-    end else if (shifted_re < -38'sd32767) begin
+    end else if (shifted_re < -20'sd32767) begin
       clipped_re = -16'sd32767;
     end else begin
       clipped_re = shifted_re[15:0];
     end
-    if (shifted_im > 38'sd32767) begin
+    if (shifted_im > 20'sd32767) begin
       clipped_im = 16'sd32767;
-    end else if (shifted_im < -38'sd32767) begin
+    end else if (shifted_im < -20'sd32767) begin
       clipped_im = -16'sd32767;
     end else begin
       clipped_im = shifted_im[15:0];
@@ -576,14 +486,14 @@ module deprecoder_butterfly (
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= s6_valid;
+      out_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     out_sample <= {clipped_im, clipped_re};
-    out_slot   <= s6_slot;
-    out_lane   <= s6_lane;
+    out_slot   <= s3_slot;
+    out_lane   <= s3_lane;
   end
 
 endmodule

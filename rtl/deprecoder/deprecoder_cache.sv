@@ -140,41 +140,61 @@ module deprecoder_cache #(
   logic             prefetch_found;
   logic [2:0]       prefetch_next;
 
+  // {found, index} of the first candidate at or after start, wrapping round.
+  function automatic logic [3:0] round_robin(input logic [SLOTS-1:0] candidates, input logic [2:0] start);
+    logic       later;
+    logic [2:0] first_later;
+    logic [2:0] first_any;
+    later       = 1'b0;
+    first_later = 3'd0;
+    first_any   = 3'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (candidates[s]) begin
+        first_any = 3'(s);
+        if (3'(s) >= start) begin
+          later       = 1'b1;
+          first_later = 3'(s);
+        end
+      end
+    end
+    return {|candidates, later ? first_later : first_any};
+  endfunction
+
+  logic [SLOTS-1:0] empty;
+  logic [3:0]       idle_choice;
+  logic [3:0]       spare_choice;
+  logic [3:0]       prefetch_choice;
+  logic [2:0]       first_empty;
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       idle[s]           = !needed[s] && pending[s] == 5'd0;
       spare[s]          = idle[s] && !wanted[s];
       prefetch_spare[s] = spare[s] && !(valid[s] && dirty[s]);
+      empty[s]          = !valid[s] && pending[s] == 5'd0;
     end
-    victim_found   = 1'b0;
-    victim_next    = 3'd0;
-    victim_dirty   = 1'b0;
-    prefetch_found = 1'b0;
-    prefetch_next  = 3'd0;
-    for (int o = SLOTS - 1; o >= 0; o--) begin
-      if (idle[(32'(replace_pointer) + o) % SLOTS]) begin
-        victim_found = 1'b1;
-        victim_next  = 3'((32'(replace_pointer) + o) % SLOTS);
-        victim_dirty = valid[(32'(replace_pointer) + o) % SLOTS] && dirty[(32'(replace_pointer) + o) % SLOTS];
-      end
-    end
-    for (int o = SLOTS - 1; o >= 0; o--) begin
-      if (spare[(32'(replace_pointer) + o) % SLOTS]) begin
-        victim_next  = 3'((32'(replace_pointer) + o) % SLOTS);
-        victim_dirty = valid[(32'(replace_pointer) + o) % SLOTS] && dirty[(32'(replace_pointer) + o) % SLOTS];
-      end
-      if (prefetch_spare[(32'(replace_pointer) + o) % SLOTS]) begin
-        prefetch_found = 1'b1;
-        prefetch_next  = 3'((32'(replace_pointer) + o) % SLOTS);
-      end
-    end
+    idle_choice     = round_robin(idle, replace_pointer);
+    spare_choice    = round_robin(spare, replace_pointer);
+    prefetch_choice = round_robin(prefetch_spare, replace_pointer);
+    first_empty     = 3'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!valid[s] && pending[s] == 5'd0) begin
-        victim_found   = 1'b1;
-        victim_next    = 3'(s);
-        victim_dirty   = 1'b0;
-        prefetch_found = 1'b1;
-        prefetch_next  = 3'(s);
+      if (empty[s]) begin
+        first_empty = 3'(s);
+      end
+    end
+    victim_found   = idle_choice[3] || (|empty);
+    prefetch_found = prefetch_choice[3] || (|empty);
+    if (|empty) begin
+      victim_next   = first_empty;
+      prefetch_next = first_empty;
+    end else begin
+      victim_next   = spare_choice[3] ? spare_choice[2:0] : idle_choice[2:0];
+      prefetch_next = prefetch_choice[2:0];
+    end
+    victim_dirty = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (victim_next == 3'(s)) begin
+        victim_dirty = valid[s] && dirty[s];
       end
     end
   end
@@ -258,11 +278,20 @@ module deprecoder_cache #(
   assign planner_idle = (miss_state == MISS_IDLE);
   assign direct_gnt   = planner_idle && direct_req && sto_gnt;
 
+  logic [255:0] victim_word;
+
+  always_comb begin
+    victim_word = 256'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      victim_word = victim_word | (data[256*s +: 256] & {256{victim == 3'(s)}});
+    end
+  end
+
   always_comb begin
     sto_req   = direct_req;
     sto_we    = 1'b0;
     sto_addr  = direct_addr;
-    sto_wdata = data[256*victim +: 256];
+    sto_wdata = victim_word;
     case (miss_state)
       MISS_WRITE,
       MISS_CLEAN: begin
@@ -327,17 +356,37 @@ module deprecoder_cache #(
 
   // Slots and lanes are written through decoded loops, not variable part-selects. Yosys writes such a select
   // back as one with a negative offset, which Verilator reads as out of range, and the mutation runs simulate that.
+  // The three sources of a lane are selected one-hot, a sample write ahead of a load.
+  logic [SLOTS-1:0]      load_slot;
+  logic [SLOTS-1:0][7:0] write_lane_enable;
+  logic [SLOTS-1:0][7:0] hold_lane;
+  logic [SLOTS*256-1:0]  data_next;
+
+  // The slot to load is decoded a cycle early, so each slot's 256 loads hang on one flop.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (miss_state == MISS_LOAD && victim == 3'(s)) begin
-        data[256*s +: 256] <= sto_rdata;
-      end
-      for (int l = 0; l < 8; l++) begin
-        if (write_en && write_slot == 3'(s) && write_lane == 3'(l)) begin
-          data[256*s + 32*l +: 32] <= write_sample;
-        end
+    if (rst) begin
+      load_slot <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        load_slot[s] <= (miss_state == MISS_READ) && !need_claim && sto_gnt && (victim == 3'(s));
       end
     end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        write_lane_enable[s][l] = write_en && (write_slot == 3'(s)) && (write_lane == 3'(l));
+        hold_lane[s][l]         = !write_lane_enable[s][l] && !load_slot[s];
+        data_next[256*s + 32*l +: 32] = (write_sample & {32{write_lane_enable[s][l]}})
+                                      | (sto_rdata[32*l +: 32] & {32{load_slot[s] && !write_lane_enable[s][l]}})
+                                      | (data[256*s + 32*l +: 32] & {32{hold_lane[s][l]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data <= data_next;
   end
 
   // OUTSTANDING WRITES
@@ -365,6 +414,15 @@ module deprecoder_cache #(
   end
 
   // SAMPLE READ
-  assign read_sample = data[256*read_slot + 32*read_lane +: 32];
+  // Slot and lane are decoded one-hot and the samples combined by AND and OR, which maps to far fewer
+  // cells than a multiplexer tree.
+  always_comb begin
+    read_sample = 32'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        read_sample = read_sample | (data[256*s + 32*l +: 32] & {32{read_slot == 3'(s) && read_lane == 3'(l)}});
+      end
+    end
+  end
 
 endmodule
