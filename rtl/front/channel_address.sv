@@ -34,75 +34,110 @@ module channel_address
 
   state_e      state;
   logic [2:0]  search_bit;
+  logic        search_half;        // the candidate's area is ready
   logic [6:0]  side;               // triangle side T, then the largest side still short of E_r during the search
-  logic [6:0]  row;
-  logic [6:0]  column;
-  logic [12:0] index;
-  logic [12:0] emitted;
-  logic [6:0]  candidate;
+  logic [13:0] side_area;
+  logic [13:0] side_scaled;        // side << search_bit
   logic [13:0] candidate_area;
+  logic [6:0]  candidate;
+  logic [6:0]  column_next;        // column + 1
+  logic [6:0]  stride;             // side - row, the step to the next row of the column
+  logic [12:0] index;
+  logic [12:0] left;               // positions still to emit
+  logic [9:0]  offset;
+  logic [9:0]  mask;
   logic        step;
   logic        emit;
   logic        last_row;
 
   logic        stage_valid;
-  logic [12:0] stage_index;
+  logic [9:0]  stage_coded;
 
   logic [9:0]  queue [4];
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
 
-  assign candidate      = side | (7'd1 << search_bit);
-  assign candidate_area = ({7'd0, candidate} * ({7'd0, candidate} + 14'd1)) >> 1;
+  // The area T(T+1)/2 of side | 2^b is the area of side plus (side << b) + 2^(b-1) (2^b + 1). The bits of side
+  // below b+1 are zero, so the last two terms share no bit and an OR adds them.
+  function automatic logic [13:0] triangle(input logic [2:0] b);
+    case (b)
+      3'd0:    return 14'd1;
+      3'd1:    return 14'd3;
+      3'd2:    return 14'd10;
+      3'd3:    return 14'd36;
+      3'd4:    return 14'd136;
+      3'd5:    return 14'd528;
+      default: return 14'd2080;
+    endcase
+  endfunction
+
+  assign candidate = side | (7'd1 << search_bit);
 
   assign step     = (state == A_WALK) & (queue_count + 3'(stage_valid) < 3'd4);
   assign emit     = step & (index < e_r);
-  assign last_row = (row + column + 7'd1 >= side);
+  assign last_row = (stride <= column_next);
 
   // TRIANGLE WALK, 38.212 SECTION 5.4.1.3
   always_ff @(posedge clk) begin
     if (rst) begin
-      state      <= A_IDLE;
-      search_bit <= '0;
-      side       <= '0;
-      row        <= '0;
-      column     <= '0;
-      index      <= '0;
-      emitted    <= '0;
+      state       <= A_IDLE;
+      search_bit  <= '0;
+      search_half <= 1'b0;
+      side        <= '0;
+      side_area   <= '0;
+      side_scaled <= '0;
+      column_next <= '0;
+      stride      <= '0;
+      index       <= '0;
+      left        <= '0;
+      offset      <= '0;
+      mask        <= '0;
     end else if (start) begin
-      state      <= A_SEARCH;
-      search_bit <= 3'd6;
-      side       <= '0;
-      row        <= '0;
-      column     <= '0;
-      index      <= '0;
-      emitted    <= '0;
+      state       <= A_SEARCH;
+      search_bit  <= 3'd6;
+      search_half <= 1'b0;
+      side        <= '0;
+      side_area   <= '0;
+      side_scaled <= '0;
+      column_next <= 7'd1;
+      index       <= '0;
+      left        <= e_r;
+      offset      <= (bit_sel == SEL_PUNCTURING) ? 10'((11'd1 << log2n) - 11'(e_r)) : 10'd0;
+      mask        <= 10'((11'd1 << log2n) - 11'd1);
     end else begin
       case (state)
         A_SEARCH: begin
-          if (candidate_area < 14'(e_r)) begin
-            side <= candidate;
+          search_half <= ~search_half;
+          if (search_half) begin
+            if (candidate_area < 14'(e_r)) begin
+              side        <= candidate;
+              side_area   <= candidate_area;
+              side_scaled <= (side_scaled | (14'd1 << {search_bit, 1'b0})) >> 1;
+            end else begin
+              side_scaled <= side_scaled >> 1;
+            end
+            search_bit <= search_bit - 3'd1;
+            if (search_bit == 3'd0) begin
+              state  <= A_WALK;
+              side   <= ((candidate_area < 14'(e_r)) ? candidate : side) + 7'd1;
+              stride <= ((candidate_area < 14'(e_r)) ? candidate : side) + 7'd1;
+            end
           end
-          if (search_bit == 3'd0) begin
-            state <= A_WALK;
-            side  <= ((candidate_area < 14'(e_r)) ? candidate : side) + 7'd1;
-          end
-          search_bit <= search_bit - 3'd1;
         end
         A_WALK: begin
           if (step) begin
             if (last_row) begin
-              row    <= '0;
-              column <= column + 7'd1;
-              index  <= 13'(column) + 13'd1;
+              column_next <= column_next + 7'd1;
+              index       <= 13'(column_next);
+              stride      <= side;
             end else begin
-              row   <= row + 7'd1;
-              index <= index + 13'(side - row);
+              stride <= stride - 7'd1;
+              index  <= index + 13'(stride);
             end
             if (emit) begin
-              emitted <= emitted + 13'd1;
-              if (emitted == e_r - 13'd1) begin
+              left <= left - 13'd1;
+              if (left == 13'd1) begin
                 state <= A_IDLE;
               end
             end
@@ -116,37 +151,33 @@ module channel_address
   end
 
   always_ff @(posedge clk) begin
+    candidate_area <= side_area + (side_scaled | triangle(search_bit));
+  end
+
+  // BIT SELECTION
+  // Repetition takes the index modulo N and puncturing adds N - E_r. Shortening keeps the index.
+  always_ff @(posedge clk) begin
     if (rst | start) begin
       stage_valid <= 1'b0;
-      stage_index <= '0;
+      stage_coded <= '0;
     end else begin
       stage_valid <= emit;
-      stage_index <= index;
+      stage_coded <= (index[9:0] + offset) & mask;
     end
   end
 
-  // BIT SELECTION AND SUB-BLOCK INTERLEAVER
+  // SUB-BLOCK INTERLEAVER
   logic [2:0]  group_shift;
-  logic [10:0] mother_size;
-  logic [12:0] selected;
-  logic [9:0]  coded;
   logic [4:0]  group;
   logic [4:0]  group_moved;
   logic [9:0]  position;
 
   assign group_shift = 3'(log2n - 4'd5);
-  assign mother_size = 11'd1 << log2n;
 
   always_comb begin
-    case (bit_sel)
-      SEL_REPETITION: selected = stage_index & 13'(mother_size - 11'd1);
-      SEL_PUNCTURING: selected = stage_index + 13'(mother_size) - e_r;
-      default:        selected = stage_index;
-    endcase
-    coded       = selected[9:0];
-    group       = 5'(coded >> group_shift);
+    group       = 5'(stage_coded >> group_shift);
     group_moved = PATTERN[5*group +: 5];
-    position    = (10'(group_moved) << group_shift) | (coded & 10'((11'd1 << group_shift) - 11'd1));
+    position    = (10'(group_moved) << group_shift) | (stage_coded & 10'((11'd1 << group_shift) - 11'd1));
   end
 
   // POSITION QUEUE

@@ -91,20 +91,31 @@ module rate_recovery
   logic [1:0]  blk_valid;
   logic        dec_buf;
   logic        next_block;
-  job_t        ho_job;
 
   // FILL JOB
   logic        fill_active;
   phase_e      phase;
-  job_t        fjob;
+  logic        fill_polar;
+  job_t        fjob;              // the last polar job, which the decoder takes with its blocks
+  logic [3:0]  fill_k;
+  logic        short_on;
+  logic [2:0]  short_shift;         // log2n - 5
+  logic [4:0]  short_group;         // upper half of E_r << (10 - log2n)
+  logic [31:0] short_low;           // the field's offset in its group reaches the lower half
   logic        block;
-  logic [12:0] block_bits;
-  logic [12:0] bits_done;
+  logic [11:0] pairs_left;          // LLR pairs still to come in the block (polar) or job (RM)
   logic [4:0]  flags_taken;
-  logic [4:0]  flags_written;
   logic [4:0]  flags_total;
+  logic [4:0]  ops_left;            // flag or copy sequences still to run
   logic [5:0]  copy_word;
-  logic [5:0]  copy_words;
+  logic        address_start;
+
+  // PENDING PAIR
+  logic        pend_valid;
+  logic [9:0]  pend_pos0;
+  logic [9:0]  pend_pos1;
+  logic [5:0]  pend_llr0;
+  logic [5:0]  pend_llr1;
 
   // SEQUENCER
   logic        seq_busy;
@@ -116,25 +127,33 @@ module rate_recovery
   logic [4:0]  field_b;
   logic [5:0]  llr_a;
   logic [5:0]  llr_b;
+  logic        same_word;           // both LLRs of the pair fall in one word
   logic        src_buf;
   logic        dst_buf;
-  logic [63:0] flag_hold;
-  logic [255:0] lane_a;
-  logic [255:0] lane_b;
 
+  // CAPTURE STAGE
   logic        cap_valid;
   logic        cap_lane_b;
   kind_e       cap_kind;
-  logic        cap_buf;
-  logic [4:0]  cap_word;
   logic [4:0]  cap_field;
-  logic [5:0]  cap_llr;
+  logic [31:0] cap_short;           // shortened fields of the word
+  logic        cap_same;           // lane B of a pair within one word
+  logic [255:0] lane_a;
+  logic [255:0] lane_b;
+  logic [6:0]  old_a;
+  logic [6:0]  old_b;
+  logic        b_has_a;             // lane B was taken from lane A before its update
 
   // RM ACCUMULATORS
   logic signed [11:0] acc [32];
+  logic [3:0]  rm_count;            // pairs taken, modulo 16
+  logic        rm_lap;              // every accumulator has passed the head once
   logic        rm_pending;
   logic        rm_approved;
   logic        rm_drop;
+  logic        rm_release;
+  logic        rm_aligned;
+  logic        rm_step;
   logic        verdict_known;
   logic        verdict_bad;
   logic        approve;
@@ -144,9 +163,15 @@ module rate_recovery
   logic         ram_ce [2];
   logic         ram_we [2];
   logic [5:0]   ram_addr [2];
-  logic [255:0] ram_wdata [2];
   logic [255:0] ram_rdata [2];
-  logic         dep_read_buf;
+  logic         front_ce;
+  logic         front_we;
+  logic         front_buf;
+  logic [5:0]   front_addr;
+  logic [255:0] front_wdata;
+  logic [255:0] fill_wdata;
+  logic [255:0] read_data;
+  logic         read_buf;           // buffer of the last granted fill or deprecoder access
 
   logic        phase_bit;
   logic        fill_port;
@@ -156,6 +181,7 @@ module rate_recovery
   logic [4:0]  fill_word;
   logic        step_go;
   logic        seq_done;
+  logic        seq_free;
   logic        dep_want;
 
   logic        job_take;
@@ -163,8 +189,11 @@ module rate_recovery
   logic        llr_take;
   logic        rm_take;
   logic        polar_take;
+  logic        pair_start;
+  logic        last_pair;
   logic        block_end;
   logic        job_end;
+  logic        rm_end;
   logic        free_any;
   logic        free_buf;
   logic        held_any;
@@ -175,11 +204,9 @@ module rate_recovery
   logic        hand;
   logic        hand_buf;
   logic [1:0]  hand_ok;
-  logic        rm_end;
   logic        pair_valid;
   logic [9:0]  pos0;
   logic [9:0]  pos1;
-  logic        address_start;
   logic        abort;
 
   // JOB ACCEPTANCE
@@ -192,7 +219,7 @@ module rate_recovery
   assign job_take  = job_valid & job_ready;
 
   // An abort comes only between the header's flags and the first sample.
-  assign abort = job_abort & fill_active & fjob.polar;
+  assign abort = job_abort & fill_active & fill_polar;
 
   // DEPRECODER PORT
   // Until the second block has its own buffer, a new symbol goes to the first block's buffer.
@@ -205,38 +232,47 @@ module rate_recovery
   assign fill_gnt  = fill_port & ~dep_gnt;
   assign step_go   = seq_busy & (fill_port ? fill_gnt : 1'b1);
   assign seq_done  = step_go & (seq_step == 2'd3);
+  assign seq_free  = ~seq_busy | seq_done;
   assign fill_we   = seq_step[1];
   assign fill_buf  = seq_step[1] ? dst_buf : src_buf;
   assign fill_word = seq_step[0] ? word_b : word_a;
 
-  assign block_end = seq_done & (seq_kind == K_RMW) & (block_bits + 13'd2 == fjob.e_r);
+  assign last_pair = (pairs_left == 12'd1);
+  assign block_end = seq_done & (seq_kind == K_RMW) & last_pair;
   assign job_end   = block_end & (block | ~fjob.two_blocks);
-  assign copy_end  = seq_done & (seq_kind == K_COPY) & (copy_word + 6'd2 >= copy_words);
+  assign copy_end  = seq_done & (seq_kind == K_COPY) & (ops_left == 5'd1);
 
-  assign flag_ready = fill_active & (phase == F_INIT) & (flags_taken != flags_total) & (~seq_busy | seq_done);
+  assign flag_ready = fill_active & (phase == F_INIT) & (flags_taken != flags_total) & seq_free;
   assign flag_take  = flag_valid & flag_ready;
 
-  assign llr_ready  = fill_active & (((phase == F_RM) & ~rm_pending)
-                    | ((phase == F_ACCUM) & pair_valid & (~seq_busy | (seq_done & ~block_end))));
+  // A pair waits in one register while the pair before it is in the sequencer, which keeps the sequencer out of the ready.
+  assign llr_ready  = fill_active & (((phase == F_RM) & ~rm_pending) | ((phase == F_ACCUM) & pair_valid & ~pend_valid));
   assign llr_take   = llr_valid & llr_ready;
   assign rm_take    = llr_take & (phase == F_RM);
   assign polar_take = llr_take & (phase == F_ACCUM);
-  assign rm_end     = rm_take & (bits_done + 13'd2 == fjob.e);
+  assign rm_end     = rm_take & last_pair;
+  assign pair_start = pend_valid & seq_free;
 
   assign other_buf  = ~blk_buf[0];
   assign other_take = fill_active & (phase == F_WAIT) & (buf_state[other_buf] == B_FREE);
   assign copy_start = fill_active & (phase == F_COPY) & ~seq_busy;
 
-  assign address_start = (job_take & job.polar) | block_end;
-
   // CHANNEL POSITIONS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_start <= 1'b0;
+    end else begin
+      address_start <= (job_take & job.polar) | block_end;
+    end
+  end
+
   channel_address u_address (
     .clk        (clk),
     .rst        (rst),
     .start      (address_start),
-    .e_r        (job_take ? job.e_r : fjob.e_r),
-    .log2n      (job_take ? job.log2n : fjob.log2n),
-    .bit_sel    (job_take ? job.bit_sel : fjob.bit_sel),
+    .e_r        (fjob.e_r),
+    .log2n      (fjob.log2n),
+    .bit_sel    (fjob.bit_sel),
     .pair_valid (pair_valid),
     .pair_take  (polar_take),
     .pos0       (pos0),
@@ -246,36 +282,34 @@ module rate_recovery
   // FILL JOB STATE
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_active   <= 1'b0;
-      phase         <= F_INIT;
-      fjob          <= '0;
-      block         <= 1'b0;
-      block_bits    <= '0;
-      bits_done     <= '0;
-      flags_taken   <= '0;
-      flags_written <= '0;
-      flags_total   <= '0;
-      copy_word     <= '0;
-      copy_words    <= '0;
-      blk_buf       <= '0;
-      blk_valid     <= '0;
-      ho_job        <= '0;
+      fill_active <= 1'b0;
+      phase       <= F_INIT;
+      fill_polar  <= 1'b0;
+      fill_k      <= '0;
+      fjob        <= '0;
+      block       <= 1'b0;
+      pairs_left  <= '0;
+      flags_taken <= '0;
+      flags_total <= '0;
+      ops_left    <= '0;
+      copy_word   <= '0;
+      blk_buf     <= '0;
+      blk_valid   <= '0;
     end else if (job_take) begin
-      fill_active   <= 1'b1;
-      phase         <= job.polar ? F_INIT : F_RM;
-      fjob          <= job;
-      block         <= 1'b0;
-      block_bits    <= '0;
-      bits_done     <= '0;
-      flags_taken   <= '0;
-      flags_written <= '0;
-      flags_total   <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
-      copy_word     <= '0;
-      copy_words    <= (job.log2n <= 4'd6) ? 6'd2 : 6'(16'd1 << (job.log2n - 4'd5));
-      blk_buf       <= {free_buf, free_buf};
-      blk_valid     <= job.polar ? 2'b01 : {job.format3, job.format3};
+      fill_active <= 1'b1;
+      phase       <= job.polar ? F_INIT : F_RM;
+      fill_polar  <= job.polar;
+      fill_k      <= job.a[3:0];
+      block       <= 1'b0;
+      pairs_left  <= job.polar ? job.e_r[12:1] : job.e[12:1];
+      flags_taken <= '0;
+      flags_total <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
+      ops_left    <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
+      copy_word   <= '0;
+      blk_buf     <= {free_buf, free_buf};
+      blk_valid   <= job.polar ? 2'b01 : {job.format3, job.format3};
       if (job.polar) begin
-        ho_job <= job;
+        fjob <= job;
       end
     end else if (abort) begin
       fill_active <= 1'b0;
@@ -285,24 +319,20 @@ module rate_recovery
         flags_taken <= flags_taken + 5'd1;
       end
       if (seq_done & (seq_kind == K_FLAG)) begin
-        flags_written <= flags_written + 5'd1;
-        if (flags_written + 5'd1 == flags_total) begin
+        ops_left <= ops_left - 5'd1;
+        if (ops_left == 5'd1) begin
           phase <= F_ACCUM;
         end
       end
-      if (seq_done & (seq_kind == K_RMW)) begin
-        bits_done  <= bits_done + 13'd2;
-        block_bits <= block_bits + 13'd2;
-      end
-      if (rm_take) begin
-        bits_done <= bits_done + 13'd2;
+      if ((seq_done & (seq_kind == K_RMW)) | rm_take) begin
+        pairs_left <= pairs_left - 12'd1;
       end
       if (rm_end) begin
         fill_active <= 1'b0;
         blk_valid   <= '0;
       end
       if (block_end) begin
-        block_bits <= '0;
+        pairs_left <= fjob.e_r[12:1];
         if (job_end) begin
           fill_active <= 1'b0;
           blk_valid   <= '0;
@@ -316,9 +346,11 @@ module rate_recovery
         blk_valid[1] <= 1'b1;
         phase        <= F_COPY;
         copy_word    <= '0;
+        ops_left     <= flags_total;
       end
       if (seq_done & (seq_kind == K_COPY)) begin
         copy_word <= copy_word + 6'd2;
+        ops_left  <= ops_left - 5'd1;
         if (copy_end) begin
           phase <= F_ACCUM;
         end
@@ -334,7 +366,7 @@ module rate_recovery
   assign hand_buf   = ~hand_ok[0];
   assign hand       = cb_valid & cb_ready;
   assign cb_block   = next_block;
-  assign cb_job     = ho_job;
+  assign cb_job     = fjob;
 
   // VERDICT
   always_ff @(posedge clk) begin
@@ -348,8 +380,8 @@ module rate_recovery
   end
 
   // A malformed job's buffers are freed once its fill is over, and it never reaches a decoder.
-  assign approve = fjob.polar & verdict_known & ~verdict_bad;
-  assign drop    = fjob.polar & verdict_known & verdict_bad & ~fill_active;
+  assign approve = fill_polar & verdict_known & ~verdict_bad;
+  assign drop    = fill_polar & verdict_known & verdict_bad & ~fill_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,8 +391,8 @@ module rate_recovery
       buf_block    <= '0;
       buf_copied   <= '0;
       buf_approved <= '0;
-      dec_buf    <= 1'b0;
-      next_block <= 1'b0;
+      dec_buf      <= 1'b0;
+      next_block   <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (approve & ((buf_state[b] == B_FILL) | (buf_state[b] == B_HELD))) begin
@@ -398,27 +430,34 @@ module rate_recovery
       end
       if (hand) begin
         dec_buf    <= hand_buf;
-        next_block <= ~next_block & ho_job.two_blocks;
+        next_block <= ~next_block & fjob.two_blocks;
       end
+    end
+  end
+
+  // PENDING PAIR
+  always_ff @(posedge clk) begin
+    if (rst | abort) begin
+      pend_valid <= 1'b0;
+    end else if (polar_take) begin
+      pend_valid <= 1'b1;
+    end else if (pair_start) begin
+      pend_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (polar_take) begin
+      pend_pos0 <= pos0;
+      pend_pos1 <= pos1;
+      pend_llr0 <= llr0;
+      pend_llr1 <= llr1;
     end
   end
 
   // SEQUENCER
   always_ff @(posedge clk) begin
-    if (rst) begin
-      seq_busy  <= 1'b0;
-      seq_step  <= '0;
-      seq_kind  <= K_RMW;
-      word_a    <= '0;
-      word_b    <= '0;
-      field_a   <= '0;
-      field_b   <= '0;
-      llr_a     <= '0;
-      llr_b     <= '0;
-      src_buf   <= 1'b0;
-      dst_buf   <= 1'b0;
-      flag_hold <= '0;
-    end else if (abort) begin
+    if (rst | abort) begin
       seq_busy <= 1'b0;
       seq_step <= '0;
     end else begin
@@ -428,81 +467,92 @@ module rate_recovery
           seq_busy <= 1'b0;
         end
       end
-      if (flag_take) begin
-        seq_busy  <= 1'b1;
-        seq_step  <= '0;
-        seq_kind  <= K_FLAG;
-        word_a    <= {flags_taken[3:0], 1'b0};
-        word_b    <= {flags_taken[3:0], 1'b1};
-        src_buf   <= blk_buf[0];
-        dst_buf   <= blk_buf[0];
-        flag_hold <= flag_data;
-      end
-      if (polar_take) begin
+      if (flag_take | pair_start | copy_start) begin
         seq_busy <= 1'b1;
         seq_step <= '0;
-        seq_kind <= K_RMW;
-        word_a   <= pos0[9:5];
-        word_b   <= pos1[9:5];
-        field_a  <= pos0[4:0];
-        field_b  <= pos1[4:0];
-        llr_a    <= llr0;
-        llr_b    <= llr1;
-        src_buf  <= blk_buf[block];
-        dst_buf  <= blk_buf[block];
-      end
-      if (copy_start) begin
-        seq_busy <= 1'b1;
-        seq_step <= '0;
-        seq_kind <= K_COPY;
-        word_a   <= copy_word[4:0];
-        word_b   <= copy_word[4:0] + 5'd1;
-        src_buf  <= blk_buf[0];
-        dst_buf  <= blk_buf[1];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (flag_take) begin
+      seq_kind  <= K_FLAG;
+      word_a    <= {flags_taken[3:0], 1'b0};
+      word_b    <= {flags_taken[3:0], 1'b1};
+      same_word <= 1'b0;
+      src_buf   <= blk_buf[0];
+      dst_buf   <= blk_buf[0];
+    end
+    if (pair_start) begin
+      seq_kind  <= K_RMW;
+      word_a    <= pend_pos0[9:5];
+      word_b    <= pend_pos1[9:5];
+      field_a   <= pend_pos0[4:0];
+      field_b   <= pend_pos1[4:0];
+      llr_a     <= pend_llr0;
+      llr_b     <= pend_llr1;
+      same_word <= (pend_pos0[9:5] == pend_pos1[9:5]);
+      src_buf   <= blk_buf[block];
+      dst_buf   <= blk_buf[block];
+    end
+    if (copy_start) begin
+      seq_kind  <= K_COPY;
+      word_a    <= copy_word[4:0];
+      word_b    <= copy_word[4:0] + 5'd1;
+      same_word <= 1'b0;
+      src_buf   <= blk_buf[0];
+      dst_buf   <= blk_buf[1];
+    end
+  end
+
+  // SHORTENED FIELDS
+  // Shortened positions J(n) with n >= E_r start at +63, 38.212 section 5.4.1.2. Position and E_r are both
+  // scaled to ten bits, so the group's pattern entry is the upper half. The lower half of a field depends on
+  // the job alone and is compared ahead.
+  logic [9:0] short_from;
+
+  assign short_from = 10'(fjob.e_r << (4'd10 - fjob.log2n));
+
+  always_ff @(posedge clk) begin
+    short_on    <= (fjob.bit_sel == SEL_SHORTENING);
+    short_shift <= 3'(fjob.log2n - 4'd5);
+    short_group <= short_from[9:5];
+    for (int k = 0; k < 32; k++) begin
+      short_low[k] <= (5'(k << (3'd5 - 3'(fjob.log2n - 4'd5))) >= short_from[4:0]);
+    end
+  end
+
+  function automatic logic [31:0] shortened(input logic [4:0] word, input logic [2:0] shift, input logic [4:0] from,
+                                            input logic [31:0] low);
+    logic [9:0]  position;
+    logic [4:0]  group;
+    logic [4:0]  entry;
+    logic [31:0] fields;
+    for (int k = 0; k < 32; k++) begin
+      position  = {word, 5'(k)};
+      group     = 5'(position >> shift);
+      entry     = PATTERN_INVERSE[5*group +: 5];
+      fields[k] = (entry > from) | ((entry == from) & low[k]);
+    end
+    return fields;
+  endfunction
 
   // CAPTURE STAGE
   always_ff @(posedge clk) begin
     if (rst) begin
-      cap_valid  <= 1'b0;
-      cap_lane_b <= 1'b0;
-      cap_kind   <= K_RMW;
-      cap_buf    <= 1'b0;
-      cap_word   <= '0;
-      cap_field  <= '0;
-      cap_llr    <= '0;
+      cap_valid <= 1'b0;
     end else begin
-      cap_valid  <= step_go & ~seq_step[1];
-      cap_lane_b <= seq_step[0];
-      cap_kind   <= seq_kind;
-      cap_buf    <= src_buf;
-      cap_word   <= fill_word;
-      cap_field  <= seq_step[0] ? field_b : field_a;
-      cap_llr    <= seq_step[0] ? llr_b : llr_a;
+      cap_valid <= step_go & ~seq_step[1];
     end
   end
 
-  // Shortened positions J(n) with n >= E_r start at +63, 38.212 section 5.4.1.2.
-  function automatic logic [223:0] initial_llrs(input logic [4:0] word, input job_t j);
-    logic [2:0]  shift;
-    logic [9:0]  position;
-    logic [4:0]  group;
-    logic [9:0]  coded;
-    logic [223:0] llrs;
-    shift = 3'(j.log2n - 4'd5);
-    llrs  = '0;
-    for (int k = 0; k < 32; k++) begin
-      position = {word, 5'(k)};
-      group    = 5'(position >> shift);
-      coded    = (10'(PATTERN_INVERSE[5*group +: 5]) << shift) | (position & 10'((11'd1 << shift) - 11'd1));
-      if ((j.bit_sel == SEL_SHORTENING) & ({3'd0, coded} >= j.e_r)) begin
-        llrs[7*k +: 7] = 7'd63;
-      end
-    end
-    return llrs;
-  endfunction
+  always_ff @(posedge clk) begin
+    cap_lane_b <= seq_step[0];
+    cap_kind   <= seq_kind;
+    cap_field  <= seq_step[0] ? field_b : field_a;
+    cap_same   <= seq_step[0] & (seq_kind == K_RMW) & same_word;
+    cap_short  <= short_on ? shortened(fill_word, short_shift, short_group, short_low) : 32'd0;
+  end
 
   function automatic logic [6:0] add_saturate(input logic [6:0] value, input logic [5:0] llr);
     logic signed [7:0] sum;
@@ -516,79 +566,98 @@ module rate_recovery
     end
   endfunction
 
-  logic [255:0] cap_rdata;
-  logic [255:0] cap_base;
-  logic [255:0] cap_result;
   logic [223:0] cap_initial;
-  logic [6:0]   cap_sum;
+  logic [223:0] cap_llrs;
+  logic [6:0]   cap_old;
+  logic [6:0]   sum_a;
+  logic [6:0]   sum_b;
 
-  assign cap_rdata   = ram_rdata[cap_buf];
-  assign cap_initial = initial_llrs(cap_word, fjob);
+  assign sum_a = add_saturate(old_a, llr_a);
+  assign sum_b = add_saturate(old_b, llr_b);
 
-  // A second LLR in the same word reads stale data, so it starts from the first lane's result.
-  assign cap_base = (cap_lane_b & (cap_word == word_a)) ? lane_a : cap_rdata;
-  assign cap_sum  = add_saturate(cap_base[7*cap_field +: 7], cap_llr);
-
-  // The field is written through a decoded loop, not a variable part-select. Yosys writes such a select back
-  // as one with a negative offset, which Verilator reads as out of range, and the mutation runs simulate that.
   always_comb begin
-    cap_result = cap_base;
-    case (cap_kind)
-      K_RMW: begin
-        for (int f = 0; f < 32; f++) begin
-          if (cap_field == 5'(f)) begin
-            cap_result[7*f +: 7] = cap_sum;
-          end
-        end
+    for (int f = 0; f < 32; f++) begin
+      cap_initial[7*f +: 7] = cap_short[f] ? 7'd63 : 7'd0;
+    end
+  end
+
+  // A second LLR in the same word reads the same stale word as the first, and lane A's sum is put in again
+  // when lane B is written. Only a second LLR in the same field starts from lane A's sum.
+  assign cap_old  = (cap_same & (cap_field == field_a)) ? sum_a : read_data[7*cap_field +: 7];
+  assign cap_llrs = (cap_kind == K_RMW) ? read_data[223:0] : cap_initial;
+
+  // Flag words take their flags straight from the beat, because the lanes are free when a beat is taken.
+  always_ff @(posedge clk) begin
+    if (flag_take) begin
+      lane_a[255:224] <= flag_data[31:0];
+      lane_b[255:224] <= flag_data[63:32];
+    end else if (cap_valid & (cap_kind != K_FLAG)) begin
+      if (cap_lane_b) begin
+        lane_b[255:224] <= read_data[255:224];
+      end else begin
+        lane_a[255:224] <= read_data[255:224];
       end
-      K_COPY: begin
-        cap_result = {cap_rdata[255:224], cap_initial};
-      end
-      default: begin
-        cap_result = {cap_lane_b ? flag_hold[63:32] : flag_hold[31:0], cap_initial};
-      end
-    endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (cap_valid & ~cap_lane_b) begin
-      lane_a <= cap_result;
+      lane_a[223:0] <= cap_llrs;
+      old_a         <= cap_old;
     end
     if (cap_valid & cap_lane_b) begin
-      lane_b <= cap_result;
+      lane_b[223:0] <= cap_llrs;
+      old_b         <= cap_old;
+      b_has_a       <= cap_same;
+    end
+  end
+
+  // WRITE DATA
+  // The sums go into their fields on the way to the macro. Fields are written through a decoded loop, not a
+  // variable part-select, which Yosys writes back in a form that Verilator reads as out of range.
+  always_comb begin
+    fill_wdata = seq_step[0] ? lane_b : lane_a;
+    if (seq_kind == K_RMW) begin
+      for (int f = 0; f < 32; f++) begin
+        if (seq_step[0] & (field_b == 5'(f))) begin
+          fill_wdata[7*f +: 7] = sum_b;
+        end else if ((~seq_step[0] | b_has_a) & (field_a == 5'(f))) begin
+          fill_wdata[7*f +: 7] = sum_a;
+        end
+      end
     end
   end
 
   // PORT ARBITRATION AND MACROS
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase_bit    <= 1'b0;
-      dep_read_buf <= 1'b0;
+      phase_bit <= 1'b0;
+      read_buf  <= 1'b0;
     end else begin
       phase_bit <= ~phase_bit;
-      if (dep_gnt) begin
-        dep_read_buf <= dep_buf;
+      if (front_ce) begin
+        read_buf <= front_buf;
       end
     end
   end
 
+  assign front_ce    = dep_gnt | fill_gnt;
+  assign front_we    = dep_gnt ? dep_we : fill_we;
+  assign front_buf   = dep_gnt ? dep_buf : fill_buf;
+  assign front_addr  = dep_gnt ? {1'b1, dep_addr} : {1'b0, fill_word};
+  assign front_wdata = dep_gnt ? dep_wdata : fill_wdata;
+
+  // The decoder only reads, so both macros share one write bus.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (buf_state[b] == B_DECODE) begin
-        ram_ce[b]    = cb_rd_en;
-        ram_we[b]    = 1'b0;
-        ram_addr[b]  = {1'b0, cb_rd_addr};
-        ram_wdata[b] = dep_wdata;
-      end else if (dep_gnt & (dep_buf == 1'(b))) begin
-        ram_ce[b]    = 1'b1;
-        ram_we[b]    = dep_we;
-        ram_addr[b]  = {1'b1, dep_addr};
-        ram_wdata[b] = dep_wdata;
+        ram_ce[b]   = cb_rd_en;
+        ram_we[b]   = 1'b0;
+        ram_addr[b] = {1'b0, cb_rd_addr};
       end else begin
-        ram_ce[b]    = fill_gnt & (fill_buf == 1'(b));
-        ram_we[b]    = fill_we;
-        ram_addr[b]  = {1'b0, fill_word};
-        ram_wdata[b] = seq_step[0] ? lane_b : lane_a;
+        ram_ce[b]   = front_ce & (front_buf == 1'(b));
+        ram_we[b]   = front_we;
+        ram_addr[b] = front_addr;
       end
     end
   end
@@ -598,7 +667,7 @@ module rate_recovery
     .ce    (ram_ce[0]),
     .we    (ram_we[0]),
     .addr  (ram_addr[0]),
-    .wdata (ram_wdata[0]),
+    .wdata (front_wdata),
     .rdata (ram_rdata[0])
   );
 
@@ -607,14 +676,18 @@ module rate_recovery
     .ce    (ram_ce[1]),
     .we    (ram_we[1]),
     .addr  (ram_addr[1]),
-    .wdata (ram_wdata[1]),
+    .wdata (front_wdata),
     .rdata (ram_rdata[1])
   );
 
-  assign dep_rdata  = ram_rdata[dep_read_buf];
+  assign read_data  = ram_rdata[read_buf];
+  assign dep_rdata  = read_data;
   assign cb_rd_data = ram_rdata[dec_buf];
 
   // RM ACCUMULATORS
+  // The accumulators form a ring that turns by one pair per step, so the pair in hand always meets acc[0] and
+  // acc[1]. The first lap adds to zero instead of clearing, and after the last pair the ring turns on until
+  // accumulator 0 is back at the head.
   function automatic logic signed [11:0] acc_saturate(input logic signed [11:0] value, input logic [5:0] llr);
     logic signed [12:0] sum;
     sum = 13'(value) + 13'($signed(llr));
@@ -627,28 +700,52 @@ module rate_recovery
     end
   endfunction
 
-  assign rm_drop = rm_pending & ~fjob.polar & verdict_known & verdict_bad;
+  assign rm_drop    = rm_pending & ~fill_polar & verdict_known & verdict_bad;
+  assign rm_release = (rm_valid & rm_ready) | rm_drop;
+  assign rm_aligned = rm_lap & (rm_count == 4'd0);
+  assign rm_step    = rm_take | (rm_pending & ~rm_aligned);
+
+  logic signed [11:0] head0;
+  logic signed [11:0] head1;
+  logic [5:0]         add0;
+  logic [5:0]         add1;
+
+  assign head0 = rm_lap ? acc[0] : 12'sd0;
+  assign head1 = rm_lap ? acc[1] : 12'sd0;
+  assign add0  = rm_pending ? 6'd0 : llr0;
+  assign add1  = rm_pending ? 6'd0 : llr1;
 
   always_ff @(posedge clk) begin
-    if (rst | (rm_valid & rm_ready) | rm_drop) begin
-      for (int i = 0; i < 32; i++) begin
-        acc[i] <= '0;
+    if (rm_step) begin
+      for (int i = 0; i < 30; i++) begin
+        acc[i] <= acc[i + 2];
       end
-    end else if (rm_take) begin
-      acc[{llr_index[4:1], 1'b0}] <= acc_saturate(acc[{llr_index[4:1], 1'b0}], llr0);
-      acc[{llr_index[4:1], 1'b1}] <= acc_saturate(acc[{llr_index[4:1], 1'b1}], llr1);
+      acc[30] <= acc_saturate(head0, add0);
+      acc[31] <= acc_saturate(head1, add1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst | (rm_valid & rm_ready) | rm_drop) begin
+    if (rst | rm_release) begin
+      rm_count <= '0;
+      rm_lap   <= 1'b0;
+    end else if (rm_step) begin
+      rm_count <= rm_count + 4'd1;
+      if (rm_count == 4'd15) begin
+        rm_lap <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | rm_release) begin
       rm_pending  <= 1'b0;
       rm_approved <= 1'b0;
     end else begin
       if (rm_end) begin
         rm_pending <= 1'b1;
       end
-      if (rm_pending & ~fjob.polar & verdict_known & ~verdict_bad) begin
+      if (rm_pending & ~fill_polar & verdict_known & ~verdict_bad) begin
         rm_approved <= 1'b1;
       end
     end
@@ -660,7 +757,7 @@ module rate_recovery
     end
   end
 
-  assign rm_valid = rm_pending & rm_approved;
-  assign rm_k     = fjob.a[3:0];
+  assign rm_valid = rm_pending & rm_approved & rm_aligned;
+  assign rm_k     = fill_k;
 
 endmodule
