@@ -145,14 +145,14 @@ module rate_recovery
   logic        b_has_a;             // lane B was taken from lane A before its update
 
   // RM ACCUMULATORS
-  logic signed [11:0] acc [32];
-  logic [3:0]  rm_count;            // pairs taken, modulo 16
+  logic [11:0] acc [32];
+  logic [3:0]  rm_count;            // ring steps, modulo 16
   logic        rm_lap;              // every accumulator has passed the head once
+  logic        rm_aligned;
   logic        rm_pending;
   logic        rm_approved;
   logic        rm_drop;
   logic        rm_release;
-  logic        rm_aligned;
   logic        rm_step;
   logic        verdict_known;
   logic        verdict_bad;
@@ -686,42 +686,50 @@ module rate_recovery
 
   // RM ACCUMULATORS
   // The accumulators form a ring that turns by one pair per step, so the pair in hand always meets acc[0] and
-  // acc[1]. The first lap adds to zero instead of clearing, and after the last pair the ring turns on until
-  // accumulator 0 is back at the head.
-  function automatic logic signed [11:0] acc_saturate(input logic signed [11:0] value, input logic [5:0] llr);
-    logic signed [12:0] sum;
-    sum = 13'(value) + 13'($signed(llr));
-    if (sum > 13'sd2047) begin
-      return 12'sd2047;
-    end else if (sum < -13'sd2047) begin
-      return -12'sd2047;
-    end else begin
-      return sum[11:0];
-    end
-  endfunction
-
+  // acc[1]. After the last pair the ring turns on until accumulator 0 is back at the head. Until every
+  // accumulator has passed the head once, the head counts as zero, which clears the ring.
   assign rm_drop    = rm_pending & ~fill_polar & verdict_known & verdict_bad;
   assign rm_release = (rm_valid & rm_ready) | rm_drop;
   assign rm_aligned = rm_lap & (rm_count == 4'd0);
   assign rm_step    = rm_take | (rm_pending & ~rm_aligned);
 
-  logic signed [11:0] head0;
-  logic signed [11:0] head1;
-  logic [5:0]         add0;
-  logic [5:0]         add1;
-
-  assign head0 = rm_lap ? acc[0] : 12'sd0;
-  assign head1 = rm_lap ? acc[1] : 12'sd0;
-  assign add0  = rm_pending ? 6'd0 : llr0;
-  assign add1  = rm_pending ? 6'd0 : llr1;
+  // Saturating sum of an accumulator and an LLR. The upper half moves by at most one, so both neighbours are
+  // formed beside the lower half's carry.
+  function automatic logic [11:0] acc_saturate(input logic [11:0] value, input logic [5:0] llr, input logic lap);
+    logic [11:0] base;
+    logic [6:0]  low;
+    logic [5:0]  high;
+    logic [5:0]  high_up;
+    logic [5:0]  high_down;
+    logic        up;
+    logic        down;
+    logic        positive_over;
+    logic        negative_over;
+    base          = lap ? value : 12'd0;
+    low           = {1'b0, base[5:0]} + {1'b0, llr};
+    high_up       = base[11:6] + 6'd1;
+    high_down     = base[11:6] - 6'd1;
+    up            = low[6] & ~llr[5];
+    down          = ~low[6] & llr[5];
+    high          = up ? high_up : (down ? high_down : base[11:6]);
+    positive_over = up & (base[11:6] == 6'b011111);
+    negative_over = (base[11:6] == 6'b100000) & (down | (~up & (low[5:0] == 6'd0)));
+    if (positive_over) begin
+      return 12'h7ff;
+    end else if (negative_over) begin
+      return 12'h801;
+    end else begin
+      return {high, low[5:0]};
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rm_step) begin
       for (int i = 0; i < 30; i++) begin
         acc[i] <= acc[i + 2];
       end
-      acc[30] <= acc_saturate(head0, add0);
-      acc[31] <= acc_saturate(head1, add1);
+      acc[30] <= acc_saturate(acc[0], rm_pending ? 6'd0 : llr0, rm_lap);
+      acc[31] <= acc_saturate(acc[1], rm_pending ? 6'd0 : llr1, rm_lap);
     end
   end
 
