@@ -61,11 +61,12 @@ module rate_recovery
     5'd7,  5'd6,  5'd5,  5'd3,  5'd4,  5'd2,  5'd1,  5'd0
   };
 
+  // The upper bit marks the two states in which the deprecoder may use the buffer.
   typedef enum logic [1:0] {
-    B_FREE,
-    B_FILL,
-    B_HELD,
-    B_DECODE
+    B_FREE   = 2'b00,
+    B_DECODE = 2'b01,
+    B_FILL   = 2'b10,
+    B_HELD   = 2'b11
   } buffer_e;
 
   typedef enum logic [2:0] {
@@ -98,7 +99,6 @@ module rate_recovery
   logic        fill_polar;
   job_t        fjob;              // the last polar job, which the decoder takes with its blocks
   logic [3:0]  fill_k;
-  logic        short_on;
   logic [2:0]  short_shift;         // log2n - 5
   logic [4:0]  short_group;         // upper half of E_r << (10 - log2n)
   logic [31:0] short_low;           // the field's offset in its group reaches the lower half
@@ -136,6 +136,7 @@ module rate_recovery
   logic        cap_lane_b;
   kind_e       cap_kind;
   logic [4:0]  cap_field;
+  logic [4:0]  short_word;          // word of the next flag or copy capture
   logic [31:0] cap_short;           // shortened fields of the word
   logic        cap_same;           // lane B of a pair within one word
   logic [255:0] lane_a;
@@ -224,7 +225,7 @@ module rate_recovery
   // DEPRECODER PORT
   // Until the second block has its own buffer, a new symbol goes to the first block's buffer.
   assign dep_fill_buf = (block & blk_valid[1]) ? blk_buf[1] : blk_buf[0];
-  assign dep_want     = dep_req & ((buf_state[dep_buf] == B_FILL) | (buf_state[dep_buf] == B_HELD));
+  assign dep_want     = dep_req & buf_state[dep_buf][1];
   assign dep_gnt      = dep_want & (phase_bit | ~fill_port);
 
   // SEQUENCER CONTROL
@@ -505,20 +506,30 @@ module rate_recovery
     end
   end
 
+  // The mask of a word is formed in the cycle before its capture, so the word is set a step ahead.
+  always_ff @(posedge clk) begin
+    if (flag_take) begin
+      short_word <= {flags_taken[3:0], 1'b0};
+    end else if (copy_start) begin
+      short_word <= copy_word[4:0];
+    end else if (step_go & (seq_step == 2'd0)) begin
+      short_word <= word_b;
+    end
+  end
+
   // SHORTENED FIELDS
   // Shortened positions J(n) with n >= E_r start at +63, 38.212 section 5.4.1.2. Position and E_r are both
   // scaled to ten bits, so the group's pattern entry is the upper half. The lower half of a field depends on
-  // the job alone and is compared ahead.
+  // the job alone and is compared ahead. Without shortening no field can pass both comparisons.
   logic [9:0] short_from;
 
   assign short_from = 10'(fjob.e_r << (4'd10 - fjob.log2n));
 
   always_ff @(posedge clk) begin
-    short_on    <= (fjob.bit_sel == SEL_SHORTENING);
     short_shift <= 3'(fjob.log2n - 4'd5);
-    short_group <= short_from[9:5];
+    short_group <= (fjob.bit_sel == SEL_SHORTENING) ? short_from[9:5] : 5'd31;
     for (int k = 0; k < 32; k++) begin
-      short_low[k] <= (5'(k << (3'd5 - 3'(fjob.log2n - 4'd5))) >= short_from[4:0]);
+      short_low[k] <= (fjob.bit_sel == SEL_SHORTENING) & (5'(k << (3'd5 - 3'(fjob.log2n - 4'd5))) >= short_from[4:0]);
     end
   end
 
@@ -551,7 +562,7 @@ module rate_recovery
     cap_kind   <= seq_kind;
     cap_field  <= seq_step[0] ? field_b : field_a;
     cap_same   <= seq_step[0] & (seq_kind == K_RMW) & same_word;
-    cap_short  <= short_on ? shortened(fill_word, short_shift, short_group, short_low) : 32'd0;
+    cap_short  <= shortened(short_word, short_shift, short_group, short_low);
   end
 
   function automatic logic [6:0] add_saturate(input logic [6:0] value, input logic [5:0] llr);
