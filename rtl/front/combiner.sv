@@ -51,7 +51,9 @@ module combiner
   logic [3:0] sym;
 
   // WEIGHT LOADER
-  logic [79:0] weight_table [16];
+  logic [79:0] weight_ring [16];
+  logic [3:0]  ring_head;           // PRB at weight_ring[0]
+  logic [79:0] current;             // weights of the PRB of the next sample
   logic [4:0]  load_count;
   logic        last_seen;
   logic        table_full;
@@ -60,6 +62,10 @@ module combiner
 
   logic        job_take;
   logic        wgt_take;
+  logic        load;
+  logic        rotate;
+  logic        prb_end;
+  logic [4:0]  next_prb;
   logic        smp_take;
   logic        current_hop;
   logic [3:0]  hop_end;
@@ -88,13 +94,15 @@ module combiner
   assign hop_end     = (hop & ~load_hop) ? nsym_hop1 : nsym;
   assign release_hop = active & table_full & (sym >= hop_end);
 
-  assign symbol_last = (subcarrier == (format3 ? 4'd11 : 4'd7)) & (prb == mrb - 5'd1);
+  assign prb_end     = (subcarrier == (format3 ? 4'd11 : 4'd7));
+  assign symbol_last = prb_end & (prb == mrb - 5'd1);
   assign re_last     = half & symbol_last;
+  assign next_prb    = (prb == mrb - 5'd1) ? 5'd0 : prb + 5'd1;
 
   // Before its header is parsed a job gets one weight beat only, because the hop size is not known yet.
   assign wgt_ready   = ~table_full & ~job_take & (active | (load_count == 5'd0));
   assign wgt_take    = wgt_valid & wgt_ready;
-  assign smp_ready   = active & table_full & (load_hop == current_hop) & (half | (credits != 3'd0));
+  assign smp_ready   = active & table_full & (load_hop == current_hop) & (half ? (~prb_end | (ring_head == next_prb[3:0])) : (credits != 3'd0));
   assign smp_take    = smp_valid & smp_ready;
   assign first_beat_take = smp_take & ~half;
 
@@ -187,9 +195,38 @@ module combiner
     end
   end
 
+  // WEIGHT RING
+  // A hop's weights enter at the tail in PRB order and the ring then turns until the PRB after the current
+  // one is at the head, where it is copied when the current PRB ends. A PRB takes at least 16 beats and the
+  // ring needs at most 16 steps, so the copy never waits. The weights of the first PRB go straight to the
+  // current register as they arrive.
+  assign load   = wgt_take & ~load_count[4];
+  assign rotate = table_full & (ring_head != next_prb[3:0]);
+
   always_ff @(posedge clk) begin
-    if (wgt_take & ~load_count[4]) begin
-      weight_table[load_count[3:0]] <= wgt_data;
+    if (load | rotate) begin
+      for (int i = 0; i < 15; i++) begin
+        weight_ring[i] <= weight_ring[i + 1];
+      end
+      weight_ring[15] <= load ? wgt_data : weight_ring[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_head <= '0;
+    end else if (load) begin
+      ring_head <= load_count[3:0] + 4'd1;
+    end else if (rotate) begin
+      ring_head <= ring_head + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load & (load_count == 5'd0)) begin
+      current <= wgt_data;
+    end else if (smp_take & half & prb_end) begin
+      current <= weight_ring[0];
     end
   end
 
@@ -208,9 +245,9 @@ module combiner
     end else if (smp_take) begin
       half <= ~half;
       if (half) begin
-        if (subcarrier == (format3 ? 4'd11 : 4'd7)) begin
+        if (prb_end) begin
           subcarrier <= '0;
-          prb        <= symbol_last ? 5'd0 : prb + 5'd1;
+          prb        <= next_prb;
         end else begin
           subcarrier <= subcarrier + 4'd1;
         end
@@ -240,7 +277,7 @@ module combiner
       t_end     <= symbol_last;
       t_format3 <= format3;
       t_sample  <= smp_data;
-      t_weight  <= half ? weight_table[prb[3:0]][79:40] : weight_table[prb[3:0]][39:0];
+      t_weight  <= half ? current[79:40] : current[39:0];
     end
   end
 
