@@ -281,6 +281,31 @@ module combiner
     end
   end
 
+  // Radix-4 Booth product of a 12-bit sample and a 10-bit weight. Negative partial products are inverted and
+  // their carry-in is added as one more operand, so the sum maps to one carry-save tree.
+  function automatic logic [21:0] product(input logic [11:0] sample, input logic [9:0] weight);
+    logic [2:0]  digit;
+    logic [12:0] magnitude;
+    logic [21:0] partial [5];
+    logic [21:0] carries;
+    carries = '0;
+    for (int i = 0; i < 5; i++) begin
+      digit = {weight[2*i+1], weight[2*i], (i == 0) ? 1'b0 : weight[2*i-1]};
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {sample[11], sample};
+        3'b011, 3'b100:                 magnitude = {sample, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      if (digit[2] & ~(digit[1] & digit[0])) begin
+        partial[i] = 22'(~{{9{magnitude[12]}}, magnitude}) << (2*i);
+        carries[2*i] = 1'b1;
+      end else begin
+        partial[i] = 22'({{9{magnitude[12]}}, magnitude}) << (2*i);
+      end
+    end
+    return partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + carries;
+  endfunction
+
   // Products
   logic               m_valid;
   logic               m_half;
@@ -304,10 +329,10 @@ module combiner
     m_end     <= t_end;
     m_format3 <= t_format3;
     for (int a = 0; a < 2; a++) begin
-      m_rr[a] <= $signed(t_weight[20*a +: 10]) * $signed(t_sample[32*a +: 12]);
-      m_ii[a] <= $signed(t_weight[20*a+10 +: 10]) * $signed(t_sample[32*a+16 +: 12]);
-      m_ri[a] <= $signed(t_weight[20*a +: 10]) * $signed(t_sample[32*a+16 +: 12]);
-      m_ir[a] <= $signed(t_weight[20*a+10 +: 10]) * $signed(t_sample[32*a +: 12]);
+      m_rr[a] <= product(t_sample[32*a +: 12], t_weight[20*a +: 10]);
+      m_ii[a] <= product(t_sample[32*a+16 +: 12], t_weight[20*a+10 +: 10]);
+      m_ri[a] <= product(t_sample[32*a+16 +: 12], t_weight[20*a +: 10]);
+      m_ir[a] <= product(t_sample[32*a +: 12], t_weight[20*a+10 +: 10]);
     end
   end
 
