@@ -102,7 +102,7 @@ module combiner
   // Before its header is parsed a job gets one weight beat only, because the hop size is not known yet.
   assign wgt_ready   = ~table_full & ~job_take & (active | (load_count == 5'd0));
   assign wgt_take    = wgt_valid & wgt_ready;
-  assign smp_ready   = active & table_full & (load_hop == current_hop) & (half ? (~prb_end | (ring_head == next_prb[3:0])) : (credits != 3'd0));
+  assign smp_ready   = active & table_full & (load_hop == current_hop) & (half | (credits != 3'd0));
   assign smp_take    = smp_valid & smp_ready;
   assign first_beat_take = smp_take & ~half;
 
@@ -196,10 +196,11 @@ module combiner
   end
 
   // WEIGHT RING
-  // A hop's weights enter at the tail in PRB order and the ring then turns until the PRB after the current
-  // one is at the head, where it is copied when the current PRB ends. A PRB takes at least 16 beats and the
-  // ring needs at most 16 steps, so the copy never waits. The weights of the first PRB go straight to the
-  // current register as they arrive.
+  // A hop's weights enter at the tail in PRB order, and the ring then turns until the PRB after the current
+  // one is at the head, where it is copied when the current PRB ends. The weights of the first PRB go
+  // straight to the current register. The ring needs at most 15 steps after the hop's last weight or after a
+  // copy, and the 16 or more beats of a PRB leave it 15 cycles, so samples are not checked against it.
+  // Stalls hold the ring and the beats alike.
   assign load   = wgt_take & ~load_count[4];
   assign rotate = table_full & (ring_head != next_prb[3:0]);
 
