@@ -78,9 +78,20 @@ The table holds one hop, 16 PRBs of 80 bits, in flops. The rules are:
 every weight of the hop the next sample needs. ``pipe_en`` may hold the core for a missing sample only
 while it is high. While it is low a missing sample is a bubble and the weight port keeps loading.
 
+The table is a ring of 16 entries that is read only at its head, so it needs no read multiplexer. A
+weight beat enters at the tail and moves the ring by one place. The first PRB's weights also go straight
+to an 80-bit current register, which feeds the products. Once the hop is complete the ring turns by one
+place a cycle until the PRB after the current one is at the head, and the last beat of a PRB copies the
+head into the current register. The ring needs at most 15 steps after the hop's last weight or after a
+copy. A PRB has at least 16 beats (8 resource elements of two beats in format 2), which leave it 15
+cycles, so a sample never waits for the ring and samples are not checked against it. A stall holds the
+ring and the beats alike.
+
 The multiply-accumulate pipeline has four stages: the sample and its 40 weight bits are registered at
 the take, then eight 10 x 12 products, then the sum over the two antennas of the beat, then the sum of
-the two beats. ``z`` leaves through a four-entry queue, one resource element per transfer, with the
+the two beats. Each product is formed from five radix-4 Booth partial products of the sample, selected
+by the weight's digits. A negative partial product is inverted, and its carry-in joins the sum as one
+more operand, so the whole product maps to one carry-save tree. ``z`` leaves through a four-entry queue, one resource element per transfer, with the
 symbol's last element marked. The queue entry carries the job's format, which routes it to the demapper
 (format 2) or to the deprecoder (format 3).
 
@@ -99,8 +110,16 @@ Rate recovery
 -------------
 
 RM jobs add both LLRs of a transfer in one cycle to accumulators ``j mod 32`` and ``j + 1 mod 32``,
-saturated at 2047. The accumulators are offered with ``K`` once all ``E`` LLRs are in and the job's
-verdict is good. A format 3 RM job still borrows a free channel buffer for the deprecoder.
+saturated at 2047. The 32 accumulators form a ring that turns by two places on every transfer, so the
+transfer always meets ``acc[0]`` and ``acc[1]`` and no accumulator is addressed. The sum is split at bit
+6, and the upper half takes its neighbour above or below by the lower half's carry and the LLR's sign.
+The ring is not cleared between jobs. During a job's first 16 steps the head counts as zero, so every
+accumulator is written once before it is read.
+
+After the last transfer the ring turns on until accumulator 0 is back at the head. That takes
+``(16 - E / 2) mod 16`` steps, which is 0, 4, 8 or 12, and it overlaps the wait for the job's verdict.
+The accumulators are then offered with ``K`` once the verdict is good. A format 3 RM job still borrows a
+free channel buffer for the deprecoder.
 
 Polar jobs use the channel buffers ``u_chan_buf0`` and ``u_chan_buf1``. Each buffer is in one of four
 states:
@@ -116,32 +135,49 @@ decode      ``polar_decoder`` owns it and reads it through ``cb_rd_en``, ``cb_rd
             until ``cb_release``
 =========== ===================================================================================
 
-A polar job starts only when a buffer is free and no buffer is held, so one register holds the
-``job_t`` of every block waiting for the decoder. Blocks are offered in order, block 0 before block 1.
+A polar job starts only when a buffer is free and no buffer is held, so the register that holds the
+last polar ``job_t`` serves every block waiting for the decoder. RM jobs keep their own flag and ``K``,
+and leave that register alone. Blocks are offered in order, block 0 before block 1.
 
 **Flag words.** Each flag beat gives two words, ``2j`` and ``2j + 1``, written with their LLR fields at
 0, or at +63 for shortened positions. Position ``p`` is shortened when shortening is selected and
 ``Pinv(p / B) B + p mod B >= E_r`` with ``B = N / 32``. For ``N = 32`` the second word is written but
-never read.
+never read. The flags go from the beat straight into the two lanes, which are free when a beat is
+taken.
 
-**Positions.** ``channel_address`` finds the triangle side ``T`` by a seven-step binary search,
-then walks the triangle of 38.212 section 5.4.1.3 column by column, skipping the empty places, and
-maps each index through the bit selection of section 5.4.1.2 (modulo ``N``, ``+ N - E_r`` or as is)
-and the sub-block interleaver of section 5.4.1.1. A four-entry queue holds positions ahead of the
-LLRs.
+Both sides of the shortening test are scaled by ``32 / B`` to ten bits. The upper five bits of the
+position are then the pattern entry ``Pinv(p / B)``, and the lower five depend on the field and ``N``
+alone. A field is shortened when its entry is above the upper half of the scaled ``E_r``, or equal to
+it with the lower half at or above. The lower comparisons of the 32 fields are made once per job. The
+mask of a word is registered in the cycle before its capture.
+
+**Positions.** ``channel_address`` starts one cycle after the job or the block, from the job register.
+It finds the triangle side ``T`` by a seven-step binary search of two cycles a step. The area of each
+candidate side is the area of the side found so far plus a shifted copy of that side and a constant,
+so no multiplier is needed. It then walks the triangle of 38.212 section 5.4.1.3 column by column,
+skipping the empty places, with the row step and the column end kept in registers. Each index is mapped
+through the bit selection of section 5.4.1.2 (modulo ``N``, ``+ N - E_r`` or as is, with ``N - E_r``
+taken at the start) into one register, and through the sub-block interleaver of section 5.4.1.1 into a
+four-entry queue that holds positions ahead of the LLRs.
 
 **Read-modify-write.** A transfer takes four port operations on the filling buffer: read A, read B,
-write A, write B. The read data is modified in the cycle after the read (field add, saturation at 63)
-and held in a 256-bit lane register until its write. When both LLRs fall in one word, the second lane
-starts from the first lane's result instead of its own stale read. The next transfer starts in the
-cycle of write B, so the rate is one LLR every two cycles with the port to itself. Flag words and the
-copy below use the same four-step sequence.
+write A, write B. In the cycle after a read the word goes unchanged into a 256-bit lane register and
+its addressed field into a 7-bit register. The field add and the saturation at 63 are made on the way
+to the macro, where the sum replaces the field in the lane's word. A transfer waits in one register
+while the transfer before it is in the sequencer, so the sequencer does not reach the LLR ready. The
+next transfer starts in the cycle of write B, so the rate is one LLR every two cycles with the port to
+itself. Flag words and the copy below use the same four-step sequence.
+
+When both LLRs fall in one word, read B returns the same stale word as read A, because write A comes
+later. Write B then puts lane A's sum into its field as well. When both LLRs fall in one field, lane
+B's field starts from lane A's sum.
 
 **Deprecoder port.** A free-running phase bit splits the cycles. In one phase the fill operation has
 the port and the deprecoder gets it only when no fill operation waits. In the other phase the
-deprecoder has priority. A request is therefore granted within two cycles. ``dep_rdata`` is the read
-data of the buffer of the last granted deprecoder read. A request is granted only to a buffer in the
-fill or held state. ``dep_fill_buf`` names the buffer that a new symbol should use. It stays on block
+deprecoder has priority. A request is therefore granted within two cycles. The fill operation and the
+deprecoder share one read data select, set to the buffer of the last granted access, so ``dep_rdata``
+is valid in the cycle after a granted read. Both macros share one write bus, because the decoder only
+reads. A request is granted only to a buffer in the fill or held state. ``dep_fill_buf`` names the buffer that a new symbol should use. It stays on block
 0's buffer until block 1 has a buffer of its own.
 
 **Two code blocks.** After ``E_r`` LLRs block 0's buffer is held and the LLR input stops. When the other
@@ -156,7 +192,7 @@ blocks has been read out.
 
 **Verdict.** ``rr_end_valid`` comes once per started job after its last sample. A block is handed over
 only after a good verdict. After a bad one the job's buffers are freed once its fill is over, and RM
-accumulators are cleared.
+accumulators are dropped.
 
 Interfaces
 ----------
@@ -209,17 +245,18 @@ front_malformed, stalls; real deprecoder         every malformed kind, good jobs
 front_sizes, stalls; real deprecoder             all sizes and modes listed above
 ================================================ ====================================================
 
-A synthesis estimate (Yosys and ABC on the ASAP7 LVT slow-corner cells, before buffering) gives the
-following cell counts:
+``scripts/unit_synth.sh`` (Yosys and ABC on the ASAP7 slow-corner cells, one unit alone, before
+buffering) gives the following cell counts:
 
 ================= ======= ======
 Unit              Cells   Flops
 ================= ======= ======
-``front_ctrl``    2,257   276
-``combiner``      13,868  1,916
-``demapper``      2,201   340
-``rate_recovery`` 10,722  1,398
-``axis_slice``    608, 743 and 277 at widths 66, 81 and 33
+``front_ctrl``    2,341   276
+``combiner``      10,497  1,996
+``demapper``      2,147   340
+``rate_recovery`` 10,632  1,470
 ================= ======= ======
 
-These counts are estimates, not flow results.
+The ``rate_recovery`` count includes ``channel_address``. An earlier estimate of the same kind gave 608,
+743 and 277 cells for ``axis_slice`` at widths 66, 81 and 33. These counts are estimates, not flow
+results.
