@@ -565,16 +565,16 @@ module rate_recovery
     cap_short  <= shortened(short_word, short_shift, short_group, short_low);
   end
 
+  // Saturating field sum. The lower six bits of both are added as unsigned, and the two sign bits then
+  // decide between the sum, the sum less 64 and a limit, so no wider adder or comparison is needed.
   function automatic logic [6:0] add_saturate(input logic [6:0] value, input logic [5:0] llr);
-    logic signed [7:0] sum;
-    sum = $signed({value[6], value}) + $signed({{2{llr[5]}}, llr});
-    if (sum > 8'sd63) begin
-      return 7'd63;
-    end else if (sum < -8'sd63) begin
-      return 7'h41;
-    end else begin
-      return sum[6:0];
-    end
+    logic [6:0] low;
+    low = {1'b0, value[5:0]} + {1'b0, llr};
+    case ({value[6], llr[5]})
+      2'b00:   return low[6] ? 7'd63 : low;
+      2'b11:   return (low <= 7'd64) ? 7'h41 : low;
+      default: return (low == 7'd0) ? 7'h41 : {~low[6], low[5:0]};
+    endcase
   endfunction
 
   logic [223:0] cap_initial;
@@ -739,8 +739,8 @@ module rate_recovery
       for (int i = 0; i < 30; i++) begin
         acc[i] <= acc[i + 2];
       end
-      acc[30] <= acc_saturate(acc[0], rm_pending ? 6'd0 : llr0, rm_lap);
-      acc[31] <= acc_saturate(acc[1], rm_pending ? 6'd0 : llr1, rm_lap);
+      acc[30] <= rm_pending ? (acc[0] & {12{rm_lap}}) : acc_saturate(acc[0], llr0, rm_lap);
+      acc[31] <= rm_pending ? (acc[1] & {12{rm_lap}}) : acc_saturate(acc[1], llr1, rm_lap);
     end
   end
 
