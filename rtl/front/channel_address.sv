@@ -81,20 +81,31 @@ module channel_address
   // TRIANGLE WALK, 38.212 SECTION 5.4.1.3
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= A_IDLE;
-      search_bit  <= '0;
-      search_half <= 1'b0;
-      side        <= '0;
-      side_area   <= '0;
-      side_scaled <= '0;
-      column_next <= '0;
-      stride      <= '0;
-      index       <= '0;
-      left        <= '0;
-      offset      <= '0;
-      mask        <= '0;
+      state <= A_IDLE;
     end else if (start) begin
-      state       <= A_SEARCH;
+      state <= A_SEARCH;
+    end else begin
+      case (state)
+        A_SEARCH: begin
+          if (search_half & (search_bit == 3'd0)) begin
+            state <= A_WALK;
+          end
+        end
+        A_WALK: begin
+          if (emit & (left == 13'd1)) begin
+            state <= A_IDLE;
+          end
+        end
+        default: begin
+          state <= A_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The search and walk registers are all loaded at the start, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (start) begin
       search_bit  <= 3'd6;
       search_half <= 1'b0;
       side        <= '0;
@@ -119,7 +130,6 @@ module channel_address
             end
             search_bit <= search_bit - 3'd1;
             if (search_bit == 3'd0) begin
-              state  <= A_WALK;
               side   <= ((candidate_area < 14'(e_r)) ? candidate : side) + 7'd1;
               stride <= ((candidate_area < 14'(e_r)) ? candidate : side) + 7'd1;
             end
@@ -137,14 +147,10 @@ module channel_address
             end
             if (emit) begin
               left <= left - 13'd1;
-              if (left == 13'd1) begin
-                state <= A_IDLE;
-              end
             end
           end
         end
         default: begin
-          state <= A_IDLE;
         end
       endcase
     end
@@ -159,11 +165,13 @@ module channel_address
   always_ff @(posedge clk) begin
     if (rst | start) begin
       stage_valid <= 1'b0;
-      stage_coded <= '0;
     end else begin
       stage_valid <= emit;
-      stage_coded <= (index[9:0] + offset) & mask;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_coded <= (index[9:0] + offset) & mask;
   end
 
   // SUB-BLOCK INTERLEAVER

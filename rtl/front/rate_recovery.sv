@@ -141,8 +141,8 @@ module rate_recovery
   logic        cap_same;           // lane B of a pair within one word
   logic [255:0] lane_a;
   logic [255:0] lane_b;
-  logic [6:0]  old_a;
-  logic [6:0]  old_b;
+  logic [7:0]  old_a;               // field's upper four bits and the sum of its lower three with the LLR's
+  logic [7:0]  old_b;
   logic        b_has_a;             // lane B was taken from lane A before its update
 
   // RM ACCUMULATORS
@@ -286,54 +286,28 @@ module rate_recovery
       fill_active <= 1'b0;
       phase       <= F_INIT;
       fill_polar  <= 1'b0;
-      fill_k      <= '0;
-      fjob        <= '0;
       block       <= 1'b0;
-      pairs_left  <= '0;
-      flags_taken <= '0;
-      flags_total <= '0;
-      ops_left    <= '0;
-      copy_word   <= '0;
       blk_buf     <= '0;
       blk_valid   <= '0;
     end else if (job_take) begin
       fill_active <= 1'b1;
       phase       <= job.polar ? F_INIT : F_RM;
       fill_polar  <= job.polar;
-      fill_k      <= job.a[3:0];
       block       <= 1'b0;
-      pairs_left  <= job.polar ? job.e_r[12:1] : job.e[12:1];
-      flags_taken <= '0;
-      flags_total <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
-      ops_left    <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
-      copy_word   <= '0;
       blk_buf     <= {free_buf, free_buf};
       blk_valid   <= job.polar ? 2'b01 : {job.format3, job.format3};
-      if (job.polar) begin
-        fjob <= job;
-      end
     end else if (abort) begin
       fill_active <= 1'b0;
       blk_valid   <= '0;
     end else begin
-      if (flag_take) begin
-        flags_taken <= flags_taken + 5'd1;
-      end
-      if (seq_done & (seq_kind == K_FLAG)) begin
-        ops_left <= ops_left - 5'd1;
-        if (ops_left == 5'd1) begin
-          phase <= F_ACCUM;
-        end
-      end
-      if ((seq_done & (seq_kind == K_RMW)) | rm_take) begin
-        pairs_left <= pairs_left - 12'd1;
+      if (seq_done & (seq_kind == K_FLAG) & (ops_left == 5'd1)) begin
+        phase <= F_ACCUM;
       end
       if (rm_end) begin
         fill_active <= 1'b0;
         blk_valid   <= '0;
       end
       if (block_end) begin
-        pairs_left <= fjob.e_r[12:1];
         if (job_end) begin
           fill_active <= 1'b0;
           blk_valid   <= '0;
@@ -346,15 +320,44 @@ module rate_recovery
         blk_buf[1]   <= other_buf;
         blk_valid[1] <= 1'b1;
         phase        <= F_COPY;
-        copy_word    <= '0;
-        ops_left     <= flags_total;
+      end
+      if (copy_end) begin
+        phase <= F_ACCUM;
+      end
+    end
+  end
+
+  // JOB FIELDS AND COUNTS
+  // These are loaded when a job is taken and read only while it runs, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      fill_k      <= job.a[3:0];
+      pairs_left  <= job.polar ? job.e_r[12:1] : job.e[12:1];
+      flags_taken <= '0;
+      flags_total <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
+      ops_left    <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
+      if (job.polar) begin
+        fjob <= job;
+      end
+    end else begin
+      if (flag_take) begin
+        flags_taken <= flags_taken + 5'd1;
+      end
+      if ((seq_done & (seq_kind == K_RMW)) | rm_take) begin
+        pairs_left <= pairs_left - 12'd1;
+      end
+      if (block_end) begin
+        pairs_left <= fjob.e_r[12:1];
+      end
+      if (seq_done & ((seq_kind == K_FLAG) | (seq_kind == K_COPY))) begin
+        ops_left <= ops_left - 5'd1;
+      end
+      if (other_take) begin
+        copy_word <= '0;
+        ops_left  <= flags_total;
       end
       if (seq_done & (seq_kind == K_COPY)) begin
         copy_word <= copy_word + 6'd2;
-        ops_left  <= ops_left - 5'd1;
-        if (copy_end) begin
-          phase <= F_ACCUM;
-        end
       end
     end
   end
@@ -565,12 +568,20 @@ module rate_recovery
     cap_short  <= shortened(short_word, short_shift, short_group, short_low);
   end
 
-  // Saturating field sum. The lower six bits of both are added as unsigned, and the two sign bits then
-  // decide between the sum, the sum less 64 and a limit, so no wider adder or comparison is needed.
-  function automatic logic [6:0] add_saturate(input logic [6:0] value, input logic [5:0] llr);
+  // FIELD SUMS
+  // The lower six bits of field and LLR are added as unsigned, and the two sign bits then decide between
+  // the sum, the sum less 64 and a limit. The lowest three bits are added in the capture cycle, so only
+  // the rest of the add is left in front of the macro.
+  function automatic logic [7:0] field_start(input logic [6:0] value, input logic [5:0] llr);
+    return {value[6:3], {1'b0, value[2:0]} + {1'b0, llr[2:0]}};
+  endfunction
+
+  function automatic logic [6:0] field_finish(input logic [7:0] started, input logic [5:0] llr);
+    logic [3:0] high;
     logic [6:0] low;
-    low = {1'b0, value[5:0]} + {1'b0, llr};
-    case ({value[6], llr[5]})
+    high = {1'b0, started[6:4]} + {1'b0, llr[5:3]} + {3'd0, started[3]};
+    low  = {high, started[2:0]};
+    case ({started[7], llr[5]})
       2'b00:   return low[6] ? 7'd63 : low;
       2'b11:   return (low <= 7'd64) ? 7'h41 : low;
       default: return (low == 7'd0) ? 7'h41 : {~low[6], low[5:0]};
@@ -579,12 +590,14 @@ module rate_recovery
 
   logic [223:0] cap_initial;
   logic [223:0] cap_llrs;
-  logic [6:0]   cap_old;
+  logic [7:0]   cap_old;
+  logic [5:0]   cap_llr;
   logic [6:0]   sum_a;
   logic [6:0]   sum_b;
 
-  assign sum_a = add_saturate(old_a, llr_a);
-  assign sum_b = add_saturate(old_b, llr_b);
+  assign sum_a   = field_finish(old_a, llr_a);
+  assign sum_b   = field_finish(old_b, llr_b);
+  assign cap_llr = cap_lane_b ? llr_b : llr_a;
 
   always_comb begin
     for (int f = 0; f < 32; f++) begin
@@ -594,7 +607,7 @@ module rate_recovery
 
   // A second LLR in the same word reads the same stale word as the first, and lane A's sum is put in again
   // when lane B is written. Only a second LLR in the same field starts from lane A's sum.
-  assign cap_old  = (cap_same & (cap_field == field_a)) ? sum_a : read_data[7*cap_field +: 7];
+  assign cap_old  = field_start((cap_same & (cap_field == field_a)) ? sum_a : read_data[7*cap_field +: 7], cap_llr);
   assign cap_llrs = (cap_kind == K_RMW) ? read_data[223:0] : cap_initial;
 
   // Flag words take their flags straight from the beat, because the lanes are free when a beat is taken.
