@@ -156,8 +156,19 @@ module channel_address
     end
   end
 
+  // The candidate's area is added in two halves, the upper half both with and without the carry.
+  logic [13:0] area_step;
+  logic [7:0]  area_low;
+  logic [6:0]  area_high;
+  logic [6:0]  area_high_carry;
+
+  assign area_step       = side_scaled | triangle(search_bit);
+  assign area_low        = {1'b0, side_area[6:0]} + {1'b0, area_step[6:0]};
+  assign area_high       = side_area[13:7] + area_step[13:7];
+  assign area_high_carry = side_area[13:7] + area_step[13:7] + 7'd1;
+
   always_ff @(posedge clk) begin
-    candidate_area <= side_area + (side_scaled | triangle(search_bit));
+    candidate_area <= {area_low[7] ? area_high_carry : area_high, area_low[6:0]};
   end
 
   // BIT SELECTION
