@@ -157,14 +157,9 @@ module combiner
   end
 
   // JOB FIELDS
+  // These and the position counters are loaded when a job is taken and read only while it is active.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      format3   <= 1'b0;
-      hop       <= 1'b0;
-      mrb       <= '0;
-      nsym      <= '0;
-      nsym_hop1 <= '0;
-    end else if (job_take) begin
+    if (job_take) begin
       format3   <= job.format3;
       hop       <= job.hop;
       mrb       <= job.mrb;
@@ -214,9 +209,7 @@ module combiner
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ring_head <= '0;
-    end else if (load) begin
+    if (load) begin
       ring_head <= load_count[3:0] + 4'd1;
     end else if (rotate) begin
       ring_head <= ring_head + 4'd1;
@@ -235,11 +228,7 @@ module combiner
 
   // POSITION COUNTERS
   always_ff @(posedge clk) begin
-    if (rst) begin
-      half       <= 1'b0;
-      subcarrier <= '0;
-      prb        <= '0;
-    end else if (job_take) begin
+    if (job_take) begin
       half       <= 1'b0;
       subcarrier <= '0;
       prb        <= '0;
