@@ -161,9 +161,11 @@ taken at the start) into one register, and through the sub-block interleaver of 
 four-entry queue that holds positions ahead of the LLRs.
 
 **Read-modify-write.** A transfer takes four port operations on the filling buffer: read A, read B,
-write A, write B. In the cycle after a read the word goes unchanged into a 256-bit lane register and
-its addressed field into a 7-bit register. The field add and the saturation at 63 are made on the way
-to the macro, where the sum replaces the field in the lane's word. A transfer waits in one register
+write A, write B. In the cycle after a read the word goes unchanged into a 256-bit lane register, and
+the addressed field, with its lowest three bits already added to the LLR's, into an 8-bit register.
+The rest of the add and the saturation at 63 are made on the way to the macro, where the sum replaces
+the field in the lane's word. The lower six bits of field and LLR are added as unsigned, and the two
+sign bits then choose between the sum, the sum less 64 and a limit. A transfer waits in one register
 while the transfer before it is in the sequencer, so the sequencer does not reach the LLR ready. The
 next transfer starts in the cycle of write B, so the rate is one LLR every two cycles with the port to
 itself. Flag words and the copy below use the same four-step sequence.
@@ -252,9 +254,9 @@ buffering) gives the following cell counts:
 Unit              Cells   Flops
 ================= ======= ======
 ``front_ctrl``    2,341   276
-``combiner``      10,497  1,996
+``combiner``      10,364  1,996
 ``demapper``      2,147   340
-``rate_recovery`` 10,632  1,470
+``rate_recovery`` 10,680  1,470
 ================= ======= ======
 
 The ``rate_recovery`` count includes ``channel_address``. An earlier estimate of the same kind gave 608,
