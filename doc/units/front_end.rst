@@ -256,7 +256,7 @@ Unit              Cells   Flops
 ``front_ctrl``    2,341   276
 ``combiner``      10,364  1,996
 ``demapper``      2,147   340
-``rate_recovery`` 10,680  1,470
+``rate_recovery`` 10,621  1,470
 ================= ======= ======
 
 The ``rate_recovery`` count includes ``channel_address``. An earlier estimate of the same kind gave 608,

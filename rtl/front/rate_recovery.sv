@@ -286,6 +286,7 @@ module rate_recovery
       fill_active <= 1'b0;
       phase       <= F_INIT;
       fill_polar  <= 1'b0;
+      fill_k      <= '0;
       block       <= 1'b0;
       blk_buf     <= '0;
       blk_valid   <= '0;
@@ -293,6 +294,7 @@ module rate_recovery
       fill_active <= 1'b1;
       phase       <= job.polar ? F_INIT : F_RM;
       fill_polar  <= job.polar;
+      fill_k      <= job.a[3:0];
       block       <= 1'b0;
       blk_buf     <= {free_buf, free_buf};
       blk_valid   <= job.polar ? 2'b01 : {job.format3, job.format3};
@@ -331,7 +333,6 @@ module rate_recovery
   // These are loaded when a job is taken and read only while it runs, so they need no reset.
   always_ff @(posedge clk) begin
     if (job_take) begin
-      fill_k      <= job.a[3:0];
       pairs_left  <= job.polar ? job.e_r[12:1] : job.e[12:1];
       flags_taken <= '0;
       flags_total <= (job.log2n <= 4'd6) ? 5'd1 : 5'(16'd1 << (job.log2n - 4'd6));
