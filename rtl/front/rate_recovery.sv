@@ -97,11 +97,8 @@ module rate_recovery
   logic        fill_active;
   phase_e      phase;
   logic        fill_polar;
-  job_t        fjob;              // the last polar job, which the decoder takes with its blocks
+  job_t        fjob;                // the last polar job, which the decoder takes with its blocks
   logic [3:0]  fill_k;
-  logic [2:0]  short_shift;         // log2n - 5
-  logic [4:0]  short_group;         // upper half of E_r << (10 - log2n)
-  logic [31:0] short_low;           // the field's offset in its group reaches the lower half
   logic        block;
   logic [11:0] pairs_left;          // LLR pairs still to come in the block (polar) or job (RM)
   logic [4:0]  flags_taken;
@@ -109,6 +106,12 @@ module rate_recovery
   logic [4:0]  ops_left;            // flag or copy sequences still to run
   logic [5:0]  copy_word;
   logic        address_start;
+
+  // SHORTENED FIELDS
+  logic [2:0]  short_shift;         // log2n - 5
+  logic [4:0]  short_group;         // upper half of E_r << (10 - log2n)
+  logic [31:0] short_low;           // the field's offset in its group reaches the lower half
+  logic [4:0]  short_word;          // word of the next flag or copy capture
 
   // PENDING PAIR
   logic        pend_valid;
@@ -136,14 +139,13 @@ module rate_recovery
   logic        cap_lane_b;
   kind_e       cap_kind;
   logic [4:0]  cap_field;
-  logic [4:0]  short_word;          // word of the next flag or copy capture
   logic [31:0] cap_short;           // shortened fields of the word
-  logic        cap_same;           // lane B of a pair within one word
+  logic        cap_same;            // lane B of a pair within one word
   logic [255:0] lane_a;
   logic [255:0] lane_b;
   logic [7:0]  old_a;               // field's upper four bits and the sum of its lower three with the LLR's
   logic [7:0]  old_b;
-  logic        b_has_a;             // lane B was taken from lane A before its update
+  logic        b_has_a;             // lane B's word also takes lane A's sum
 
   // RM ACCUMULATORS
   logic [11:0] acc [32];
