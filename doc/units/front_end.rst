@@ -91,9 +91,9 @@ The multiply-accumulate pipeline has four stages: the sample and its 40 weight b
 the take, then eight 10 x 12 products, then the sum over the two antennas of the beat, then the sum of
 the two beats. Each product is formed from five radix-4 Booth partial products of the sample, selected
 by the weight's digits. A negative partial product is inverted, and its carry-in joins the sum as one
-more operand, so the whole product maps to one carry-save tree. ``z`` leaves through a four-entry queue, one resource element per transfer, with the
-symbol's last element marked. The queue entry carries the job's format, which routes it to the demapper
-(format 2) or to the deprecoder (format 3).
+more operand, so the whole product maps to one carry-save tree. ``z`` leaves through a four-entry queue,
+one resource element per transfer, with the symbol's last element marked. The queue entry carries the
+job's format, which routes it to the demapper (format 2) or to the deprecoder (format 3).
 
 LLRs
 ----
@@ -174,13 +174,13 @@ When both LLRs fall in one word, read B returns the same stale word as read A, b
 later. Write B then puts lane A's sum into its field as well. When both LLRs fall in one field, lane
 B's field starts from lane A's sum.
 
-**Deprecoder port.** A free-running phase bit splits the cycles. In one phase the fill operation has
-the port and the deprecoder gets it only when no fill operation waits. In the other phase the
-deprecoder has priority. A request is therefore granted within two cycles. The fill operation and the
-deprecoder share one read data select, set to the buffer of the last granted access, so ``dep_rdata``
-is valid in the cycle after a granted read. Both macros share one write bus, because the decoder only
-reads. A request is granted only to a buffer in the fill or held state. ``dep_fill_buf`` names the buffer that a new symbol should use. It stays on block
-0's buffer until block 1 has a buffer of its own.
+**Deprecoder port.** A free-running phase bit splits the cycles. In one phase the fill operation has the
+port and the deprecoder gets it only when no fill operation waits. In the other phase the deprecoder has
+priority. A request is therefore granted within two cycles. The fill operation and the deprecoder share
+one read data select, set to the buffer of the last granted access, so ``dep_rdata`` is valid in the
+cycle after a granted read. Both macros share one write bus, because the decoder only reads. A request
+is granted only to a buffer in the fill or held state. ``dep_fill_buf`` names the buffer that a new
+symbol should use. It stays on block 0's buffer until block 1 has a buffer of its own.
 
 **Two code blocks.** After ``E_r`` LLRs block 0's buffer is held and the LLR input stops. When the other
 buffer is free, its first ``max(N / 32, 2)`` words are written from block 0's flags, with the LLR fields
