@@ -51,7 +51,9 @@ module combiner
   logic [3:0] sym;
 
   // WEIGHT LOADER
-  logic [79:0] weight_table [16];
+  logic [79:0] weight_ring [16];
+  logic [3:0]  ring_head;           // PRB at weight_ring[0]
+  logic [79:0] current;             // weights of the PRB of the next sample
   logic [4:0]  load_count;
   logic        last_seen;
   logic        table_full;
@@ -60,6 +62,10 @@ module combiner
 
   logic        job_take;
   logic        wgt_take;
+  logic        load;
+  logic        rotate;
+  logic        prb_end;
+  logic [4:0]  next_prb;
   logic        smp_take;
   logic        current_hop;
   logic [3:0]  hop_end;
@@ -88,8 +94,10 @@ module combiner
   assign hop_end     = (hop & ~load_hop) ? nsym_hop1 : nsym;
   assign release_hop = active & table_full & (sym >= hop_end);
 
-  assign symbol_last = (subcarrier == (format3 ? 4'd11 : 4'd7)) & (prb == mrb - 5'd1);
+  assign prb_end     = (subcarrier == (format3 ? 4'd11 : 4'd7));
+  assign symbol_last = prb_end & (prb == mrb - 5'd1);
   assign re_last     = half & symbol_last;
+  assign next_prb    = (prb == mrb - 5'd1) ? 5'd0 : prb + 5'd1;
 
   // Before its header is parsed a job gets one weight beat only, because the hop size is not known yet.
   assign wgt_ready   = ~table_full & ~job_take & (active | (load_count == 5'd0));
@@ -149,14 +157,9 @@ module combiner
   end
 
   // JOB FIELDS
+  // These and the position counters are loaded when a job is taken and read only while it is active.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      format3   <= 1'b0;
-      hop       <= 1'b0;
-      mrb       <= '0;
-      nsym      <= '0;
-      nsym_hop1 <= '0;
-    end else if (job_take) begin
+    if (job_take) begin
       format3   <= job.format3;
       hop       <= job.hop;
       mrb       <= job.mrb;
@@ -187,9 +190,37 @@ module combiner
     end
   end
 
+  // WEIGHT RING
+  // A hop's weights enter at the tail in PRB order, and the ring then turns until the PRB after the current
+  // one is at the head, where it is copied when the current PRB ends. The weights of the first PRB go
+  // straight to the current register. The ring needs at most 15 steps after the hop's last weight or after a
+  // copy, and the 16 or more beats of a PRB leave it 15 cycles, so samples are not checked against it.
+  // Stalls hold the ring and the beats alike.
+  assign load   = wgt_take & ~load_count[4];
+  assign rotate = table_full & (ring_head != next_prb[3:0]);
+
   always_ff @(posedge clk) begin
-    if (wgt_take & ~load_count[4]) begin
-      weight_table[load_count[3:0]] <= wgt_data;
+    if (load | rotate) begin
+      for (int i = 0; i < 15; i++) begin
+        weight_ring[i] <= weight_ring[i + 1];
+      end
+      weight_ring[15] <= load ? wgt_data : weight_ring[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      ring_head <= load_count[3:0] + 4'd1;
+    end else if (rotate) begin
+      ring_head <= ring_head + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load & (load_count == 5'd0)) begin
+      current <= wgt_data;
+    end else if (smp_take & half & prb_end) begin
+      current <= weight_ring[0];
     end
   end
 
@@ -197,20 +228,16 @@ module combiner
 
   // POSITION COUNTERS
   always_ff @(posedge clk) begin
-    if (rst) begin
-      half       <= 1'b0;
-      subcarrier <= '0;
-      prb        <= '0;
-    end else if (job_take) begin
+    if (job_take) begin
       half       <= 1'b0;
       subcarrier <= '0;
       prb        <= '0;
     end else if (smp_take) begin
       half <= ~half;
       if (half) begin
-        if (subcarrier == (format3 ? 4'd11 : 4'd7)) begin
+        if (prb_end) begin
           subcarrier <= '0;
-          prb        <= symbol_last ? 5'd0 : prb + 5'd1;
+          prb        <= next_prb;
         end else begin
           subcarrier <= subcarrier + 4'd1;
         end
@@ -240,9 +267,34 @@ module combiner
       t_end     <= symbol_last;
       t_format3 <= format3;
       t_sample  <= smp_data;
-      t_weight  <= half ? weight_table[prb[3:0]][79:40] : weight_table[prb[3:0]][39:0];
+      t_weight  <= half ? current[79:40] : current[39:0];
     end
   end
+
+  // Radix-4 Booth product of a 12-bit sample and a 10-bit weight. Negative partial products are inverted and
+  // their carry-in is added as one more operand, so the sum maps to one carry-save tree.
+  function automatic logic [21:0] product(input logic [11:0] sample, input logic [9:0] weight);
+    logic [2:0]  digit;
+    logic [12:0] magnitude;
+    logic [21:0] partial [5];
+    logic [21:0] carries;
+    carries = '0;
+    for (int i = 0; i < 5; i++) begin
+      digit = {weight[2*i+1], weight[2*i], (i == 0) ? 1'b0 : weight[2*i-1]};
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {sample[11], sample};
+        3'b011, 3'b100:                 magnitude = {sample, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      if (digit[2] & ~(digit[1] & digit[0])) begin
+        partial[i] = 22'(~{{9{magnitude[12]}}, magnitude}) << (2*i);
+        carries[2*i] = 1'b1;
+      end else begin
+        partial[i] = 22'({{9{magnitude[12]}}, magnitude}) << (2*i);
+      end
+    end
+    return partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + carries;
+  endfunction
 
   // Products
   logic               m_valid;
@@ -267,10 +319,10 @@ module combiner
     m_end     <= t_end;
     m_format3 <= t_format3;
     for (int a = 0; a < 2; a++) begin
-      m_rr[a] <= $signed(t_weight[20*a +: 10]) * $signed(t_sample[32*a +: 12]);
-      m_ii[a] <= $signed(t_weight[20*a+10 +: 10]) * $signed(t_sample[32*a+16 +: 12]);
-      m_ri[a] <= $signed(t_weight[20*a +: 10]) * $signed(t_sample[32*a+16 +: 12]);
-      m_ir[a] <= $signed(t_weight[20*a+10 +: 10]) * $signed(t_sample[32*a +: 12]);
+      m_rr[a] <= product(t_sample[32*a +: 12], t_weight[20*a +: 10]);
+      m_ii[a] <= product(t_sample[32*a+16 +: 12], t_weight[20*a+10 +: 10]);
+      m_ri[a] <= product(t_sample[32*a+16 +: 12], t_weight[20*a +: 10]);
+      m_ir[a] <= product(t_sample[32*a +: 12], t_weight[20*a+10 +: 10]);
     end
   end
 
