@@ -20,6 +20,7 @@ export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asa
 export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
 
 # SYNTHESIS
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 # Map at the slow corner, with LVT first so that flops and clock buffers come
 # out LVT. The stock adder map gives slow ripple adders at this period. ABC's
 # area script maps for delay and left the most slack before placement.

@@ -32,9 +32,32 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
+# CLOCK GATES
+# Synthesis ties SE low on the gates that it infers. In shift every gate must
+# pass the clock, so SE joins scan_en as on the clock_gate wrapper's gates.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $scan_enable} continue
+  $pin disconnect
+  $pin connect $scan_enable
+  incr joined
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
 global_connect
 
 puts "swapped $swapped flops to scan flops"
+puts "joined SE of $joined inferred clock gates to scan_en"
 dict for {master count} $kept {
   puts "kept $count $master"
 }
