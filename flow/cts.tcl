@@ -22,8 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# Dummy loads are left out: the tree builder finds no layout for the inverter
+# that it picks for them (CTS-0118), with two corners loaded.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # Leaf nets below a gated net: every net that a tree buffer under it drives

@@ -36,6 +36,7 @@ if {[info exists timing] && $timing} {
   read_sdc constraints/pucch_decoder.sdc
 
   # The fractional-drive cells and the scan-less DFFHQx4 stay out, as in
-  # synthesis.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+  # synthesis. The fractional clock inverters have Liberty views but no LEF,
+  # and the tree builder would pick one as a dummy load.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* CKINVDCx*p*_ASAP7* DFFHQx4_ASAP7_75t_*}
 }
