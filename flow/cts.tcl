@@ -21,6 +21,83 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE CLONES
+# A unit's gate at the root of a tree of thousands of registers is clocked far
+# ahead of the registers that compute its enable, and the gating check loses
+# that insertion delay. Each gate with more sinks than gate_fanout is split by
+# location into clones of about that many, each at its sinks' centre, so the
+# gates sit one or two levels above the registers.
+proc sink_centre {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+proc split_sinks {sinks count} {
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set points {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend points [list $sink $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set low [expr {$count / 2}]
+  set cut [expr {[llength $points] * $low / $count}]
+  set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $cut end] {lindex $point 0}]
+  return [concat [split_sinks $first $low] [split_sinks $second [expr {$count - $low}]]]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  set count [expr {([llength $sinks] + $gate_fanout - 1) / $gate_fanout}]
+  if {$count <= 1} continue
+  set groups [split_sinks $sinks $count]
+  set master [$inst getMaster]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
+      set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+      }
+      incr clones
+    }
+    lassign [sink_centre $group] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "added $clones clock gate clones"
+detailed_placement
+
 # TREE
 # Dummy loads are left out: the tree builder finds no layout for the inverter
 # that it picks for them (CTS-0118), with two corners loaded.
@@ -59,7 +136,11 @@ foreach entry $macro_clocks {
   lassign [$pin getAvgXY] found x y
   set best $net
   set best_distance 1e30
-  foreach leaf [leaf_nets $net] {
+  set leaves [leaf_nets $net]
+  for {set index 1} {[set clone [$block findNet "[$net getName]_clone$index"]] ne "NULL"} {incr index} {
+    lappend leaves {*}[leaf_nets $clone]
+  }
+  foreach leaf $leaves {
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found dx dy

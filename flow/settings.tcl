@@ -29,6 +29,7 @@ set place_density 0.65
 set tap_distance 25
 
 # CLOCK TREE
+set gate_fanout 400                 ;# sinks of one clock gate before it is cloned
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10                  ;# ps, over the SDC's 8 ps uncertainty
