@@ -86,7 +86,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+if {$late_repair_passes > 0} {
+  repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring

@@ -22,7 +22,9 @@ report_tns
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+if {$late_repair_passes > 0} {
+  repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -allow_congestion \

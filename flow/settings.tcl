@@ -46,4 +46,10 @@ set fill_cells {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECA
 
 # REPAIR
 set repair_passes 200
-set late_repair_passes 50           ;# after the tree and at global route
+# Setup passes after the tree and at global route. FLOW_LATE_REPAIR=0 skips
+# them, for a pass through the routing stages while the RTL's long paths are
+# still being reworked.
+set late_repair_passes 50
+if {[info exists ::env(FLOW_LATE_REPAIR)]} {
+  set late_repair_passes $::env(FLOW_LATE_REPAIR)
+}
