@@ -89,6 +89,7 @@ module polar_decoder
   localparam logic [1:0] READ_FLAG = 2'd3;
 
   state_e      state;
+  state_e      state_next;
 
   // JOB
   logic [3:0]  log2n;
@@ -115,6 +116,9 @@ module polar_decoder
   logic [1:0]  reg_stage;
   logic        reg_g;
   logic        reg_from_y;
+  logic [1:0]  reg_stage_next;
+  logic        reg_g_next;
+  logic        reg_from_y_next;
   logic [3:0]  chain_stage;
   logic [5:0]  chain_byte;
   logic [3:0]  target_stage;    // stage of the g that follows the partial-sum chain
@@ -143,7 +147,6 @@ module polar_decoder
   logic        rate0_node;
 
   // READ TAGS
-  logic [1:0]  llr_read_kind;
   logic [2:0]  llr_read_stage;
   logic [1:0]  cb_read_kind;
   logic        cb_read_half;
@@ -166,12 +169,11 @@ module polar_decoder
   logic [63:0]  psum_e_lane;
 
   // LANE CONTROL
-  logic [2:0]   pe_mode;
-  logic         pe_g;
-  logic         pe_root;
-  logic         beta_lane;
-  logic         capture_a;
-  logic         capture_b;
+  logic [2:0]   pe_mode_next;
+  logic         pe_g_next;
+  logic         pe_root_next;
+  logic         beta_lane_next;
+  logic [1:0]   read_kind_next;
   logic [127:0] root_a;
   logic [127:0] root_b;
   logic [63:0]  root_a_high;
@@ -192,14 +194,16 @@ module polar_decoder
   logic [2:0]   psum_own_stage;
   logic [255:0] cand_metric;
   logic [15:0]  cand_valid;
-  logic [31:0]  select;
-  logic [7:0]   select_valid;
+  logic         land_next;
+  logic [31:0]  select_next;
+  logic [7:0]   select_valid_next;
   logic [7:0]   parity_bit;
   logic [23:0]  llr_select;
   logic [23:0]  psum_select;
 
   // LANE OUTPUTS
-  logic [63:0]  leaf_llr;
+  logic [55:0]  leaf_magnitude;
+  logic [7:0]   leaf_hard;
   logic [959:0] peer_state;
   logic [127:0] peer_bytes;
   logic [87:0]  rate0_penalty;
@@ -319,29 +323,32 @@ module polar_decoder
     end
   end
 
+  always_comb begin
+    read_kind_next = READ_NONE;
+    if (rst || pipe5.valid) begin
+      read_kind_next = READ_NONE;
+    end else if (issue && !op_root) begin
+      read_kind_next = READ_A;
+    end else if (pipe1.valid && !pipe1.root) begin
+      read_kind_next = READ_B;
+    end else if (read4) begin
+      read_kind_next = READ_A;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      llr_read_kind  <= READ_NONE;
       llr_read_stage <= '0;
-    end else begin
-      llr_read_kind  <= READ_NONE;
-      if (pipe5.valid) begin
-        llr_read_kind <= READ_NONE;
-      end else if (issue && !op_root) begin
-        llr_read_kind  <= READ_A;
+    end else if (!pipe5.valid) begin
+      if (issue && !op_root) begin
         llr_read_stage <= 3'(op_stage - 4'd3);
       end else if (pipe1.valid && !pipe1.root) begin
-        llr_read_kind  <= READ_B;
         llr_read_stage <= 3'(pipe1.stage - 4'd3);
       end else if (read4) begin
-        llr_read_kind  <= READ_A;
         llr_read_stage <= 3'd0;
       end
     end
   end
-
-  assign capture_a = (llr_read_kind == READ_A);
-  assign capture_b = (llr_read_kind == READ_B);
 
   for (genvar m = 0; m < 4; m++) begin : g_llr_mem
     assign llr_wdata[256*m +: 128]       = y_words[128*(2*m) +: 128];
@@ -615,27 +622,30 @@ module polar_decoder
   );
 
   // LANE CONTROL
+  // The lanes take their controls one cycle ahead and register them beside the f/g units.
   always_comb begin
-    pe_mode   = PE_IDLE;
-    pe_g      = 1'b0;
-    pe_root   = 1'b0;
-    beta_lane = 1'b0;
-    if (pipe3.valid) begin
-      pe_mode   = PE_LOW;
-      pe_g      = pipe3.g;
-      pe_root   = pipe3.root;
-      beta_lane = pipe3.beta_lane;
-    end else if (pipe4.valid) begin
-      pe_mode   = PE_HIGH;
-      pe_g      = pipe4.g;
-      pe_root   = pipe4.root;
-      beta_lane = pipe4.beta_lane;
-    end else if (state == S_REG) begin
-      pe_g = reg_g;
-      case (reg_stage)
-        2'd3:    pe_mode = PE_REG3;
-        2'd2:    pe_mode = PE_REG2;
-        default: pe_mode = PE_REG1;
+    pe_mode_next   = PE_IDLE;
+    pe_g_next      = 1'b0;
+    pe_root_next   = 1'b0;
+    beta_lane_next = 1'b0;
+    if (rst) begin
+      pe_mode_next = PE_IDLE;
+    end else if (pipe2.valid) begin
+      pe_mode_next   = PE_LOW;
+      pe_g_next      = pipe2.g;
+      pe_root_next   = pipe2.root;
+      beta_lane_next = pipe2.beta_lane;
+    end else if (pipe3.valid) begin
+      pe_mode_next   = PE_HIGH;
+      pe_g_next      = pipe3.g;
+      pe_root_next   = pipe3.root;
+      beta_lane_next = pipe3.beta_lane;
+    end else if (state_next == S_REG) begin
+      pe_g_next = reg_g_next;
+      case (reg_stage_next)
+        2'd3:    pe_mode_next = PE_REG3;
+        2'd2:    pe_mode_next = PE_REG2;
+        default: pe_mode_next = PE_REG1;
       endcase
     end
   end
@@ -650,8 +660,8 @@ module polar_decoder
     polar_lane u_lane (
       .clk               (clk),
       .llr_in            (llr_lane[128*k +: 128]),
-      .capture_a         (capture_a),
-      .capture_b         (capture_b),
+      .capture_a_next    (read_kind_next == READ_A),
+      .capture_b_next    (read_kind_next == READ_B),
       .root_a            (root_a),
       .root_b            (root_b),
       .root_a_high       (root_a_high),
@@ -661,19 +671,20 @@ module polar_decoder
       .psum_first        (psum1.first),
       .capture_beta_low  (psum1.valid && !psum1.high),
       .capture_beta_high (psum1.valid && psum1.high),
-      .pe_mode           (pe_mode),
-      .pe_g              (pe_g),
-      .pe_root           (pe_root),
-      .beta_lane         (beta_lane),
-      .reg3_from_y       (reg_from_y),
+      .pe_mode_next      (pe_mode_next),
+      .pe_g_next         (pe_g_next),
+      .pe_root_next      (pe_root_next),
+      .beta_lane_next    (beta_lane_next),
+      .reg3_from_y_next  (reg_from_y_next),
       .position          (leaf[2:0]),
       .upper_half        (leaf[3]),
-      .leaf_llr          (leaf_llr[8*k +: 8]),
+      .leaf_magnitude    (leaf_magnitude[7*k +: 7]),
+      .leaf_hard         (leaf_hard[k]),
       .leaf_update       (leaf_update),
       .leaf_bit          (leaf_parity && parity_bit[k]),
-      .land              (land),
-      .parent            (select[4*k + 1 +: 3]),
-      .parent_bit        (select[4*k]),
+      .land_next         (land_next),
+      .parent_next       (select_next[4*k + 1 +: 3]),
+      .parent_bit_next   (select_next[4*k]),
       .peer_state        (peer_state),
       .peer_bytes        (peer_bytes),
       .state_out         (peer_state[120*k +: 120]),
@@ -690,44 +701,45 @@ module polar_decoder
   end
 
   // PATH STATE, SELECTION, POINTERS, HISTORY
+  // Every unit registers the landing selects itself, one cycle after the sort.
+  assign land_next = sort_enable && !rst;
+
   polar_paths u_paths (
-    .clk           (clk),
-    .rst           (rst),
-    .init          (init),
-    .crc_long      (crc_long),
-    .leaf_llr      (leaf_llr),
-    .leaf_update   (leaf_update),
-    .leaf_parity   (leaf_parity),
-    .cand_load     (cand_load),
-    .rate0_update  (rate0_apply),
-    .rate0_penalty (rate0_penalty),
-    .cand_metric   (cand_metric),
-    .cand_valid    (cand_valid),
-    .land          (land),
-    .select        (select),
-    .select_valid  (select_valid),
-    .parity_bit    (parity_bit),
-    .metric        (pol_metric),
-    .crc_ok        (pol_crc_ok),
-    .active        (pol_active)
+    .clk               (clk),
+    .rst               (rst),
+    .init              (init),
+    .crc_long          (crc_long),
+    .leaf_magnitude    (leaf_magnitude),
+    .leaf_hard         (leaf_hard),
+    .leaf_update       (leaf_update),
+    .leaf_parity       (leaf_parity),
+    .cand_load         (cand_load),
+    .rate0_update_next (rate0_sum),
+    .rate0_penalty     (rate0_penalty),
+    .cand_metric       (cand_metric),
+    .cand_valid        (cand_valid),
+    .land_next         (land_next),
+    .select_next       (select_next),
+    .select_valid_next (select_valid_next),
+    .parity_bit        (parity_bit),
+    .metric            (pol_metric),
+    .crc_ok            (pol_crc_ok),
+    .active            (pol_active)
   );
 
   polar_sort u_sort (
-    .clk          (clk),
-    .rst          (rst),
-    .enable       (sort_enable),
     .cand_metric  (cand_metric),
     .cand_valid   (cand_valid),
-    .select       (select),
-    .select_valid (select_valid)
+    .select       (select_next),
+    .select_valid (select_valid_next)
   );
 
   polar_pointers u_pointers (
     .clk            (clk),
     .rst            (rst),
     .init           (init),
-    .land           (land),
-    .select         (select),
+    .land_next      (land_next),
+    .select_next    (select_next),
     .llr_own        (llr_own),
     .llr_own_stage  (llr_own_stage),
     .psum_own       (psum_own),
@@ -742,9 +754,9 @@ module polar_decoder
     .clk          (clk),
     .rst          (rst),
     .init         (init),
-    .land         (land),
-    .select       (select),
-    .select_valid (select_valid),
+    .land_next         (land_next),
+    .select_next       (select_next),
+    .select_valid_next (select_valid_next),
     .flush        (history_flush),
     .hist_we      (hist_we),
     .hist_addr    (hist_addr),
@@ -851,6 +863,114 @@ module polar_decoder
   assign llr_own       = start_op || init;
   assign llr_own_stage = init ? 3'(top_stage - 4'd4) : 3'(start_stage - 4'd4);
 
+  // NEXT STATE
+  // The lanes register their controls one cycle ahead, so the state and the register-pass
+  // fields are computed here before they are registered.
+  always_comb begin
+    state_next      = state;
+    reg_stage_next  = reg_stage;
+    reg_g_next      = reg_g;
+    reg_from_y_next = reg_from_y;
+    if (advance) begin
+      if (next_leaf == (11'd1 << log2n)) begin
+        state_next = S_FLUSH;
+      end else if (next_leaf[3:0] == 4'd0) begin
+        state_next = S_V4;
+      end else if (next_leaf[2:0] == 3'd0) begin
+        state_next = S_READ4_WAIT;
+      end else if (next_leaf[1:0] == 2'd0) begin
+        state_next     = S_REG;
+        reg_stage_next = 2'd2;
+        reg_g_next     = 1'b1;
+      end else if (next_leaf[0] == 1'b0) begin
+        state_next     = S_REG;
+        reg_stage_next = 2'd1;
+        reg_g_next     = 1'b1;
+      end else begin
+        state_next = S_LEAF;
+      end
+    end
+    case (state)
+      S_IDLE: begin
+        if (init) begin
+          state_next = S_MEM;
+        end
+      end
+      S_MEM: begin
+        if (issue && op_group == issue_groups - 6'd1 && op_stage == 4'd4) begin
+          state_next = S_WAIT4;
+        end
+      end
+      S_WAIT4: begin
+        if (pipe4.valid) begin
+          if (rate0_node) begin
+            state_next = S_RATE0_SUM;
+          end else begin
+            state_next      = S_REG;
+            reg_stage_next  = 2'd3;
+            reg_g_next      = 1'b0;
+            reg_from_y_next = 1'b1;
+          end
+        end
+      end
+      S_RATE0_SUM: begin
+        state_next = S_RATE0_APPLY;
+      end
+      S_READ4_WAIT: begin
+        state_next      = S_REG;
+        reg_stage_next  = 2'd3;
+        reg_g_next      = 1'b1;
+        reg_from_y_next = 1'b0;
+      end
+      S_REG: begin
+        reg_g_next = 1'b0;
+        if (reg_stage == 2'd1) begin
+          state_next = S_LEAF;
+        end else begin
+          reg_stage_next = reg_stage - 2'd1;
+        end
+      end
+      S_LEAF: begin
+        if (cand_load) begin
+          state_next = S_SORT;
+        end
+      end
+      S_SORT: begin
+        state_next = S_LAND;
+      end
+      S_V4: begin
+        if (node_stage <= 4'd5) begin
+          state_next = S_MEM;
+        end else begin
+          state_next = S_CHAIN;
+        end
+      end
+      S_CHAIN: begin
+        if (7'(chain_byte) == (7'(1) << (chain_stage - 4'd4)) - 7'd1) begin
+          state_next = S_CHAIN_WAIT;
+        end
+      end
+      S_CHAIN_WAIT: begin
+        if (!psum1.valid) begin
+          state_next = start_op ? S_MEM : S_CHAIN;
+        end
+      end
+      S_FLUSH: begin
+        state_next = S_FLUSH_WAIT;
+      end
+      S_FLUSH_WAIT: begin
+        state_next = S_RESULT;
+      end
+      S_RESULT: begin
+        if (pol_ready) begin
+          state_next = S_IDLE;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= S_IDLE;
@@ -877,6 +997,11 @@ module polar_decoder
       chain_byte   <= '0;
       target_stage <= 4'd5;
     end else begin
+      state      <= state_next;
+      reg_stage  <= reg_stage_next;
+      reg_g      <= reg_g_next;
+      reg_from_y <= reg_from_y_next;
+
       if (pol_valid && pol_ready) begin
         history_free <= 1'b1;
       end
@@ -896,23 +1021,6 @@ module polar_decoder
 
       if (advance) begin
         leaf <= next_leaf;
-        if (next_leaf == (11'd1 << log2n)) begin
-          state <= S_FLUSH;
-        end else if (next_leaf[3:0] == 4'd0) begin
-          state <= S_V4;
-        end else if (next_leaf[2:0] == 3'd0) begin
-          state <= S_READ4_WAIT;
-        end else if (next_leaf[1:0] == 2'd0) begin
-          state     <= S_REG;
-          reg_stage <= 2'd2;
-          reg_g     <= 1'b1;
-        end else if (next_leaf[0] == 1'b0) begin
-          state     <= S_REG;
-          reg_stage <= 2'd1;
-          reg_g     <= 1'b1;
-        end else begin
-          state <= S_LEAF;
-        end
       end
 
       case (state)
@@ -934,88 +1042,24 @@ module polar_decoder
             op_group     <= '0;
             op_first     <= 1'b1;
             op_seamless  <= 1'b0;
-            state        <= S_MEM;
           end
-        end
-        S_MEM: begin
-          if (issue && op_group == issue_groups - 6'd1 && op_stage == 4'd4) begin
-            state <= S_WAIT4;
-          end
-        end
-        S_WAIT4: begin
-          if (pipe4.valid) begin
-            if (rate0_node) begin
-              state <= S_RATE0_SUM;
-            end else begin
-              state      <= S_REG;
-              reg_stage  <= 2'd3;
-              reg_g      <= 1'b0;
-              reg_from_y <= 1'b1;
-            end
-          end
-        end
-        S_RATE0_SUM: begin
-          state <= S_RATE0_APPLY;
-        end
-        S_READ4_WAIT: begin
-          state      <= S_REG;
-          reg_stage  <= 2'd3;
-          reg_g      <= 1'b1;
-          reg_from_y <= 1'b0;
-        end
-        S_REG: begin
-          reg_g <= 1'b0;
-          if (reg_stage == 2'd1) begin
-            state <= S_LEAF;
-          end else begin
-            reg_stage <= reg_stage - 2'd1;
-          end
-        end
-        S_LEAF: begin
-          if (cand_load) begin
-            state <= S_SORT;
-          end
-        end
-        S_SORT: begin
-          state <= S_LAND;
         end
         S_V4: begin
           target_stage <= node_stage;
-          if (node_stage <= 4'd5) begin
-            state <= S_MEM;
-          end else begin
-            state       <= S_CHAIN;
+          if (node_stage > 4'd5) begin
             chain_stage <= 4'd5;
             chain_byte  <= '0;
           end
         end
         S_CHAIN: begin
-          if (7'(chain_byte) == (7'(1) << (chain_stage - 4'd4)) - 7'd1) begin
-            state <= S_CHAIN_WAIT;
-          end else begin
+          if (7'(chain_byte) != (7'(1) << (chain_stage - 4'd4)) - 7'd1) begin
             chain_byte <= chain_byte + 6'd1;
           end
         end
         S_CHAIN_WAIT: begin
-          if (!psum1.valid) begin
-            if (start_op) begin
-              state <= S_MEM;
-            end else begin
-              state       <= S_CHAIN;
-              chain_stage <= chain_stage + 4'd1;
-              chain_byte  <= '0;
-            end
-          end
-        end
-        S_FLUSH: begin
-          state <= S_FLUSH_WAIT;
-        end
-        S_FLUSH_WAIT: begin
-          state <= S_RESULT;
-        end
-        S_RESULT: begin
-          if (pol_ready) begin
-            state <= S_IDLE;
+          if (!psum1.valid && !start_op) begin
+            chain_stage <= chain_stage + 4'd1;
+            chain_byte  <= '0;
           end
         end
         default: begin

@@ -7,28 +7,44 @@ module polar_fg (
   output logic [7:0] y
 );
 
-  // Inputs never take the code -128, so the magnitudes fit in 7 bits.
-  logic [6:0] mag_a;
-  logic [6:0] mag_b;
-  logic [6:0] mag_min;
-  logic [7:0] f_out;
+  // SHARED SUMS
+  // Inputs never take the code -128, so every sum and negation below fits its width.
   logic [8:0] sum;
+  logic [8:0] difference;
+  logic [7:0] minus_a;
+  logic [7:0] minus_b;
+
+  assign sum        = {b[7], b} + {a[7], a};
+  assign difference = {b[7], b} - {a[7], a};
+  assign minus_a    = -a;
+  assign minus_b    = -b;
+
+  // F
+  // (b - a)(b + a) has the sign of |b| - |a|, so equal signs of the two sums mean that |a| is the
+  // smaller magnitude. A tie gives the same result either way.
+  logic       a_smaller;
+  logic [7:0] f_out;
+
+  assign a_smaller = (sum[8] == difference[8]);
+  assign f_out     = a_smaller ? (b[7] ? minus_a : a) : (a[7] ? minus_b : b);
+
+  // G
+  logic [8:0] g_sum;
+  logic       above;
+  logic       below;
   logic [7:0] g_out;
 
-  assign mag_a   = a[7] ? 7'(-a) : a[6:0];
-  assign mag_b   = b[7] ? 7'(-b) : b[6:0];
-  assign mag_min = (mag_a < mag_b) ? mag_a : mag_b;
-  assign f_out   = (a[7] ^ b[7]) ? -{1'b0, mag_min} : {1'b0, mag_min};
-
-  assign sum = u ? ({b[7], b} - {a[7], a}) : ({b[7], b} + {a[7], a});
+  assign g_sum = u ? difference : sum;
+  assign above = !g_sum[8] && g_sum[7];
+  assign below = g_sum[8] && (!g_sum[7] || (g_sum[6:0] == 7'd0));
 
   always_comb begin
-    if ($signed(sum) > 9'sd127) begin
+    if (above) begin
       g_out = 8'sd127;
-    end else if ($signed(sum) < -9'sd127) begin
+    end else if (below) begin
       g_out = -8'sd127;
     end else begin
-      g_out = sum[7:0];
+      g_out = g_sum[7:0];
     end
   end
 

@@ -3,9 +3,9 @@ module polar_history (
   input  logic         clk,
   input  logic         rst,
   input  logic         init,
-  input  logic         land,
-  input  logic [31:0]  select,
-  input  logic [7:0]   select_valid,
+  input  logic         land_next,
+  input  logic [31:0]  select_next,
+  input  logic [7:0]   select_valid_next,
   input  logic         flush,
   output logic         hist_we,
   output logic [7:0]   hist_addr,
@@ -15,6 +15,15 @@ module polar_history (
   logic [9:0]   count;     // entries written so far
   logic [95:0]  collected;
   logic [31:0]  entry;
+  logic         land;
+  logic [31:0]  select;
+  logic [7:0]   select_valid;
+
+  always_ff @(posedge clk) begin
+    land         <= land_next;
+    select       <= select_next;
+    select_valid <= select_valid_next;
+  end
 
   // Slot k stores its decided bit above its parent slot.
   always_comb begin

@@ -4,8 +4,8 @@ module polar_lane (
 
   // OPERANDS FROM MEMORY
   input  logic [127:0]   llr_in,          // crossbar output for this slot
-  input  logic           capture_a,
-  input  logic           capture_b,
+  input  logic           capture_a_next,
+  input  logic           capture_b_next,
   input  logic [127:0]   root_a,          // channel LLRs, shared by every lane
   input  logic [127:0]   root_b,
   input  logic [63:0]    root_a_high,
@@ -16,24 +16,25 @@ module polar_lane (
   input  logic           capture_beta_low,
   input  logic           capture_beta_high,
 
-  // PROCESSING ELEMENTS
-  input  logic [2:0]     pe_mode,
-  input  logic           pe_g,
-  input  logic           pe_root,
-  input  logic           beta_lane,       // partial sums of a 16-leaf node come from the lane bytes
-  input  logic           reg3_from_y,
+  // PROCESSING ELEMENTS, ONE CYCLE AHEAD
+  input  logic [2:0]     pe_mode_next,
+  input  logic           pe_g_next,
+  input  logic           pe_root_next,
+  input  logic           beta_lane_next,  // partial sums of a 16-leaf node come from the lane bytes
+  input  logic           reg3_from_y_next,
 
   // LEAF
   input  logic [2:0]     position,        // leaf index modulo 8
   input  logic           upper_half,      // bit 3 of the leaf index
-  output logic [7:0]     leaf_llr,
+  output logic [6:0]     leaf_magnitude,
+  output logic           leaf_hard,
   input  logic           leaf_update,
   input  logic           leaf_bit,
 
   // PATH COPY
-  input  logic           land,
-  input  logic [2:0]     parent,
-  input  logic           parent_bit,
+  input  logic           land_next,
+  input  logic [2:0]     parent_next,
+  input  logic           parent_bit_next,
   input  logic [959:0]   peer_state,      // every lane's state_out
   input  logic [127:0]   peer_bytes,      // every lane's byte_out
   output logic [119:0]   state_out,
@@ -52,6 +53,7 @@ module polar_lane (
   output logic [7:0]     beta_high_q
 );
 
+  localparam logic [2:0] PE_IDLE = 3'd0;
   localparam logic [2:0] PE_LOW  = 3'd1;
   localparam logic [2:0] PE_HIGH = 3'd2;
   localparam logic [2:0] PE_REG3 = 3'd3;
@@ -69,14 +71,93 @@ module polar_lane (
   logic [7:0] beta_low;
   logic [7:0] beta_high;
 
+  // CONTROL REGISTERS
+  // The controls arrive one cycle early and are registered here, decoded to one select per
+  // operand source, in one copy per f/g unit so that no select net spans the lane. keep stops
+  // synthesis from merging the copies.
+  typedef struct packed {
+    logic       land;
+    logic [2:0] parent;
+    logic       root_low;
+    logic       root_high;
+    logic       a_operand_low;  // low operand word into a, memory pass or stage 3 from the word
+    logic       memory_low;
+    logic       memory_high;
+    logic       reg3_word;      // stage 3 from the re-read stage-4 word
+    logic       reg3_node;      // stage 3 from the node output registers
+    logic       reg2;
+    logic       reg1;
+    logic       g;
+    logic       beta_lane;
+  } control_t;
+
+  control_t       control_next;
+  control_t [7:0] control;
+  logic [1:0] capture_a;
+  logic [1:0] capture_b;
+  logic       land_bytes;
+  logic [2:0] parent_bytes;
+  logic       parent_bit;
+
+  always_comb begin
+    control_next           = '0;
+    control_next.land      = land_next;
+    control_next.parent    = parent_next;
+    control_next.g         = pe_g_next;
+    control_next.beta_lane = beta_lane_next;
+    case (land_next ? PE_IDLE : pe_mode_next)
+      PE_LOW: begin
+        control_next.root_low      = pe_root_next;
+        control_next.memory_low    = !pe_root_next;
+        control_next.a_operand_low = !pe_root_next;
+      end
+      PE_HIGH: begin
+        control_next.root_high   = pe_root_next;
+        control_next.memory_high = !pe_root_next;
+      end
+      PE_REG3: begin
+        control_next.reg3_node     = reg3_from_y_next;
+        control_next.reg3_word     = !reg3_from_y_next;
+        control_next.a_operand_low = !reg3_from_y_next;
+      end
+      PE_REG2: begin
+        control_next.reg2 = 1'b1;
+      end
+      PE_REG1: begin
+        control_next.reg1 = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_control
+    (* keep *) always_ff @(posedge clk) begin
+      control[e] <= control_next;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_capture
+    (* keep *) always_ff @(posedge clk) begin
+      capture_a[h] <= capture_a_next;
+      capture_b[h] <= capture_b_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_bytes   <= land_next;
+    parent_bytes <= parent_next;
+    parent_bit   <= parent_bit_next;
+  end
+
   // OPERAND CAPTURE
   // Datapath registers carry no reset, because every value is written before it is used.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      if (capture_a) begin
+      if (capture_a[e / 8]) begin
         operand_a[e] <= llr_in[8*e +: 8];
       end
-      if (capture_b) begin
+      if (capture_b[e / 8]) begin
         operand_b[e] <= llr_in[8*e +: 8];
       end
     end
@@ -99,33 +180,37 @@ module polar_lane (
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      case (pe_mode)
-        PE_LOW: begin
-          pe_a[e]    = pe_root ? root_a[8*e +: 8] : operand_a[e];
-          pe_b[e]    = pe_root ? root_b[8*e +: 8] : operand_b[e];
-          pe_beta[e] = beta_lane ? (left_byte[e] ^ current_byte[e]) : beta_low[e];
-        end
-        PE_HIGH: begin
-          pe_a[e]    = pe_root ? root_a_high[8*e +: 8] : operand_a[8 + e];
-          pe_b[e]    = pe_root ? root_b_high[8*e +: 8] : operand_b[8 + e];
-          pe_beta[e] = beta_lane ? current_byte[e] : beta_high[e];
-        end
-        PE_REG3: begin
-          pe_a[e]    = reg3_from_y ? node_out[e] : operand_a[e];
-          pe_b[e]    = reg3_from_y ? node_out[8 + e] : operand_a[8 + e];
-          pe_beta[e] = left_byte[e];
-        end
-        PE_REG2: begin
-          pe_a[e]    = stage3[e % 4];
-          pe_b[e]    = stage3[4 + e % 4];
-          pe_beta[e] = current_byte[e % 4];
-        end
-        default: begin
-          pe_a[e]    = stage2[e % 2];
-          pe_b[e]    = stage2[2 + e % 2];
-          pe_beta[e] = current_byte[{position[2], 2'(e % 2)}];
-        end
-      endcase
+      pe_a[e] = ({8{control[e].root_low}}      & root_a[8*e +: 8])
+              | ({8{control[e].root_high}}     & root_a_high[8*e +: 8])
+              | ({8{control[e].a_operand_low}} & operand_a[e])
+              | ({8{control[e].memory_high}}   & operand_a[8 + e])
+              | ({8{control[e].reg3_node}}     & node_out[e])
+              | ({8{control[e].reg2}}          & stage3[e % 4])
+              | ({8{control[e].reg1}}          & stage2[e % 2]);
+      pe_b[e] = ({8{control[e].root_low}}      & root_b[8*e +: 8])
+              | ({8{control[e].root_high}}     & root_b_high[8*e +: 8])
+              | ({8{control[e].memory_low}}    & operand_b[e])
+              | ({8{control[e].memory_high}}   & operand_b[8 + e])
+              | ({8{control[e].reg3_word}}     & operand_a[8 + e])
+              | ({8{control[e].reg3_node}}     & node_out[8 + e])
+              | ({8{control[e].reg2}}          & stage3[4 + e % 4])
+              | ({8{control[e].reg1}}          & stage2[2 + e % 2]);
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      if (control[e].root_low || control[e].memory_low) begin
+        pe_beta[e] = control[e].beta_lane ? (left_byte[e] ^ current_byte[e]) : beta_low[e];
+      end else if (control[e].root_high || control[e].memory_high) begin
+        pe_beta[e] = control[e].beta_lane ? current_byte[e] : beta_high[e];
+      end else if (control[e].reg2) begin
+        pe_beta[e] = current_byte[e % 4];
+      end else if (control[e].reg1) begin
+        pe_beta[e] = current_byte[{position[2], 2'(e % 2)}];
+      end else begin
+        pe_beta[e] = left_byte[e];
+      end
     end
   end
 
@@ -133,63 +218,85 @@ module polar_lane (
     polar_fg u_fg (
       .a        (pe_a[e]),
       .b        (pe_b[e]),
-      .g_select (pe_g),
+      .g_select (control[e].g),
       .u        (pe_beta[e]),
       .y        (pe_y[e])
     );
   end
 
   // NODE REGISTERS
+  // Unit e writes output e of a node, so every register below takes its enables from the
+  // copy of its own unit.
   always_ff @(posedge clk) begin
-    if (land) begin
-      for (int e = 0; e < 8; e++) begin
-        stage3[e] <= peer_state[120*parent + 8*e +: 8];
+    for (int e = 0; e < 8; e++) begin
+      if (control[e].root_low || control[e].memory_low) begin
+        node_out[e] <= pe_y[e];
       end
-      for (int e = 0; e < 4; e++) begin
-        stage2[e] <= peer_state[120*parent + 64 + 8*e +: 8];
+      if (control[e].root_high || control[e].memory_high) begin
+        node_out[8 + e] <= pe_y[e];
       end
-      stage1[0] <= peer_state[120*parent + 96 +: 8];
-      stage1[1] <= peer_state[120*parent + 104 +: 8];
-    end else begin
-      case (pe_mode)
-        PE_LOW: begin
-          for (int e = 0; e < 8; e++) begin
-            node_out[e] <= pe_y[e];
-          end
-        end
-        PE_HIGH: begin
-          for (int e = 0; e < 8; e++) begin
-            node_out[8 + e] <= pe_y[e];
-          end
-        end
-        PE_REG3: begin
-          for (int e = 0; e < 8; e++) begin
-            stage3[e] <= pe_y[e];
-          end
-        end
-        PE_REG2: begin
-          for (int e = 0; e < 4; e++) begin
-            stage2[e] <= pe_y[e];
-          end
-        end
-        PE_REG1: begin
-          stage1[0] <= pe_y[0];
-          stage1[1] <= pe_y[1];
-        end
-        default: begin
-        end
-      endcase
+      if (control[e].land) begin
+        stage3[e] <= peer_state[120*control[e].parent + 8*e +: 8];
+      end else if (control[e].reg3_word || control[e].reg3_node) begin
+        stage3[e] <= pe_y[e];
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (control[e].land) begin
+        stage2[e] <= peer_state[120*control[e].parent + 64 + 8*e +: 8];
+      end else if (control[e].reg2) begin
+        stage2[e] <= pe_y[e];
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (control[e].land) begin
+        stage1[e] <= peer_state[120*control[e].parent + 96 + 8*e +: 8];
+      end else if (control[e].reg1) begin
+        stage1[e] <= pe_y[e];
+      end
     end
   end
 
   // LEAF UNIT
-  polar_fg u_leaf (
-    .a        (stage1[0]),
-    .b        (stage1[1]),
-    .g_select (position[0]),
-    .u        (current_byte[{position[2:1], 1'b0}]),
-    .y        (leaf_llr)
-  );
+  // The leaf gives its magnitude and hard decision straight away, because the path metrics need
+  // nothing else. The negated sums are formed beside the sums to avoid an absolute value after them.
+  logic [7:0] leaf_a;
+  logic [7:0] leaf_b;
+  logic       leaf_u;
+  logic [8:0] leaf_sum;
+  logic [8:0] leaf_difference;
+  logic [8:0] leaf_negated_sum;
+  logic [8:0] leaf_negated_difference;
+  logic [6:0] leaf_magnitude_a;
+  logic [6:0] leaf_magnitude_b;
+  logic [6:0] f_magnitude;
+  logic       f_hard;
+  logic [8:0] g_sum;
+  logic [8:0] g_negated;
+  logic [8:0] g_absolute;
+  logic [6:0] g_magnitude;
+
+  assign leaf_a = stage1[0];
+  assign leaf_b = stage1[1];
+  assign leaf_u = current_byte[{position[2:1], 1'b0}];
+
+  assign leaf_sum                = {leaf_b[7], leaf_b} + {leaf_a[7], leaf_a};
+  assign leaf_difference         = {leaf_b[7], leaf_b} - {leaf_a[7], leaf_a};
+  assign leaf_negated_sum        = -{leaf_b[7], leaf_b} - {leaf_a[7], leaf_a};
+  assign leaf_negated_difference = {leaf_a[7], leaf_a} - {leaf_b[7], leaf_b};
+  assign leaf_magnitude_a        = leaf_a[7] ? 7'(-leaf_a) : leaf_a[6:0];
+  assign leaf_magnitude_b        = leaf_b[7] ? 7'(-leaf_b) : leaf_b[6:0];
+
+  assign f_magnitude = (leaf_sum[8] == leaf_difference[8]) ? leaf_magnitude_a : leaf_magnitude_b;
+  assign f_hard      = (leaf_a[7] ^ leaf_b[7]) && (leaf_a != 8'd0) && (leaf_b != 8'd0);
+
+  assign g_sum       = leaf_u ? leaf_difference : leaf_sum;
+  assign g_negated   = leaf_u ? leaf_negated_difference : leaf_negated_sum;
+  assign g_absolute  = g_sum[8] ? g_negated : g_sum;
+  assign g_magnitude = (g_absolute[8:7] != 2'd0) ? 7'd127 : g_absolute[6:0];
+
+  assign leaf_magnitude = position[0] ? g_magnitude : f_magnitude;
+  assign leaf_hard      = position[0] ? g_sum[8] : f_hard;
 
   // PARTIAL SUMS OF SMALL NODES
   // The decided bit is placed at its leaf and folded in place into every node that it completes.
@@ -228,7 +335,7 @@ module polar_lane (
 
   assign fold_zero   = fold(current_byte, position, 1'b0);
   assign fold_one    = fold(current_byte, position, 1'b1);
-  assign landed_byte = peer_bytes[16*parent + 8*parent_bit +: 8];
+  assign landed_byte = peer_bytes[16*parent_bytes + 8*parent_bit +: 8];
   assign own_byte    = leaf_bit ? fold_one : fold_zero;
   assign closes_left = (position == 3'd7) && !upper_half;
 
@@ -236,9 +343,9 @@ module polar_lane (
     if (rate0_clear) begin
       left_byte    <= '0;
       current_byte <= '0;
-    end else if (land) begin
+    end else if (land_bytes) begin
       current_byte <= landed_byte;
-      left_byte    <= closes_left ? landed_byte : peer_state[120*parent + 112 +: 8];
+      left_byte    <= closes_left ? landed_byte : peer_state[120*parent_bytes + 112 +: 8];
     end else if (leaf_update) begin
       current_byte <= own_byte;
       if (closes_left) begin

@@ -3,40 +3,51 @@ module polar_paths (
   input  logic         clk,
   input  logic         rst,
   input  logic         init,
-  input  logic         crc_long,      // 1 CRC-11, 0 CRC-6
+  input  logic         crc_long,           // 1 CRC-11, 0 CRC-6
 
   // LEAF STEPS
-  input  logic [63:0]  leaf_llr,      // slot k in bits 8k+7:8k
-  input  logic         leaf_update,   // frozen or parity-check leaf
+  input  logic [55:0]  leaf_magnitude,     // slot k in bits 7k+6:7k
+  input  logic [7:0]   leaf_hard,
+  input  logic         leaf_update,        // frozen or parity-check leaf
   input  logic         leaf_parity,
-  input  logic         cand_load,     // information leaf, first cycle
-  input  logic         rate0_update,
-  input  logic [87:0]  rate0_penalty, // slot k in bits 11k+10:11k
+  input  logic         cand_load,          // information leaf, first cycle
+  input  logic         rate0_update_next,
+  input  logic [87:0]  rate0_penalty,      // slot k in bits 11k+10:11k
 
   // SURVIVOR SELECTION
   output logic [255:0] cand_metric,
   output logic [15:0]  cand_valid,
-  input  logic         land,
-  input  logic [31:0]  select,
-  input  logic [7:0]   select_valid,
+  input  logic         land_next,
+  input  logic [31:0]  select_next,
+  input  logic [7:0]   select_valid_next,
 
   // STATE
-  output logic [7:0]   parity_bit,    // bit to decide at a parity-check leaf
+  output logic [7:0]   parity_bit,         // bit to decide at a parity-check leaf
   output logic [127:0] metric,
   output logic [7:0]   crc_ok,
   output logic [7:0]   active
 );
 
-  logic [10:0] crc    [8];
-  logic [4:0]  parity [8];
+  logic [10:0] crc     [8];
+  logic [4:0]  parity  [8];
   logic [4:0]  rotated [8];
-  logic [6:0]  magnitude [8];
-  logic [7:0]  hard;
 
+  // Adds a penalty of up to 11 bits to a 16-bit metric, saturating at 65535. The low 11 bits are
+  // added alone and their carry picks the incremented or the plain upper bits.
   function automatic logic [15:0] add_sat(input logic [15:0] value, input logic [10:0] penalty);
-    logic [16:0] total;
-    total = {1'b0, value} + 17'(penalty);
-    return total[16] ? 16'hFFFF : total[15:0];
+    logic [11:0] low;
+    logic [4:0]  high_plus_one;
+    logic        high_full;
+    low           = {1'b0, value[10:0]} + {1'b0, penalty};
+    high_plus_one = value[15:11] + 5'd1;
+    high_full     = &value[15:11];
+    if (!low[11]) begin
+      return {value[15:11], low[10:0]};
+    end else if (high_full) begin
+      return 16'hFFFF;
+    end else begin
+      return {high_plus_one, low[10:0]};
+    end
   endfunction
 
   function automatic logic [10:0] crc_step(input logic [10:0] value, input logic bit_in, input logic long_poly);
@@ -53,24 +64,64 @@ module polar_paths (
     end
   endfunction
 
-  // LEAF PENALTIES
-  for (genvar k = 0; k < 8; k++) begin : g_slot
-    logic [7:0] llr;
+  // SLOT CONTROL
+  // Each slot registers its own copy of the landing controls and the clear, one cycle after the
+  // decoder raises them, so that no control net spans all eight slots. A clear one cycle after
+  // init is harmless, because no leaf is decided for many cycles after it.
+  typedef struct packed {
+    logic       clear;
+    logic       land;
+    logic [3:0] source;
+    logic       valid;
+    logic       rate0;
+  } slot_control_t;
 
-    assign llr          = leaf_llr[8*k +: 8];
-    assign hard[k]      = llr[7];
-    assign magnitude[k] = llr[7] ? 7'(-llr) : llr[6:0];
-    assign rotated[k]   = {parity[k][0], parity[k][4:1]};
-    assign parity_bit[k] = rotated[k][0];
-    assign crc_ok[k]    = (crc[k] == '0);
+  slot_control_t [7:0] control;
+
+  for (genvar k = 0; k < 8; k++) begin : g_control
+    (* keep *) always_ff @(posedge clk) begin
+      control[k].clear  <= rst || init;
+      control[k].land   <= land_next;
+      control[k].source <= select_next[4*k +: 4];
+      control[k].valid  <= select_valid_next[k];
+      control[k].rate0  <= rate0_update_next;
+    end
+  end
+
+  // LEAF PENALTIES
+  logic [10:0] penalty_zero [8];  // penalty of deciding 0
+  logic [10:0] penalty_one  [8];
+  logic [10:0] addend       [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_slot
+    logic [10:0] magnitude;
+    logic        decided;
+
+    assign magnitude         = 11'(leaf_magnitude[7*k +: 7]);
+    assign penalty_zero[k]   = leaf_hard[k] ? magnitude : 11'd0;
+    assign penalty_one[k]    = leaf_hard[k] ? 11'd0 : magnitude;
+    assign rotated[k]        = {parity[k][0], parity[k][4:1]};
+    assign parity_bit[k]     = rotated[k][0];
+    assign crc_ok[k]         = (crc[k] == '0);
+    assign decided           = leaf_parity && parity_bit[k];
+
+    always_comb begin
+      if (leaf_update) begin
+        addend[k] = decided ? penalty_one[k] : penalty_zero[k];
+      end else if (control[k].rate0) begin
+        addend[k] = rate0_penalty[11*k +: 11];
+      end else begin
+        addend[k] = 11'd0;
+      end
+    end
   end
 
   // CANDIDATES
   always_ff @(posedge clk) begin
     if (cand_load) begin
       for (int k = 0; k < 8; k++) begin
-        cand_metric[32*k +: 16]      <= add_sat(metric[16*k +: 16], hard[k] ? 11'(magnitude[k]) : 11'd0);
-        cand_metric[32*k + 16 +: 16] <= add_sat(metric[16*k +: 16], hard[k] ? 11'd0 : 11'(magnitude[k]));
+        cand_metric[32*k +: 16]      <= add_sat(metric[16*k +: 16], penalty_zero[k]);
+        cand_metric[32*k + 16 +: 16] <= add_sat(metric[16*k +: 16], penalty_one[k]);
         cand_valid[2*k]              <= active[k];
         cand_valid[2*k + 1]          <= active[k];
       end
@@ -78,36 +129,26 @@ module polar_paths (
   end
 
   // SLOT REGISTERS
+  // A slot adds a zero addend when it has nothing to do, which holds its metric.
   always_ff @(posedge clk) begin
-    if (rst || init) begin
-      metric <= '0;
-      active <= 8'b0000_0001;
-      for (int k = 0; k < 8; k++) begin
-        crc[k]    <= '0;
-        parity[k] <= '0;
-      end
-    end else if (land) begin
-      for (int k = 0; k < 8; k++) begin
-        logic [3:0] source;
-        logic [2:0] parent;
-        source = select[4*k +: 4];
-        parent = source[3:1];
-        metric[16*k +: 16] <= cand_metric[16*source +: 16];
-        crc[k]             <= crc_step(crc[parent], source[0], crc_long);
-        parity[k]          <= rotated[parent] ^ {4'b0, source[0]};
-        active[k]          <= select_valid[k];
-      end
-    end else if (leaf_update) begin
-      for (int k = 0; k < 8; k++) begin
-        logic decided;
-        decided = leaf_parity && parity_bit[k];
-        metric[16*k +: 16] <= add_sat(metric[16*k +: 16], (decided != hard[k]) ? 11'(magnitude[k]) : 11'd0);
-        parity[k]          <= rotated[k];
-      end
-    end else if (rate0_update) begin
-      for (int k = 0; k < 8; k++) begin
-        metric[16*k +: 16] <= add_sat(metric[16*k +: 16], rate0_penalty[11*k +: 11]);
-        parity[k]          <= rotated[k];
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] parent;
+      parent = control[k].source[3:1];
+      if (control[k].clear) begin
+        metric[16*k +: 16] <= '0;
+        active[k]          <= (k == 0);
+        crc[k]             <= '0;
+        parity[k]          <= '0;
+      end else if (control[k].land) begin
+        metric[16*k +: 16] <= cand_metric[16*control[k].source +: 16];
+        crc[k]             <= crc_step(crc[parent], control[k].source[0], crc_long);
+        parity[k]          <= rotated[parent] ^ {4'b0, control[k].source[0]};
+        active[k]          <= control[k].valid;
+      end else begin
+        metric[16*k +: 16] <= add_sat(metric[16*k +: 16], addend[k]);
+        if (leaf_update || control[k].rate0) begin
+          parity[k] <= rotated[k];
+        end
       end
     end
   end

@@ -5,8 +5,8 @@ module polar_pointers (
   input  logic        init,
 
   // UPDATES
-  input  logic        land,
-  input  logic [31:0] select,          // slot k takes candidate select[4k+3:4k]
+  input  logic        land_next,
+  input  logic [31:0] select_next,     // slot k takes candidate select[4k+3:4k]
   input  logic        llr_own,         // every slot now owns its LLRs of llr_own_stage
   input  logic [2:0]  llr_own_stage,   // stage minus 4
   input  logic        psum_own,
@@ -22,6 +22,20 @@ module polar_pointers (
   logic [2:0] llr_table  [8][6];
   logic [2:0] psum_table [8][6];
 
+  // ROW CONTROL
+  // Each row keeps its own copy of the landing select.
+  logic [7:0]      land;
+  logic [7:0][2:0] parent;
+
+  for (genvar k = 0; k < 8; k++) begin : g_row
+    (* keep *) always_ff @(posedge clk) begin
+      land[k]   <= land_next;
+      parent[k] <= select_next[4*k + 1 +: 3];
+    end
+  end
+
+  // TABLES
+
   always_ff @(posedge clk) begin
     if (rst || init) begin
       for (int k = 0; k < 8; k++) begin
@@ -35,13 +49,13 @@ module polar_pointers (
         for (int s = 0; s < 6; s++) begin
           if (llr_own && llr_own_stage == 3'(s)) begin
             llr_table[k][s] <= 3'(k);
-          end else if (land) begin
-            llr_table[k][s] <= llr_table[select[4*k + 1 +: 3]][s];
+          end else if (land[k]) begin
+            llr_table[k][s] <= llr_table[parent[k]][s];
           end
           if (psum_own && psum_own_stage == 3'(s)) begin
             psum_table[k][s] <= 3'(k);
-          end else if (land) begin
-            psum_table[k][s] <= psum_table[select[4*k + 1 +: 3]][s];
+          end else if (land[k]) begin
+            psum_table[k][s] <= psum_table[parent[k]][s];
           end
         end
       end

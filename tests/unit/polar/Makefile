@@ -17,7 +17,7 @@ lint:
 
 $(BENCH): $(RTL) tb_polar_decoder.sv
 	mkdir -p $(BUILD)/obj
-	verilator --binary --timing -j 4 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-INITIALDLY \
+	verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-INITIALDLY \
 	  --x-assign unique --x-initial unique --top-module tb_polar_decoder -Mdir $(BUILD)/obj \
 	  $(RTL) tb_polar_decoder.sv
 
