@@ -713,7 +713,6 @@ module polar_decoder
     .leaf_hard         (leaf_hard),
     .leaf_update       (leaf_update),
     .leaf_parity       (leaf_parity),
-    .cand_load         (cand_load),
     .rate0_update_next (rate0_sum),
     .rate0_penalty     (rate0_penalty),
     .cand_metric       (cand_metric),

@@ -12,17 +12,23 @@ module polar_history (
   output logic [127:0] hist_wdata
 );
 
-  logic [9:0]   count;     // entries written so far
-  logic [95:0]  collected;
-  logic [31:0]  entry;
+  logic [9:0]   count;       // entries written so far
   logic         land;
+  logic [3:0]   land_entry;  // one copy per entry of the word
   logic [31:0]  select;
   logic [7:0]   select_valid;
+  logic [31:0]  entry;
 
   always_ff @(posedge clk) begin
     land         <= land_next;
     select       <= select_next;
     select_valid <= select_valid_next;
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_land
+    (* keep *) always_ff @(posedge clk) begin
+      land_entry[j] <= land_next;
+    end
   end
 
   // Slot k stores its decided bit above its parent slot.
@@ -36,33 +42,35 @@ module polar_history (
     end
   end
 
+  // WORD COLLECTION
+  // The first entry of a word clears the other three, so a partial last word is written with
+  // zeros above its entries. The write data are the collection registers themselves, which hold
+  // for at least two cycles after the write is raised because landings are three cycles apart.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (land_entry[j] && (count[1:0] == 2'(j) || count[1:0] == 2'd0)) begin
+        hist_wdata[32*j +: 32] <= (count[1:0] == 2'(j)) ? entry : 32'b0;
+      end
+    end
+  end
+
+  // WRITES
   always_ff @(posedge clk) begin
     if (rst || init) begin
-      count      <= '0;
-      collected  <= '0;
-      hist_we    <= 1'b0;
-      hist_addr  <= '0;
-      hist_wdata <= '0;
+      count     <= '0;
+      hist_we   <= 1'b0;
+      hist_addr <= '0;
     end else begin
       hist_we <= 1'b0;
       if (land) begin
         count <= count + 10'd1;
-        case (count[1:0])
-          2'd0: collected[31:0]  <= entry;
-          2'd1: collected[63:32] <= entry;
-          2'd2: collected[95:64] <= entry;
-          default: begin
-            collected  <= '0;
-            hist_we    <= 1'b1;
-            hist_addr  <= count[9:2];
-            hist_wdata <= {entry, collected};
-          end
-        endcase
+        if (count[1:0] == 2'd3) begin
+          hist_we   <= 1'b1;
+          hist_addr <= count[9:2];
+        end
       end else if (flush && count[1:0] != 2'd0) begin
-        collected  <= '0;
-        hist_we    <= 1'b1;
-        hist_addr  <= count[9:2];
-        hist_wdata <= {32'b0, collected};
+        hist_we   <= 1'b1;
+        hist_addr <= count[9:2];
       end
     end
   end

@@ -10,7 +10,6 @@ module polar_paths (
   input  logic [7:0]   leaf_hard,
   input  logic         leaf_update,        // frozen or parity-check leaf
   input  logic         leaf_parity,
-  input  logic         cand_load,          // information leaf, first cycle
   input  logic         rate0_update_next,
   input  logic [87:0]  rate0_penalty,      // slot k in bits 11k+10:11k
 
@@ -89,51 +88,41 @@ module polar_paths (
   end
 
   // LEAF PENALTIES
-  logic [10:0] penalty_zero [8];  // penalty of deciding 0
-  logic [10:0] penalty_one  [8];
-  logic [10:0] addend       [8];
+  logic [15:0] metric_zero [8];  // metric after deciding 0 at this leaf
+  logic [15:0] metric_one  [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_slot
     logic [10:0] magnitude;
-    logic        decided;
 
-    assign magnitude         = 11'(leaf_magnitude[7*k +: 7]);
-    assign penalty_zero[k]   = leaf_hard[k] ? magnitude : 11'd0;
-    assign penalty_one[k]    = leaf_hard[k] ? 11'd0 : magnitude;
-    assign rotated[k]        = {parity[k][0], parity[k][4:1]};
-    assign parity_bit[k]     = rotated[k][0];
-    assign crc_ok[k]         = (crc[k] == '0);
-    assign decided           = leaf_parity && parity_bit[k];
-
-    always_comb begin
-      if (leaf_update) begin
-        addend[k] = decided ? penalty_one[k] : penalty_zero[k];
-      end else if (control[k].rate0) begin
-        addend[k] = rate0_penalty[11*k +: 11];
-      end else begin
-        addend[k] = 11'd0;
-      end
-    end
+    assign magnitude      = 11'(leaf_magnitude[7*k +: 7]);
+    assign metric_zero[k] = add_sat(metric[16*k +: 16], leaf_hard[k] ? magnitude : 11'd0);
+    assign metric_one[k]  = add_sat(metric[16*k +: 16], leaf_hard[k] ? 11'd0 : magnitude);
+    assign rotated[k]     = {parity[k][0], parity[k][4:1]};
+    assign parity_bit[k]  = rotated[k][0];
+    assign crc_ok[k]      = (crc[k] == '0);
   end
 
   // CANDIDATES
+  // The candidates are registered in every cycle, so that the decision of the information leaf
+  // never drives their 272 enables. Metrics, leaf LLRs and partial sums do not change from the
+  // candidate cycle to the landing, so the sort and the landing see the candidates of the leaf.
   always_ff @(posedge clk) begin
-    if (cand_load) begin
-      for (int k = 0; k < 8; k++) begin
-        cand_metric[32*k +: 16]      <= add_sat(metric[16*k +: 16], penalty_zero[k]);
-        cand_metric[32*k + 16 +: 16] <= add_sat(metric[16*k +: 16], penalty_one[k]);
-        cand_valid[2*k]              <= active[k];
-        cand_valid[2*k + 1]          <= active[k];
-      end
+    for (int k = 0; k < 8; k++) begin
+      cand_metric[32*k +: 16]      <= metric_zero[k];
+      cand_metric[32*k + 16 +: 16] <= metric_one[k];
+      cand_valid[2*k]              <= active[k];
+      cand_valid[2*k + 1]          <= active[k];
     end
   end
 
   // SLOT REGISTERS
-  // A slot adds a zero addend when it has nothing to do, which holds its metric.
+  // A frozen or parity-check leaf takes the candidate sum of its decided bit.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       logic [2:0] parent;
-      parent = control[k].source[3:1];
+      logic       decided;
+      parent  = control[k].source[3:1];
+      decided = leaf_parity && parity_bit[k];
       if (control[k].clear) begin
         metric[16*k +: 16] <= '0;
         active[k]          <= (k == 0);
@@ -144,11 +133,12 @@ module polar_paths (
         crc[k]             <= crc_step(crc[parent], control[k].source[0], crc_long);
         parity[k]          <= rotated[parent] ^ {4'b0, control[k].source[0]};
         active[k]          <= control[k].valid;
-      end else begin
-        metric[16*k +: 16] <= add_sat(metric[16*k +: 16], addend[k]);
-        if (leaf_update || control[k].rate0) begin
-          parity[k] <= rotated[k];
-        end
+      end else if (leaf_update) begin
+        metric[16*k +: 16] <= decided ? metric_one[k] : metric_zero[k];
+        parity[k]          <= rotated[k];
+      end else if (control[k].rate0) begin
+        metric[16*k +: 16] <= add_sat(metric[16*k +: 16], rate0_penalty[11*k +: 11]);
+        parity[k]          <= rotated[k];
       end
     end
   end

@@ -26,24 +26,41 @@ module polar_sort (
   end
 
   // RANKS
-  // Each rank is a balanced adder tree of its 15 order bits, not a chain.
+  // The 15 order bits of a candidate are counted by a tree of full adders, five levels deep,
+  // written out so that synthesis does not chain them.
+  function automatic logic [1:0] full_add(input logic x, input logic y, input logic z);
+    return {(x & y) | (x & z) | (y & z), x ^ y ^ z};
+  endfunction
+
+  function automatic logic [3:0] count15(input logic [14:0] x);
+    logic [1:0] a [5];
+    logic [1:0] b;
+    logic [1:0] c;
+    logic [1:0] d;
+    logic [1:0] e;
+    logic [1:0] f;
+    logic [1:0] g;
+    for (int i = 0; i < 5; i++) begin
+      a[i] = full_add(x[3*i], x[3*i + 1], x[3*i + 2]);
+    end
+    b = full_add(a[0][0], a[1][0], a[2][0]);
+    c = full_add(a[0][1], a[1][1], a[2][1]);
+    d = full_add(b[0], a[3][0], a[4][0]);
+    e = full_add(c[0], a[3][1], a[4][1]);
+    f = full_add(e[0], b[1], d[1]);
+    g = full_add(c[1], e[1], f[1]);
+    return {g[1], g[0], f[0], d[0]};
+  endfunction
+
   logic [3:0] rank [16];
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      logic [1:0] pair [8];
-      logic [2:0] quad [4];
-      logic [3:0] half [2];
-      for (int j = 0; j < 8; j++) begin
-        pair[j] = 2'(beats[c][2*j]) + 2'(beats[c][2*j + 1]);
+      logic [14:0] others;
+      for (int d = 0; d < 15; d++) begin
+        others[d] = beats[c][(d < c) ? d : d + 1];
       end
-      for (int j = 0; j < 4; j++) begin
-        quad[j] = 3'(pair[2*j]) + 3'(pair[2*j + 1]);
-      end
-      for (int j = 0; j < 2; j++) begin
-        half[j] = 4'(quad[2*j]) + 4'(quad[2*j + 1]);
-      end
-      rank[c] = half[0] + half[1];
+      rank[c] = count15(others);
     end
   end
 
