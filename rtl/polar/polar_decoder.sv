@@ -139,8 +139,6 @@ module polar_decoder
 
   // FROZEN FLAGS
   logic [31:0] flag_word;
-  logic [4:0]  flag_block;
-  logic        flag_ok;
   logic        flags_ready;
   logic        leaf_frozen;
   logic        leaf_parity;
@@ -233,13 +231,20 @@ module polar_decoder
     return count;
   endfunction
 
+  function automatic logic parity_leaf(input logic [9:0] position, input logic [1:0] count,
+                                        input logic [9:0] first, input logic [9:0] second,
+                                        input logic [9:0] third);
+    return ((count != 2'd0) && (position == first))
+        || ((count >= 2'd2) && (position == second))
+        || ((count == 2'd3) && (position == third));
+  endfunction
+
   // FLAGS OF THE CURRENT LEAF
-  assign flags_ready = flag_ok && (flag_block == leaf[9:5]);
-  assign leaf_frozen = flag_word[leaf[4:0]];
-  assign leaf_parity = ((npc != 2'd0) && (leaf[9:0] == pc0))
-                    || ((npc >= 2'd2) && (leaf[9:0] == pc1))
-                    || ((npc == 2'd3) && (leaf[9:0] == pc2));
-  assign rate0_node  = leaf[4] ? (&flag_word[31:16]) : (&flag_word[15:0]);
+  // flag_word is kept shifted so that bit 0 belongs to the current leaf. A word is fetched only
+  // when the leaf enters a new block of 32, at its bit 0, and never while the previous fetch is
+  // still arriving, so a fetch never meets an advance.
+  assign leaf_frozen = flag_word[0];
+  assign rate0_node  = &flag_word[15:0];
 
   // GROUP ISSUE
   assign pipe_busy = pipe1.valid || pipe2.valid || pipe3.valid || pipe4.valid || pipe5.valid;
@@ -409,7 +414,8 @@ module polar_decoder
   assign root_position_b = {pipe1.group[5:0], 4'b0} + (10'd1 << (log2n - 4'd1));
   assign decoding        = (state != S_IDLE) && (state != S_FLUSH) && (state != S_FLUSH_WAIT)
                         && (state != S_RESULT);
-  assign flag_fetch      = decoding && !flags_ready && !(issue && op_root) && !(pipe1.valid && pipe1.root);
+  assign flag_fetch      = decoding && !flags_ready && (cb_read_kind != READ_FLAG)
+                        && !(issue && op_root) && !(pipe1.valid && pipe1.root);
 
   always_comb begin
     cb_rd_en   = 1'b0;
@@ -463,18 +469,6 @@ module polar_decoder
     if (pipe3.valid && pipe3.root) begin
       root_a_high <= root_a[127:64];
       root_b_high <= root_b[127:64];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || init) begin
-      flag_word  <= '0;
-      flag_block <= '0;
-      flag_ok    <= 1'b0;
-    end else if (cb_read_kind == READ_FLAG) begin
-      flag_word  <= cb_rd_data[255:224];
-      flag_block <= leaf[9:5];
-      flag_ok    <= 1'b1;
     end
   end
 
@@ -861,6 +855,30 @@ module polar_decoder
 
   assign llr_own       = start_op || init;
   assign llr_own_stage = init ? 3'(top_stage - 4'd4) : 3'(start_stage - 4'd4);
+
+  // LEAF FLAGS
+  // The flags and the parity-check match of the current leaf are registered as the leaf
+  // advances, so that the leaf decision starts from registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_word   <= '0;
+      flags_ready <= 1'b0;
+      leaf_parity <= 1'b0;
+    end else if (init) begin
+      flag_word   <= '0;
+      flags_ready <= 1'b0;
+      leaf_parity <= parity_leaf(10'd0, blk_job.npc, blk_job.pc0, blk_job.pc1, blk_job.pc2);
+    end else if (cb_read_kind == READ_FLAG) begin
+      flag_word   <= cb_rd_data[255:224];
+      flags_ready <= 1'b1;
+    end else if (advance) begin
+      flag_word   <= (state == S_RATE0_APPLY) ? (flag_word >> 16) : (flag_word >> 1);
+      leaf_parity <= parity_leaf(next_leaf[9:0], npc, pc0, pc1, pc2);
+      if (next_leaf[4:0] == 5'd0) begin
+        flags_ready <= 1'b0;
+      end
+    end
+  end
 
   // NEXT STATE
   // The lanes register their controls one cycle ahead, so the state and the register-pass
