@@ -172,6 +172,7 @@ module polar_decoder
   logic         pe_root_next;
   logic         beta_lane_next;
   logic [1:0]   read_kind_next;
+  logic [3:0]   position_next;
   logic [127:0] root_a;
   logic [127:0] root_b;
   logic [63:0]  root_a_high;
@@ -670,8 +671,7 @@ module polar_decoder
       .pe_root_next      (pe_root_next),
       .beta_lane_next    (beta_lane_next),
       .reg3_from_y_next  (reg_from_y_next),
-      .position          (leaf[2:0]),
-      .upper_half        (leaf[3]),
+      .position_next     (position_next),
       .leaf_magnitude    (leaf_magnitude[7*k +: 7]),
       .leaf_hard         (leaf_hard[k]),
       .leaf_update       (leaf_update),
@@ -766,6 +766,17 @@ module polar_decoder
   logic        start_seamless;
 
   assign node_stage = trailing_zeros(leaf);
+
+  // The lanes keep their own copies of the low leaf bits.
+  always_comb begin
+    if (rst || init) begin
+      position_next = '0;
+    end else if (advance) begin
+      position_next = next_leaf[3:0];
+    end else begin
+      position_next = leaf[3:0];
+    end
+  end
   assign read4      = advance && (next_leaf[3:0] == 4'd8);
 
   always_comb begin
@@ -888,23 +899,25 @@ module polar_decoder
     reg_stage_next  = reg_stage;
     reg_g_next      = reg_g;
     reg_from_y_next = reg_from_y;
+    // The lowest set bit of the next leaf picks the step, so the end-of-block compare is needed
+    // only on a boundary of 16 leaves.
     if (advance) begin
-      if (next_leaf == (11'd1 << log2n)) begin
-        state_next = S_FLUSH;
-      end else if (next_leaf[3:0] == 4'd0) begin
-        state_next = S_V4;
-      end else if (next_leaf[2:0] == 3'd0) begin
-        state_next = S_READ4_WAIT;
-      end else if (next_leaf[1:0] == 2'd0) begin
-        state_next     = S_REG;
-        reg_stage_next = 2'd2;
-        reg_g_next     = 1'b1;
-      end else if (next_leaf[0] == 1'b0) begin
+      if (next_leaf[0]) begin
+        state_next = S_LEAF;
+      end else if (next_leaf[1]) begin
         state_next     = S_REG;
         reg_stage_next = 2'd1;
         reg_g_next     = 1'b1;
+      end else if (next_leaf[2]) begin
+        state_next     = S_REG;
+        reg_stage_next = 2'd2;
+        reg_g_next     = 1'b1;
+      end else if (next_leaf[3]) begin
+        state_next = S_READ4_WAIT;
+      end else if (next_leaf == (11'd1 << log2n)) begin
+        state_next = S_FLUSH;
       end else begin
-        state_next = S_LEAF;
+        state_next = S_V4;
       end
     end
     case (state)

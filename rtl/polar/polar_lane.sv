@@ -24,8 +24,7 @@ module polar_lane (
   input  logic           reg3_from_y_next,
 
   // LEAF
-  input  logic [2:0]     position,        // leaf index modulo 8
-  input  logic           upper_half,      // bit 3 of the leaf index
+  input  logic [3:0]     position_next,   // leaf index modulo 16, one cycle ahead
   output logic [6:0]     leaf_magnitude,
   output logic           leaf_hard,
   input  logic           leaf_update,
@@ -98,6 +97,9 @@ module polar_lane (
   logic       land_bytes;
   logic [2:0] parent_bytes;
   logic       parent_bit;
+  logic [2:0] position;       // leaf index modulo 8
+  logic       upper_half;     // bit 3 of the leaf index
+  logic [2:0] leaf_position;  // copy of position for the leaf unit
 
   always_comb begin
     control_next           = '0;
@@ -148,6 +150,15 @@ module polar_lane (
     land_bytes   <= land_next;
     parent_bytes <= parent_next;
     parent_bit   <= parent_bit_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    position   <= position_next[2:0];
+    upper_half <= position_next[3];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    leaf_position <= position_next[2:0];
   end
 
   // OPERAND CAPTURE
@@ -278,7 +289,7 @@ module polar_lane (
 
   assign leaf_a = stage1[0];
   assign leaf_b = stage1[1];
-  assign leaf_u = current_byte[{position[2:1], 1'b0}];
+  assign leaf_u = current_byte[{leaf_position[2:1], 1'b0}];
 
   assign leaf_sum                = {leaf_b[7], leaf_b} + {leaf_a[7], leaf_a};
   assign leaf_difference         = {leaf_b[7], leaf_b} - {leaf_a[7], leaf_a};
@@ -295,8 +306,8 @@ module polar_lane (
   assign g_absolute  = g_sum[8] ? g_negated : g_sum;
   assign g_magnitude = (g_absolute[8:7] != 2'd0) ? 7'd127 : g_absolute[6:0];
 
-  assign leaf_magnitude = position[0] ? g_magnitude : f_magnitude;
-  assign leaf_hard      = position[0] ? g_sum[8] : f_hard;
+  assign leaf_magnitude = leaf_position[0] ? g_magnitude : f_magnitude;
+  assign leaf_hard      = leaf_position[0] ? g_sum[8] : f_hard;
 
   // PARTIAL SUMS OF SMALL NODES
   // The decided bit is placed at its leaf and folded in place into every node that it completes.
