@@ -107,50 +107,75 @@ stage-4 re-reads, flush                    49
 ``crc_out`` adds about 150 cycles of traceback and output, which gives about 4,200 and 4,050 cycles
 against the 4,600 of ``polar1024_cycles``.
 
+Processing elements
+-------------------
+
+Each f/g unit forms ``b + a`` and ``b - a`` once and takes both functions from them. The g output
+is one of the two sums, saturated at plus or minus 127. The product of the two sums is
+``b^2 - a^2``, so their signs are equal exactly when ``|a|`` is the smaller magnitude, and f is then
+``a`` with the sign of ``b`` applied, and otherwise ``b`` with the sign of ``a``. No magnitude or
+comparison is formed, and a tie gives the same value either way. The leaf unit uses the same sums
+and also forms their negations in parallel, so that it hands the path registers the magnitude and
+the hard decision of the leaf LLR without an absolute value after the adder.
+
+Lane controls
+-------------
+
+The lanes register their own controls. The decoder computes each control one cycle ahead: the unit
+mode from ``pipe2`` and ``pipe3`` of the group pipeline or from the next sequencer state, the capture
+of the next read, the low leaf bits, and the landing with each slot's select from ``polar_sort``.
+Each lane decodes the mode into one select per operand source and registers it in eight copies, one
+beside each f/g unit, together with the landing parent of the registers that unit writes. The copies
+carry the ``keep`` attribute, because synthesis would otherwise merge them back into one register.
+
+=========================== ======== ====================================================
+Register in each lane       Copies   Loads
+=========================== ======== ====================================================
+mode selects, g, landing    8        operand multiplexers, node and stage registers of one
+parent                               f/g unit
+capture of words A and B    2        one half of the operand registers
+landing for the bytes       1        partial-sum bytes
+low leaf bits               2        leaf unit, partial-sum folding
+=========================== ======== ====================================================
+
 Survivor loop
 -------------
 
 An information leaf takes three cycles, and the next leaf computes in the fourth.
 
-1. Candidate cycle. The leaf unit computes each slot's LLR from its stage-1 registers, and the
-   16 candidate metrics ``m + penalty`` (16 bits, saturating) are registered with their valid bits.
-2. Select cycle. ``polar_sort`` compares all 120 candidate pairs, counts for each candidate those
-   that rank ahead of it (metric, then candidate index ``2s + u``), and registers for each slot the
-   candidate whose rank equals the slot number.
-3. Landing cycle. The 4-bit selects steer 16-to-1 multiplexers for the metrics, CRC and parity
-   registers and the folded partial-sum byte, and 8-to-1 multiplexers for the lane registers, the
-   left byte and both pointer rows. The history entry is collected in the same cycle.
+1. Candidate cycle. The leaf unit gives each slot's leaf magnitude and hard decision from its stage-1
+   registers, and ``polar_paths`` adds the penalty of each bit value to the slot's metric (16 bits,
+   saturating). The 16 candidate metrics are registered with their valid bits in every cycle, not
+   only at an information leaf, so that the leaf decision never drives their enables. Nothing that
+   they depend on changes between the candidate cycle and the landing. A frozen or parity-check leaf
+   takes the sum of its decided bit as the new metric.
+2. Select cycle. ``polar_sort`` compares each of the 120 candidate pairs once, counts for each
+   candidate the candidates that rank ahead of it (metric, then candidate index ``2s + u``) in a tree
+   of full adders five levels deep, and picks for each slot the candidate whose rank equals the slot
+   number. The candidate metrics are registered twice, and each register feeds at most eight
+   comparators.
+3. Landing cycle. Every unit that lands the selects registers its own copy of them at the end of the
+   select cycle: each lane one per f/g unit and one for its partial-sum bytes, ``polar_paths`` one per
+   slot, ``polar_pointers`` one per table row and ``polar_history`` one. The copies steer 16-to-1
+   multiplexers for the metrics, CRC and parity registers and the folded partial-sum byte, and 8-to-1
+   multiplexers for the lane registers, the left byte and both pointer rows. The history entry is
+   collected in the same cycle.
 
-No timing exception is needed. The select register fans out to about 200 multiplexer selects per
-slot, which takes a buffer tree of three to four levels in front of a 16-to-1 multiplexer. The LLR
-macros are not on the landing path, because the address of the next read does not depend on the
-selects and the crossbar takes the landed pointers one cycle later.
+No timing exception is needed. The LLR macros are not on the landing path, because the address of
+the next read does not depend on the selects and the crossbar takes the landed pointers one cycle
+later.
 
-We count logic depth in two-input gates (Yosys generic mapping with AOI and OAI cells, longest
-topological path of each unit). These are estimates before placement.
+The flags and the parity-check match of the current leaf are registered, so the decision of a leaf
+starts from registers. The flag word is held shifted, bit 0 for the current leaf, and is fetched
+only when the leaf enters a new block of 32.
 
-=================================== ============ ==============================================
-Cycle                               Gate levels  Path
-=================================== ============ ==============================================
-candidate                           about 35     stage-1 registers, leaf f or g, magnitude,
-                                                 16-bit saturating add
-select                              28           candidate metrics to select registers
-landing                             under 20     select, 16-to-1 multiplexer (fan-out tree not
-                                                 counted)
-lane pass                           25           operand multiplexer, f or g, lane register
-rate-0 sum                          about 27     half sums, 16-bit saturating add
-=================================== ============ ==============================================
+Timing and size
+---------------
 
-The candidate cycle is the tightest of the survivor loop.
+We synthesize each unit alone with ``scripts/unit_synth.sh`` (slow corner, ideal wires, inputs taken
+as register outputs). The figures below are estimates before placement.
 
-Size
-----
-
-Yosys maps the unit with the slow-corner LVT libraries to 77,400 cells, 6,073 of them flops, and
-7,860 um2 of standard cells beside the six macros. This is an estimate before placement and
-buffering. A lane mapped alone has 5,279 cells (operand and copy multiplexers, nine f/g units and
-548 flops), so the eight lanes take about 42,000. In generic gates the survivor sort has about
-11,800 cells and the path registers about 8,100.
+@@TABLE@@
 
 Rate-0 nodes
 ------------
@@ -166,7 +191,10 @@ Stalls and resets
 The decoder and its six macros run on the gated clock of the pipeline enable, so a stall holds
 every register and every macro output, and no read is lost. The channel-buffer port is read only
 in the cycle after a request, and the history write is one cycle long. Only control registers
-have a reset. Datapath registers are always written before they are read.
+have a reset. Datapath registers are always written before they are read. The register copies of
+the lane and slot controls have no reset of their own. They load in every cycle, their next values
+are idle while ``rst`` is high, and the slot registers of ``polar_paths`` clear one cycle after
+``rst`` or the start of a block.
 
 Verification
 ------------

@@ -192,6 +192,7 @@ module polar_decoder
   logic         psum_own;
   logic [2:0]   psum_own_stage;
   logic [255:0] cand_metric;
+  logic [255:0] cand_copy;
   logic [15:0]  cand_valid;
   logic         land_next;
   logic [31:0]  select_next;
@@ -710,6 +711,7 @@ module polar_decoder
     .rate0_update_next (rate0_sum),
     .rate0_penalty     (rate0_penalty),
     .cand_metric       (cand_metric),
+    .cand_copy         (cand_copy),
     .cand_valid        (cand_valid),
     .land_next         (land_next),
     .select_next       (select_next),
@@ -722,6 +724,7 @@ module polar_decoder
 
   polar_sort u_sort (
     .cand_metric  (cand_metric),
+    .cand_copy    (cand_copy),
     .cand_valid   (cand_valid),
     .select       (select_next),
     .select_valid (select_valid_next)

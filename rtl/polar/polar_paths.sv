@@ -15,6 +15,7 @@ module polar_paths (
 
   // SURVIVOR SELECTION
   output logic [255:0] cand_metric,
+  output logic [255:0] cand_copy,
   output logic [15:0]  cand_valid,
   input  logic         land_next,
   input  logic [31:0]  select_next,
@@ -106,12 +107,20 @@ module polar_paths (
   // The candidates are registered in every cycle, so that the decision of the information leaf
   // never drives their 272 enables. Metrics, leaf LLRs and partial sums do not change from the
   // candidate cycle to the landing, so the sort and the landing see the candidates of the leaf.
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       cand_metric[32*k +: 16]      <= metric_zero[k];
       cand_metric[32*k + 16 +: 16] <= metric_one[k];
       cand_valid[2*k]              <= active[k];
       cand_valid[2*k + 1]          <= active[k];
+    end
+  end
+
+  // A second copy of the candidate metrics serves half of the sort's comparators.
+  (* keep *) always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      cand_copy[32*k +: 16]      <= metric_zero[k];
+      cand_copy[32*k + 16 +: 16] <= metric_one[k];
     end
   end
 

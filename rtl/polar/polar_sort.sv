@@ -1,22 +1,43 @@
 // Survivor selection: ranks 16 candidates and keeps the best eight.
 module polar_sort (
   input  logic [255:0] cand_metric,  // candidate c in bits 16c+15:16c
+  input  logic [255:0] cand_copy,    // the same metrics from a second register
   input  logic [15:0]  cand_valid,
   output logic [31:0]  select,       // slot k takes candidate select[4k+3:4k]
   output logic [7:0]   select_valid
 );
 
+  // Unsigned x > y as a tree of greater and equal pairs, four levels over the 16 bits.
+  function automatic logic greater(input logic [15:0] x, input logic [15:0] y);
+    logic [15:0] above;
+    logic [15:0] same;
+    for (int i = 0; i < 16; i++) begin
+      above[i] = x[i] & !y[i];
+      same[i]  = !(x[i] ^ y[i]);
+    end
+    for (int span = 1; span < 16; span = 2 * span) begin
+      for (int i = 0; i < 16; i += 2 * span) begin
+        above[i] = above[i + span] | (same[i + span] & above[i]);
+        same[i]  = same[i + span] & same[i];
+      end
+    end
+    return above[0];
+  endfunction
+
   // PAIRWISE ORDER
   // beats[c][d] is set when candidate d ranks ahead of candidate c. Each pair is compared once,
-  // d < c ranking ahead on equal metrics.
+  // d < c ranking ahead on equal metrics. Pairs of odd index sum read the second copy of the
+  // metrics, so that each register drives at most eight comparators.
   logic [15:0] beats [16];
 
   for (genvar c = 0; c < 16; c++) begin : g_row
     for (genvar d = 0; d < 16; d++) begin : g_col
       if (d < c) begin : g_lower
-        logic lower_ahead;
+        logic [255:0] source;
+        logic         lower_ahead;
 
-        assign lower_ahead = (cand_metric[16*d +: 16] <= cand_metric[16*c +: 16]);
+        assign source      = ((c + d) % 2 == 1) ? cand_copy : cand_metric;
+        assign lower_ahead = !greater(source[16*d +: 16], source[16*c +: 16]);
         assign beats[c][d] = cand_valid[d] && lower_ahead;
         assign beats[d][c] = cand_valid[c] && !lower_ahead;
       end else if (d == c) begin : g_self
