@@ -477,64 +477,57 @@ module polar_decoder
   // PARTIAL-SUM BYTE OPERATIONS
   // Node partial sums of 16 leaves and more sit in the two register files, byte b of a path
   // in macro parity(b) at address b/2, so the two halves of every node fall in different macros.
-  logic [6:0] node_base;
-  logic [6:0] node_half;
-  logic [5:0] fused_byte;
-  logic [3:0] fused_stage;
-  logic [5:0] fused_group;
-  logic       fused_high;
-  logic       fused_request;
+  typedef struct packed {
+    psum_tag_t  tag;
+    logic [6:0] r_byte;   // byte read from the right half, or the byte itself
+  } psum_request_t;
+
+  function automatic psum_request_t byte_request(input logic [6:0] leaf_node, input logic [3:0] stage,
+                                                 input logic [5:0] number, input logic high,
+                                                 input logic chain);
+    psum_request_t request;
+    logic [6:0]    half;
+    logic [6:0]    base;
+    half                       = 7'(1) << (stage - 4'd4);
+    base                       = leaf_node - (7'(1) << (stage - 4'd3));
+    request.tag.valid          = 1'b1;
+    request.tag.high           = high;
+    request.tag.first          = chain || (7'(number) < half);
+    request.tag.writeback      = request.tag.first;
+    request.tag.byte_index     = base + 7'(number);
+    request.tag.e_macro        = parity7(request.tag.byte_index);
+    request.r_byte             = request.tag.first ? (request.tag.byte_index + half)
+                                                   : request.tag.byte_index;
+    request.tag.r_macro        = parity7(request.r_byte);
+    request.tag.e_stage        = 3'(stage - 4'd5);
+    return request;
+  endfunction
+
+  // The address arithmetic runs for every source in parallel, and the issue decision picks one
+  // request after it.
+  psum_request_t chain_request;
+  psum_request_t low_request;
+  psum_request_t high_request;
+  psum_request_t psum_request;
+  logic [6:0]    psum_r_byte;
+
+  assign chain_request = byte_request(leaf[9:3], chain_stage, chain_byte, 1'b0, 1'b1);
+  assign low_request   = byte_request(leaf[9:3], op_stage, {op_group[4:0], 1'b0}, 1'b0, 1'b0);
+  assign high_request  = byte_request(leaf[9:3], pipe1.stage, {pipe1.group[4:0], 1'b1}, 1'b1, 1'b0);
 
   always_comb begin
-    fused_request = 1'b0;
-    fused_stage   = op_stage;
-    fused_group   = op_group;
-    fused_high    = 1'b0;
-    if (issue && op_g && !op_beta_lane) begin
-      fused_request = 1'b1;
-    end else if (pipe1.valid && pipe1.g && !pipe1.beta_lane) begin
-      fused_request = 1'b1;
-      fused_stage   = pipe1.stage;
-      fused_group   = pipe1.group;
-      fused_high    = 1'b1;
-    end
-  end
-
-  always_comb begin
-    psum_issue = '0;
-    node_base  = '0;
-    node_half  = '0;
-    fused_byte = '0;
+    psum_request = '0;
     if (state == S_CHAIN) begin
-      node_half                 = 7'(1) << (chain_stage - 4'd4);
-      node_base                 = leaf[9:3] - (7'(1) << (chain_stage - 4'd3));
-      psum_issue.valid          = 1'b1;
-      psum_issue.high           = 1'b0;
-      psum_issue.first          = 1'b1;
-      psum_issue.writeback      = 1'b1;
-      psum_issue.byte_index     = node_base + 7'(chain_byte);
-      psum_issue.e_macro        = parity7(node_base + 7'(chain_byte));
-      psum_issue.r_macro        = parity7(node_base + node_half + 7'(chain_byte));
-      psum_issue.e_stage        = 3'(chain_stage - 4'd5);
-    end else if (fused_request) begin
-      node_half                 = 7'(1) << (fused_stage - 4'd4);
-      node_base                 = leaf[9:3] - (7'(1) << (fused_stage - 4'd3));
-      fused_byte                = {fused_group[4:0], fused_high};
-      psum_issue.valid          = 1'b1;
-      psum_issue.high           = fused_high;
-      psum_issue.first          = 7'(fused_byte) < node_half;
-      psum_issue.writeback      = 7'(fused_byte) < node_half;
-      psum_issue.byte_index     = node_base + 7'(fused_byte);
-      psum_issue.e_macro        = parity7(node_base + 7'(fused_byte));
-      psum_issue.r_macro        = parity7(node_base + node_half + (7'(fused_byte) & (node_half - 7'd1)));
-      psum_issue.e_stage        = 3'(fused_stage - 4'd5);
+      psum_request = chain_request;
+    end else if (issue && op_g && !op_beta_lane) begin
+      psum_request = low_request;
+    end else if (pipe1.valid && pipe1.g && !pipe1.beta_lane) begin
+      psum_request = high_request;
     end
   end
 
-  logic [6:0] psum_r_byte;
-
-  assign psum_r_byte = psum_issue.first ? (psum_issue.byte_index + node_half)
-                                        : psum_issue.byte_index;
+  assign psum_issue  = psum_request.tag;
+  assign psum_r_byte = psum_request.r_byte;
 
   always_comb begin
     psum_ren      = '0;
