@@ -146,6 +146,7 @@ module polar_decoder
 
   // READ TAGS
   logic [2:0]  llr_read_stage;
+  logic [2:0]  read_stage_next;
   logic [1:0]  cb_read_kind;
   logic        cb_read_half;
 
@@ -198,7 +199,7 @@ module polar_decoder
   logic [31:0]  select_next;
   logic [7:0]   select_valid_next;
   logic [7:0]   parity_bit;
-  logic [23:0]  llr_select;
+  logic [95:0]  llr_select;
   logic [23:0]  psum_select;
 
   // LANE OUTPUTS
@@ -343,18 +344,23 @@ module polar_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    read_stage_next = llr_read_stage;
     if (rst) begin
-      llr_read_stage <= '0;
+      read_stage_next = '0;
     end else if (!pipe5.valid) begin
       if (issue && !op_root) begin
-        llr_read_stage <= 3'(op_stage - 4'd3);
+        read_stage_next = 3'(op_stage - 4'd3);
       end else if (pipe1.valid && !pipe1.root) begin
-        llr_read_stage <= 3'(pipe1.stage - 4'd3);
+        read_stage_next = 3'(pipe1.stage - 4'd3);
       end else if (read4) begin
-        llr_read_stage <= 3'd0;
+        read_stage_next = 3'd0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    llr_read_stage <= read_stage_next;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_llr_mem
@@ -399,7 +405,8 @@ module polar_decoder
   );
 
   polar_xbar #(
-    .WIDTH (128)
+    .WIDTH  (128),
+    .CHUNKS (4)
   ) u_llr_xbar (
     .in_slices  (llr_rdata),
     .select     (llr_select),
@@ -733,7 +740,7 @@ module polar_decoder
     .llr_own_stage  (llr_own_stage),
     .psum_own       (psum_own),
     .psum_own_stage (psum_own_stage),
-    .llr_stage      (llr_read_stage),
+    .llr_stage_next (read_stage_next),
     .llr_select     (llr_select),
     .psum_stage     (psum1.e_stage),
     .psum_select    (psum_select)

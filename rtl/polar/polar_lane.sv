@@ -92,14 +92,14 @@ module polar_lane (
 
   control_t       control_next;
   control_t [7:0] control;
-  logic [1:0] capture_a;
-  logic [1:0] capture_b;
-  logic       land_bytes;
-  logic [2:0] parent_bytes;
-  logic       parent_bit;
-  logic [2:0] position;       // leaf index modulo 8
-  logic       upper_half;     // bit 3 of the leaf index
-  logic [2:0] leaf_position;  // copy of position for the leaf unit
+  logic [1:0]     capture_a;
+  logic [1:0]     capture_b;
+  logic           land_bytes;
+  logic [2:0]     parent_bytes;
+  logic           parent_bit;
+  logic [2:0]     position;       // leaf index modulo 8
+  logic           upper_half;     // bit 3 of the leaf index
+  logic [2:0]     leaf_position;  // copy of position for the leaf unit
 
   always_comb begin
     control_next           = '0;

@@ -13,8 +13,8 @@ module polar_pointers (
   input  logic [2:0]  psum_own_stage,
 
   // CROSSBAR SELECTS
-  input  logic [2:0]  llr_stage,
-  output logic [23:0] llr_select,
+  input  logic [2:0]  llr_stage_next,  // stage of the read whose data arrive in the next cycle
+  output logic [95:0] llr_select,      // copy j of slot k in bits 24j+3k+2:24j+3k
   input  logic [2:0]  psum_stage,
   output logic [23:0] psum_select
 );
@@ -35,23 +35,33 @@ module polar_pointers (
   end
 
   // TABLES
+  logic [2:0] llr_next [8][6];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 6; s++) begin
+        if (rst || init || (llr_own && llr_own_stage == 3'(s))) begin
+          llr_next[k][s] = 3'(k);
+        end else if (land[k]) begin
+          llr_next[k][s] = llr_table[parent[k]][s];
+        end else begin
+          llr_next[k][s] = llr_table[k][s];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
+    llr_table <= llr_next;
     if (rst || init) begin
       for (int k = 0; k < 8; k++) begin
         for (int s = 0; s < 6; s++) begin
-          llr_table[k][s]  <= 3'(k);
           psum_table[k][s] <= 3'(k);
         end
       end
     end else begin
       for (int k = 0; k < 8; k++) begin
         for (int s = 0; s < 6; s++) begin
-          if (llr_own && llr_own_stage == 3'(s)) begin
-            llr_table[k][s] <= 3'(k);
-          end else if (land[k]) begin
-            llr_table[k][s] <= llr_table[parent[k]][s];
-          end
           if (psum_own && psum_own_stage == 3'(s)) begin
             psum_table[k][s] <= 3'(k);
           end else if (land[k]) begin
@@ -62,8 +72,18 @@ module polar_pointers (
     end
   end
 
+  // LLR CROSSBAR SELECTS
+  // The LLR crossbar select of a slot drives 128 multiplexer bits, so it is registered from the
+  // next table state in four copies, one per 32 bits of the slice.
+  for (genvar j = 0; j < 4; j++) begin : g_copy
+    (* keep *) always_ff @(posedge clk) begin
+      for (int k = 0; k < 8; k++) begin
+        llr_select[24*j + 3*k +: 3] <= llr_next[k][llr_stage_next];
+      end
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : g_select
-    assign llr_select[3*k +: 3]  = llr_table[k][llr_stage];
     assign psum_select[3*k +: 3] = psum_table[k][psum_stage];
   end
 
