@@ -65,7 +65,9 @@ the slot's left-child partial sums. An operation that writes a stage sets that s
 the writing lane. At a survivor landing every slot takes its parent's row of both tables.
 
 * The LLR crossbar (``polar_xbar``, 128-bit slices) sits on the read data of the four macros and
-  is steered by the LLR pointers of the stage being read.
+  is steered by the LLR pointers of the stage being read. Its selects are registered in the cycle
+  of the read, from the table state of the next cycle, in four copies per slot (one per 32 bits of
+  the slice), so that a landing in the cycle of the read still steers the data.
 * The partial-sum crossbar (8-bit slices) sits on the read data of the macro that holds the left
   half and is steered by the partial-sum pointers. The right half is always the slot's own.
 * Lane registers (stages 1 to 3 and the two partial-sum bytes) are copied from the parent lane at

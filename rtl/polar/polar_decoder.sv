@@ -174,6 +174,7 @@ module polar_decoder
   logic         beta_lane_next;
   logic [1:0]   read_kind_next;
   logic [3:0]   position_next;
+  logic         rate0_sum_next;
   logic [127:0] root_a;
   logic [127:0] root_b;
   logic [63:0]  root_a_high;
@@ -186,7 +187,6 @@ module polar_decoder
   logic         sort_enable;
   logic         land;
   logic         rate0_sum;
-  logic         rate0_apply;
   logic         history_flush;
   logic         llr_own;
   logic [2:0]   llr_own_stage;
@@ -344,20 +344,32 @@ module polar_decoder
     end
   end
 
+  // The stage of the next read is one of four, all known from registers. The pointer table looks
+  // up all four and the read decision picks one at the end.
+  logic [11:0] read_stages;
+  logic [1:0]  read_choice;
+
+  assign read_stages = {3'd0,
+                        pipe1.root ? 3'd0 : 3'(pipe1.stage - 4'd3),
+                        op_root ? 3'd0 : 3'(op_stage - 4'd3),
+                        llr_read_stage};
+
   always_comb begin
-    read_stage_next = llr_read_stage;
+    read_choice = 2'd0;
     if (rst) begin
-      read_stage_next = '0;
+      read_choice = 2'd3;
     end else if (!pipe5.valid) begin
       if (issue && !op_root) begin
-        read_stage_next = 3'(op_stage - 4'd3);
+        read_choice = 2'd1;
       end else if (pipe1.valid && !pipe1.root) begin
-        read_stage_next = 3'(pipe1.stage - 4'd3);
+        read_choice = 2'd2;
       end else if (read4) begin
-        read_stage_next = 3'd0;
+        read_choice = 2'd3;
       end
     end
   end
+
+  assign read_stage_next = read_stages[3*read_choice +: 3];
 
   always_ff @(posedge clk) begin
     llr_read_stage <= read_stage_next;
@@ -684,8 +696,7 @@ module polar_decoder
       .peer_bytes        (peer_bytes),
       .state_out         (peer_state[120*k +: 120]),
       .byte_out          (peer_bytes[16*k +: 16]),
-      .rate0_sum         (rate0_sum),
-      .rate0_clear       (rate0_apply),
+      .rate0_sum_next    (rate0_sum_next),
       .rate0_penalty     (rate0_penalty[11*k +: 11]),
       .y_word            (y_words[128*k +: 128]),
       .v4_low            (v4_low[8*k +: 8]),
@@ -697,7 +708,8 @@ module polar_decoder
 
   // PATH STATE, SELECTION, POINTERS, HISTORY
   // Every unit registers the landing selects itself, one cycle after the sort.
-  assign land_next = sort_enable && !rst;
+  assign land_next      = sort_enable && !rst;
+  assign rate0_sum_next = (state_next == S_RATE0_SUM) && !rst;
 
   polar_paths u_paths (
     .clk               (clk),
@@ -740,7 +752,8 @@ module polar_decoder
     .llr_own_stage  (llr_own_stage),
     .psum_own       (psum_own),
     .psum_own_stage (psum_own_stage),
-    .llr_stage_next (read_stage_next),
+    .llr_stages     (read_stages),
+    .llr_choice     (read_choice),
     .llr_select     (llr_select),
     .psum_stage     (psum1.e_stage),
     .psum_select    (psum_select)
@@ -789,7 +802,6 @@ module polar_decoder
     sort_enable    = 1'b0;
     land           = 1'b0;
     rate0_sum      = 1'b0;
-    rate0_apply    = 1'b0;
     history_flush  = 1'b0;
     cb_release     = 1'b0;
     psum_own       = 1'b0;
@@ -815,7 +827,6 @@ module polar_decoder
         rate0_sum = 1'b1;
       end
       S_RATE0_APPLY: begin
-        rate0_apply = 1'b1;
         advance     = 1'b1;
         next_leaf   = leaf + 11'd16;
       end

@@ -40,8 +40,7 @@ module polar_lane (
   output logic [15:0]    byte_out,
 
   // RATE-0 NODES
-  input  logic           rate0_sum,
-  input  logic           rate0_clear,
+  input  logic           rate0_sum_next,  // the sum cycle, always followed by the clear
   output logic [10:0]    rate0_penalty,
 
   // MEMORY WRITE DATA
@@ -95,6 +94,8 @@ module polar_lane (
   logic [1:0]     capture_a;
   logic [1:0]     capture_b;
   logic           land_bytes;
+  logic           rate0_sum;
+  logic           rate0_clear;
   logic [2:0]     parent_bytes;
   logic           parent_bit;
   logic [2:0]     position;       // leaf index modulo 8
@@ -147,6 +148,8 @@ module polar_lane (
   end
 
   always_ff @(posedge clk) begin
+    rate0_sum    <= rate0_sum_next;
+    rate0_clear  <= rate0_sum;
     land_bytes   <= land_next;
     parent_bytes <= parent_next;
     parent_bit   <= parent_bit_next;

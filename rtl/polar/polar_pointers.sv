@@ -13,7 +13,8 @@ module polar_pointers (
   input  logic [2:0]  psum_own_stage,
 
   // CROSSBAR SELECTS
-  input  logic [2:0]  llr_stage_next,  // stage of the read whose data arrive in the next cycle
+  input  logic [11:0] llr_stages,      // four possible stages of the next read's data
+  input  logic [1:0]  llr_choice,      // which of them the read takes
   output logic [95:0] llr_select,      // copy j of slot k in bits 24j+3k+2:24j+3k
   input  logic [2:0]  psum_stage,
   output logic [23:0] psum_select
@@ -75,10 +76,20 @@ module polar_pointers (
   // LLR CROSSBAR SELECTS
   // The LLR crossbar select of a slot drives 128 multiplexer bits, so it is registered from the
   // next table state in four copies, one per 32 bits of the slice.
+  logic [2:0] llr_option [8][4];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int o = 0; o < 4; o++) begin
+        llr_option[k][o] = llr_next[k][llr_stages[3*o +: 3]];
+      end
+    end
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_copy
     (* keep *) always_ff @(posedge clk) begin
       for (int k = 0; k < 8; k++) begin
-        llr_select[24*j + 3*k +: 3] <= llr_next[k][llr_stage_next];
+        llr_select[24*j + 3*k +: 3] <= llr_option[k][llr_choice];
       end
     end
   end
