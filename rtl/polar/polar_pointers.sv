@@ -24,14 +24,21 @@ module polar_pointers (
   logic [2:0] psum_table [8][6];
 
   // ROW CONTROL
-  // Each row keeps its own copy of the landing select.
+  // Each row of each table keeps its own copy of the landing select.
   logic [7:0]      land;
   logic [7:0][2:0] parent;
+  logic [7:0]      psum_land;
+  logic [7:0][2:0] psum_parent;
 
   for (genvar k = 0; k < 8; k++) begin : g_row
     (* keep *) always_ff @(posedge clk) begin
       land[k]   <= land_next;
       parent[k] <= select_next[4*k + 1 +: 3];
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      psum_land[k]   <= land_next;
+      psum_parent[k] <= select_next[4*k + 1 +: 3];
     end
   end
 
@@ -65,8 +72,8 @@ module polar_pointers (
         for (int s = 0; s < 6; s++) begin
           if (psum_own && psum_own_stage == 3'(s)) begin
             psum_table[k][s] <= 3'(k);
-          end else if (land[k]) begin
-            psum_table[k][s] <= psum_table[parent[k]][s];
+          end else if (psum_land[k]) begin
+            psum_table[k][s] <= psum_table[psum_parent[k]][s];
           end
         end
       end
