@@ -50,6 +50,23 @@ module polar_paths (
     end
   endfunction
 
+  // The same for a leaf penalty of up to 7 bits, split at bit 7.
+  function automatic logic [15:0] add_leaf(input logic [15:0] value, input logic [6:0] penalty);
+    logic [7:0] low;
+    logic [8:0] high_plus_one;
+    logic       high_full;
+    low           = {1'b0, value[6:0]} + {1'b0, penalty};
+    high_plus_one = value[15:7] + 9'd1;
+    high_full     = &value[15:7];
+    if (!low[7]) begin
+      return {value[15:7], low[6:0]};
+    end else if (high_full) begin
+      return 16'hFFFF;
+    end else begin
+      return {high_plus_one, low[6:0]};
+    end
+  endfunction
+
   function automatic logic [10:0] crc_step(input logic [10:0] value, input logic bit_in, input logic long_poly);
     logic feedback;
     logic [10:0] shifted;
@@ -93,11 +110,11 @@ module polar_paths (
   logic [15:0] metric_one  [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_slot
-    logic [10:0] magnitude;
+    logic [6:0] magnitude;
 
-    assign magnitude      = 11'(leaf_magnitude[7*k +: 7]);
-    assign metric_zero[k] = add_sat(metric[16*k +: 16], leaf_hard[k] ? magnitude : 11'd0);
-    assign metric_one[k]  = add_sat(metric[16*k +: 16], leaf_hard[k] ? 11'd0 : magnitude);
+    assign magnitude      = leaf_magnitude[7*k +: 7];
+    assign metric_zero[k] = add_leaf(metric[16*k +: 16], leaf_hard[k] ? magnitude : 7'd0);
+    assign metric_one[k]  = add_leaf(metric[16*k +: 16], leaf_hard[k] ? 7'd0 : magnitude);
     assign rotated[k]     = {parity[k][0], parity[k][4:1]};
     assign parity_bit[k]  = rotated[k][0];
     assign crc_ok[k]      = (crc[k] == '0);
