@@ -125,7 +125,8 @@ Lane controls
 
 The lanes register their own controls. The decoder computes each control one cycle ahead: the unit
 mode from ``pipe2`` and ``pipe3`` of the group pipeline or from the next sequencer state, the capture
-of the next read, the low leaf bits, and the landing with each slot's select from ``polar_sort``.
+of the next read, the low leaf bits, the rate-0 steps, and the landing with each slot's select from
+``polar_sort``.
 Each lane decodes the mode into one select per operand source and registers it in eight copies, one
 beside each f/g unit, together with the landing parent of the registers that unit writes. The copies
 carry the ``keep`` attribute, because synthesis would otherwise merge them back into one register.
@@ -137,6 +138,7 @@ mode selects, g, landing    8        operand multiplexers, node and stage regist
 parent                               f/g unit
 capture of words A and B    2        one half of the operand registers
 landing for the bytes       1        partial-sum bytes
+rate-0 sum and clear        1        rate-0 half sums, partial-sum bytes
 low leaf bits               2        leaf unit, partial-sum folding
 =========================== ======== ====================================================
 
@@ -175,9 +177,30 @@ Timing and size
 ---------------
 
 We synthesize each unit alone with ``scripts/unit_synth.sh`` (slow corner, ideal wires, inputs taken
-as register outputs). The figures below are estimates before placement.
+as register outputs). The figures below are estimates before placement. Placement adds about 35 to
+40% to these delays at this size, so each unit aims at a worst slack of about +380 ps.
 
-@@TABLE@@
+=================== ======= ====== ================ ==============================================
+Unit                Cells   Flops  Worst slack (ps) Worst path
+=================== ======= ====== ================ ==============================================
+``polar_lane``      6,569   682    +375             control copy, operand select, f or g, node
+                                                    register
+``polar_paths``     8,740   855    +397             landing copy of a slot (190 loads), metric
+                                                    multiplexer
+``polar_sort``      5,343   0      +382             candidate metrics to the select outputs
+``polar_pointers``  5,210   448    +393             landing copy of a row (145 loads), table
+                                                    multiplexer
+``polar_history``   579     191    +487             entry count, collection enables
+``polar_fg``        153     0      +746             inputs to output
+``polar_decoder``   81,598  7,446  -142             lane control decode, 64 register loads
+=================== ======= ====== ================ ==============================================
+
+The script inserts no buffers, because the netlist has no placement, so an unbuffered net of high
+fan-out sets the figure for the whole decoder. Its worst path is the decode of the lane controls,
+which all eight lanes share after synthesis and which drives the 64 register copies of each
+control. The flow buffers such nets in synthesis and again after placement.
+
+The register copies of controls, selects and candidates account for about 1,400 of the flops.
 
 Rate-0 nodes
 ------------
