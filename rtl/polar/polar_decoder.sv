@@ -175,10 +175,10 @@ module polar_decoder
   logic [1:0]   read_kind_next;
   logic [3:0]   position_next;
   logic         rate0_sum_next;
-  logic [127:0] root_a;
-  logic [127:0] root_b;
-  logic [63:0]  root_a_high;
-  logic [63:0]  root_b_high;
+  logic [127:0] root_a;          // channel LLRs of a root group's first word
+  logic [63:0]  root_b_high;     // upper half of its second word
+  logic [63:0]  root_lane_a;     // half of each word that the lanes take in the next cycle
+  logic [63:0]  root_lane_b;
 
   // PATH CONTROL
   logic         init;
@@ -480,16 +480,23 @@ module polar_decoder
     assign cb_half_llrs[8*e +: 8] = {channel_llr[6], channel_llr};
   end
 
+  // The lanes see one 64-bit half of each root word, the lower half in the group's first
+  // unit cycle and the upper half in its second. The second word's lower half goes to the lanes
+  // as it arrives, because it is needed in the next cycle.
   always_ff @(posedge clk) begin
     if (cb_read_kind == READ_A) begin
       root_a <= cb_half_llrs;
     end
     if (cb_read_kind == READ_B) begin
-      root_b <= cb_half_llrs;
+      root_b_high <= cb_half_llrs[127:64];
+      root_lane_b <= cb_half_llrs[63:0];
+    end else if (pipe3.valid && pipe3.root) begin
+      root_lane_b <= root_b_high;
     end
-    if (pipe3.valid && pipe3.root) begin
-      root_a_high <= root_a[127:64];
-      root_b_high <= root_b[127:64];
+    if (pipe2.valid && pipe2.root) begin
+      root_lane_a <= root_a[63:0];
+    end else if (pipe3.valid && pipe3.root) begin
+      root_lane_a <= root_a[127:64];
     end
   end
 
@@ -670,10 +677,8 @@ module polar_decoder
       .llr_in            (llr_lane[128*k +: 128]),
       .capture_a_next    (read_kind_next == READ_A),
       .capture_b_next    (read_kind_next == READ_B),
-      .root_a            (root_a),
-      .root_b            (root_b),
-      .root_a_high       (root_a_high),
-      .root_b_high       (root_b_high),
+      .root_a            (root_lane_a),
+      .root_b            (root_lane_b),
       .psum_e            (psum_e_lane[8*k +: 8]),
       .psum_r            (psum_r_data[8*k +: 8]),
       .psum_first        (psum1.first),

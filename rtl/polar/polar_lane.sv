@@ -6,10 +6,8 @@ module polar_lane (
   input  logic [127:0]   llr_in,          // crossbar output for this slot
   input  logic           capture_a_next,
   input  logic           capture_b_next,
-  input  logic [127:0]   root_a,          // channel LLRs, shared by every lane
-  input  logic [127:0]   root_b,
-  input  logic [63:0]    root_a_high,
-  input  logic [63:0]    root_b_high,
+  input  logic [63:0]    root_a,          // channel LLRs for this cycle, shared by every lane
+  input  logic [63:0]    root_b,
   input  logic [7:0]     psum_e,          // left-half partial sums through the crossbar
   input  logic [7:0]     psum_r,          // right-half partial sums from this slot's own slice
   input  logic           psum_first,      // byte lies in the left half of the node
@@ -76,6 +74,7 @@ module polar_lane (
   typedef struct packed {
     logic       land;
     logic [2:0] parent;
+    logic       root;
     logic       root_low;
     logic       root_high;
     logic       a_operand_low;  // low operand word into a, memory pass or stage 3 from the word
@@ -110,11 +109,13 @@ module polar_lane (
     control_next.beta_lane = beta_lane_next;
     case (land_next ? PE_IDLE : pe_mode_next)
       PE_LOW: begin
+        control_next.root          = pe_root_next;
         control_next.root_low      = pe_root_next;
         control_next.memory_low    = !pe_root_next;
         control_next.a_operand_low = !pe_root_next;
       end
       PE_HIGH: begin
+        control_next.root        = pe_root_next;
         control_next.root_high   = pe_root_next;
         control_next.memory_high = !pe_root_next;
       end
@@ -194,15 +195,13 @@ module polar_lane (
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      pe_a[e] = ({8{control[e].root_low}}      & root_a[8*e +: 8])
-              | ({8{control[e].root_high}}     & root_a_high[8*e +: 8])
+      pe_a[e] = ({8{control[e].root}}          & root_a[8*e +: 8])
               | ({8{control[e].a_operand_low}} & operand_a[e])
               | ({8{control[e].memory_high}}   & operand_a[8 + e])
               | ({8{control[e].reg3_node}}     & node_out[e])
               | ({8{control[e].reg2}}          & stage3[e % 4])
               | ({8{control[e].reg1}}          & stage2[e % 2]);
-      pe_b[e] = ({8{control[e].root_low}}      & root_b[8*e +: 8])
-              | ({8{control[e].root_high}}     & root_b_high[8*e +: 8])
+      pe_b[e] = ({8{control[e].root}}          & root_b[8*e +: 8])
               | ({8{control[e].memory_low}}    & operand_b[e])
               | ({8{control[e].memory_high}}   & operand_b[8 + e])
               | ({8{control[e].reg3_word}}     & operand_a[8 + e])
