@@ -81,8 +81,10 @@ words in consecutive cycles, captures them through the crossbar, runs the f or g
 and upper eight outputs in the next two cycles, and writes the output word five cycles after its
 first read. Groups of one pass start three cycles apart, so the write of one group falls in the
 free slot between the reads of the next. The root pass reads the channel buffer instead and starts
-a group every two cycles. The next pass starts in the same rhythm when the previous pass had four
-groups or more, and otherwise waits until the previous writes are done.
+a group every two cycles. The decoder keeps the group's channel words and hands all lanes one 64-bit
+half of each word per cycle, the lower halves for the lower outputs and then the upper halves. The
+next pass starts in the same rhythm when the previous pass had four groups or more, and otherwise
+waits until the previous writes are done.
 
 A stage-4 result goes straight from the output register to the stage-3 pass. The stage-4 word for
 the g at stage 3 is read in the cycle that decides leaf 7 of the node. Stages 3 to 1 take one cycle
@@ -183,7 +185,7 @@ as register outputs). The figures below are estimates before placement. Placemen
 =================== ======= ====== ================ ==============================================
 Unit                Cells   Flops  Worst slack (ps) Worst path
 =================== ======= ====== ================ ==============================================
-``polar_lane``      6,569   682    +375             control copy, operand select, f or g, node
+``polar_lane``      6,391   690    +398             control copy, operand select, f or g, node
                                                     register
 ``polar_paths``     8,740   855    +397             landing copy of a slot (190 loads), metric
                                                     multiplexer
@@ -192,7 +194,7 @@ Unit                Cells   Flops  Worst slack (ps) Worst path
                                                     multiplexer
 ``polar_history``   579     191    +487             entry count, collection enables
 ``polar_fg``        153     0      +746             inputs to output
-``polar_decoder``   81,598  7,446  -142             lane control decode, 64 register loads
+``polar_decoder``   81,309  7,454  -100             lane control decode, 64 register loads
 =================== ======= ====== ================ ==============================================
 
 The script inserts no buffers, because the netlist has no placement, so an unbuffered net of high
