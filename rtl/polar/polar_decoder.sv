@@ -168,10 +168,10 @@ module polar_decoder
   logic [63:0]  psum_e_lane;
 
   // LANE CONTROL
-  logic [2:0]   pe_mode_next;
-  logic         pe_g_next;
-  logic         pe_root_next;
-  logic         beta_lane_next;
+  logic [2:0]   pe_mode_next [8];
+  logic         pe_g_next [8];
+  logic         pe_root_next [8];
+  logic         beta_lane_next [8];
   logic [1:0]   read_kind_next;
   logic [3:0]   position_next;
   logic         rate0_sum_next;
@@ -637,31 +637,58 @@ module polar_decoder
   );
 
   // LANE CONTROL
-  // The lanes take their controls one cycle ahead and register them beside the f/g units.
-  always_comb begin
-    pe_mode_next   = PE_IDLE;
-    pe_g_next      = 1'b0;
-    pe_root_next   = 1'b0;
-    beta_lane_next = 1'b0;
-    if (rst) begin
-      pe_mode_next = PE_IDLE;
-    end else if (pipe2.valid) begin
-      pe_mode_next   = PE_LOW;
-      pe_g_next      = pipe2.g;
-      pe_root_next   = pipe2.root;
-      beta_lane_next = pipe2.beta_lane;
-    end else if (pipe3.valid) begin
-      pe_mode_next   = PE_HIGH;
-      pe_g_next      = pipe3.g;
-      pe_root_next   = pipe3.root;
-      beta_lane_next = pipe3.beta_lane;
-    end else if (state_next == S_REG) begin
-      pe_g_next = reg_g_next;
-      case (reg_stage_next)
-        2'd3:    pe_mode_next = PE_REG3;
-        2'd2:    pe_mode_next = PE_REG2;
-        default: pe_mode_next = PE_REG1;
-      endcase
+  // The lanes take their controls one cycle ahead and register them beside the f/g units. Each
+  // lane decodes its mode from its own copy of pipe2 and pipe3, so that synthesis cannot share one
+  // decode between all lanes and no decoded control drives more than one lane's registers.
+  typedef struct packed {
+    logic valid;
+    logic g;
+    logic root;
+    logic beta_lane;
+  } unit_tag_t;
+
+  unit_tag_t [7:0] lane_pipe2;
+  unit_tag_t [7:0] lane_pipe3;
+  logic            reg_pass_next;
+
+  assign reg_pass_next = (state_next == S_REG);
+
+  for (genvar k = 0; k < 8; k++) begin : g_lane_control
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_pipe2[k] <= '0;
+        lane_pipe3[k] <= '0;
+      end else begin
+        lane_pipe2[k] <= {pipe1.valid, pipe1.g, pipe1.root, pipe1.beta_lane};
+        lane_pipe3[k] <= lane_pipe2[k];
+      end
+    end
+
+    always_comb begin
+      pe_mode_next[k]   = PE_IDLE;
+      pe_g_next[k]      = 1'b0;
+      pe_root_next[k]   = 1'b0;
+      beta_lane_next[k] = 1'b0;
+      if (rst) begin
+        pe_mode_next[k] = PE_IDLE;
+      end else if (lane_pipe2[k].valid) begin
+        pe_mode_next[k]   = PE_LOW;
+        pe_g_next[k]      = lane_pipe2[k].g;
+        pe_root_next[k]   = lane_pipe2[k].root;
+        beta_lane_next[k] = lane_pipe2[k].beta_lane;
+      end else if (lane_pipe3[k].valid) begin
+        pe_mode_next[k]   = PE_HIGH;
+        pe_g_next[k]      = lane_pipe3[k].g;
+        pe_root_next[k]   = lane_pipe3[k].root;
+        beta_lane_next[k] = lane_pipe3[k].beta_lane;
+      end else if (reg_pass_next) begin
+        pe_g_next[k] = reg_g_next;
+        case (reg_stage_next)
+          2'd3:    pe_mode_next[k] = PE_REG3;
+          2'd2:    pe_mode_next[k] = PE_REG2;
+          default: pe_mode_next[k] = PE_REG1;
+        endcase
+      end
     end
   end
 
@@ -684,10 +711,10 @@ module polar_decoder
       .psum_first        (psum1.first),
       .capture_beta_low  (psum1.valid && !psum1.high),
       .capture_beta_high (psum1.valid && psum1.high),
-      .pe_mode_next      (pe_mode_next),
-      .pe_g_next         (pe_g_next),
-      .pe_root_next      (pe_root_next),
-      .beta_lane_next    (beta_lane_next),
+      .pe_mode_next      (pe_mode_next[k]),
+      .pe_g_next         (pe_g_next[k]),
+      .pe_root_next      (pe_root_next[k]),
+      .beta_lane_next    (beta_lane_next[k]),
       .reg3_from_y_next  (reg_from_y_next),
       .position_next     (position_next),
       .leaf_magnitude    (leaf_magnitude[7*k +: 7]),

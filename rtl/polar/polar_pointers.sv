@@ -24,19 +24,24 @@ module polar_pointers (
   logic [2:0] psum_table [8][6];
 
   // ROW CONTROL
-  // Each row of each table keeps its own copy of the landing select.
+  // Each row of each table keeps its own copy of the landing select and of the clear. The tables
+  // clear one cycle after reset or the start of a block, long before the first read.
+  logic [7:0]      clear;
   logic [7:0]      land;
   logic [7:0][2:0] parent;
+  logic [7:0]      psum_clear;
   logic [7:0]      psum_land;
   logic [7:0][2:0] psum_parent;
 
   for (genvar k = 0; k < 8; k++) begin : g_row
     (* keep *) always_ff @(posedge clk) begin
+      clear[k]  <= rst || init;
       land[k]   <= land_next;
       parent[k] <= select_next[4*k + 1 +: 3];
     end
 
     (* keep *) always_ff @(posedge clk) begin
+      psum_clear[k]  <= rst || init;
       psum_land[k]   <= land_next;
       psum_parent[k] <= select_next[4*k + 1 +: 3];
     end
@@ -48,7 +53,7 @@ module polar_pointers (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int s = 0; s < 6; s++) begin
-        if (rst || init || (llr_own && llr_own_stage == 3'(s))) begin
+        if (clear[k] || (llr_own && llr_own_stage == 3'(s))) begin
           llr_next[k][s] = 3'(k);
         end else if (land[k]) begin
           llr_next[k][s] = llr_table[parent[k]][s];
@@ -61,20 +66,12 @@ module polar_pointers (
 
   always_ff @(posedge clk) begin
     llr_table <= llr_next;
-    if (rst || init) begin
-      for (int k = 0; k < 8; k++) begin
-        for (int s = 0; s < 6; s++) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 6; s++) begin
+        if (psum_clear[k] || (psum_own && psum_own_stage == 3'(s))) begin
           psum_table[k][s] <= 3'(k);
-        end
-      end
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        for (int s = 0; s < 6; s++) begin
-          if (psum_own && psum_own_stage == 3'(s)) begin
-            psum_table[k][s] <= 3'(k);
-          end else if (psum_land[k]) begin
-            psum_table[k][s] <= psum_table[psum_parent[k]][s];
-          end
+        end else if (psum_land[k]) begin
+          psum_table[k][s] <= psum_table[psum_parent[k]][s];
         end
       end
     end
