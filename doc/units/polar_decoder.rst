@@ -126,12 +126,12 @@ Lane controls
 -------------
 
 The lanes register their own controls. The decoder computes each control one cycle ahead: the unit
-mode from ``pipe2`` and ``pipe3`` of the group pipeline or from the next sequencer state, the capture
-of the next read, the low leaf bits, the rate-0 steps, and the landing with each slot's select from
-``polar_sort``.
-Each lane decodes the mode into one select per operand source and registers it in eight copies, one
-beside each f/g unit, together with the landing parent of the registers that unit writes. The copies
-carry the ``keep`` attribute, because synthesis would otherwise merge them back into one register.
+mode from the lane's own copy of ``pipe2`` and ``pipe3`` of the group pipeline or from the next
+sequencer state, the capture of the next read, the low leaf bits, the rate-0 steps, and the landing
+with each slot's select from ``polar_sort``. Each lane decodes the mode into one select per operand
+source and registers it in eight copies, one beside each f/g unit, together with the landing parent
+of the registers that unit writes. The copies carry the ``keep`` attribute, because synthesis would
+otherwise merge them back into one register.
 
 =========================== ======== ====================================================
 Register in each lane       Copies   Loads
@@ -190,17 +190,20 @@ Unit                Cells   Flops  Worst slack (ps) Worst path
 ``polar_paths``     8,740   855    +397             landing copy of a slot (190 loads), metric
                                                     multiplexer
 ``polar_sort``      5,343   0      +382             candidate metrics to the select outputs
-``polar_pointers``  5,210   448    +393             landing copy of a row (145 loads), table
-                                                    multiplexer
+``polar_pointers``  5,366   464    +424             landing copy of a row (145 loads), table
+                                                    multiplexer, crossbar select copy
 ``polar_history``   579     191    +487             entry count, collection enables
 ``polar_fg``        153     0      +746             inputs to output
-``polar_decoder``   81,309  7,454  -100             lane control decode, 64 register loads
+``polar_decoder``   81,748  7,530  +163             candidate cycle: stage-1 registers, leaf
+                                                    unit, metric sums
 =================== ======= ====== ================ ==============================================
 
-The script inserts no buffers, because the netlist has no placement, so an unbuffered net of high
-fan-out sets the figure for the whole decoder. Its worst path is the decode of the lane controls,
-which all eight lanes share after synthesis and which drives the 64 register copies of each
-control. The flow buffers such nets in synthesis and again after placement.
+The script inserts no buffers, because the netlist has no placement, so nets of high fan-out count
+in full. Most of the gap between the units and the whole decoder comes from such nets (``rst``,
+the landing controls, the leaf bits), which the flow buffers in synthesis and again after
+placement. Each lane decodes its unit mode from its own copy of ``pipe2`` and ``pipe3`` for this
+reason, because a decode shared by the eight lanes would drive 64 registers. The candidate cycle is
+the tightest path that is logic rather than fan-out.
 
 The register copies of controls, selects and candidates account for about 1,400 of the flops.
 
