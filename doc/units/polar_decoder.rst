@@ -205,7 +205,7 @@ placement. Each lane decodes its unit mode from its own copy of ``pipe2`` and ``
 reason, because a decode shared by the eight lanes would drive 64 registers. The candidate cycle is
 the tightest path that is logic rather than fan-out.
 
-The register copies of controls, selects and candidates account for about 1,400 of the flops.
+The register copies of controls, selects and candidates account for about 1,450 of the flops.
 
 Rate-0 nodes
 ------------
