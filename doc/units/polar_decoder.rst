@@ -65,7 +65,9 @@ the slot's left-child partial sums. An operation that writes a stage sets that s
 the writing lane. At a survivor landing every slot takes its parent's row of both tables.
 
 * The LLR crossbar (``polar_xbar``, 128-bit slices) sits on the read data of the four macros and
-  is steered by the LLR pointers of the stage being read.
+  is steered by the LLR pointers of the stage being read. Its selects are registered in the cycle
+  of the read, from the table state of the next cycle, in four copies per slot (one per 32 bits of
+  the slice), so that a landing in the cycle of the read still steers the data.
 * The partial-sum crossbar (8-bit slices) sits on the read data of the macro that holds the left
   half and is steered by the partial-sum pointers. The right half is always the slot's own.
 * Lane registers (stages 1 to 3 and the two partial-sum bytes) are copied from the parent lane at
@@ -79,8 +81,10 @@ words in consecutive cycles, captures them through the crossbar, runs the f or g
 and upper eight outputs in the next two cycles, and writes the output word five cycles after its
 first read. Groups of one pass start three cycles apart, so the write of one group falls in the
 free slot between the reads of the next. The root pass reads the channel buffer instead and starts
-a group every two cycles. The next pass starts in the same rhythm when the previous pass had four
-groups or more, and otherwise waits until the previous writes are done.
+a group every two cycles. The decoder keeps the group's channel words and hands all lanes one 64-bit
+half of each word per cycle, the lower halves for the lower outputs and then the upper halves. The
+next pass starts in the same rhythm when the previous pass had four groups or more, and otherwise
+waits until the previous writes are done.
 
 A stage-4 result goes straight from the output register to the stage-3 pass. The stage-4 word for
 the g at stage 3 is read in the cycle that decides leaf 7 of the node. Stages 3 to 1 take one cycle
@@ -107,50 +111,101 @@ stage-4 re-reads, flush                    49
 ``crc_out`` adds about 150 cycles of traceback and output, which gives about 4,200 and 4,050 cycles
 against the 4,600 of ``polar1024_cycles``.
 
+Processing elements
+-------------------
+
+Each f/g unit forms ``b + a`` and ``b - a`` once and takes both functions from them. The g output
+is one of the two sums, saturated at plus or minus 127. The product of the two sums is
+``b^2 - a^2``, so their signs are equal exactly when ``|a|`` is the smaller magnitude, and f is then
+``a`` with the sign of ``b`` applied, and otherwise ``b`` with the sign of ``a``. No magnitude or
+comparison is formed, and a tie gives the same value either way. The leaf unit uses the same sums
+and also forms their negations in parallel, so that it hands the path registers the magnitude and
+the hard decision of the leaf LLR without an absolute value after the adder.
+
+Lane controls
+-------------
+
+The lanes register their own controls. The decoder computes each control one cycle ahead: the unit
+mode from the lane's own copy of ``pipe2`` and ``pipe3`` of the group pipeline or from the next
+sequencer state, the capture of the next read, the low leaf bits, the rate-0 steps, and the landing
+with each slot's select from ``polar_sort``. Each lane decodes the mode into one select per operand
+source and registers it in eight copies, one beside each f/g unit, together with the landing parent
+of the registers that unit writes. The copies carry the ``keep`` attribute, because synthesis would
+otherwise merge them back into one register.
+
+=========================== ======== ====================================================
+Register in each lane       Copies   Loads
+=========================== ======== ====================================================
+mode selects, g, landing    8        operand multiplexers, node and stage registers of one
+parent                               f/g unit
+capture of words A and B    2        one half of the operand registers
+landing for the bytes       1        partial-sum bytes
+rate-0 sum and clear        1        rate-0 half sums, partial-sum bytes
+low leaf bits               2        leaf unit, partial-sum folding
+=========================== ======== ====================================================
+
 Survivor loop
 -------------
 
 An information leaf takes three cycles, and the next leaf computes in the fourth.
 
-1. Candidate cycle. The leaf unit computes each slot's LLR from its stage-1 registers, and the
-   16 candidate metrics ``m + penalty`` (16 bits, saturating) are registered with their valid bits.
-2. Select cycle. ``polar_sort`` compares all 120 candidate pairs, counts for each candidate those
-   that rank ahead of it (metric, then candidate index ``2s + u``), and registers for each slot the
-   candidate whose rank equals the slot number.
-3. Landing cycle. The 4-bit selects steer 16-to-1 multiplexers for the metrics, CRC and parity
-   registers and the folded partial-sum byte, and 8-to-1 multiplexers for the lane registers, the
-   left byte and both pointer rows. The history entry is collected in the same cycle.
+1. Candidate cycle. The leaf unit gives each slot's leaf magnitude and hard decision from its stage-1
+   registers, and ``polar_paths`` adds the penalty of each bit value to the slot's metric (16 bits,
+   saturating). The 16 candidate metrics are registered with their valid bits in every cycle, not
+   only at an information leaf, so that the leaf decision never drives their enables. Nothing that
+   they depend on changes between the candidate cycle and the landing. A frozen or parity-check leaf
+   takes the sum of its decided bit as the new metric.
+2. Select cycle. ``polar_sort`` compares each of the 120 candidate pairs once, counts for each
+   candidate the candidates that rank ahead of it (metric, then candidate index ``2s + u``) in a tree
+   of full adders five levels deep, and picks for each slot the candidate whose rank equals the slot
+   number. The candidate metrics are registered twice, and each register feeds at most eight
+   comparators.
+3. Landing cycle. Every unit that lands the selects registers its own copy of them at the end of the
+   select cycle: each lane one per f/g unit and one for its partial-sum bytes, ``polar_paths`` one per
+   slot, ``polar_pointers`` one per table row and ``polar_history`` one. The copies steer 16-to-1
+   multiplexers for the metrics, CRC and parity registers and the folded partial-sum byte, and 8-to-1
+   multiplexers for the lane registers, the left byte and both pointer rows. The history entry is
+   collected in the same cycle.
 
-No timing exception is needed. The select register fans out to about 200 multiplexer selects per
-slot, which takes a buffer tree of three to four levels in front of a 16-to-1 multiplexer. The LLR
-macros are not on the landing path, because the address of the next read does not depend on the
-selects and the crossbar takes the landed pointers one cycle later.
+No timing exception is needed. The LLR macros are not on the landing path, because the address of
+the next read does not depend on the selects and the crossbar takes the landed pointers one cycle
+later.
 
-We count logic depth in two-input gates (Yosys generic mapping with AOI and OAI cells, longest
-topological path of each unit). These are estimates before placement.
+The flags and the parity-check match of the current leaf are registered, so the decision of a leaf
+starts from registers. The flag word is held shifted, bit 0 for the current leaf, and is fetched
+only when the leaf enters a new block of 32.
 
-=================================== ============ ==============================================
-Cycle                               Gate levels  Path
-=================================== ============ ==============================================
-candidate                           about 35     stage-1 registers, leaf f or g, magnitude,
-                                                 16-bit saturating add
-select                              28           candidate metrics to select registers
-landing                             under 20     select, 16-to-1 multiplexer (fan-out tree not
-                                                 counted)
-lane pass                           25           operand multiplexer, f or g, lane register
-rate-0 sum                          about 27     half sums, 16-bit saturating add
-=================================== ============ ==============================================
+Timing and size
+---------------
 
-The candidate cycle is the tightest of the survivor loop.
+We synthesize each unit alone with ``scripts/unit_synth.sh`` (slow corner, ideal wires, inputs taken
+as register outputs). The figures below are estimates before placement. Placement adds about 35 to
+40% to these delays at this size, so each unit aims at a worst slack of about +380 ps.
 
-Size
-----
+=================== ======= ====== ================ ==============================================
+Unit                Cells   Flops  Worst slack (ps) Worst path
+=================== ======= ====== ================ ==============================================
+``polar_lane``      6,391   690    +398             control copy, operand select, f or g, node
+                                                    register
+``polar_paths``     8,740   855    +397             landing copy of a slot (190 loads), metric
+                                                    multiplexer
+``polar_sort``      5,343   0      +382             candidate metrics to the select outputs
+``polar_pointers``  5,366   464    +424             landing copy of a row (145 loads), table
+                                                    multiplexer, crossbar select copy
+``polar_history``   579     191    +487             entry count, collection enables
+``polar_fg``        153     0      +746             inputs to output
+``polar_decoder``   81,748  7,530  +163             candidate cycle: stage-1 registers, leaf
+                                                    unit, metric sums
+=================== ======= ====== ================ ==============================================
 
-Yosys maps the unit with the slow-corner LVT libraries to 77,400 cells, 6,073 of them flops, and
-7,860 um2 of standard cells beside the six macros. This is an estimate before placement and
-buffering. A lane mapped alone has 5,279 cells (operand and copy multiplexers, nine f/g units and
-548 flops), so the eight lanes take about 42,000. In generic gates the survivor sort has about
-11,800 cells and the path registers about 8,100.
+The script inserts no buffers, because the netlist has no placement, so nets of high fan-out count
+in full. Most of the gap between the units and the whole decoder comes from such nets (``rst``,
+the landing controls, the leaf bits), which the flow buffers in synthesis and again after
+placement. Each lane decodes its unit mode from its own copy of ``pipe2`` and ``pipe3`` for this
+reason, because a decode shared by the eight lanes would drive 64 registers. The candidate cycle is
+the tightest path that is logic rather than fan-out.
+
+The register copies of controls, selects and candidates account for about 1,450 of the flops.
 
 Rate-0 nodes
 ------------
@@ -166,7 +221,10 @@ Stalls and resets
 The decoder and its six macros run on the gated clock of the pipeline enable, so a stall holds
 every register and every macro output, and no read is lost. The channel-buffer port is read only
 in the cycle after a request, and the history write is one cycle long. Only control registers
-have a reset. Datapath registers are always written before they are read.
+have a reset. Datapath registers are always written before they are read. The register copies of
+the lane and slot controls have no reset of their own. They load in every cycle, their next values
+are idle while ``rst`` is high, and the slot registers of ``polar_paths`` clear one cycle after
+``rst`` or the start of a block.
 
 Verification
 ------------

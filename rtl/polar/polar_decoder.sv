@@ -89,6 +89,7 @@ module polar_decoder
   localparam logic [1:0] READ_FLAG = 2'd3;
 
   state_e      state;
+  state_e      state_next;
 
   // JOB
   logic [3:0]  log2n;
@@ -115,6 +116,9 @@ module polar_decoder
   logic [1:0]  reg_stage;
   logic        reg_g;
   logic        reg_from_y;
+  logic [1:0]  reg_stage_next;
+  logic        reg_g_next;
+  logic        reg_from_y_next;
   logic [3:0]  chain_stage;
   logic [5:0]  chain_byte;
   logic [3:0]  target_stage;    // stage of the g that follows the partial-sum chain
@@ -135,16 +139,14 @@ module polar_decoder
 
   // FROZEN FLAGS
   logic [31:0] flag_word;
-  logic [4:0]  flag_block;
-  logic        flag_ok;
   logic        flags_ready;
   logic        leaf_frozen;
   logic        leaf_parity;
   logic        rate0_node;
 
   // READ TAGS
-  logic [1:0]  llr_read_kind;
   logic [2:0]  llr_read_stage;
+  logic [2:0]  read_stage_next;
   logic [1:0]  cb_read_kind;
   logic        cb_read_half;
 
@@ -166,16 +168,17 @@ module polar_decoder
   logic [63:0]  psum_e_lane;
 
   // LANE CONTROL
-  logic [2:0]   pe_mode;
-  logic         pe_g;
-  logic         pe_root;
-  logic         beta_lane;
-  logic         capture_a;
-  logic         capture_b;
-  logic [127:0] root_a;
-  logic [127:0] root_b;
-  logic [63:0]  root_a_high;
-  logic [63:0]  root_b_high;
+  logic [2:0]   pe_mode_next [8];
+  logic         pe_g_next [8];
+  logic         pe_root_next [8];
+  logic         beta_lane_next [8];
+  logic [1:0]   read_kind_next;
+  logic [3:0]   position_next;
+  logic         rate0_sum_next;
+  logic [127:0] root_a;          // channel LLRs of a root group's first word
+  logic [63:0]  root_b_high;     // upper half of its second word
+  logic [63:0]  root_lane_a;     // half of each word that the lanes take in the next cycle
+  logic [63:0]  root_lane_b;
 
   // PATH CONTROL
   logic         init;
@@ -184,22 +187,24 @@ module polar_decoder
   logic         sort_enable;
   logic         land;
   logic         rate0_sum;
-  logic         rate0_apply;
   logic         history_flush;
   logic         llr_own;
   logic [2:0]   llr_own_stage;
   logic         psum_own;
   logic [2:0]   psum_own_stage;
   logic [255:0] cand_metric;
+  logic [255:0] cand_copy;
   logic [15:0]  cand_valid;
-  logic [31:0]  select;
-  logic [7:0]   select_valid;
+  logic         land_next;
+  logic [31:0]  select_next;
+  logic [7:0]   select_valid_next;
   logic [7:0]   parity_bit;
-  logic [23:0]  llr_select;
+  logic [95:0]  llr_select;
   logic [23:0]  psum_select;
 
   // LANE OUTPUTS
-  logic [63:0]  leaf_llr;
+  logic [55:0]  leaf_magnitude;
+  logic [7:0]   leaf_hard;
   logic [959:0] peer_state;
   logic [127:0] peer_bytes;
   logic [87:0]  rate0_penalty;
@@ -229,13 +234,20 @@ module polar_decoder
     return count;
   endfunction
 
+  function automatic logic parity_leaf(input logic [9:0] position, input logic [1:0] count,
+                                        input logic [9:0] first, input logic [9:0] second,
+                                        input logic [9:0] third);
+    return ((count != 2'd0) && (position == first))
+        || ((count >= 2'd2) && (position == second))
+        || ((count == 2'd3) && (position == third));
+  endfunction
+
   // FLAGS OF THE CURRENT LEAF
-  assign flags_ready = flag_ok && (flag_block == leaf[9:5]);
-  assign leaf_frozen = flag_word[leaf[4:0]];
-  assign leaf_parity = ((npc != 2'd0) && (leaf[9:0] == pc0))
-                    || ((npc >= 2'd2) && (leaf[9:0] == pc1))
-                    || ((npc == 2'd3) && (leaf[9:0] == pc2));
-  assign rate0_node  = leaf[4] ? (&flag_word[31:16]) : (&flag_word[15:0]);
+  // flag_word is kept shifted so that bit 0 belongs to the current leaf. A word is fetched only
+  // when the leaf enters a new block of 32, at its bit 0, and never while the previous fetch is
+  // still arriving, so a fetch never meets an advance.
+  assign leaf_frozen = flag_word[0];
+  assign rate0_node  = &flag_word[15:0];
 
   // GROUP ISSUE
   assign pipe_busy = pipe1.valid || pipe2.valid || pipe3.valid || pipe4.valid || pipe5.valid;
@@ -319,29 +331,49 @@ module polar_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    read_kind_next = READ_NONE;
+    if (rst || pipe5.valid) begin
+      read_kind_next = READ_NONE;
+    end else if (issue && !op_root) begin
+      read_kind_next = READ_A;
+    end else if (pipe1.valid && !pipe1.root) begin
+      read_kind_next = READ_B;
+    end else if (read4) begin
+      read_kind_next = READ_A;
+    end
+  end
+
+  // The stage of the next read is one of four, all known from registers. The pointer table looks
+  // up all four and the read decision picks one at the end.
+  logic [11:0] read_stages;
+  logic [1:0]  read_choice;
+
+  assign read_stages = {3'd0,
+                        pipe1.root ? 3'd0 : 3'(pipe1.stage - 4'd3),
+                        op_root ? 3'd0 : 3'(op_stage - 4'd3),
+                        llr_read_stage};
+
+  always_comb begin
+    read_choice = 2'd0;
     if (rst) begin
-      llr_read_kind  <= READ_NONE;
-      llr_read_stage <= '0;
-    end else begin
-      llr_read_kind  <= READ_NONE;
-      if (pipe5.valid) begin
-        llr_read_kind <= READ_NONE;
-      end else if (issue && !op_root) begin
-        llr_read_kind  <= READ_A;
-        llr_read_stage <= 3'(op_stage - 4'd3);
+      read_choice = 2'd3;
+    end else if (!pipe5.valid) begin
+      if (issue && !op_root) begin
+        read_choice = 2'd1;
       end else if (pipe1.valid && !pipe1.root) begin
-        llr_read_kind  <= READ_B;
-        llr_read_stage <= 3'(pipe1.stage - 4'd3);
+        read_choice = 2'd2;
       end else if (read4) begin
-        llr_read_kind  <= READ_A;
-        llr_read_stage <= 3'd0;
+        read_choice = 2'd3;
       end
     end
   end
 
-  assign capture_a = (llr_read_kind == READ_A);
-  assign capture_b = (llr_read_kind == READ_B);
+  assign read_stage_next = read_stages[3*read_choice +: 3];
+
+  always_ff @(posedge clk) begin
+    llr_read_stage <= read_stage_next;
+  end
 
   for (genvar m = 0; m < 4; m++) begin : g_llr_mem
     assign llr_wdata[256*m +: 128]       = y_words[128*(2*m) +: 128];
@@ -385,7 +417,8 @@ module polar_decoder
   );
 
   polar_xbar #(
-    .WIDTH (128)
+    .WIDTH  (128),
+    .CHUNKS (4)
   ) u_llr_xbar (
     .in_slices  (llr_rdata),
     .select     (llr_select),
@@ -402,7 +435,8 @@ module polar_decoder
   assign root_position_b = {pipe1.group[5:0], 4'b0} + (10'd1 << (log2n - 4'd1));
   assign decoding        = (state != S_IDLE) && (state != S_FLUSH) && (state != S_FLUSH_WAIT)
                         && (state != S_RESULT);
-  assign flag_fetch      = decoding && !flags_ready && !(issue && op_root) && !(pipe1.valid && pipe1.root);
+  assign flag_fetch      = decoding && !flags_ready && (cb_read_kind != READ_FLAG)
+                        && !(issue && op_root) && !(pipe1.valid && pipe1.root);
 
   always_comb begin
     cb_rd_en   = 1'b0;
@@ -446,92 +480,80 @@ module polar_decoder
     assign cb_half_llrs[8*e +: 8] = {channel_llr[6], channel_llr};
   end
 
+  // The lanes see one 64-bit half of each root word, the lower half in the group's first
+  // unit cycle and the upper half in its second. The second word's lower half goes to the lanes
+  // as it arrives, because it is needed in the next cycle.
   always_ff @(posedge clk) begin
     if (cb_read_kind == READ_A) begin
       root_a <= cb_half_llrs;
     end
     if (cb_read_kind == READ_B) begin
-      root_b <= cb_half_llrs;
+      root_b_high <= cb_half_llrs[127:64];
+      root_lane_b <= cb_half_llrs[63:0];
+    end else if (pipe3.valid && pipe3.root) begin
+      root_lane_b <= root_b_high;
     end
-    if (pipe3.valid && pipe3.root) begin
-      root_a_high <= root_a[127:64];
-      root_b_high <= root_b[127:64];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || init) begin
-      flag_word  <= '0;
-      flag_block <= '0;
-      flag_ok    <= 1'b0;
-    end else if (cb_read_kind == READ_FLAG) begin
-      flag_word  <= cb_rd_data[255:224];
-      flag_block <= leaf[9:5];
-      flag_ok    <= 1'b1;
+    if (pipe2.valid && pipe2.root) begin
+      root_lane_a <= root_a[63:0];
+    end else if (pipe3.valid && pipe3.root) begin
+      root_lane_a <= root_a[127:64];
     end
   end
 
   // PARTIAL-SUM BYTE OPERATIONS
   // Node partial sums of 16 leaves and more sit in the two register files, byte b of a path
   // in macro parity(b) at address b/2, so the two halves of every node fall in different macros.
-  logic [6:0] node_base;
-  logic [6:0] node_half;
-  logic [5:0] fused_byte;
-  logic [3:0] fused_stage;
-  logic [5:0] fused_group;
-  logic       fused_high;
-  logic       fused_request;
+  typedef struct packed {
+    psum_tag_t  tag;
+    logic [6:0] r_byte;   // byte read from the right half, or the byte itself
+  } psum_request_t;
+
+  function automatic psum_request_t byte_request(input logic [6:0] leaf_node, input logic [3:0] stage,
+                                                 input logic [5:0] number, input logic high,
+                                                 input logic chain);
+    psum_request_t request;
+    logic [6:0]    half;
+    logic [6:0]    base;
+    half                       = 7'(1) << (stage - 4'd4);
+    base                       = leaf_node - (7'(1) << (stage - 4'd3));
+    request.tag.valid          = 1'b1;
+    request.tag.high           = high;
+    request.tag.first          = chain || (7'(number) < half);
+    request.tag.writeback      = request.tag.first;
+    request.tag.byte_index     = base + 7'(number);
+    request.tag.e_macro        = parity7(request.tag.byte_index);
+    request.r_byte             = request.tag.first ? (request.tag.byte_index + half)
+                                                   : request.tag.byte_index;
+    request.tag.r_macro        = parity7(request.r_byte);
+    request.tag.e_stage        = 3'(stage - 4'd5);
+    return request;
+  endfunction
+
+  // The address arithmetic runs for every source in parallel, and the issue decision picks one
+  // request after it.
+  psum_request_t chain_request;
+  psum_request_t low_request;
+  psum_request_t high_request;
+  psum_request_t psum_request;
+  logic [6:0]    psum_r_byte;
+
+  assign chain_request = byte_request(leaf[9:3], chain_stage, chain_byte, 1'b0, 1'b1);
+  assign low_request   = byte_request(leaf[9:3], op_stage, {op_group[4:0], 1'b0}, 1'b0, 1'b0);
+  assign high_request  = byte_request(leaf[9:3], pipe1.stage, {pipe1.group[4:0], 1'b1}, 1'b1, 1'b0);
 
   always_comb begin
-    fused_request = 1'b0;
-    fused_stage   = op_stage;
-    fused_group   = op_group;
-    fused_high    = 1'b0;
-    if (issue && op_g && !op_beta_lane) begin
-      fused_request = 1'b1;
-    end else if (pipe1.valid && pipe1.g && !pipe1.beta_lane) begin
-      fused_request = 1'b1;
-      fused_stage   = pipe1.stage;
-      fused_group   = pipe1.group;
-      fused_high    = 1'b1;
-    end
-  end
-
-  always_comb begin
-    psum_issue = '0;
-    node_base  = '0;
-    node_half  = '0;
-    fused_byte = '0;
+    psum_request = '0;
     if (state == S_CHAIN) begin
-      node_half                 = 7'(1) << (chain_stage - 4'd4);
-      node_base                 = leaf[9:3] - (7'(1) << (chain_stage - 4'd3));
-      psum_issue.valid          = 1'b1;
-      psum_issue.high           = 1'b0;
-      psum_issue.first          = 1'b1;
-      psum_issue.writeback      = 1'b1;
-      psum_issue.byte_index     = node_base + 7'(chain_byte);
-      psum_issue.e_macro        = parity7(node_base + 7'(chain_byte));
-      psum_issue.r_macro        = parity7(node_base + node_half + 7'(chain_byte));
-      psum_issue.e_stage        = 3'(chain_stage - 4'd5);
-    end else if (fused_request) begin
-      node_half                 = 7'(1) << (fused_stage - 4'd4);
-      node_base                 = leaf[9:3] - (7'(1) << (fused_stage - 4'd3));
-      fused_byte                = {fused_group[4:0], fused_high};
-      psum_issue.valid          = 1'b1;
-      psum_issue.high           = fused_high;
-      psum_issue.first          = 7'(fused_byte) < node_half;
-      psum_issue.writeback      = 7'(fused_byte) < node_half;
-      psum_issue.byte_index     = node_base + 7'(fused_byte);
-      psum_issue.e_macro        = parity7(node_base + 7'(fused_byte));
-      psum_issue.r_macro        = parity7(node_base + node_half + (7'(fused_byte) & (node_half - 7'd1)));
-      psum_issue.e_stage        = 3'(fused_stage - 4'd5);
+      psum_request = chain_request;
+    end else if (issue && op_g && !op_beta_lane) begin
+      psum_request = low_request;
+    end else if (pipe1.valid && pipe1.g && !pipe1.beta_lane) begin
+      psum_request = high_request;
     end
   end
 
-  logic [6:0] psum_r_byte;
-
-  assign psum_r_byte = psum_issue.first ? (psum_issue.byte_index + node_half)
-                                        : psum_issue.byte_index;
+  assign psum_issue  = psum_request.tag;
+  assign psum_r_byte = psum_request.r_byte;
 
   always_comb begin
     psum_ren      = '0;
@@ -615,28 +637,58 @@ module polar_decoder
   );
 
   // LANE CONTROL
-  always_comb begin
-    pe_mode   = PE_IDLE;
-    pe_g      = 1'b0;
-    pe_root   = 1'b0;
-    beta_lane = 1'b0;
-    if (pipe3.valid) begin
-      pe_mode   = PE_LOW;
-      pe_g      = pipe3.g;
-      pe_root   = pipe3.root;
-      beta_lane = pipe3.beta_lane;
-    end else if (pipe4.valid) begin
-      pe_mode   = PE_HIGH;
-      pe_g      = pipe4.g;
-      pe_root   = pipe4.root;
-      beta_lane = pipe4.beta_lane;
-    end else if (state == S_REG) begin
-      pe_g = reg_g;
-      case (reg_stage)
-        2'd3:    pe_mode = PE_REG3;
-        2'd2:    pe_mode = PE_REG2;
-        default: pe_mode = PE_REG1;
-      endcase
+  // The lanes take their controls one cycle ahead and register them beside the f/g units. Each
+  // lane decodes its mode from its own copy of pipe2 and pipe3, so that synthesis cannot share one
+  // decode between all lanes and no decoded control drives more than one lane's registers.
+  typedef struct packed {
+    logic valid;
+    logic g;
+    logic root;
+    logic beta_lane;
+  } unit_tag_t;
+
+  unit_tag_t [7:0] lane_pipe2;
+  unit_tag_t [7:0] lane_pipe3;
+  logic            reg_pass_next;
+
+  assign reg_pass_next = (state_next == S_REG);
+
+  for (genvar k = 0; k < 8; k++) begin : g_lane_control
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_pipe2[k] <= '0;
+        lane_pipe3[k] <= '0;
+      end else begin
+        lane_pipe2[k] <= {pipe1.valid, pipe1.g, pipe1.root, pipe1.beta_lane};
+        lane_pipe3[k] <= lane_pipe2[k];
+      end
+    end
+
+    always_comb begin
+      pe_mode_next[k]   = PE_IDLE;
+      pe_g_next[k]      = 1'b0;
+      pe_root_next[k]   = 1'b0;
+      beta_lane_next[k] = 1'b0;
+      if (rst) begin
+        pe_mode_next[k] = PE_IDLE;
+      end else if (lane_pipe2[k].valid) begin
+        pe_mode_next[k]   = PE_LOW;
+        pe_g_next[k]      = lane_pipe2[k].g;
+        pe_root_next[k]   = lane_pipe2[k].root;
+        beta_lane_next[k] = lane_pipe2[k].beta_lane;
+      end else if (lane_pipe3[k].valid) begin
+        pe_mode_next[k]   = PE_HIGH;
+        pe_g_next[k]      = lane_pipe3[k].g;
+        pe_root_next[k]   = lane_pipe3[k].root;
+        beta_lane_next[k] = lane_pipe3[k].beta_lane;
+      end else if (reg_pass_next) begin
+        pe_g_next[k] = reg_g_next;
+        case (reg_stage_next)
+          2'd3:    pe_mode_next[k] = PE_REG3;
+          2'd2:    pe_mode_next[k] = PE_REG2;
+          default: pe_mode_next[k] = PE_REG1;
+        endcase
+      end
     end
   end
 
@@ -650,36 +702,33 @@ module polar_decoder
     polar_lane u_lane (
       .clk               (clk),
       .llr_in            (llr_lane[128*k +: 128]),
-      .capture_a         (capture_a),
-      .capture_b         (capture_b),
-      .root_a            (root_a),
-      .root_b            (root_b),
-      .root_a_high       (root_a_high),
-      .root_b_high       (root_b_high),
+      .capture_a_next    (read_kind_next == READ_A),
+      .capture_b_next    (read_kind_next == READ_B),
+      .root_a            (root_lane_a),
+      .root_b            (root_lane_b),
       .psum_e            (psum_e_lane[8*k +: 8]),
       .psum_r            (psum_r_data[8*k +: 8]),
       .psum_first        (psum1.first),
       .capture_beta_low  (psum1.valid && !psum1.high),
       .capture_beta_high (psum1.valid && psum1.high),
-      .pe_mode           (pe_mode),
-      .pe_g              (pe_g),
-      .pe_root           (pe_root),
-      .beta_lane         (beta_lane),
-      .reg3_from_y       (reg_from_y),
-      .position          (leaf[2:0]),
-      .upper_half        (leaf[3]),
-      .leaf_llr          (leaf_llr[8*k +: 8]),
+      .pe_mode_next      (pe_mode_next[k]),
+      .pe_g_next         (pe_g_next[k]),
+      .pe_root_next      (pe_root_next[k]),
+      .beta_lane_next    (beta_lane_next[k]),
+      .reg3_from_y_next  (reg_from_y_next),
+      .position_next     (position_next),
+      .leaf_magnitude    (leaf_magnitude[7*k +: 7]),
+      .leaf_hard         (leaf_hard[k]),
       .leaf_update       (leaf_update),
       .leaf_bit          (leaf_parity && parity_bit[k]),
-      .land              (land),
-      .parent            (select[4*k + 1 +: 3]),
-      .parent_bit        (select[4*k]),
+      .land_next         (land_next),
+      .parent_next       (select_next[4*k + 1 +: 3]),
+      .parent_bit_next   (select_next[4*k]),
       .peer_state        (peer_state),
       .peer_bytes        (peer_bytes),
       .state_out         (peer_state[120*k +: 120]),
       .byte_out          (peer_bytes[16*k +: 16]),
-      .rate0_sum         (rate0_sum),
-      .rate0_clear       (rate0_apply),
+      .rate0_sum_next    (rate0_sum_next),
       .rate0_penalty     (rate0_penalty[11*k +: 11]),
       .y_word            (y_words[128*k +: 128]),
       .v4_low            (v4_low[8*k +: 8]),
@@ -690,49 +739,53 @@ module polar_decoder
   end
 
   // PATH STATE, SELECTION, POINTERS, HISTORY
+  // Every unit registers the landing selects itself, one cycle after the sort.
+  assign land_next      = sort_enable && !rst;
+  assign rate0_sum_next = (state_next == S_RATE0_SUM) && !rst;
+
   polar_paths u_paths (
-    .clk           (clk),
-    .rst           (rst),
-    .init          (init),
-    .crc_long      (crc_long),
-    .leaf_llr      (leaf_llr),
-    .leaf_update   (leaf_update),
-    .leaf_parity   (leaf_parity),
-    .cand_load     (cand_load),
-    .rate0_update  (rate0_apply),
-    .rate0_penalty (rate0_penalty),
-    .cand_metric   (cand_metric),
-    .cand_valid    (cand_valid),
-    .land          (land),
-    .select        (select),
-    .select_valid  (select_valid),
-    .parity_bit    (parity_bit),
-    .metric        (pol_metric),
-    .crc_ok        (pol_crc_ok),
-    .active        (pol_active)
+    .clk               (clk),
+    .rst               (rst),
+    .init              (init),
+    .crc_long          (crc_long),
+    .leaf_magnitude    (leaf_magnitude),
+    .leaf_hard         (leaf_hard),
+    .leaf_update       (leaf_update),
+    .leaf_parity       (leaf_parity),
+    .rate0_update_next (rate0_sum),
+    .rate0_penalty     (rate0_penalty),
+    .cand_metric       (cand_metric),
+    .cand_copy         (cand_copy),
+    .cand_valid        (cand_valid),
+    .land_next         (land_next),
+    .select_next       (select_next),
+    .select_valid_next (select_valid_next),
+    .parity_bit        (parity_bit),
+    .metric            (pol_metric),
+    .crc_ok            (pol_crc_ok),
+    .active            (pol_active)
   );
 
   polar_sort u_sort (
-    .clk          (clk),
-    .rst          (rst),
-    .enable       (sort_enable),
     .cand_metric  (cand_metric),
+    .cand_copy    (cand_copy),
     .cand_valid   (cand_valid),
-    .select       (select),
-    .select_valid (select_valid)
+    .select       (select_next),
+    .select_valid (select_valid_next)
   );
 
   polar_pointers u_pointers (
     .clk            (clk),
     .rst            (rst),
     .init           (init),
-    .land           (land),
-    .select         (select),
+    .land_next      (land_next),
+    .select_next    (select_next),
     .llr_own        (llr_own),
     .llr_own_stage  (llr_own_stage),
     .psum_own       (psum_own),
     .psum_own_stage (psum_own_stage),
-    .llr_stage      (llr_read_stage),
+    .llr_stages     (read_stages),
+    .llr_choice     (read_choice),
     .llr_select     (llr_select),
     .psum_stage     (psum1.e_stage),
     .psum_select    (psum_select)
@@ -742,9 +795,9 @@ module polar_decoder
     .clk          (clk),
     .rst          (rst),
     .init         (init),
-    .land         (land),
-    .select       (select),
-    .select_valid (select_valid),
+    .land_next         (land_next),
+    .select_next       (select_next),
+    .select_valid_next (select_valid_next),
     .flush        (history_flush),
     .hist_we      (hist_we),
     .hist_addr    (hist_addr),
@@ -761,6 +814,17 @@ module polar_decoder
   logic        start_seamless;
 
   assign node_stage = trailing_zeros(leaf);
+
+  // The lanes keep their own copies of the low leaf bits.
+  always_comb begin
+    if (rst || init) begin
+      position_next = '0;
+    end else if (advance) begin
+      position_next = next_leaf[3:0];
+    end else begin
+      position_next = leaf[3:0];
+    end
+  end
   assign read4      = advance && (next_leaf[3:0] == 4'd8);
 
   always_comb begin
@@ -770,7 +834,6 @@ module polar_decoder
     sort_enable    = 1'b0;
     land           = 1'b0;
     rate0_sum      = 1'b0;
-    rate0_apply    = 1'b0;
     history_flush  = 1'b0;
     cb_release     = 1'b0;
     psum_own       = 1'b0;
@@ -796,7 +859,6 @@ module polar_decoder
         rate0_sum = 1'b1;
       end
       S_RATE0_APPLY: begin
-        rate0_apply = 1'b1;
         advance     = 1'b1;
         next_leaf   = leaf + 11'd16;
       end
@@ -851,6 +913,140 @@ module polar_decoder
   assign llr_own       = start_op || init;
   assign llr_own_stage = init ? 3'(top_stage - 4'd4) : 3'(start_stage - 4'd4);
 
+  // LEAF FLAGS
+  // The flags and the parity-check match of the current leaf are registered as the leaf
+  // advances, so that the leaf decision starts from registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_word   <= '0;
+      flags_ready <= 1'b0;
+      leaf_parity <= 1'b0;
+    end else if (init) begin
+      flag_word   <= '0;
+      flags_ready <= 1'b0;
+      leaf_parity <= parity_leaf(10'd0, blk_job.npc, blk_job.pc0, blk_job.pc1, blk_job.pc2);
+    end else if (cb_read_kind == READ_FLAG) begin
+      flag_word   <= cb_rd_data[255:224];
+      flags_ready <= 1'b1;
+    end else if (advance) begin
+      flag_word   <= (state == S_RATE0_APPLY) ? (flag_word >> 16) : (flag_word >> 1);
+      leaf_parity <= parity_leaf(next_leaf[9:0], npc, pc0, pc1, pc2);
+      if (next_leaf[4:0] == 5'd0) begin
+        flags_ready <= 1'b0;
+      end
+    end
+  end
+
+  // NEXT STATE
+  // The lanes register their controls one cycle ahead, so the state and the register-pass
+  // fields are computed here before they are registered.
+  always_comb begin
+    state_next      = state;
+    reg_stage_next  = reg_stage;
+    reg_g_next      = reg_g;
+    reg_from_y_next = reg_from_y;
+    // The lowest set bit of the next leaf picks the step, so the end-of-block compare is needed
+    // only on a boundary of 16 leaves.
+    if (advance) begin
+      if (next_leaf[0]) begin
+        state_next = S_LEAF;
+      end else if (next_leaf[1]) begin
+        state_next     = S_REG;
+        reg_stage_next = 2'd1;
+        reg_g_next     = 1'b1;
+      end else if (next_leaf[2]) begin
+        state_next     = S_REG;
+        reg_stage_next = 2'd2;
+        reg_g_next     = 1'b1;
+      end else if (next_leaf[3]) begin
+        state_next = S_READ4_WAIT;
+      end else if (next_leaf == (11'd1 << log2n)) begin
+        state_next = S_FLUSH;
+      end else begin
+        state_next = S_V4;
+      end
+    end
+    case (state)
+      S_IDLE: begin
+        if (init) begin
+          state_next = S_MEM;
+        end
+      end
+      S_MEM: begin
+        if (issue && op_group == issue_groups - 6'd1 && op_stage == 4'd4) begin
+          state_next = S_WAIT4;
+        end
+      end
+      S_WAIT4: begin
+        if (pipe4.valid) begin
+          if (rate0_node) begin
+            state_next = S_RATE0_SUM;
+          end else begin
+            state_next      = S_REG;
+            reg_stage_next  = 2'd3;
+            reg_g_next      = 1'b0;
+            reg_from_y_next = 1'b1;
+          end
+        end
+      end
+      S_RATE0_SUM: begin
+        state_next = S_RATE0_APPLY;
+      end
+      S_READ4_WAIT: begin
+        state_next      = S_REG;
+        reg_stage_next  = 2'd3;
+        reg_g_next      = 1'b1;
+        reg_from_y_next = 1'b0;
+      end
+      S_REG: begin
+        reg_g_next = 1'b0;
+        if (reg_stage == 2'd1) begin
+          state_next = S_LEAF;
+        end else begin
+          reg_stage_next = reg_stage - 2'd1;
+        end
+      end
+      S_LEAF: begin
+        if (cand_load) begin
+          state_next = S_SORT;
+        end
+      end
+      S_SORT: begin
+        state_next = S_LAND;
+      end
+      S_V4: begin
+        if (node_stage <= 4'd5) begin
+          state_next = S_MEM;
+        end else begin
+          state_next = S_CHAIN;
+        end
+      end
+      S_CHAIN: begin
+        if (7'(chain_byte) == (7'(1) << (chain_stage - 4'd4)) - 7'd1) begin
+          state_next = S_CHAIN_WAIT;
+        end
+      end
+      S_CHAIN_WAIT: begin
+        if (!psum1.valid) begin
+          state_next = start_op ? S_MEM : S_CHAIN;
+        end
+      end
+      S_FLUSH: begin
+        state_next = S_FLUSH_WAIT;
+      end
+      S_FLUSH_WAIT: begin
+        state_next = S_RESULT;
+      end
+      S_RESULT: begin
+        if (pol_ready) begin
+          state_next = S_IDLE;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= S_IDLE;
@@ -877,6 +1073,11 @@ module polar_decoder
       chain_byte   <= '0;
       target_stage <= 4'd5;
     end else begin
+      state      <= state_next;
+      reg_stage  <= reg_stage_next;
+      reg_g      <= reg_g_next;
+      reg_from_y <= reg_from_y_next;
+
       if (pol_valid && pol_ready) begin
         history_free <= 1'b1;
       end
@@ -896,23 +1097,6 @@ module polar_decoder
 
       if (advance) begin
         leaf <= next_leaf;
-        if (next_leaf == (11'd1 << log2n)) begin
-          state <= S_FLUSH;
-        end else if (next_leaf[3:0] == 4'd0) begin
-          state <= S_V4;
-        end else if (next_leaf[2:0] == 3'd0) begin
-          state <= S_READ4_WAIT;
-        end else if (next_leaf[1:0] == 2'd0) begin
-          state     <= S_REG;
-          reg_stage <= 2'd2;
-          reg_g     <= 1'b1;
-        end else if (next_leaf[0] == 1'b0) begin
-          state     <= S_REG;
-          reg_stage <= 2'd1;
-          reg_g     <= 1'b1;
-        end else begin
-          state <= S_LEAF;
-        end
       end
 
       case (state)
@@ -934,88 +1118,24 @@ module polar_decoder
             op_group     <= '0;
             op_first     <= 1'b1;
             op_seamless  <= 1'b0;
-            state        <= S_MEM;
           end
-        end
-        S_MEM: begin
-          if (issue && op_group == issue_groups - 6'd1 && op_stage == 4'd4) begin
-            state <= S_WAIT4;
-          end
-        end
-        S_WAIT4: begin
-          if (pipe4.valid) begin
-            if (rate0_node) begin
-              state <= S_RATE0_SUM;
-            end else begin
-              state      <= S_REG;
-              reg_stage  <= 2'd3;
-              reg_g      <= 1'b0;
-              reg_from_y <= 1'b1;
-            end
-          end
-        end
-        S_RATE0_SUM: begin
-          state <= S_RATE0_APPLY;
-        end
-        S_READ4_WAIT: begin
-          state      <= S_REG;
-          reg_stage  <= 2'd3;
-          reg_g      <= 1'b1;
-          reg_from_y <= 1'b0;
-        end
-        S_REG: begin
-          reg_g <= 1'b0;
-          if (reg_stage == 2'd1) begin
-            state <= S_LEAF;
-          end else begin
-            reg_stage <= reg_stage - 2'd1;
-          end
-        end
-        S_LEAF: begin
-          if (cand_load) begin
-            state <= S_SORT;
-          end
-        end
-        S_SORT: begin
-          state <= S_LAND;
         end
         S_V4: begin
           target_stage <= node_stage;
-          if (node_stage <= 4'd5) begin
-            state <= S_MEM;
-          end else begin
-            state       <= S_CHAIN;
+          if (node_stage > 4'd5) begin
             chain_stage <= 4'd5;
             chain_byte  <= '0;
           end
         end
         S_CHAIN: begin
-          if (7'(chain_byte) == (7'(1) << (chain_stage - 4'd4)) - 7'd1) begin
-            state <= S_CHAIN_WAIT;
-          end else begin
+          if (7'(chain_byte) != (7'(1) << (chain_stage - 4'd4)) - 7'd1) begin
             chain_byte <= chain_byte + 6'd1;
           end
         end
         S_CHAIN_WAIT: begin
-          if (!psum1.valid) begin
-            if (start_op) begin
-              state <= S_MEM;
-            end else begin
-              state       <= S_CHAIN;
-              chain_stage <= chain_stage + 4'd1;
-              chain_byte  <= '0;
-            end
-          end
-        end
-        S_FLUSH: begin
-          state <= S_FLUSH_WAIT;
-        end
-        S_FLUSH_WAIT: begin
-          state <= S_RESULT;
-        end
-        S_RESULT: begin
-          if (pol_ready) begin
-            state <= S_IDLE;
+          if (!psum1.valid && !start_op) begin
+            chain_stage <= chain_stage + 4'd1;
+            chain_byte  <= '0;
           end
         end
         default: begin

@@ -5,16 +5,17 @@ module polar_pointers (
   input  logic        init,
 
   // UPDATES
-  input  logic        land,
-  input  logic [31:0] select,          // slot k takes candidate select[4k+3:4k]
+  input  logic        land_next,
+  input  logic [31:0] select_next,     // slot k takes candidate select[4k+3:4k]
   input  logic        llr_own,         // every slot now owns its LLRs of llr_own_stage
   input  logic [2:0]  llr_own_stage,   // stage minus 4
   input  logic        psum_own,
   input  logic [2:0]  psum_own_stage,
 
   // CROSSBAR SELECTS
-  input  logic [2:0]  llr_stage,
-  output logic [23:0] llr_select,
+  input  logic [11:0] llr_stages,      // four possible stages of the next read's data
+  input  logic [1:0]  llr_choice,      // which of them the read takes
+  output logic [95:0] llr_select,      // copy j of slot k in bits 24j+3k+2:24j+3k
   input  logic [2:0]  psum_stage,
   output logic [23:0] psum_select
 );
@@ -22,34 +23,82 @@ module polar_pointers (
   logic [2:0] llr_table  [8][6];
   logic [2:0] psum_table [8][6];
 
-  always_ff @(posedge clk) begin
-    if (rst || init) begin
-      for (int k = 0; k < 8; k++) begin
-        for (int s = 0; s < 6; s++) begin
-          llr_table[k][s]  <= 3'(k);
-          psum_table[k][s] <= 3'(k);
-        end
-      end
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        for (int s = 0; s < 6; s++) begin
-          if (llr_own && llr_own_stage == 3'(s)) begin
-            llr_table[k][s] <= 3'(k);
-          end else if (land) begin
-            llr_table[k][s] <= llr_table[select[4*k + 1 +: 3]][s];
-          end
-          if (psum_own && psum_own_stage == 3'(s)) begin
-            psum_table[k][s] <= 3'(k);
-          end else if (land) begin
-            psum_table[k][s] <= psum_table[select[4*k + 1 +: 3]][s];
-          end
+  // ROW CONTROL
+  // Each row of each table keeps its own copy of the landing select and of the clear. The tables
+  // clear one cycle after reset or the start of a block, long before the first read.
+  logic [7:0]      clear;
+  logic [7:0]      land;
+  logic [7:0][2:0] parent;
+  logic [7:0]      psum_clear;
+  logic [7:0]      psum_land;
+  logic [7:0][2:0] psum_parent;
+
+  for (genvar k = 0; k < 8; k++) begin : g_row
+    (* keep *) always_ff @(posedge clk) begin
+      clear[k]  <= rst || init;
+      land[k]   <= land_next;
+      parent[k] <= select_next[4*k + 1 +: 3];
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      psum_clear[k]  <= rst || init;
+      psum_land[k]   <= land_next;
+      psum_parent[k] <= select_next[4*k + 1 +: 3];
+    end
+  end
+
+  // TABLES
+  logic [2:0] llr_next [8][6];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 6; s++) begin
+        if (clear[k] || (llr_own && llr_own_stage == 3'(s))) begin
+          llr_next[k][s] = 3'(k);
+        end else if (land[k]) begin
+          llr_next[k][s] = llr_table[parent[k]][s];
+        end else begin
+          llr_next[k][s] = llr_table[k][s];
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    llr_table <= llr_next;
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 6; s++) begin
+        if (psum_clear[k] || (psum_own && psum_own_stage == 3'(s))) begin
+          psum_table[k][s] <= 3'(k);
+        end else if (psum_land[k]) begin
+          psum_table[k][s] <= psum_table[psum_parent[k]][s];
+        end
+      end
+    end
+  end
+
+  // LLR CROSSBAR SELECTS
+  // The LLR crossbar select of a slot drives 128 multiplexer bits, so it is registered from the
+  // next table state in four copies, one per 32 bits of the slice.
+  logic [2:0] llr_option [8][4];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int o = 0; o < 4; o++) begin
+        llr_option[k][o] = llr_next[k][llr_stages[3*o +: 3]];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_copy
+    (* keep *) always_ff @(posedge clk) begin
+      for (int k = 0; k < 8; k++) begin
+        llr_select[24*j + 3*k +: 3] <= llr_option[k][llr_choice];
+      end
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : g_select
-    assign llr_select[3*k +: 3]  = llr_table[k][llr_stage];
     assign psum_select[3*k +: 3] = psum_table[k][psum_stage];
   end
 
