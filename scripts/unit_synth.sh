@@ -51,8 +51,9 @@ awk '/ cells$/ {cells=$1} / DFF[A-Z0-9]*x[0-9]_ASAP7/ {flops+=$1} END {print "ce
 
 # TIMING
 # Ideal clock and wires, after repair_design has buffered the high fanout
-# nets that ABC leaves. Inputs are taken as register outputs and outputs as
-# register inputs, so a unit's port logic counts in full only where the
+# nets that ABC leaves. The netlist is unplaced, so only the gain-based
+# buffering of -pre_placement acts. Inputs are taken as register outputs and
+# outputs as register inputs, so a unit's port logic counts in full only where the
 # neighbouring unit adds none.
 {
   echo "read_lef $platform/lef/asap7_tech_1x_201209.lef"
@@ -73,7 +74,7 @@ awk '/ cells$/ {cells=$1} / DFF[A-Z0-9]*x[0-9]_ASAP7/ {flops+=$1} END {print "ce
   echo "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]"
   echo "set_max_fanout 24 [current_design]"
   echo "set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}"
-  echo "repair_design"
+  echo "repair_design -pre_placement -buffer_gain 4.0"
   echo "report_checks -group_path_count 5 -endpoint_path_count 1 -fields {fanout} -format full"
   echo "report_worst_slack -max"
   echo "report_tns"
