@@ -23,12 +23,14 @@ export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asa
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 # Map at the slow corner, with LVT first so that flops and clock buffers come
 # out LVT. The stock adder map gives slow ripple adders at this period. ABC's
-# area script maps for delay and left the most slack before placement.
+# speed script gives about 4% fewer cells than its area script (159,270
+# against 166,460), which keeps the netlist under the planned size's bound,
+# for about 55 ps less slack before placement.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The twiddle tables are two 512 x 15 ROMs, which map to logic.
 export SYNTH_MEMORY_MAX_BITS = 8192

@@ -25,7 +25,8 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.odb
 
-$(FLOW_BUILD)/1_synth.odb: $(FLOW_RTL) design.json flow/config.mk constraints/pucch_decoder.sdc
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_RTL) design.json flow/config.mk flow/synth.tcl constraints/pucch_decoder.sdc
+	rm -f $(FLOW_BUILD)/1_*
 	$(ORFS) synth
 
 # FLOORPLAN
