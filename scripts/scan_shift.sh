@@ -50,10 +50,13 @@ yosys -q -l "$work/yosys.log" -p "$models write_verilog -noattr $work/cells.v" \
 
 # BUILD
 # X is 0 or 1 in Verilator. Each flop starts at a random value, so a stage
-# that never loads shows as a pattern miss rather than as a lucky zero.
+# that never loads shows as a pattern miss rather than as a lucky zero. The
+# model is compiled without optimization, because a compiler pass over the
+# whole netlist costs minutes and the shift runs for well under a second.
 rm -rf "$work/obj"
 verilator --binary --timing --top-module scan_shift_tb -Mdir "$work/obj" -j "$threads" \
-  --x-assign unique --x-initial unique --timescale 1ns/1ps -O1 \
+  --x-assign unique --x-initial unique --timescale 1ns/1ps \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   tests/scan/scan_shift_tb.sv "$netlist" "$work/cells.v" "$work/physical_cells.v" \
   rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv \

@@ -5,14 +5,13 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int LONGEST = 4000;           // cycles of scan_out kept per chain
   localparam int HEADER = 32;
-  localparam logic [HEADER-1:0] HEADER_WORD = 32'hE2D4_1B97;
+  localparam logic [23:0] HEADER_WORD = 24'hE2D41B;  // chain number in the low byte
   localparam int RUNS = 8;                 // runs of 1 to 8 zeros and ones
   localparam int PATTERN = HEADER + RUNS * (RUNS + 1);
   localparam real PERIOD = 10.0;
 
   // CLOCKS
-  // Both clocks shift at 100 MHz. apb_pclk runs a quarter period behind clk,
-  // so a chain that picked up the wrong clock loses its timing here.
+  // Both clocks shift at 100 MHz, apb_pclk a quarter period behind clk.
   logic clk = 1'b0;
   logic apb_pclk = 1'b0;
 
@@ -64,26 +63,35 @@ module scan_shift_tb;
   );
 
   // PATTERN
-  // A header that appears nowhere else in the stream, then alternating runs
-  // of zeros and ones of growing length, then zeros.
-  logic pattern [PATTERN];
+  // A header that carries the chain number and appears nowhere else in the
+  // stream, then alternating runs of zeros and ones of growing length, then
+  // zeros. Chains that swapped their tails show each other's headers.
+  logic pattern [CHAINS][PATTERN];
+
+  function automatic logic [HEADER-1:0] header_word(int chain);
+    return {HEADER_WORD, chain[7:0]};
+  endfunction
 
   initial begin
     int position;
-    for (int i = 0; i < HEADER; i++) begin
-      pattern[i] = HEADER_WORD[HEADER - 1 - i];
-    end
-    position = HEADER;
-    for (int run = 1; run <= RUNS; run++) begin
-      for (int i = 0; i < 2 * run; i++) begin
-        pattern[position] = (i >= run);
-        position++;
+    logic [HEADER-1:0] word;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      word = header_word(chain);
+      for (int i = 0; i < HEADER; i++) begin
+        pattern[chain][i] = word[HEADER - 1 - i];
+      end
+      position = HEADER;
+      for (int run = 1; run <= RUNS; run++) begin
+        for (int i = 0; i < 2 * run; i++) begin
+          pattern[chain][position] = (i >= run);
+          position++;
+        end
       end
     end
   end
 
-  function automatic logic stream(int cycle);
-    return (cycle >= 0 && cycle < PATTERN) ? pattern[cycle] : 1'b0;
+  function automatic logic stream(int chain, int cycle);
+    return (cycle >= 0 && cycle < PATTERN) ? pattern[chain][cycle] : 1'b0;
   endfunction
 
   // CHAIN TABLE
@@ -149,7 +157,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (chain_clock[chain] != "apb_pclk") begin
           observed[chain][core_cycle] = scan_out[chain];
-          scan_in[chain] <= stream(core_cycle);
+          scan_in[chain] <= stream(chain, core_cycle);
         end
       end
       core_cycle++;
@@ -161,7 +169,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (chain_clock[chain] == "apb_pclk") begin
           observed[chain][apb_cycle] = scan_out[chain];
-          scan_in[chain] <= stream(apb_cycle);
+          scan_in[chain] <= stream(chain, apb_cycle);
         end
       end
       apb_cycle++;
@@ -178,8 +186,8 @@ module scan_shift_tb;
       for (int i = 0; i < HEADER; i++) begin
         word[HEADER - 1 - i] = observed[chain][lag + i];
       end
-      if (word == HEADER_WORD || word == ~HEADER_WORD) begin
-        inverted = (word != HEADER_WORD);
+      if (word == header_word(chain) || word == ~header_word(chain)) begin
+        inverted = (word != header_word(chain));
         return lag;
       end
     end
@@ -203,7 +211,7 @@ module scan_shift_tb;
       logic  expected_inverted;
       string verdict;
       string traced_polarity;
-      string header_polarity;
+      string header_found;
 
       length = traced_length[chain];
       expected_inverted = traced_inversions[chain][0];
@@ -214,16 +222,19 @@ module scan_shift_tb;
       end else begin
         flops += length;
         for (int i = 0; i < PATTERN; i++) begin
-          if (observed[chain][length + i] != (pattern[i] ^ expected_inverted)) misses++;
+          if (observed[chain][length + i] != (pattern[chain][i] ^ expected_inverted)) misses++;
         end
       end
-      traced_polarity = expected_inverted ? "inverting" : "upright";
-      header_polarity = lag < 0 ? "(none)" : inverted ? "inverted" : "upright";
+      traced_polarity = "upright";
+      if (expected_inverted) traced_polarity = "inverting";
+      header_found = "no header";
+      if (lag >= 0 && inverted) header_found = $sformatf("header after %0d cycles inverted", lag);
+      if (lag >= 0 && !inverted) header_found = $sformatf("header after %0d cycles upright", lag);
       verdict = (misses == 0 && lag == length && inverted == expected_inverted) ? "PASS" : "FAIL";
       if (verdict == "FAIL") failed++;
-      $display("chain %0d on %s: %0d flops, %0d inversions (%s), header after %0d cycles %s, %0d of %0d bits wrong: %s",
+      $display("chain %0d on %s: %0d flops, %0d inversions (%s), %s, %0d of %0d bits wrong: %s",
                chain, chain_clock[chain], length, traced_inversions[chain],
-               traced_polarity, lag, header_polarity, misses, PATTERN, verdict);
+               traced_polarity, header_found, misses, PATTERN, verdict);
     end
     if (failed == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d cycles at %0.1f ns", CHAINS, flops, cycles, PERIOD);
