@@ -14,3 +14,5 @@ flow-place-first,2026-12-23,repair,-0.280,-645.658,,,,38038,"repair_design and 2
 flow-place-first,2026-12-23,detail_place,-0.277,-624.972,-0.005,,,38038,"slow corner, placement parasitics, ideal clocks; 6,431 failing endpoints, 4,293 in the polar lanes"
 signoff-bench9,2026-12-23,bench,,,,,,,"ten bench runs pass; polar1024_cycles 4,052, rm_cycles 44 from DECODE_CYCLES; 5,996 and 54 at the ports"
 signoff-function,2026-12-23,function,,,,,,,"make ci on a clean clone of df5d780: lock, design, bench, coverage (99.8% lines, 99.1% branches) pass; mutants 25 of 30 and 18 of 20, open"
+scan-shift-swap,2026-12-24,scan_stitch,,,,,,,"scripts/scan_shift.sh on 3_2_scan_stitch.odb of 70eb52f: 16 chains, 18,287 flops, PASS; built in 245 s on 4 threads"
+scan-shift-swap,2026-12-24,scan_stitch,,,,,,,"same netlist with the SI pins of flop 600 of chains 3 and 4 swapped: FAIL on chains 3 and 4, no header found"

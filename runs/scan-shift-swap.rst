@@ -1,0 +1,51 @@
+Scan shift on swapped chain tails
+=================================
+
+``scripts/scan_shift.sh`` writes the netlist of a database, traces each chain from ``scan_in`` to
+``scan_out`` and shifts a pattern through all sixteen chains in Verilator, with ``scan_en`` and
+``test_mode`` high and both clocks at 10 ns. Each chain gets a 32-bit header that carries its number,
+then runs of one to eight zeros and ones. A chain passes when its header comes out after exactly the
+traced number of cycles, with the polarity of its traced inversions, and the rest of the pattern
+follows without a wrong bit.
+
+We ran it on a copy of ``3_2_scan_stitch.odb`` from the flow on commit 70eb52f (216,660 instances,
+18,287 scan flops), and then on a copy of its netlist in which two SI connections were exchanged.
+
+Fault
+-----
+
+The SI pins of the 600th flop of chain 3 and of the 600th flop of chain 4 were swapped in the written
+netlist, so each chain runs into the other's tail. The chain table still came from the database::
+
+  u_polar_decoder.g_lane\[4\].u_lane.operand_b\[14\]\[1\]$_DFFE_PP_: SI _007300_ -> _013776_
+  u_rate_recovery.lane_a\[86\]$_DFFE_PP_: SI _013776_ -> _007300_
+
+Both chains keep 1,206 flops and an even number of inversions, so the length and polarity alone
+cannot show the swap. The header's chain number does::
+
+  chain 3 on clk: 1206 flops, 1206 inversions (upright), no header, 3 of 104 bits wrong: FAIL
+  chain 4 on clk: 1206 flops, 1206 inversions (upright), no header, 3 of 104 bits wrong: FAIL
+  SCAN SHIFT FAIL: 2 of 16 chains
+
+The three wrong bits are the header bits in which 3 and 4 differ. With one header for every chain
+this netlist would pass, because each output still shows a whole pattern at its traced length, so the
+header carries the chain number.
+
+Results
+-------
+
+=================== ============ ============ ================= ============ ==========
+Netlist             Chains       Flops        Verdict           Build (s)    Shift (s)
+=================== ============ ============ ================= ============ ==========
+as written          16 of 16     18,287       PASS              245          1
+tails swapped       14 of 16     18,287       FAIL, chains 3, 4 329          1
+=================== ============ ============ ================= ============ ==========
+
+Chains 0 to 13 hold 1,206 flops, chain 14 holds 1,204 and chain 15 (``apb_pclk``) 199, which is the
+only chain with an odd number of inversions. This database is from before repair, so no buffer or
+inverter sits in a chain yet. The build time is that of Verilator on four threads with the rest of
+the machine busy with the flow. The model is compiled at ``-O0``; at the default optimization one
+build took 738 s on one thread.
+
+Not checked here: the final database, whose repair and clock tree may add buffers and inverters to
+the chains, and capture. The script reads ``6_final.odb`` by default once the flow writes it.
