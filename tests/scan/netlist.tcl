@@ -64,6 +64,7 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
 set table [open $work/chains.txt w]
+set order [open $work/chain_order.txt w]
 for {set number 0} {$number < $chain_count} {incr number} {
   set net [[$block findBTerm "scan_in\[$number\]"] getNet]
   set length 0
@@ -87,6 +88,7 @@ for {set number 0} {$number < $chain_count} {incr number} {
       dict set clocks [clock_root [$flop findITerm CLK]] 1
       incr length
       incr inversions [expr {$stage_inversions + 1}]
+      puts $order "$number $length [$flop getName]"
       set net [[$flop findITerm QN] getNet]
     } elseif {[set end [lsearch -exact -index 1 $ports "scan_out\[$number\]"]] >= 0} {
       incr inversions [lindex $ports $end 2]
@@ -107,4 +109,5 @@ for {set number 0} {$number < $chain_count} {incr number} {
   puts $table "$number $clock $length $inversions"
 }
 close $table
+close $order
 puts "traced $chain_count chains"
