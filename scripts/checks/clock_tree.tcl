@@ -18,6 +18,10 @@ foreach {corner code} {slow SS fast FF} {
   }
 }
 read_sdc constraints/pucch_decoder.sdc
+
+# PARASITICS
+# Wires are estimated from placement with the flow's clock layer, on a routed
+# database too, so the figures follow the flow's own timing of the tree.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -88,7 +92,7 @@ set unparsed 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property [$pin instance] ref_name] in $memories} continue
   set value [arrival $pin]
-  if {$value eq "" || [lindex $value 0] ni $clocks} {
+  if {$value eq "" || ![dict exists $clocks [lindex $value 0]]} {
     incr unparsed
     continue
   }
@@ -125,7 +129,7 @@ foreach inst [$block getInsts] {
   dict for {clock_port data} $arcs {
     set pin [dict get $pins_by_port $clock_port]
     set value [arrival $pin]
-    if {$value eq "" || [lindex $value 0] ni $clocks} {
+    if {$value eq "" || ![dict exists $clocks [lindex $value 0]]} {
       lappend misses "[get_full_name $pin] has no propagated arrival of one clock at both corners"
       continue
     }
@@ -167,10 +171,10 @@ proc first_registers {sinks sources} {
 
 set rows {}
 proc row {args} {
-  lappend ::rows [format "%-9s %-44s %-5s %6s %8s %8s %8s %8s %8s" {*}$args]
+  lappend ::rows [string trimright [format "%-9s %-44s %-6s %6s %8s %8s %8s %8s %8s %8s" {*}$args]]
 }
-row clock group corner pins min mean max skew offset
-row ----- ----- ------ ---- --- ---- --- ---- ------
+row clock group corner pins min mean max skew offset macro
+row ----- ----- ------ ---- --- ---- --- ---- ------ -----
 
 # CLOCKS
 # Insertion delay is the late arrival at the slow corner, at every register
@@ -186,8 +190,9 @@ foreach {clock port} $clocks {
   foreach corner $corners {
     lassign [statistics $instances $corner] count low mean high
     dict set means $clock $corner $mean
+    dict set skews $clock $corner [expr {$high - $low}]
     row $clock registers $corner $count [format %.1f $low] [format %.1f $mean] [format %.1f $high] \
-      [format %.1f [expr {$high - $low}]] ""
+      [format %.1f [expr {$high - $low}]] "" ""
   }
   set late {}
   foreach inst $instances {
@@ -202,7 +207,8 @@ foreach {clock port} $clocks {
   if {$insertion > $insertion_limit} {
     lappend misses [format "%s insertion delay %.1f ps at the slow corner, over %.0f" $clock $insertion $insertion_limit]
   }
-  lappend summary [format "%s insertion %.0f ps" $clock $insertion]
+  lappend summary [format "%s insertion %.0f ps, skew %.0f ps" $clock $insertion \
+    [tcl::mathfunc::max {*}[dict values [dict get $skews $clock]]]]
 }
 
 # PORT REGISTERS
@@ -240,14 +246,14 @@ foreach {name patterns} $interfaces {
         $name $corner $spread $mean $port_window]
     }
     row $clock $name $corner $count [format %.1f $low] [format %.1f $mean] [format %.1f $high] \
-      [format %.1f [expr {$high - $low}]] [format %+.1f [expr {$mean - [dict get $means $clock $corner]}]]
+      [format %.1f [expr {$high - $low}]] [format %+.1f [expr {$mean - [dict get $means $clock $corner]}]] ""
   }
 }
 
 # MACROS
 # Each macro clock pin against the registers that its own data pins meet.
-# The row gives those registers' arrivals, and the offset column the macro's
-# arrival less their mean.
+# The row gives those registers' arrivals, the macro pin's own, and the
+# offset of the macro from their mean.
 set macro_window 50.0
 set worst_macro 0.0
 dict for {label value} $macro_pins {
@@ -266,7 +272,7 @@ dict for {label value} $macro_pins {
         $label $corner $offset $mean $macro_window]
     }
     row $clock $label $corner $count [format %.1f $low] [format %.1f $mean] [format %.1f $high] \
-      [format %.1f [expr {$high - $low}]] [format %+.1f $offset]
+      [format %.1f [expr {$high - $low}]] [format %+.1f $offset] [format %.1f [dict get $times $corner mid]]
   }
 }
 if {![dict size $macro_pins]} {
