@@ -16,3 +16,8 @@ signoff-bench9,2026-12-23,bench,,,,,,,"ten bench runs pass; polar1024_cycles 4,0
 signoff-function,2026-12-23,function,,,,,,,"make ci on a clean clone of df5d780: lock, design, bench, coverage (99.8% lines, 99.1% branches) pass; mutants 25 of 30 and 18 of 20, open"
 scan-shift-swap,2026-12-24,scan_stitch,,,,,,,"scripts/scan_shift.sh on 3_2_scan_stitch.odb of 70eb52f: 16 chains, 18,287 flops, PASS; built in 245 s on 4 threads"
 scan-shift-swap,2026-12-24,scan_stitch,,,,,,,"same netlist with the SI pins of flop 600 of chains 3 and 4 swapped: FAIL on chains 3 and 4, no header found"
+scan-shift-swap,2026-12-24,place,,,,,,,"scripts/scan_shift.sh on 3_place.odb of 70eb52f: 16 chains, 18,287 flops, PASS; built in 317 s on 2 threads"
+clock-tree-stock,2026-12-24,place,,,,,,,"scripts/checks/clock_tree.tcl on 3_place.odb of 70eb52f: FAIL, clk and apb_pclk drive clock pins themselves"
+clock-tree-stock,2026-12-24,cts,,,,,,,"tool's tree with default balancing on a copy of 3_place.odb: FAIL, insertion 527 ps, three macros off by 55 to 63 ps"
+clock-tree-stock,2026-12-24,cts,,,,,,,"same tree less its 56 delay buffers: FAIL, insertion 344 ps, all 11 macro clock pins 92 to 153 ps early"
+clock-tree-stock,2026-12-24,cts,,,,,,,"then 4 to 7 buffers ahead of each macro clock pin: PASS, insertion 344 ps, skew 184 ps, macros within 24 ps"

@@ -8,8 +8,9 @@ then runs of one to eight zeros and ones. A chain passes when its header comes o
 traced number of cycles, with the polarity of its traced inversions, and the rest of the pattern
 follows without a wrong bit.
 
-We ran it on a copy of ``3_2_scan_stitch.odb`` from the flow on commit 70eb52f (216,660 instances,
-18,287 scan flops), and then on a copy of its netlist in which two SI connections were exchanged.
+We ran it on copies of ``3_2_scan_stitch.odb`` and ``3_place.odb`` from the flow on commit 70eb52f
+(216,660 instances and 18,287 scan flops after stitching), and on a copy of the stitched netlist in
+which two SI connections were exchanged.
 
 Fault
 -----
@@ -34,18 +35,20 @@ header carries the chain number.
 Results
 -------
 
-=================== ============ ============ ================= ============ ==========
-Netlist             Chains       Flops        Verdict           Build (s)    Shift (s)
-=================== ============ ============ ================= ============ ==========
-as written          16 of 16     18,287       PASS              245          1
-tails swapped       14 of 16     18,287       FAIL, chains 3, 4 329          1
-=================== ============ ============ ================= ============ ==========
+======================== ============ ============ ================= ============ ==========
+Netlist                  Chains       Flops        Verdict           Build (s)    Shift (s)
+======================== ============ ============ ================= ============ ==========
+``3_2_scan_stitch.odb``  16 of 16     18,287       PASS              245          1
+same, tails swapped      14 of 16     18,287       FAIL, chains 3, 4 329          1
+``3_place.odb``          16 of 16     18,287       PASS              317          0
+======================== ============ ============ ================= ============ ==========
 
 Chains 0 to 13 hold 1,206 flops, chain 14 holds 1,204 and chain 15 (``apb_pclk``) 199, which is the
-only chain with an odd number of inversions. This database is from before repair, so no buffer or
-inverter sits in a chain yet. The build time is that of Verilator on four threads with the rest of
-the machine busy with the flow. The model is compiled at ``-O0``; at the default optimization one
-build took 738 s on one thread.
+only chain with an odd number of inversions. Repair put no buffer or inverter into a chain, so the
+placed database gives the same table. Build times are those of Verilator on four threads (two for
+``3_place.odb``) with the rest of the machine busy with the flow, and most of each is Verilator's own
+conversion of the netlist (about 190 s). The model is compiled at ``-O0``; at the default
+optimization one build took 738 s on one thread.
 
-Not checked here: the final database, whose repair and clock tree may add buffers and inverters to
-the chains, and capture. The script reads ``6_final.odb`` by default once the flow writes it.
+Not checked here: a database with a clock tree or routing, whose repair may add buffers and inverters
+to the chains, and capture. The script reads ``6_final.odb`` by default once the flow writes it.
