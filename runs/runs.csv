@@ -21,3 +21,4 @@ clock-tree-stock,2026-12-24,place,,,,,,,"scripts/checks/clock_tree.tcl on 3_plac
 clock-tree-stock,2026-12-24,cts,,,,,,,"tool's tree with default balancing on a copy of 3_place.odb: FAIL, insertion 527 ps, three macros off by 55 to 63 ps"
 clock-tree-stock,2026-12-24,cts,,,,,,,"same tree less its 56 delay buffers: FAIL, insertion 344 ps, all 11 macro clock pins 92 to 153 ps early"
 clock-tree-stock,2026-12-24,cts,,,,,,,"then 4 to 7 buffers ahead of each macro clock pin: PASS, insertion 344 ps, skew 184 ps, macros within 24 ps"
+scan-shift-swap,2026-12-24,cts,,,,,,,"scripts/scan_shift.sh on the scratch tree 3 of clock-tree-stock: 16 chains, PASS; built in 296 s on 4 threads"
