@@ -36,7 +36,7 @@ Results
 -------
 
 ======================== ============ ============ ================= ============ ==========
-Netlist                  Chains       Flops        Verdict           Build (s)    Shift (s)
+Netlist                  Passing      Flops        Verdict           Build (s)    Shift (s)
 ======================== ============ ============ ================= ============ ==========
 ``3_2_scan_stitch.odb``  16 of 16     18,287       PASS              245          1
 same, tails swapped      14 of 16     18,287       FAIL, chains 3, 4 329          1
@@ -47,11 +47,13 @@ tree 3, placed copy      16 of 16     18,287       PASS              296        
 Chains 0 to 13 hold 1,206 flops, chain 14 holds 1,204 and chain 15 (``apb_pclk``) 199, which is the
 only chain with an odd number of inversions. Repair put no buffer or inverter into a chain, so the
 placed database gives the same table. Tree 3 is the scratch clock tree that passes the clock tree
-check (``runs/clock-tree-stock.rst``); the shift passes through its buffers and clock gates in the
-same way. Build times are those of Verilator on four threads (two for
-``3_place.odb``) with the rest of the machine busy with the flow, and most of each is Verilator's own
-conversion of the netlist (about 190 s). The model is compiled at ``-O0``; at the default
-optimization one build took 738 s on one thread.
+check (``runs/clock-tree-stock.rst``), and the shift runs through its buffers and clock gates as well.
+
+Build times are those of Verilator on four threads (two for ``3_place.odb``) with the rest of the
+machine busy with the flow. Most of each is Verilator's own conversion of the netlist (190 to 225 s).
+The C++ model is compiled at ``-O0``; with the compiler's default optimization one build took 738 s on
+one thread.
 
 Not checked here: a routed database, whose repair may add buffers and inverters to the chains, hold
-timing of the shift (the simulation has no delays), and capture. The script reads ``6_final.odb`` by default once the flow writes it.
+timing of the shift (the simulation has no delays), and capture. The script reads ``6_final.odb`` by
+default once the flow writes it.

@@ -146,8 +146,8 @@ module scan_shift_tb;
 
   // SHIFT
   // Each chain's scan_out is sampled on the falling edge of its clock, before
-  // the next bit goes onto scan_in. The sample before rising edge n therefore
-  // holds the bit that entered n - length edges earlier.
+  // the next bit goes onto scan_in, so the sample of cycle n is the bit driven
+  // in cycle n - length.
   logic observed [CHAINS][LONGEST];
   int   core_cycle = 0;
   int   apb_cycle = 0;
