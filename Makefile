@@ -21,6 +21,7 @@ xcheck:
 ci: test ci-flow
 
 include flow/flow.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf build/*

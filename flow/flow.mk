@@ -20,7 +20,7 @@ RUN_STAGE = @mkdir -p $(FLOW_LOGS) && \
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/pucch_decoder.sdc
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place cts route final gds final-checks signoff ci-flow ci-flow-steps early flow-checks ir-estimate bumps floorplan-image FORCE
+.PHONY: synth floorplan place cts route final gds views final-checks signoff ci-flow ci-flow-steps early flow-checks ir-estimate bumps floorplan-image FORCE
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -118,6 +118,16 @@ bumps: ir-estimate
 floorplan-image: $(FLOW_BUILD)/2_floorplan.odb
 	IMAGE_INPUT=2_floorplan QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 
+# HAND-OFF VIEWS
+# Abstract LEF, netlist, pin list, SPEF and a timing model for each corner,
+# with the mode SDCs and the GDS beside them.
+views: $(FLOW_BUILD)/views/pucch_decoder_slow.lib $(FLOW_BUILD)/views/pucch_decoder_fast.lib $(FLOW_BUILD)/6_final.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/pucch_decoder.sdc $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/
+
+$(FLOW_BUILD)/views/pucch_decoder_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_LOGS) && VIEW_CORNER=$* openroad -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl \
+	  > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
 # CHECKS
 # The shift SDC is left to sign-off: OpenSTA passes no edge through a clock
 # gate whose SE is held at 1, so its registers read as unconstrained here.
@@ -165,5 +175,7 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/pucch_decoder.toml -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory clock-tree || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	exit $$status

@@ -14,8 +14,11 @@ set dbu [$block getDbUnitsPerMicron]
 # hold. The memories have a typical view only, which serves both corners.
 if {[info exists timing] && $timing} {
   source $platform_dir/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach {corner code} {slow SS fast FF} {
+  if {![info exists corners]} {
+    set corners {slow SS fast FF}
+  }
+  define_corners {*}[dict keys $corners]
+  foreach {corner code} $corners {
     foreach vt {L R SL} {
       foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}VT_${code}_nldm_*] {
         read_liberty -corner $corner $lib
