@@ -219,15 +219,15 @@ module deprecoder (
   logic [4:0][31:0] fetch_operand;
   logic [4:0][2:0]  fetch_slot;
   logic [4:0][2:0]  fetch_lane;
-  logic [2:0]       fetch_radix;
+  logic [3:0][2:0]  fetch_radix;         // one copy per butterfly hold group
   logic [7:0]       fetch_step;
-  logic             fetch_full;
+  logic [3:0]       fetch_full;
   logic             butterfly_ready;
   logic             butterfly_take;
 
-  assign butterfly_take = fetch_full && butterfly_ready;
+  assign butterfly_take = fetch_full[0] && butterfly_ready;
   assign fetch          = (state == COMPUTE) && !compute_done && !barrier && all_hit
-                          && (!fetch_full || butterfly_take);
+                          && (!fetch_full[0] || butterfly_take);
   assign fetch_last     = (fetch_index == stage_radix - 3'd1);
 
   always_ff @(posedge clk) begin
@@ -237,18 +237,29 @@ module deprecoder (
       fetch_lane[fetch_index]    <= 3'(position[fetch_index]);
     end
     if (fetch && fetch_last) begin
-      fetch_radix <= stage_radix;
-      fetch_step  <= twiddle_step;
+      fetch_step <= twiddle_step;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch_full <= 1'b0;
-    end else if (fetch && fetch_last) begin
-      fetch_full <= 1'b1;
-    end else if (butterfly_take) begin
-      fetch_full <= 1'b0;
+  // The butterfly loads its operands in four groups, and each group has its own copy of the radix and the
+  // full flag, kept apart in synthesis.
+  for (genvar g = 0; g < 4; g++) begin : fetch_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (fetch && fetch_last) begin
+        fetch_radix[g] <= stage_radix;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fetch_full[g] <= 1'b0;
+      end else if (fetch && fetch_last) begin
+        fetch_full[g] <= 1'b1;
+      end else if (butterfly_take) begin
+        fetch_full[g] <= 1'b0;
+      end
     end
   end
 

@@ -1,19 +1,16 @@
 // Twiddle factor T(k) from the eighth-wave table as radix-4 Booth digits, three cycles after k.
 module deprecoder_twiddle (
-  input  logic        clk,
+  input  logic            clk,
 
-  input  logic [7:0]  index,
-  input  logic [5:0]  quarter,
-  input  logic [7:0]  rom_base,
-  input  logic        first,          // the digits go to output 0 of a butterfly, which takes T(0)
+  input  logic [7:0]      index,
+  input  logic [5:0]      quarter,
+  input  logic [7:0]      rom_base,
 
-  // digit k of each part is (one - or two) times 4^k, negated when neg is set
-  output logic [7:0]  re_neg,
-  output logic [7:0]  re_one,
-  output logic [7:0]  re_two,
-  output logic [7:0]  im_neg,
-  output logic [7:0]  im_one,
-  output logic [7:0]  im_two
+  // {neg, one, two}: digit k is (one or two) times 4^k, negated when neg is set
+  output logic [2:0][7:0] digits_re_of_re,    // Re T for the product with Re b
+  output logic [2:0][7:0] digits_re_of_im,    // Re T for the product with Im b
+  output logic [2:0][7:0] digits_im,
+  output logic [2:0][7:0] digits_minus_im
 );
 
   function automatic logic [23:0] booth_digits(input logic [15:0] value, input logic negate);
@@ -106,15 +103,13 @@ module deprecoder_twiddle (
     value_im    = take_sin_re ? {1'b0, cos_value} : {2'b0, sin_value};
   end
 
-  // T(0) = 16384 is the single digit 1 at 4^7.
+  // Each product has its own copy of the digits, about 20 loads a bit, kept apart in synthesis.
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (first) begin
-      {re_neg, re_one, re_two} <= {8'd0, 8'b1000_0000, 8'd0};
-      {im_neg, im_one, im_two} <= 24'd0;
-    end else begin
-      {re_neg, re_one, re_two} <= booth_digits(value_re, negate_re);
-      {im_neg, im_one, im_two} <= booth_digits(value_im, negate_im);
-    end
+    digits_re_of_re <= booth_digits(value_re, negate_re);
+    digits_re_of_im <= booth_digits(value_re, negate_re);
+    digits_im       <= booth_digits(value_im, negate_im);
+    digits_minus_im <= booth_digits(value_im, !negate_im);
   end
 
 endmodule
