@@ -42,6 +42,11 @@ module deprecoder (
   } state_e;
 
   state_e state;
+  state_e state_next;
+  logic       in_idle;          // one-hot copy of state
+  logic       in_fill;
+  logic [2:0] in_compute;       // fetch, sequence, slot access
+  logic [1:0] in_drain;         // drain, slot access
 
   // JOB SETTINGS
   // A job is taken once every symbol of the job ahead has started, so that a symbol still waiting in the
@@ -54,7 +59,7 @@ module deprecoder (
   logic       symbol_start;
 
   assign job_ready    = (symbols_left == 4'd0);
-  assign symbol_start = (state == IDLE) && z_valid && (symbols_left != 4'd0);
+  assign symbol_start = in_idle && z_valid && (symbols_left != 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,7 +79,7 @@ module deprecoder (
     if (rst) begin
       mrb       <= 5'd1;
       pre_shift <= 5'd0;
-    end else if (state == IDLE) begin
+    end else if (in_idle) begin
       mrb       <= next_mrb;
       pre_shift <= next_pre_shift;
     end
@@ -117,7 +122,7 @@ module deprecoder (
   logic [2:0]       write_slot;
   logic [2:0]       write_lane;
   logic [31:0]      write_sample;
-  logic             settled;
+  logic             settling;
   logic             flush;
   logic             plan_enable;
   logic             clean_enable;
@@ -148,7 +153,7 @@ module deprecoder (
     .write_slot   (write_slot),
     .write_lane   (write_lane),
     .write_sample (write_sample),
-    .settled      (settled),
+    .settling     (settling),
     .flush        (flush),
     .direct_req   (direct_req),
     .direct_addr  (drain_position[7:3]),
@@ -175,7 +180,7 @@ module deprecoder (
 
   assign fill_write      = (fill_count < size);
   assign next_word_start = {fill_count[7:3] + 5'd1, 3'd0};
-  assign z_ready         = (state == FILL) && (entry_hit[0] || !fill_write);
+  assign z_ready         = in_fill && (entry_hit[0] || !fill_write);
   assign z_take          = z_valid && z_ready;
 
   deprecoder_scale u_scale (
@@ -194,7 +199,7 @@ module deprecoder (
   );
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (in_idle) begin
       fill_count <= 8'd0;
     end else if (z_take && fill_count != 8'hff) begin
       fill_count <= fill_count + 8'd1;
@@ -224,29 +229,31 @@ module deprecoder (
   logic [3:0]       fetch_full;
   logic             butterfly_ready;
   logic             butterfly_take;
+  logic             fetch_open;
 
   assign butterfly_take = fetch_full[0] && butterfly_ready;
-  assign fetch          = (state == COMPUTE) && !compute_done && !barrier && all_hit
-                          && (!fetch_full[0] || butterfly_take);
+  assign fetch_open     = !fetch_full[0] || butterfly_ready;
+  assign fetch          = in_compute[0] && !compute_done && !barrier && all_hit && fetch_open;
   assign fetch_last     = (fetch_index == stage_radix - 3'd1);
 
+  // The entry at fetch_index is written whenever the buffer is open, not only on a fetch, so the slot
+  // lookup does not reach the enables. An entry written without a fetch is written again by the fetch
+  // that counts it, and the buffer is read only once it is full.
   always_ff @(posedge clk) begin
-    if (fetch) begin
+    if (fetch_open) begin
       fetch_operand[fetch_index] <= read_sample;
       fetch_slot[fetch_index]    <= hit_slot[fetch_index];
       fetch_lane[fetch_index]    <= 3'(position[fetch_index]);
-    end
-    if (fetch && fetch_last) begin
-      fetch_step <= twiddle_step;
+      fetch_step                 <= twiddle_step;
     end
   end
 
   // The butterfly loads its operands in four groups, and each group has its own copy of the radix and the
-  // full flag, kept apart in synthesis.
+  // full flag, kept apart in synthesis. The radix is written like the entries.
   for (genvar g = 0; g < 4; g++) begin : fetch_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      if (fetch && fetch_last) begin
+      if (fetch_open) begin
         fetch_radix[g] <= stage_radix;
       end
     end
@@ -341,7 +348,7 @@ module deprecoder (
   assign advance = fetch && fetch_last;
 
   always_ff @(posedge clk) begin
-    if (state != COMPUTE) begin
+    if (!in_compute[1]) begin
       stage        <= 2'd0;
       block_end    <= size;
       index        <= 8'd0;
@@ -360,14 +367,15 @@ module deprecoder (
     end
   end
 
-  // Every stage waits for the writes of the stage before it to land.
+  // Every stage waits for the writes of the stage before it to land. The barrier falls at the edge that
+  // lands the last of them, so the first fetch of the stage reads it in the next cycle.
   always_ff @(posedge clk) begin
-    if (state != COMPUTE) begin
+    if (!in_compute[1]) begin
       fetch_index  <= 3'd0;
       barrier      <= 1'b1;
       compute_done <= 1'b0;
     end else begin
-      if (barrier && settled) begin
+      if (barrier && settling) begin
         barrier <= 1'b0;
       end
       if (fetch && !fetch_last) begin
@@ -432,12 +440,12 @@ module deprecoder (
   // Words still in the slots are read from there. Every other word is read straight from the buffer,
   // so the drain evicts nothing.
   assign drain_position = digit_offset[0] + digit_offset[1] + digit_offset[2] + digit_offset[3];
-  assign drain_try      = (state == DRAIN) && !drain_done && drain_room;
+  assign drain_try      = in_drain[0] && !drain_done && drain_room;
   assign direct_req     = drain_try && !entry_hit[0];
   assign drain          = drain_try && (entry_hit[0] || direct_gnt);
 
   always_ff @(posedge clk) begin
-    if (state != DRAIN) begin
+    if (!in_drain[0]) begin
       drain_count  <= 8'd0;
       drain_done   <= 1'b0;
       digit        <= '0;
@@ -548,8 +556,8 @@ module deprecoder (
     need_claim = 1'b0;
     read_slot  = hit_slot[0];
     read_lane  = drain_position[2:0];
-    case (state)
-      FILL: begin
+    case (1'b1)
+      in_fill: begin
         // The next word is claimed ahead, so a word change does not stall the input.
         need_valid[0] = fill_write;
         need_word[0]  = fill_count[7:3];
@@ -557,7 +565,7 @@ module deprecoder (
         need_word[1]  = fill_count[7:3] + 5'd1;
         need_claim    = 1'b1;
       end
-      COMPUTE: begin
+      in_compute[2]: begin
         for (int n = 0; n < 5; n++) begin
           need_valid[n] = !compute_done && (3'(n) < stage_radix);
           need_word[n]  = 5'(position[n] >> 3);
@@ -567,7 +575,7 @@ module deprecoder (
         read_slot = hit_slot[fetch_index];
         read_lane = 3'(position[fetch_index]);
       end
-      DRAIN: begin
+      in_drain[1]: begin
         need_valid[0] = !drain_done;
         need_word[0]  = drain_position[7:3];
       end
@@ -584,39 +592,77 @@ module deprecoder (
   assign write_sample = scale_valid ? scale_sample : butterfly_sample;
 
   // PHASES
-  assign plan_enable  = (state == FILL) || (state == COMPUTE);
+  assign plan_enable  = in_fill || in_compute[0];
   assign clean_enable = plan_enable;
-  assign flush        = (state == DRAIN) && drain_done && !read_valid && (queue_count == 2'd0);
-  assign sym_busy = (state != IDLE);
+  assign flush        = in_drain[0] && drain_done && !read_valid && (queue_count == 2'd0);
+  assign sym_busy     = !in_idle;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (symbol_start) begin
+          state_next = FILL;
+        end
+      end
+      FILL: begin
+        if (z_take && z_last) begin
+          state_next = COMPUTE;
+        end
+      end
+      COMPUTE: begin
+        if (compute_done && settling && planner_idle) begin
+          state_next = DRAIN;
+        end
+      end
+      default: begin
+        if (flush) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state   <= IDLE;
-      sto_buf <= 1'b0;
+      in_idle <= 1'b1;
+      in_fill <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (symbol_start) begin
-            state   <= FILL;
-            sto_buf <= fill_buf;
-          end
-        end
-        FILL: begin
-          if (z_take && z_last) begin
-            state <= COMPUTE;
-          end
-        end
-        COMPUTE: begin
-          if (compute_done && settled && planner_idle) begin
-            state <= DRAIN;
-          end
-        end
-        default: begin
-          if (flush) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state   <= state_next;
+      in_idle <= (state_next == IDLE);
+      in_fill <= (state_next == FILL);
+    end
+  end
+
+  // The compute and drain flags each have a copy per group of loads, kept apart in synthesis.
+  for (genvar copy = 0; copy < 3; copy++) begin : compute_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_compute[copy] <= 1'b0;
+      end else begin
+        in_compute[copy] <= (state_next == COMPUTE);
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : drain_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_drain[copy] <= 1'b0;
+      end else begin
+        in_drain[copy] <= (state_next == DRAIN);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sto_buf <= 1'b0;
+    end else if (symbol_start) begin
+      sto_buf <= fill_buf;
     end
   end
 

@@ -31,7 +31,7 @@ module deprecoder_cache #(
   input  logic [2:0]        write_slot,
   input  logic [2:0]        write_lane,
   input  logic [31:0]       write_sample,
-  output logic              settled,       // every issued write has landed
+  output logic              settling,      // every issued write has landed by the next edge, if none is issued now
 
   input  logic              flush,
 
@@ -405,10 +405,10 @@ module deprecoder_cache #(
   end
 
   always_comb begin
-    settled = 1'b1;
+    settling = 1'b1;
     for (int s = 0; s < SLOTS; s++) begin
-      if (pending[s] != 5'd0) begin
-        settled = 1'b0;
+      if (pending[s] != 5'd0 && !(pending[s] == 5'd1 && write_en && write_slot == 3'(s))) begin
+        settling = 1'b0;
       end
     end
   end
