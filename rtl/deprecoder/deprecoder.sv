@@ -113,8 +113,8 @@ module deprecoder (
   logic [4:0][2:0]  hit_slot;
   logic [4:0]       want_valid;
   logic [4:0][4:0]  want_word;
-  logic [2:0]       read_slot;
-  logic [2:0]       read_lane;
+  logic [2:0]       read_entry;
+  logic [2:0]       read_lane_next;
   logic [31:0]      read_sample;
   logic             issue;
   logic [2:0]       issue_slot;
@@ -144,8 +144,8 @@ module deprecoder (
     .hit_slot     (hit_slot),
     .want_valid   (want_valid),
     .want_word    (want_word),
-    .read_slot    (read_slot),
-    .read_lane    (read_lane),
+    .read_entry   (read_entry),
+    .read_lane_next (read_lane_next),
     .read_sample  (read_sample),
     .issue        (issue),
     .issue_slot   (issue_slot),
@@ -469,6 +469,39 @@ module deprecoder (
     end
   end
 
+  // LANE OF THE NEXT READ
+  // The cache registers the lane one-hot, a copy per slot, so the lane select of the sample read starts
+  // from flops. Only the low three bits of the positions are summed here.
+  logic [2:0] drain_lane;
+  logic [2:0] drain_lane_after;
+  logic [2:0] fetch_lane_after;
+
+  always_comb begin
+    drain_lane       = 3'd0;
+    drain_lane_after = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      drain_lane = drain_lane + digit_offset[k][2:0];
+      if (!carry_in[k]) begin
+        drain_lane_after = drain_lane_after + digit_offset[k][2:0];
+      end else if (!digit_wrap[k]) begin
+        drain_lane_after = drain_lane_after + digit_offset[k][2:0] + sub[k][2:0];
+      end
+    end
+    fetch_lane_after = 3'(position[fetch_index]);
+    for (int n = 0; n < 4; n++) begin
+      if (fetch && fetch_index == 3'(n)) begin
+        fetch_lane_after = 3'(position[n + 1]);
+      end
+    end
+    if (state_next == DRAIN) begin
+      read_lane_next = drain ? drain_lane_after : drain_lane;
+    end else if (advance) begin
+      read_lane_next = 3'(next_position[0]);
+    end else begin
+      read_lane_next = fetch_lane_after;
+    end
+  end
+
   // READ DATA STAGE
   logic        read_valid;
   logic        read_direct;
@@ -550,12 +583,13 @@ module deprecoder (
   // SLOT ACCESS BY PHASE
   always_comb begin
     need_valid = 5'd0;
-    need_word  = '0;
     want_valid = 5'd0;
-    want_word  = '0;
     need_claim = 1'b0;
-    read_slot  = hit_slot[0];
-    read_lane  = drain_position[2:0];
+    read_entry = 3'd0;
+    for (int n = 0; n < 5; n++) begin
+      need_word[n] = 5'(position[n] >> 3);
+      want_word[n] = 5'(next_position[n] >> 3);
+    end
     case (1'b1)
       in_fill: begin
         // The next word is claimed ahead, so a word change does not stall the input.
@@ -568,12 +602,9 @@ module deprecoder (
       in_compute[2]: begin
         for (int n = 0; n < 5; n++) begin
           need_valid[n] = !compute_done && (3'(n) < stage_radix);
-          need_word[n]  = 5'(position[n] >> 3);
           want_valid[n] = !compute_done && !next_final && (3'(n) < next_radix);
-          want_word[n]  = 5'(next_position[n] >> 3);
         end
-        read_slot = hit_slot[fetch_index];
-        read_lane = 3'(position[fetch_index]);
+        read_entry = fetch_index;
       end
       in_drain[1]: begin
         need_valid[0] = !drain_done;

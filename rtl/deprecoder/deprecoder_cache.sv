@@ -20,8 +20,8 @@ module deprecoder_cache #(
   input  logic [4:0][4:0]   want_word,
 
   // SAMPLE READ
-  input  logic [2:0]        read_slot,
-  input  logic [2:0]        read_lane,
+  input  logic [2:0]        read_entry,    // the slot that holds this word
+  input  logic [2:0]        read_lane_next, // lane of the read in the next cycle
   output logic [31:0]       read_sample,
 
   // SAMPLE WRITE
@@ -74,13 +74,16 @@ module deprecoder_cache #(
   logic             any_miss;
   logic [4:0]       first_miss_word;
 
+  logic [4:0][SLOTS-1:0] match;
+
   always_comb begin
     entry_hit = 5'd0;
     hit_slot  = '0;
     needed    = '0;
     for (int n = 0; n < 5; n++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (valid[s] && tag[s] == need_word[n]) begin
+        match[n][s] = valid[s] && tag[s] == need_word[n];
+        if (match[n][s]) begin
           entry_hit[n] = 1'b1;
           hit_slot[n]  = 3'(s);
           if (need_valid[n]) begin
@@ -227,14 +230,12 @@ module deprecoder_cache #(
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_state      <= MISS_IDLE;
-      victim          <= 3'd0;
       miss_word       <= 5'd0;
       replace_pointer <= 3'd0;
     end else begin
       case (miss_state)
         MISS_IDLE: begin
           if (start_miss || start_prefetch) begin
-            victim    <= chosen;
             miss_word <= start_miss ? first_miss_word : first_want_word;
             if (chosen == 3'(SLOTS - 1)) begin
               replace_pointer <= 3'd0;
@@ -247,7 +248,6 @@ module deprecoder_cache #(
               miss_state <= MISS_READ;
             end
           end else if (clean_enable && clean_found && !flush) begin
-            victim     <= clean_next;
             miss_state <= MISS_CLEAN;
           end
         end
@@ -278,12 +278,48 @@ module deprecoder_cache #(
   assign planner_idle = (miss_state == MISS_IDLE);
   assign direct_gnt   = planner_idle && direct_req && sto_gnt;
 
-  logic [255:0] victim_word;
+  // The victim is also kept one-hot, a copy for each quarter of the write-back word, so that no select of
+  // the word has more than 64 loads.
+  logic [2:0]                  victim_update;
+  logic [SLOTS-1:0][3:0]       victim_select;
+  logic [255:0]                victim_word;
+
+  always_comb begin
+    victim_update = victim;
+    if (miss_state == MISS_IDLE) begin
+      if (start_miss || start_prefetch) begin
+        victim_update = chosen;
+      end else if (clean_enable && clean_found && !flush) begin
+        victim_update = clean_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim <= 3'd0;
+    end else begin
+      victim <= victim_update;
+    end
+  end
+
+  for (genvar copy = 0; copy < SLOTS * 4; copy++) begin : victim_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        victim_select[copy / 4][copy % 4] <= (copy / 4 == 0);
+      end else begin
+        victim_select[copy / 4][copy % 4] <= (victim_update == 3'(copy / 4));
+      end
+    end
+  end
 
   always_comb begin
     victim_word = 256'd0;
     for (int s = 0; s < SLOTS; s++) begin
-      victim_word = victim_word | (data[256*s +: 256] & {256{victim == 3'(s)}});
+      for (int q = 0; q < 4; q++) begin
+        victim_word[64*q +: 64] = victim_word[64*q +: 64] | (data[256*s + 64*q +: 64] & {64{victim_select[s][q]}});
+      end
     end
   end
 
@@ -414,14 +450,32 @@ module deprecoder_cache #(
   end
 
   // SAMPLE READ
-  // Slot and lane are decoded one-hot and the samples combined by AND and OR, which maps to far fewer
-  // cells than a multiplexer tree.
+  // The lane is chosen in every slot first, from a register, and the slot last by the tag match of the
+  // entry, which is already one-hot and arrives late. Both are AND and OR selections, which map to far fewer cells than a
+  // multiplexer tree.
+  logic [SLOTS-1:0][7:0]  lane_select;
+  logic [SLOTS-1:0][31:0] lane_sample;
+  logic [SLOTS-1:0]       read_match;
+
+  for (genvar copy = 0; copy < SLOTS * 8; copy++) begin : lane_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_select[copy / 8][copy % 8] <= (read_lane_next == 3'(copy % 8));
+    end
+  end
+
   always_comb begin
     read_sample = 32'd0;
     for (int s = 0; s < SLOTS; s++) begin
+      lane_sample[s] = 32'd0;
       for (int l = 0; l < 8; l++) begin
-        read_sample = read_sample | (data[256*s + 32*l +: 32] & {32{read_slot == 3'(s) && read_lane == 3'(l)}});
+        lane_sample[s] = lane_sample[s] | (data[256*s + 32*l +: 32] & {32{lane_select[s][l]}});
       end
+      read_match[s] = 1'b0;
+      for (int n = 0; n < 5; n++) begin
+        read_match[s] = read_match[s] | (match[n][s] && read_entry == 3'(n));
+      end
+      read_sample = read_sample | (lane_sample[s] & {32{read_match[s]}});
     end
   end
 
