@@ -54,7 +54,6 @@ module deprecoder (
   logic [4:0] next_mrb;
   logic [4:0] next_pre_shift;
   logic [3:0] symbols_left;
-  logic [4:0] mrb;
   logic [4:0] pre_shift;
   logic       symbol_start;
 
@@ -77,14 +76,23 @@ module deprecoder (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mrb       <= 5'd1;
       pre_shift <= 5'd0;
     end else if (in_idle) begin
-      mrb       <= next_mrb;
       pre_shift <= next_pre_shift;
     end
   end
 
+  // SIZE PARAMETERS
+  // The table is looked up from the next job's settings and registered, so no sequencing path starts at
+  // the table.
+  logic [4:0]      table_mrb;
+  logic [7:0]      table_size;
+  logic [5:0]      table_quarter;
+  logic [7:0]      table_rom_base;
+  logic [1:0]      table_last_stage;
+  logic [3:0][2:0] table_radix;
+  logic [3:0][7:0] table_sub;
+  logic [3:0][7:0] table_stride;
   logic [7:0]      size;
   logic [5:0]      quarter;
   logic [7:0]      rom_base;
@@ -93,16 +101,30 @@ module deprecoder (
   logic [3:0][7:0] sub;
   logic [3:0][7:0] stride;
 
+  assign table_mrb = rst ? 5'd1 : next_mrb;
+
   deprecoder_params u_params (
-    .mrb        (mrb),
-    .size       (size),
-    .quarter    (quarter),
-    .rom_base   (rom_base),
-    .last_stage (last_stage),
-    .radix      (radix),
-    .sub        (sub),
-    .stride     (stride)
+    .mrb        (table_mrb),
+    .size       (table_size),
+    .quarter    (table_quarter),
+    .rom_base   (table_rom_base),
+    .last_stage (table_last_stage),
+    .radix      (table_radix),
+    .sub        (table_sub),
+    .stride     (table_stride)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst || in_idle) begin
+      size       <= table_size;
+      quarter    <= table_quarter;
+      rom_base   <= table_rom_base;
+      last_stage <= table_last_stage;
+      radix      <= table_radix;
+      sub        <= table_sub;
+      stride     <= table_stride;
+    end
+  end
 
   // WORD SLOTS
   logic [4:0]       need_valid;
@@ -421,6 +443,8 @@ module deprecoder (
   logic            drain_done;
   logic [3:0][2:0] digit;
   logic [3:0][7:0] digit_offset;
+  logic [3:0][7:0] digit_offset_after;
+  logic [7:0]      drain_position_after;
   logic [3:0]      digit_wrap;
   logic [3:0]      carry_in;
   logic            drain_room;
@@ -435,11 +459,19 @@ module deprecoder (
     carry_in[1] = digit_wrap[0];
     carry_in[2] = &digit_wrap[1:0];
     carry_in[3] = &digit_wrap[2:0];
+    for (int k = 0; k < 4; k++) begin
+      digit_offset_after[k] = digit_offset[k];
+      if (carry_in[k]) begin
+        digit_offset_after[k] = digit_wrap[k] ? 8'd0 : digit_offset[k] + sub[k];
+      end
+    end
+    drain_position_after = digit_offset_after[0] + digit_offset_after[1] + digit_offset_after[2]
+                         + digit_offset_after[3];
   end
 
   // Words still in the slots are read from there. Every other word is read straight from the buffer,
-  // so the drain evicts nothing.
-  assign drain_position = digit_offset[0] + digit_offset[1] + digit_offset[2] + digit_offset[3];
+  // so the drain evicts nothing. The position is summed for the next output, so the slot lookup starts
+  // from a register.
   assign drain_try      = in_drain[0] && !drain_done && drain_room;
   assign direct_req     = drain_try && !entry_hit[0];
   assign drain          = drain_try && (entry_hit[0] || direct_gnt);
@@ -448,21 +480,22 @@ module deprecoder (
     if (!in_drain[0]) begin
       drain_count  <= 8'd0;
       drain_done   <= 1'b0;
-      digit        <= '0;
-      digit_offset <= '0;
+      digit          <= '0;
+      digit_offset   <= '0;
+      drain_position <= 8'd0;
     end else if (drain) begin
-      drain_count <= drain_count + 8'd1;
+      drain_count    <= drain_count + 8'd1;
+      drain_position <= drain_position_after;
+      digit_offset   <= digit_offset_after;
       if (drain_count == size - 8'd1) begin
         drain_done <= 1'b1;
       end
       for (int k = 0; k < 4; k++) begin
         if (carry_in[k]) begin
           if (digit_wrap[k]) begin
-            digit[k]        <= 3'd0;
-            digit_offset[k] <= 8'd0;
+            digit[k] <= 3'd0;
           end else begin
-            digit[k]        <= digit[k] + 3'd1;
-            digit_offset[k] <= digit_offset[k] + sub[k];
+            digit[k] <= digit[k] + 3'd1;
           end
         end
       end
@@ -471,22 +504,10 @@ module deprecoder (
 
   // LANE OF THE NEXT READ
   // The cache registers the lane one-hot, a copy per slot, so the lane select of the sample read starts
-  // from flops. Only the low three bits of the positions are summed here.
-  logic [2:0] drain_lane;
-  logic [2:0] drain_lane_after;
+  // from flops.
   logic [2:0] fetch_lane_after;
 
   always_comb begin
-    drain_lane       = 3'd0;
-    drain_lane_after = 3'd0;
-    for (int k = 0; k < 4; k++) begin
-      drain_lane = drain_lane + digit_offset[k][2:0];
-      if (!carry_in[k]) begin
-        drain_lane_after = drain_lane_after + digit_offset[k][2:0];
-      end else if (!digit_wrap[k]) begin
-        drain_lane_after = drain_lane_after + digit_offset[k][2:0] + sub[k][2:0];
-      end
-    end
     fetch_lane_after = 3'(position[fetch_index]);
     for (int n = 0; n < 4; n++) begin
       if (fetch && fetch_index == 3'(n)) begin
@@ -494,7 +515,7 @@ module deprecoder (
       end
     end
     if (state_next == DRAIN) begin
-      read_lane_next = drain ? drain_lane_after : drain_lane;
+      read_lane_next = drain ? drain_position_after[2:0] : drain_position[2:0];
     end else if (advance) begin
       read_lane_next = 3'(next_position[0]);
     end else begin
