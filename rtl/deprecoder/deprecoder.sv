@@ -142,7 +142,7 @@ module deprecoder (
   logic [2:0]       issue_slot;
   logic             write_en;
   logic [2:0]       write_slot;
-  logic [2:0]       write_lane;
+  logic [5:0][7:0]  write_select;
   logic [31:0]      write_sample;
   logic             settling;
   logic             flush;
@@ -173,7 +173,7 @@ module deprecoder (
     .issue_slot   (issue_slot),
     .write_en     (write_en),
     .write_slot   (write_slot),
-    .write_lane   (write_lane),
+    .write_select (write_select),
     .write_sample (write_sample),
     .settling     (settling),
     .flush        (flush),
@@ -196,7 +196,7 @@ module deprecoder (
   logic        scale_valid;
   logic [31:0] scale_sample;
   logic [2:0]  scale_slot;
-  logic [2:0]  scale_lane;
+  logic [5:0][7:0] scale_select;
 
   logic [7:0]  next_word_start;
 
@@ -217,7 +217,7 @@ module deprecoder (
     .out_valid  (scale_valid),
     .out_sample (scale_sample),
     .out_slot   (scale_slot),
-    .out_lane   (scale_lane)
+    .out_select (scale_select)
   );
 
   always_ff @(posedge clk) begin
@@ -418,7 +418,7 @@ module deprecoder (
   logic        write_en_butterfly;
   logic [31:0] butterfly_sample;
   logic [2:0]  butterfly_slot;
-  logic [2:0]  butterfly_lane;
+  logic [5:0][7:0] butterfly_select;
 
   deprecoder_butterfly u_butterfly (
     .clk             (clk),
@@ -435,7 +435,7 @@ module deprecoder (
     .out_valid       (write_en_butterfly),
     .out_sample      (butterfly_sample),
     .out_slot        (butterfly_slot),
-    .out_lane        (butterfly_lane)
+    .out_select      (butterfly_select)
   );
 
   // DRAIN IN DIGIT-REVERSED ORDER
@@ -640,7 +640,7 @@ module deprecoder (
   assign issue_slot   = fetch ? hit_slot[fetch_index] : hit_slot[0];
   assign write_en     = scale_valid || write_en_butterfly;
   assign write_slot   = scale_valid ? scale_slot : butterfly_slot;
-  assign write_lane   = scale_valid ? scale_lane : butterfly_lane;
+  assign write_select = scale_select | butterfly_select;
   assign write_sample = scale_valid ? scale_sample : butterfly_sample;
 
   // PHASES

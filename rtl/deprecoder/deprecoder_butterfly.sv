@@ -17,7 +17,7 @@ module deprecoder_butterfly (
   output logic                out_valid,
   output logic [31:0]         out_sample,
   output logic [2:0]          out_slot,
-  output logic [2:0]          out_lane
+  output logic [5:0][7:0]     out_select        // slot and lane one-hot, zero without an output
 );
 
   // ADDERS
@@ -644,7 +644,18 @@ module deprecoder_butterfly (
   always_ff @(posedge clk) begin
     out_sample <= {clipped[1], clipped[0]};
     out_slot   <= s4_slot;
-    out_lane   <= s4_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 6; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        if (rst) begin
+          out_select[s][l] <= 1'b0;
+        end else begin
+          out_select[s][l] <= s4_valid && s4_slot == 3'(s) && s4_lane == 3'(l);
+        end
+      end
+    end
   end
 
 endmodule

@@ -29,7 +29,7 @@ module deprecoder_cache #(
   input  logic [2:0]        issue_slot,
   input  logic              write_en,
   input  logic [2:0]        write_slot,
-  input  logic [2:0]        write_lane,
+  input  logic [SLOTS-1:0][7:0] write_select,  // one-hot slot and lane of write_en
   input  logic [31:0]       write_sample,
   output logic              settling,      // every issued write has landed by the next edge, if none is issued now
 
@@ -393,18 +393,21 @@ module deprecoder_cache #(
   // Slots and lanes are written through decoded loops, not variable part-selects. Yosys writes such a select
   // back as one with a negative offset, which Verilator reads as out of range, and the mutation runs simulate that.
   // The three sources of a lane are selected one-hot, a sample write ahead of a load.
-  logic [SLOTS-1:0]      load_slot;
+  logic [SLOTS-1:0][7:0] load_lane;
   logic [SLOTS-1:0][7:0] write_lane_enable;
   logic [SLOTS-1:0][7:0] hold_lane;
   logic [SLOTS*256-1:0]  data_next;
 
-  // The slot to load is decoded a cycle early, so each slot's 256 loads hang on one flop.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_slot <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        load_slot[s] <= (miss_state == MISS_READ) && !need_claim && sto_gnt && (victim == 3'(s));
+  // The slot to load is decoded a cycle early, with a copy for each lane, so that no load enable has more
+  // than 32 loads. The write enables arrive decoded from the pipelines for the same reason.
+  for (genvar copy = 0; copy < SLOTS * 8; copy++) begin : load_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        load_lane[copy / 8][copy % 8] <= 1'b0;
+      end else begin
+        load_lane[copy / 8][copy % 8] <= (miss_state == MISS_READ) && !need_claim && sto_gnt
+                                         && (victim == 3'(copy / 8));
       end
     end
   end
@@ -412,10 +415,10 @@ module deprecoder_cache #(
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int l = 0; l < 8; l++) begin
-        write_lane_enable[s][l] = write_en && (write_slot == 3'(s)) && (write_lane == 3'(l));
-        hold_lane[s][l]         = !write_lane_enable[s][l] && !load_slot[s];
+        write_lane_enable[s][l] = write_select[s][l];
+        hold_lane[s][l]         = !write_lane_enable[s][l] && !load_lane[s][l];
         data_next[256*s + 32*l +: 32] = (write_sample & {32{write_lane_enable[s][l]}})
-                                      | (sto_rdata[32*l +: 32] & {32{load_slot[s] && !write_lane_enable[s][l]}})
+                                      | (sto_rdata[32*l +: 32] & {32{load_lane[s][l] && !write_lane_enable[s][l]}})
                                       | (data[256*s + 32*l +: 32] & {32{hold_lane[s][l]}});
       end
     end

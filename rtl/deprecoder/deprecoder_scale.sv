@@ -12,8 +12,8 @@ module deprecoder_scale (
 
   output logic        out_valid,
   output logic [31:0] out_sample,   // {im, re}
-  output logic [2:0]  out_slot,
-  output logic [2:0]  out_lane
+  output logic [2:0]      out_slot,
+  output logic [5:0][7:0] out_select      // slot and lane one-hot, zero without an output
 );
 
   // ROUNDING BIAS
@@ -91,7 +91,18 @@ module deprecoder_scale (
   always_ff @(posedge clk) begin
     out_sample <= {clipped_im, clipped_re};
     out_slot   <= round_slot;
-    out_lane   <= round_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 6; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        if (rst) begin
+          out_select[s][l] <= 1'b0;
+        end else begin
+          out_select[s][l] <= round_valid && round_slot == 3'(s) && round_lane == 3'(l);
+        end
+      end
+    end
   end
 
 endmodule
