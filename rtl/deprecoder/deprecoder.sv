@@ -54,7 +54,6 @@ module deprecoder (
   logic [4:0] next_mrb;
   logic [4:0] next_pre_shift;
   logic [3:0] symbols_left;
-  logic [4:0] pre_shift;
   logic       symbol_start;
 
   assign job_ready    = (symbols_left == 4'd0);
@@ -71,14 +70,6 @@ module deprecoder (
       symbols_left   <= job.nsym;
     end else if (symbol_start) begin
       symbols_left <= symbols_left - 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pre_shift <= 5'd0;
-    end else if (in_idle) begin
-      pre_shift <= next_pre_shift;
     end
   end
 
@@ -211,7 +202,8 @@ module deprecoder (
     .in_valid   (z_take && fill_write),
     .in_re      (z_re),
     .in_im      (z_im),
-    .shift      (pre_shift),
+    .next_shift (next_pre_shift),
+    .shift_load (in_idle),
     .in_slot    (hit_slot[0]),
     .in_lane    (fill_count[2:0]),
     .out_valid  (scale_valid),

@@ -6,7 +6,8 @@ module deprecoder_scale (
   input  logic        in_valid,
   input  logic [24:0] in_re,
   input  logic [24:0] in_im,
-  input  logic [4:0]  shift,
+  input  logic [4:0]  next_shift,     // shift of the next symbol, taken while shift_load is high
+  input  logic        shift_load,
   input  logic [2:0]  in_slot,
   input  logic [2:0]  in_lane,
 
@@ -19,7 +20,9 @@ module deprecoder_scale (
   // ROUNDING BIAS
   // Ties away from zero: a negative value takes half a step less one, so the floor of the shift rounds it
   // the same way as its magnitude. Shifts above 25 give 0 like 25 does, and are clamped to keep the sum
-  // within 26 bits.
+  // within 26 bits. The bias is registered with the shift, before the symbol starts.
+  logic [4:0]  next_clamped;
+  logic [25:0] next_half;
   logic [4:0]  shift_clamped;
   logic [25:0] half;
   logic [25:0] half_less_one;
@@ -27,16 +30,27 @@ module deprecoder_scale (
   logic [25:0] bias_im;
 
   always_comb begin
-    shift_clamped = (shift > 5'd25) ? 5'd25 : shift;
-    half          = 26'd0;
-    half_less_one = 26'd0;
-    if (shift_clamped != 5'd0) begin
-      half          = 26'd1 << (shift_clamped - 5'd1);
-      half_less_one = half - 26'd1;
+    next_clamped = (next_shift > 5'd25) ? 5'd25 : next_shift;
+    next_half    = 26'd0;
+    if (next_clamped != 5'd0) begin
+      next_half = 26'd1 << (next_clamped - 5'd1);
     end
-    bias_re = in_re[24] ? half_less_one : half;
-    bias_im = in_im[24] ? half_less_one : half;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shift_clamped <= 5'd0;
+      half          <= 26'd0;
+      half_less_one <= 26'd0;
+    end else if (shift_load) begin
+      shift_clamped <= next_clamped;
+      half          <= next_half;
+      half_less_one <= (next_clamped == 5'd0) ? 26'd0 : next_half - 26'd1;
+    end
+  end
+
+  assign bias_re = in_re[24] ? half_less_one : half;
+  assign bias_im = in_im[24] ? half_less_one : half;
 
   logic               round_valid;
   logic signed [25:0] round_re;
