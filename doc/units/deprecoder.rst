@@ -75,15 +75,29 @@ and 0 and keeps two rows of its own. The constant then depends on whether the st
 operand is negated before the sums. A negative term of ``e`` is inverted and its missing one added,
 and an inverted product operand brings its own constant (``-v C = C (not v) + C``) into the sum.
 
-=================== =========================================================
+=================== =================================================================
 Stage               Work
-=================== =========================================================
-hold                operand set of one butterfly, output index ``m``
-1                   ``e`` and the row operands for ``m``
-2                   ``b``, one sum of 19 rows per component
-3                   ``t + 2^(13 + s_r)`` from bit 15 up, one sum of 16 rows
-4                   rest of the shift and saturation, then written into its word slot
-=================== =========================================================
+=================== =================================================================
+hold                operand set of one butterfly, output index ``m``, the pair sums and
+                    differences (the difference of the two sums one cycle later)
+1                   ``e`` and the row operands for ``m``, selected by a decode
+                    registered a cycle ahead
+2                   the 20 rows of ``b`` reduced to a sum and a carry by 3:2 compressors
+3                   ``b``, one parallel-prefix add
+4                   the 17 rows of ``t + 2^(13 + s_r)`` reduced to a sum and a carry
+5                   add, rest of the shift and saturation, then written into its word slot
+=================== =================================================================
+
+Each stage ends in a register, and no carry-propagate add shares a stage with a compressor tree.
+We write the adders out as a parallel-prefix network and the trees as 3:2 compressors on whole rows,
+because Yosys maps every ``+`` to a ripple chain and ABC leaves it as slow as the 1.111 ns target
+allows. ABC still folds part of a prefix network back into a chain where the path has room, so the
+33-bit add of ``b`` takes about 0.8 ns and gets a stage of its own.
+
+The hold registers, the output index decode and the Booth digits are split into copies with about 70 or
+fewer loads each. Yosys merges flops that have the same input, so every copy is written in its own
+``always_ff`` block with the ``keep`` attribute, in a generate loop. The copies of one vector must be
+separate blocks, because Yosys also merges equal bits of one flop cell.
 
 Twiddle table
 -------------
@@ -97,11 +111,12 @@ read at ``j``, or at ``G/4 - j`` with the pair swapped when ``2 j > G/4``, and t
 quadrant ``q``. The rotation only swaps the two values and sets signs, and a Booth digit changes sign
 without a carry, so the twiddle leaves the unit as Booth digits formed straight from the table.
 
-The lookup takes three cycles, one more than the butterfly needs for ``b``, so it starts from the index
-of the next output. ``rtl/deprecoder/gen_twiddles.py`` writes ``deprecoder_twiddle_rom.sv`` and fails
-unless the scaled and folded lookup gives the reference ``T(k)`` for every ``k`` and ``M``. The unit
-bench checks that the committed file matches the generator, and ``deprecoder_params`` holds the first
-entry of each table.
+The lookup takes three cycles, as long as the butterfly takes to ``b``, so it starts from the index of
+the current output, and ``T(0)`` of output 0 comes from the table as well. Each of the four products has
+its own registered copy of the digits. ``rtl/deprecoder/gen_twiddles.py`` writes
+``deprecoder_twiddle_rom.sv`` and fails unless the scaled and folded lookup gives the reference ``T(k)``
+for every ``k`` and ``M``. The unit bench checks that the committed file matches the generator, and
+``deprecoder_params`` holds the first entry of each table.
 
 Memory access
 -------------
@@ -116,10 +131,24 @@ a slot is replaced only when that count is zero and no butterfly in hand needs i
   cycle into a fetch buffer while the datapath works on the butterfly before. A missing word costs a
   decision cycle and a read. The words of the following butterfly are prefetched when a clean slot is
   free, and idle dirty slots are written back whenever the port has nothing else to do, so a miss
-  rarely waits for a write-back. Each stage waits for the writes of the stage before it to land.
+  rarely waits for a write-back. Each stage waits for the writes of the stage before it to land. The
+  wait ends at the edge that lands the last of them, which pays for the fifth butterfly stage.
 * Drain: outputs are taken in digit-reversed order. Words still in slots are read there, every other
   word straight from the buffer, one read per output. The slots are dropped when the last output has
   been taken, so the result is never written back.
+
+The selects that reach many bits start from registers:
+
+* A sample is read through a lane select that is registered one-hot, a copy per slot, from the lane of
+  the next read, which the unit computes a cycle ahead. The slot is chosen last by the tag match of the
+  entry, which is already one-hot. The drain position is summed for the next output for the same reason.
+* The butterfly and the input scaling hand over their slot and lane as a registered one-hot word, and the
+  slot to load is registered as a copy per lane, so no data enable has more than 32 loads.
+* The victim is kept one-hot as well, a copy for each quarter of the write-back word.
+* A fetch buffer entry is written in every cycle in which the buffer is open, and a fetch only moves the
+  entry pointer. An entry written without a fetch is written again before the buffer is read.
+* The size parameters are looked up from the next job's settings and registered while the unit is idle,
+  and so are the input scaling's shift and rounding bias.
 
 Cycles per symbol
 -----------------
@@ -132,15 +161,20 @@ M      fill         compute,     compute,     drain,       drain,       port
                     port every   port every   port every   port every   uses
                     cycle        2nd cycle    cycle        2nd cycle
 ====== ============ ============ ============ ============ ============ ======
-12     12           49           49           12           12           4
-48     48           179          179          48           48           25
-60     60           232          238          60           62           70
-96     96           507          527          96           143          150
-120    120          570          588          120          179          216
-144    144          729          770          144          215          260
-180    180          841          882          180          272          355
-192    192          992          1,051        192          288          367
+12     12           48           48           12           12           3
+48     48           178          178          48           48           24
+60     60           231          239          60           62           69
+96     96           508          524          96           143          149
+120    120          567          582          120          179          215
+144    144          733          776          144          215          259
+180    180          843          893          180          272          354
+192    192          1,007        1,062        192          288          366
 ====== ============ ============ ============ ============ ============ ======
+
+The fifth butterfly stage adds a cycle to every stage of the transform, and the earlier end of the
+stage wait takes it back. The whole symbol (fill, compute and drain, with the port free every cycle)
+takes 71, 350, 1,020 and 1,390 cycles for ``M`` = 12, 60, 144 and 192, against 72, 351, 1,016 and 1,375
+with four butterfly stages.
 
 In the block the fill is paced by the antenna stream (two beats per resource element, 384 cycles for
 ``M = 192``) and the drain by rate recovery, which accumulates the two LLRs of an output in about four
@@ -165,26 +199,34 @@ cells, +727 ps).
 ======================== ======= ====== ===========
 Module                   Cells   Flops  Worst slack
 ======================== ======= ====== ===========
-``deprecoder``           22,925  2,959  -552 ps
-``deprecoder_butterfly`` 11,475  644    -516 ps
-``deprecoder_twiddle``   1,007   89     +424 ps
-``deprecoder_cache``     7,779   1,630  +46 ps
-``deprecoder_scale``     1,049   103    +269 ps
+``deprecoder``           24,265  3,703  +112 ps
+``deprecoder_butterfly`` 12,243  1,107  +119 ps
+``deprecoder_twiddle``   1,077   137    +434 ps
+``deprecoder_cache``     7,989   1,744  +307 ps
+``deprecoder_scale``     1,330   205    +209 ps
 ``deprecoder_params``    82      0      +897 ps
 ======================== ======= ====== ===========
+
+Placement adds about 35 to 40% to the ideal-wire delays of a block this size, so every path needs an
+ideal-wire delay of about 0.72 ns or less, a slack of about +380 ps in this script. In the whole-unit run
+473 endpoints are still below that, against 2,735 with four butterfly stages and the ripple adders:
+
+* the drain position and digit offsets (+112 ps), through the tag compare of the word being drained
+* the next butterfly's positions, index and block end (+147 to +208 ps), through the tag compares of all
+  five words, the fetch decision and the advance enable of about 50 loads
+* the word slots' victim choice and write counts (+155 to +208 ps)
+* the butterfly's ``e`` (a 21-bit add, +181 ps) and its last stage (a 35-bit add and the saturation,
+  +187 ps)
+* the input scaling (a 26-bit add, then shift and saturation, about +190 ps)
+
+The figures move by up to 100 ps between ABC runs on nearly the same logic. The word slot data, the
+largest group with 1,536 flops, is at +481 ps.
 
 The word slots hold 1,536 bits of words. Each bit takes its next value from a one-hot AND-OR of the
 read word, the sample being written and itself, and the sample read and the write-back word are
 one-hot AND-OR selections as well. ABC maps these to one AO222 or OA222 cell a bit, far fewer cells
 than the multiplexer trees of indexed selects. Five slots instead of six would save 256 of these bits
 but cost 5% to 10% more cycles per symbol for ``M`` from 60 to 192, so six are kept.
-
-The worst paths are the butterfly's row sums, about 1.6 ns. Their row trees take some 13 XOR levels,
-ABC maps the carry-propagate adders that follow as ripple chains at the 1.111 ns target, and the
-registers that select the rows drive 150 to 250 loads, which the script's ``repair_design`` leaves
-unbuffered. The butterfly's take enable, which loads its hold registers, has about 240 loads as well.
-These paths do not leave the margin that placement needs, and the figures move by up to 250 ps between
-ABC runs on nearly the same logic.
 
 Verification
 ------------
