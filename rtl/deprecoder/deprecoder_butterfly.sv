@@ -55,18 +55,8 @@ module deprecoder_butterfly (
   endfunction
 
   function automatic logic [2*WIDTH-1:0] compress_3(input logic [2:0][WIDTH-1:0] rows);
-    return {((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1, rows[0] ^ rows[1] ^ rows[2]};
-  endfunction
-
-  function automatic logic [2*WIDTH-1:0] compress_4(input logic [3:0][WIDTH-1:0] rows);
-    logic [9:0][WIDTH-1:0] queue;
-    queue[3:0] = rows;
-    for (int step = 0; step < 2; step++) begin
-      queue[4 + 2*step] = queue[3*step] ^ queue[3*step + 1] ^ queue[3*step + 2];
-      queue[5 + 2*step] = ((queue[3*step] & queue[3*step + 1]) | (queue[3*step] & queue[3*step + 2])
-                          | (queue[3*step + 1] & queue[3*step + 2])) << 1;
-    end
-    return {queue[7], queue[6]};
+    return {((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1,
+            rows[0] ^ rows[1] ^ rows[2]};
   endfunction
 
   function automatic logic [2*WIDTH-1:0] compress_17(input logic [16:0][WIDTH-1:0] rows);
