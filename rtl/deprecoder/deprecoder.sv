@@ -531,13 +531,13 @@ module deprecoder (
     end
   end
 
+  // These are read only in the cycle after a drain, so they load in every cycle and keep the drain
+  // decision off their enables.
   always_ff @(posedge clk) begin
-    if (drain) begin
-      read_direct    <= !entry_hit[0];
-      read_word_lane <= drain_position[2:0];
-      read_held      <= read_sample;
-      read_last      <= (drain_count == size - 8'd1);
-    end
+    read_direct    <= !entry_hit[0];
+    read_word_lane <= drain_position[2:0];
+    read_held      <= read_sample;
+    read_last      <= (drain_count == size - 8'd1);
   end
 
   always_comb begin

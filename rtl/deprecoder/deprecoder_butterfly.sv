@@ -70,15 +70,15 @@ module deprecoder_butterfly (
     return {queue[46], queue[45]};
   endfunction
 
-  function automatic logic [2*WIDTH-1:0] compress_20(input logic [19:0][WIDTH-1:0] rows);
-    logic [55:0][WIDTH-1:0] queue;
-    queue[19:0] = rows;
-    for (int step = 0; step < 18; step++) begin
-      queue[20 + 2*step] = queue[3*step] ^ queue[3*step + 1] ^ queue[3*step + 2];
-      queue[21 + 2*step] = ((queue[3*step] & queue[3*step + 1]) | (queue[3*step] & queue[3*step + 2])
+  function automatic logic [2*WIDTH-1:0] compress_22(input logic [21:0][WIDTH-1:0] rows);
+    logic [61:0][WIDTH-1:0] queue;
+    queue[21:0] = rows;
+    for (int step = 0; step < 20; step++) begin
+      queue[22 + 2*step] = queue[3*step] ^ queue[3*step + 1] ^ queue[3*step + 2];
+      queue[23 + 2*step] = ((queue[3*step] & queue[3*step + 1]) | (queue[3*step] & queue[3*step + 2])
                            | (queue[3*step + 1] & queue[3*step + 2])) << 1;
     end
-    return {queue[55], queue[54]};
+    return {queue[61], queue[60]};
   endfunction
 
   // OPERAND HOLD
@@ -299,7 +299,6 @@ module deprecoder_butterfly (
   logic [WIDTH-1:0]   term_1 [2];
   logic [WIDTH-1:0]   term_2 [2];
   logic [2*WIDTH-1:0] exact_rows [2];
-  logic [WIDTH-1:0]   exact [2];
   logic [17:0]        x_value [2];
   logic [17:0]        y_value [2];
   logic [17:0]        z_value [2];
@@ -316,9 +315,6 @@ module deprecoder_butterfly (
       exact_rows[c] = compress_3({WIDTH'(a0[c]) << 2,
                                   term_1[c] ^ {WIDTH{select[c].term_1_negate}},
                                   term_2[c] ^ {WIDTH{select[c].term_2_negate}}});
-      exact[c]      = prefix_add(exact_rows[c][WIDTH-1:0],
-                                 exact_rows[c][2*WIDTH-1:WIDTH] | WIDTH'(select[c].term_2_negate),
-                                 select[c].term_1_negate);
       x_value[c]    = ((18'(diff_a[1-c]) & {18{select[c].x[0]}}) | (18'(diff_b[1-c]) & {18{select[c].x[1]}}))
                     ^ {18{select[c].x_negate}};
       y_value[c]    = ((18'(diff_b[1-c]) & {18{select[c].y[0]}}) | (18'(diff_a[1-c]) & {18{select[c].y[1]}}))
@@ -329,7 +325,8 @@ module deprecoder_butterfly (
   end
 
   // The offsets of the offset-binary rows below, the rounding term and the constants that negated product
-  // operands miss form one constant row, chosen here.
+  // operands miss form one constant row, chosen here. The ones that negated terms of e miss take the free
+  // low bit of its carry row and a row of their own.
   function automatic logic [33:0] row_offset(input int shift, input bit negated);
     return 34'(-(64'sd1 <<< (17 + shift)) + (negated ? (64'sd1 <<< shift) : 64'sd0));
   endfunction
@@ -339,7 +336,7 @@ module deprecoder_butterfly (
     + row_offset(13, 0) + row_offset(11, 0) + row_offset(9, 1) + row_offset(7, 1) + row_offset(5, 0)
     + row_offset(1, 1) + row_offset(4, 1) + row_offset(2, 1) + row_offset(0, 1) + row_offset(13, 0)
     + row_offset(10, 0) + row_offset(6, 1) + row_offset(3, 0)
-    - (34'd1 << 32) + 34'd8192;
+    - (34'd2 << 32) + 34'd8192;
   localparam logic [33:0] OFFSET_RADIX_3 = OFFSET_RADIX_5 - row_offset(11, 0) + row_offset(11, 1)
                                            - row_offset(0, 1) + row_offset(0, 0);
 
@@ -364,7 +361,9 @@ module deprecoder_butterfly (
 
   // STAGE 1
   logic               s1_valid;
-  logic [20:0]        s1_exact [2];
+  logic [20:0]        s1_exact_sum [2];               // e in carry-save form
+  logic [20:0]        s1_exact_carry [2];
+  logic               s1_exact_one [2];               // the one that a negated term_1 misses
   logic [17:0]        s1_x [2];
   logic [17:0]        s1_y [2];
   logic [17:0]        s1_z [2];
@@ -386,7 +385,9 @@ module deprecoder_butterfly (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      s1_exact[c]   <= exact[c][20:0];
+      s1_exact_sum[c]   <= exact_rows[c][20:0];
+      s1_exact_carry[c] <= exact_rows[c][WIDTH+20:WIDTH] | 21'(select[c].term_2_negate);
+      s1_exact_one[c]   <= select[c].term_1_negate;
       s1_x[c]       <= x_value[c];
       s1_y[c]       <= y_value[c];
       s1_z[c]       <= z_value[c];
@@ -413,13 +414,15 @@ module deprecoder_butterfly (
   // STAGE 2: BUTTERFLY SUM IN CARRY-SAVE FORM
   // 4096 e and the shift-and-add forms of 15582 x, 9630 y, 14189 z and 9159 w are rows of one sum. Each row
   // is kept in offset binary (top bit inverted), so it needs no sign extension, and the offsets join the
-  // rounding term in one constant. Radix 3 never uses x, y and w, so z takes over their rows at shifts 14,
+  // rounding term in one constant. Read as signed values, the two rows of e add up to e plus a multiple of
+  // 2^21, which moves the sum by a multiple of 2^33, above every bit that is kept. Radix 3 never uses x, y and w, so z takes over their rows at shifts 14,
   // 11, 7 and 0 and keeps only two of its own.
   logic [2*WIDTH-1:0] sum_rows [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic [20:0] ue;
+      logic [20:0] ue_sum;
+      logic [20:0] ue_carry;
       logic [17:0] ux;
       logic [17:0] uy;
       logic [17:0] uz;
@@ -432,7 +435,8 @@ module deprecoder_butterfly (
       logic [17:0] row_11;
       logic [17:0] row_7;
       logic [17:0] row_0;
-      ue          = {~s1_exact[c][20], s1_exact[c][19:0]};
+      ue_sum      = {~s1_exact_sum[c][20], s1_exact_sum[c][19:0]};
+      ue_carry    = {~s1_exact_carry[c][20], s1_exact_carry[c][19:0]};
       ux          = {~s1_x[c][17], s1_x[c][16:0]};
       uy          = {~s1_y[c][17], s1_y[c][16:0]};
       uz          = {~s1_z[c][17], s1_z[c][16:0]};
@@ -445,9 +449,9 @@ module deprecoder_butterfly (
       row_11      = s1_radix_3[c][1] ? nz : uy;
       row_7       = s1_radix_3[c][2] ? nz : ny;
       row_0       = s1_radix_3[c][3] ? uz : nw;
-      sum_rows[c] = compress_20({
+      sum_rows[c] = compress_22({
           WIDTH'(s1_base[c]),
-          WIDTH'(ue) << 12,
+          WIDTH'(ue_sum) << 12, WIDTH'(ue_carry) << 12, WIDTH'(s1_exact_one[c]) << 12,
           WIDTH'(row_14) << 14, WIDTH'(nx) << 10, WIDTH'(ux) << 8, WIDTH'(nx) << 5, WIDTH'(nx) << 1,
           WIDTH'(uy) << 13, WIDTH'(row_11) << 11, WIDTH'(ny) << 9, WIDTH'(row_7) << 7, WIDTH'(uy) << 5,
           WIDTH'(ny) << 1, WIDTH'(nz) << 4, WIDTH'(nz) << 2, WIDTH'(row_0),
