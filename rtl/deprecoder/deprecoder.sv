@@ -130,7 +130,6 @@ module deprecoder (
   logic [2:0]       read_lane_next;
   logic [31:0]      read_sample;
   logic             issue;
-  logic [2:0]       issue_slot;
   logic             write_en;
   logic [2:0]       write_slot;
   logic [5:0][7:0]  write_select;
@@ -161,7 +160,6 @@ module deprecoder (
     .read_lane_next (read_lane_next),
     .read_sample  (read_sample),
     .issue        (issue),
-    .issue_slot   (issue_slot),
     .write_en     (write_en),
     .write_slot   (write_slot),
     .write_select (write_select),
@@ -497,22 +495,26 @@ module deprecoder (
   // LANE OF THE NEXT READ
   // The cache registers the lane one-hot, a copy per slot, so the lane select of the sample read starts
   // from flops.
-  logic [2:0] fetch_lane_after;
+  // A fetch never happens in a cycle that leads into the drain, so the fetch decision, which arrives
+  // last, makes the final choice.
+  logic [2:0] lane_here;
+  logic [2:0] lane_following;
+  logic [2:0] lane_without_fetch;
 
   always_comb begin
-    fetch_lane_after = 3'(position[fetch_index]);
+    lane_here      = 3'(position[fetch_index]);
+    lane_following = 3'(next_position[0]);
     for (int n = 0; n < 4; n++) begin
-      if (fetch && fetch_index == 3'(n)) begin
-        fetch_lane_after = 3'(position[n + 1]);
+      if (fetch_index == 3'(n) && !fetch_last) begin
+        lane_following = 3'(position[n + 1]);
       end
     end
     if (state_next == DRAIN) begin
-      read_lane_next = drain ? drain_position_after[2:0] : drain_position[2:0];
-    end else if (advance) begin
-      read_lane_next = 3'(next_position[0]);
+      lane_without_fetch = drain ? drain_position_after[2:0] : drain_position[2:0];
     end else begin
-      read_lane_next = fetch_lane_after;
+      lane_without_fetch = lane_here;
     end
+    read_lane_next = fetch ? lane_following : lane_without_fetch;
   end
 
   // READ DATA STAGE
@@ -629,7 +631,6 @@ module deprecoder (
   end
 
   assign issue        = fetch || (z_take && fill_write);
-  assign issue_slot   = fetch ? hit_slot[fetch_index] : hit_slot[0];
   assign write_en     = scale_valid || write_en_butterfly;
   assign write_slot   = scale_valid ? scale_slot : butterfly_slot;
   assign write_select = scale_select | butterfly_select;

@@ -25,8 +25,7 @@ module deprecoder_cache #(
   output logic [31:0]       read_sample,
 
   // SAMPLE WRITE
-  input  logic              issue,         // a write to issue_slot is on its way
-  input  logic [2:0]        issue_slot,
+  input  logic              issue,         // a write to the slot of read_entry is on its way
   input  logic              write_en,
   input  logic [2:0]        write_slot,
   input  logic [SLOTS-1:0][7:0] write_select,  // one-hot slot and lane of write_en
@@ -428,30 +427,6 @@ module deprecoder_cache #(
     data <= data_next;
   end
 
-  // OUTSTANDING WRITES
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (issue && issue_slot == 3'(s) && !(write_en && write_slot == 3'(s))) begin
-          pending[s] <= pending[s] + 5'd1;
-        end else if (!(issue && issue_slot == 3'(s)) && write_en && write_slot == 3'(s)) begin
-          pending[s] <= pending[s] - 5'd1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    settling = 1'b1;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (pending[s] != 5'd0 && !(pending[s] == 5'd1 && write_en && write_slot == 3'(s))) begin
-        settling = 1'b0;
-      end
-    end
-  end
-
   // SAMPLE READ
   // The lane is chosen in every slot first, from a register, and the slot last by the tag match of the
   // entry, which is already one-hot and arrives late. Both are AND and OR selections, which map to far fewer cells than a
@@ -479,6 +454,30 @@ module deprecoder_cache #(
         read_match[s] = read_match[s] | (match[n][s] && read_entry == 3'(n));
       end
       read_sample = read_sample | (lane_sample[s] & {32{read_match[s]}});
+    end
+  end
+
+  // OUTSTANDING WRITES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (issue && read_match[s] && !(write_en && write_slot == 3'(s))) begin
+          pending[s] <= pending[s] + 5'd1;
+        end else if (!(issue && read_match[s]) && write_en && write_slot == 3'(s)) begin
+          pending[s] <= pending[s] - 5'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    settling = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (pending[s] != 5'd0 && !(pending[s] == 5'd1 && write_en && write_slot == 3'(s))) begin
+        settling = 1'b0;
+      end
     end
   end
 
