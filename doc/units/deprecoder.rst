@@ -80,9 +80,9 @@ Stage               Work
 =================== =================================================================
 hold                operand set of one butterfly, output index ``m``, the pair sums and
                     differences (the difference of the two sums one cycle later)
-1                   ``e`` and the row operands for ``m``, selected by a decode
-                    registered a cycle ahead
-2                   the 20 rows of ``b`` reduced to a sum and a carry by 3:2 compressors
+1                   the row operands for ``m``, selected by a decode registered a cycle
+                    ahead, and ``e`` as a sum and a carry
+2                   the 22 rows of ``b`` reduced to a sum and a carry by 3:2 compressors
 3                   ``b``, one parallel-prefix add
 4                   the 17 rows of ``t + 2^(13 + s_r)`` reduced to a sum and a carry
 5                   add, rest of the shift and saturation, then written into its word slot
@@ -199,28 +199,28 @@ cells, +727 ps).
 ======================== ======= ====== ===========
 Module                   Cells   Flops  Worst slack
 ======================== ======= ====== ===========
-``deprecoder``           24,265  3,703  +112 ps
-``deprecoder_butterfly`` 12,243  1,107  +119 ps
+``deprecoder``           24,557  3,737  +100 ps
+``deprecoder_butterfly`` 12,456  1,141  +124 ps
 ``deprecoder_twiddle``   1,077   137    +434 ps
-``deprecoder_cache``     7,989   1,744  +307 ps
+``deprecoder_cache``     7,976   1,744  +376 ps
 ``deprecoder_scale``     1,330   205    +209 ps
 ``deprecoder_params``    82      0      +897 ps
 ======================== ======= ====== ===========
 
 Placement adds about 35 to 40% to the ideal-wire delays of a block this size, so every path needs an
 ideal-wire delay of about 0.72 ns or less, a slack of about +380 ps in this script. In the whole-unit run
-473 endpoints are still below that, against 2,735 with four butterfly stages and the ripple adders:
+413 endpoints are still below that, against 2,735 with four butterfly stages and the ripple adders:
 
-* the drain position and digit offsets (+112 ps), through the tag compare of the word being drained
-* the next butterfly's positions, index and block end (+147 to +208 ps), through the tag compares of all
-  five words, the fetch decision and the advance enable of about 50 loads
-* the word slots' victim choice and write counts (+155 to +208 ps)
-* the butterfly's ``e`` (a 21-bit add, +181 ps) and its last stage (a 35-bit add and the saturation,
-  +187 ps)
-* the input scaling (a 26-bit add, then shift and saturation, about +190 ps)
+* the next butterfly's positions, index, block end, stage and twiddle step (+100 to +242 ps), through the
+  tag compares of all five words, the fetch decision and the advance enable of about 50 loads
+* the input scaling (a 26-bit add, then shift and saturation, +178 to +217 ps)
+* the butterfly's last stage (a 35-bit add and the saturation, +179 ps), its pair sums at the take
+  (+236 ps and up), ``b`` (+285 ps) and the tree of stage 2 (+278 ps)
+* the word slots' lane select, victim choice and write counts (+192 to +273 ps)
+* the drain count, position and digits (+192 to +308 ps)
 
 The figures move by up to 100 ps between ABC runs on nearly the same logic. The word slot data, the
-largest group with 1,536 flops, is at +481 ps.
+largest group with 1,536 flops, is at +515 ps.
 
 The word slots hold 1,536 bits of words. Each bit takes its next value from a one-hot AND-OR of the
 read word, the sample being written and itself, and the sample read and the write-back word are
