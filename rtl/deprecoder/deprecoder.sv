@@ -44,7 +44,7 @@ module deprecoder (
   state_e state;
   state_e state_next;
   logic       in_idle;          // one-hot copy of state
-  logic       in_fill;
+  logic [1:0] in_fill;          // general, slot access
   logic [2:0] in_compute;       // fetch, sequence, slot access
   logic [1:0] in_drain;         // drain, slot access
 
@@ -191,7 +191,7 @@ module deprecoder (
 
   assign fill_write      = (fill_count < size);
   assign next_word_start = {fill_count[7:3] + 5'd1, 3'd0};
-  assign z_ready         = in_fill && (entry_hit[0] || !fill_write);
+  assign z_ready         = in_fill[0] && (entry_hit[0] || !fill_write);
   assign z_take          = z_valid && z_ready;
 
   deprecoder_scale u_scale (
@@ -606,7 +606,7 @@ module deprecoder (
       want_word[n] = 5'(next_position[n] >> 3);
     end
     case (1'b1)
-      in_fill: begin
+      in_fill[1]: begin
         // The next word is claimed ahead, so a word change does not stall the input.
         need_valid[0] = fill_write;
         need_word[0]  = fill_count[7:3];
@@ -637,7 +637,7 @@ module deprecoder (
   assign write_sample = scale_valid ? scale_sample : butterfly_sample;
 
   // PHASES
-  assign plan_enable  = in_fill || in_compute[0];
+  assign plan_enable  = in_fill[0] || in_compute[0];
   assign clean_enable = plan_enable;
   assign flush        = in_drain[0] && drain_done && !read_valid && (queue_count == 2'd0);
   assign sym_busy     = !in_idle;
@@ -672,15 +672,24 @@ module deprecoder (
     if (rst) begin
       state   <= IDLE;
       in_idle <= 1'b1;
-      in_fill <= 1'b0;
     end else begin
       state   <= state_next;
       in_idle <= (state_next == IDLE);
-      in_fill <= (state_next == FILL);
     end
   end
 
-  // The compute and drain flags each have a copy per group of loads, kept apart in synthesis.
+  // The fill, compute and drain flags each have a copy per group of loads, kept apart in synthesis.
+  for (genvar copy = 0; copy < 2; copy++) begin : fill_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_fill[copy] <= 1'b0;
+      end else begin
+        in_fill[copy] <= (state_next == FILL);
+      end
+    end
+  end
+
   for (genvar copy = 0; copy < 3; copy++) begin : compute_copy
     (* keep *)
     always_ff @(posedge clk) begin
