@@ -199,7 +199,7 @@ cells, +727 ps).
 ======================== ======= ====== ===========
 Module                   Cells   Flops  Worst slack
 ======================== ======= ====== ===========
-``deprecoder``           24,557  3,737  +100 ps
+``deprecoder``           24,544  3,738  +114 ps
 ``deprecoder_butterfly`` 12,456  1,141  +124 ps
 ``deprecoder_twiddle``   1,077   137    +434 ps
 ``deprecoder_cache``     7,976   1,744  +376 ps
@@ -209,9 +209,9 @@ Module                   Cells   Flops  Worst slack
 
 Placement adds about 35 to 40% to the ideal-wire delays of a block this size, so every path needs an
 ideal-wire delay of about 0.72 ns or less, a slack of about +380 ps in this script. In the whole-unit run
-413 endpoints are still below that, against 2,735 with four butterfly stages and the ripple adders:
+427 endpoints are still below that, against 2,735 with four butterfly stages and the ripple adders:
 
-* the next butterfly's positions, index, block end, stage and twiddle step (+100 to +242 ps), through the
+* the next butterfly's positions, index, block end, stage and twiddle step (+139 to +242 ps), through the
   tag compares of all five words, the fetch decision and the advance enable of about 50 loads
 * the input scaling (a 26-bit add, then shift and saturation, +178 to +217 ps)
 * the butterfly's last stage (a 35-bit add and the saturation, +179 ps), its pair sums at the take
