@@ -214,7 +214,7 @@ ideal-wire delay of about 0.72 ns or less, a slack of about +380 ps in this scri
 * the next butterfly's positions, index, block end, stage and twiddle step (+139 to +242 ps), through the
   tag compares of all five words, the fetch decision and the advance enable of about 50 loads
 * the input scaling (a 26-bit add, then shift and saturation, +178 to +217 ps)
-* the butterfly's last stage (a 35-bit add and the saturation, +179 ps), its pair sums at the take
+* the butterfly's last stage (a 35-bit add and the saturation, +114 to +179 ps between runs), its pair sums at the take
   (+236 ps and up), ``b`` (+285 ps) and the tree of stage 2 (+278 ps)
 * the word slots' lane select, victim choice and write counts (+192 to +273 ps)
 * the drain count, position and digits (+192 to +308 ps)
