@@ -42,6 +42,11 @@ module deprecoder (
   } state_e;
 
   state_e state;
+  state_e state_next;
+  logic       in_idle;          // one-hot copy of state
+  logic [1:0] in_fill;          // general, slot access
+  logic [2:0] in_compute;       // fetch, sequence, slot access
+  logic [1:0] in_drain;         // drain, slot access
 
   // JOB SETTINGS
   // A job is taken once every symbol of the job ahead has started, so that a symbol still waiting in the
@@ -49,12 +54,10 @@ module deprecoder (
   logic [4:0] next_mrb;
   logic [4:0] next_pre_shift;
   logic [3:0] symbols_left;
-  logic [4:0] mrb;
-  logic [4:0] pre_shift;
   logic       symbol_start;
 
   assign job_ready    = (symbols_left == 4'd0);
-  assign symbol_start = (state == IDLE) && z_valid && (symbols_left != 4'd0);
+  assign symbol_start = in_idle && z_valid && (symbols_left != 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,16 +73,17 @@ module deprecoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mrb       <= 5'd1;
-      pre_shift <= 5'd0;
-    end else if (state == IDLE) begin
-      mrb       <= next_mrb;
-      pre_shift <= next_pre_shift;
-    end
-  end
-
+  // SIZE PARAMETERS
+  // The table is looked up from the next job's settings and registered, so no sequencing path starts at
+  // the table.
+  logic [4:0]      table_mrb;
+  logic [7:0]      table_size;
+  logic [5:0]      table_quarter;
+  logic [7:0]      table_rom_base;
+  logic [1:0]      table_last_stage;
+  logic [3:0][2:0] table_radix;
+  logic [3:0][7:0] table_sub;
+  logic [3:0][7:0] table_stride;
   logic [7:0]      size;
   logic [5:0]      quarter;
   logic [7:0]      rom_base;
@@ -88,16 +92,30 @@ module deprecoder (
   logic [3:0][7:0] sub;
   logic [3:0][7:0] stride;
 
+  assign table_mrb = rst ? 5'd1 : next_mrb;
+
   deprecoder_params u_params (
-    .mrb        (mrb),
-    .size       (size),
-    .quarter    (quarter),
-    .rom_base   (rom_base),
-    .last_stage (last_stage),
-    .radix      (radix),
-    .sub        (sub),
-    .stride     (stride)
+    .mrb        (table_mrb),
+    .size       (table_size),
+    .quarter    (table_quarter),
+    .rom_base   (table_rom_base),
+    .last_stage (table_last_stage),
+    .radix      (table_radix),
+    .sub        (table_sub),
+    .stride     (table_stride)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst || in_idle) begin
+      size       <= table_size;
+      quarter    <= table_quarter;
+      rom_base   <= table_rom_base;
+      last_stage <= table_last_stage;
+      radix      <= table_radix;
+      sub        <= table_sub;
+      stride     <= table_stride;
+    end
+  end
 
   // WORD SLOTS
   logic [4:0]       need_valid;
@@ -108,16 +126,15 @@ module deprecoder (
   logic [4:0][2:0]  hit_slot;
   logic [4:0]       want_valid;
   logic [4:0][4:0]  want_word;
-  logic [2:0]       read_slot;
-  logic [2:0]       read_lane;
+  logic [2:0]       read_entry;
+  logic [2:0]       read_lane_next;
   logic [31:0]      read_sample;
   logic             issue;
-  logic [2:0]       issue_slot;
   logic             write_en;
   logic [2:0]       write_slot;
-  logic [2:0]       write_lane;
+  logic [5:0][7:0]  write_select;
   logic [31:0]      write_sample;
-  logic             settled;
+  logic             settling;
   logic             flush;
   logic             plan_enable;
   logic             clean_enable;
@@ -139,16 +156,15 @@ module deprecoder (
     .hit_slot     (hit_slot),
     .want_valid   (want_valid),
     .want_word    (want_word),
-    .read_slot    (read_slot),
-    .read_lane    (read_lane),
+    .read_entry   (read_entry),
+    .read_lane_next (read_lane_next),
     .read_sample  (read_sample),
     .issue        (issue),
-    .issue_slot   (issue_slot),
     .write_en     (write_en),
     .write_slot   (write_slot),
-    .write_lane   (write_lane),
+    .write_select (write_select),
     .write_sample (write_sample),
-    .settled      (settled),
+    .settling     (settling),
     .flush        (flush),
     .direct_req   (direct_req),
     .direct_addr  (drain_position[7:3]),
@@ -169,13 +185,13 @@ module deprecoder (
   logic        scale_valid;
   logic [31:0] scale_sample;
   logic [2:0]  scale_slot;
-  logic [2:0]  scale_lane;
+  logic [5:0][7:0] scale_select;
 
   logic [7:0]  next_word_start;
 
   assign fill_write      = (fill_count < size);
   assign next_word_start = {fill_count[7:3] + 5'd1, 3'd0};
-  assign z_ready         = (state == FILL) && (entry_hit[0] || !fill_write);
+  assign z_ready         = in_fill[0] && (entry_hit[0] || !fill_write);
   assign z_take          = z_valid && z_ready;
 
   deprecoder_scale u_scale (
@@ -184,17 +200,18 @@ module deprecoder (
     .in_valid   (z_take && fill_write),
     .in_re      (z_re),
     .in_im      (z_im),
-    .shift      (pre_shift),
+    .next_shift (next_pre_shift),
+    .shift_load (in_idle),
     .in_slot    (hit_slot[0]),
     .in_lane    (fill_count[2:0]),
     .out_valid  (scale_valid),
     .out_sample (scale_sample),
     .out_slot   (scale_slot),
-    .out_lane   (scale_lane)
+    .out_select (scale_select)
   );
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (in_idle) begin
       fill_count <= 8'd0;
     end else if (z_take && fill_count != 8'hff) begin
       fill_count <= fill_count + 8'd1;
@@ -219,36 +236,49 @@ module deprecoder (
   logic [4:0][31:0] fetch_operand;
   logic [4:0][2:0]  fetch_slot;
   logic [4:0][2:0]  fetch_lane;
-  logic [2:0]       fetch_radix;
+  logic [3:0][2:0]  fetch_radix;         // one copy per butterfly hold group
   logic [7:0]       fetch_step;
-  logic             fetch_full;
+  logic [3:0]       fetch_full;
   logic             butterfly_ready;
   logic             butterfly_take;
+  logic             fetch_open;
 
-  assign butterfly_take = fetch_full && butterfly_ready;
-  assign fetch          = (state == COMPUTE) && !compute_done && !barrier && all_hit
-                          && (!fetch_full || butterfly_take);
+  assign butterfly_take = fetch_full[0] && butterfly_ready;
+  assign fetch_open     = !fetch_full[0] || butterfly_ready;
+  assign fetch          = in_compute[0] && !compute_done && !barrier && all_hit && fetch_open;
   assign fetch_last     = (fetch_index == stage_radix - 3'd1);
 
+  // The entry at fetch_index is written whenever the buffer is open, not only on a fetch, so the slot
+  // lookup does not reach the enables. An entry written without a fetch is written again by the fetch
+  // that counts it, and the buffer is read only once it is full.
   always_ff @(posedge clk) begin
-    if (fetch) begin
+    if (fetch_open) begin
       fetch_operand[fetch_index] <= read_sample;
       fetch_slot[fetch_index]    <= hit_slot[fetch_index];
       fetch_lane[fetch_index]    <= 3'(position[fetch_index]);
-    end
-    if (fetch && fetch_last) begin
-      fetch_radix <= stage_radix;
-      fetch_step  <= twiddle_step;
+      fetch_step                 <= twiddle_step;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch_full <= 1'b0;
-    end else if (fetch && fetch_last) begin
-      fetch_full <= 1'b1;
-    end else if (butterfly_take) begin
-      fetch_full <= 1'b0;
+  // The butterfly loads its operands in four groups, and each group has its own copy of the radix and the
+  // full flag, kept apart in synthesis. The radix is written like the entries.
+  for (genvar g = 0; g < 4; g++) begin : fetch_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (fetch_open) begin
+        fetch_radix[g] <= stage_radix;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fetch_full[g] <= 1'b0;
+      end else if (fetch && fetch_last) begin
+        fetch_full[g] <= 1'b1;
+      end else if (butterfly_take) begin
+        fetch_full[g] <= 1'b0;
+      end
     end
   end
 
@@ -330,7 +360,7 @@ module deprecoder (
   assign advance = fetch && fetch_last;
 
   always_ff @(posedge clk) begin
-    if (state != COMPUTE) begin
+    if (!in_compute[1]) begin
       stage        <= 2'd0;
       block_end    <= size;
       index        <= 8'd0;
@@ -349,14 +379,15 @@ module deprecoder (
     end
   end
 
-  // Every stage waits for the writes of the stage before it to land.
+  // Every stage waits for the writes of the stage before it to land. The barrier falls at the edge that
+  // lands the last of them, so the first fetch of the stage reads it in the next cycle.
   always_ff @(posedge clk) begin
-    if (state != COMPUTE) begin
+    if (!in_compute[1]) begin
       fetch_index  <= 3'd0;
       barrier      <= 1'b1;
       compute_done <= 1'b0;
     end else begin
-      if (barrier && settled) begin
+      if (barrier && settling) begin
         barrier <= 1'b0;
       end
       if (fetch && !fetch_last) begin
@@ -377,7 +408,7 @@ module deprecoder (
   logic        write_en_butterfly;
   logic [31:0] butterfly_sample;
   logic [2:0]  butterfly_slot;
-  logic [2:0]  butterfly_lane;
+  logic [5:0][7:0] butterfly_select;
 
   deprecoder_butterfly u_butterfly (
     .clk             (clk),
@@ -394,7 +425,7 @@ module deprecoder (
     .out_valid       (write_en_butterfly),
     .out_sample      (butterfly_sample),
     .out_slot        (butterfly_slot),
-    .out_lane        (butterfly_lane)
+    .out_select      (butterfly_select)
   );
 
   // DRAIN IN DIGIT-REVERSED ORDER
@@ -402,6 +433,8 @@ module deprecoder (
   logic            drain_done;
   logic [3:0][2:0] digit;
   logic [3:0][7:0] digit_offset;
+  logic [3:0][7:0] digit_offset_after;
+  logic [7:0]      drain_position_after;
   logic [3:0]      digit_wrap;
   logic [3:0]      carry_in;
   logic            drain_room;
@@ -416,38 +449,72 @@ module deprecoder (
     carry_in[1] = digit_wrap[0];
     carry_in[2] = &digit_wrap[1:0];
     carry_in[3] = &digit_wrap[2:0];
+    for (int k = 0; k < 4; k++) begin
+      digit_offset_after[k] = digit_offset[k];
+      if (carry_in[k]) begin
+        digit_offset_after[k] = digit_wrap[k] ? 8'd0 : digit_offset[k] + sub[k];
+      end
+    end
+    drain_position_after = digit_offset_after[0] + digit_offset_after[1] + digit_offset_after[2]
+                         + digit_offset_after[3];
   end
 
   // Words still in the slots are read from there. Every other word is read straight from the buffer,
-  // so the drain evicts nothing.
-  assign drain_position = digit_offset[0] + digit_offset[1] + digit_offset[2] + digit_offset[3];
-  assign drain_try      = (state == DRAIN) && !drain_done && drain_room;
+  // so the drain evicts nothing. The position is summed for the next output, so the slot lookup starts
+  // from a register.
+  assign drain_try      = in_drain[0] && !drain_done && drain_room;
   assign direct_req     = drain_try && !entry_hit[0];
   assign drain          = drain_try && (entry_hit[0] || direct_gnt);
 
   always_ff @(posedge clk) begin
-    if (state != DRAIN) begin
+    if (!in_drain[0]) begin
       drain_count  <= 8'd0;
       drain_done   <= 1'b0;
-      digit        <= '0;
-      digit_offset <= '0;
+      digit          <= '0;
+      digit_offset   <= '0;
+      drain_position <= 8'd0;
     end else if (drain) begin
-      drain_count <= drain_count + 8'd1;
+      drain_count    <= drain_count + 8'd1;
+      drain_position <= drain_position_after;
+      digit_offset   <= digit_offset_after;
       if (drain_count == size - 8'd1) begin
         drain_done <= 1'b1;
       end
       for (int k = 0; k < 4; k++) begin
         if (carry_in[k]) begin
           if (digit_wrap[k]) begin
-            digit[k]        <= 3'd0;
-            digit_offset[k] <= 8'd0;
+            digit[k] <= 3'd0;
           end else begin
-            digit[k]        <= digit[k] + 3'd1;
-            digit_offset[k] <= digit_offset[k] + sub[k];
+            digit[k] <= digit[k] + 3'd1;
           end
         end
       end
     end
+  end
+
+  // LANE OF THE NEXT READ
+  // The cache registers the lane one-hot, a copy per slot, so the lane select of the sample read starts
+  // from flops.
+  // A fetch never happens in a cycle that leads into the drain, so the fetch decision, which arrives
+  // last, makes the final choice.
+  logic [2:0] lane_here;
+  logic [2:0] lane_following;
+  logic [2:0] lane_without_fetch;
+
+  always_comb begin
+    lane_here      = 3'(position[fetch_index]);
+    lane_following = 3'(next_position[0]);
+    for (int n = 0; n < 4; n++) begin
+      if (fetch_index == 3'(n) && !fetch_last) begin
+        lane_following = 3'(position[n + 1]);
+      end
+    end
+    if (state_next == DRAIN) begin
+      lane_without_fetch = drain ? drain_position_after[2:0] : drain_position[2:0];
+    end else begin
+      lane_without_fetch = lane_here;
+    end
+    read_lane_next = fetch ? lane_following : lane_without_fetch;
   end
 
   // READ DATA STAGE
@@ -466,13 +533,13 @@ module deprecoder (
     end
   end
 
+  // These are read only in the cycle after a drain, so they load in every cycle and keep the drain
+  // decision off their enables.
   always_ff @(posedge clk) begin
-    if (drain) begin
-      read_direct    <= !entry_hit[0];
-      read_word_lane <= drain_position[2:0];
-      read_held      <= read_sample;
-      read_last      <= (drain_count == size - 8'd1);
-    end
+    read_direct    <= !entry_hit[0];
+    read_word_lane <= drain_position[2:0];
+    read_held      <= read_sample;
+    read_last      <= (drain_count == size - 8'd1);
   end
 
   always_comb begin
@@ -531,14 +598,15 @@ module deprecoder (
   // SLOT ACCESS BY PHASE
   always_comb begin
     need_valid = 5'd0;
-    need_word  = '0;
     want_valid = 5'd0;
-    want_word  = '0;
     need_claim = 1'b0;
-    read_slot  = hit_slot[0];
-    read_lane  = drain_position[2:0];
-    case (state)
-      FILL: begin
+    read_entry = 3'd0;
+    for (int n = 0; n < 5; n++) begin
+      need_word[n] = 5'(position[n] >> 3);
+      want_word[n] = 5'(next_position[n] >> 3);
+    end
+    case (1'b1)
+      in_fill[1]: begin
         // The next word is claimed ahead, so a word change does not stall the input.
         need_valid[0] = fill_write;
         need_word[0]  = fill_count[7:3];
@@ -546,17 +614,14 @@ module deprecoder (
         need_word[1]  = fill_count[7:3] + 5'd1;
         need_claim    = 1'b1;
       end
-      COMPUTE: begin
+      in_compute[2]: begin
         for (int n = 0; n < 5; n++) begin
           need_valid[n] = !compute_done && (3'(n) < stage_radix);
-          need_word[n]  = 5'(position[n] >> 3);
           want_valid[n] = !compute_done && !next_final && (3'(n) < next_radix);
-          want_word[n]  = 5'(next_position[n] >> 3);
         end
-        read_slot = hit_slot[fetch_index];
-        read_lane = 3'(position[fetch_index]);
+        read_entry = fetch_index;
       end
-      DRAIN: begin
+      in_drain[1]: begin
         need_valid[0] = !drain_done;
         need_word[0]  = drain_position[7:3];
       end
@@ -566,46 +631,92 @@ module deprecoder (
   end
 
   assign issue        = fetch || (z_take && fill_write);
-  assign issue_slot   = fetch ? hit_slot[fetch_index] : hit_slot[0];
   assign write_en     = scale_valid || write_en_butterfly;
   assign write_slot   = scale_valid ? scale_slot : butterfly_slot;
-  assign write_lane   = scale_valid ? scale_lane : butterfly_lane;
+  assign write_select = scale_select | butterfly_select;
   assign write_sample = scale_valid ? scale_sample : butterfly_sample;
 
   // PHASES
-  assign plan_enable  = (state == FILL) || (state == COMPUTE);
+  assign plan_enable  = in_fill[0] || in_compute[0];
   assign clean_enable = plan_enable;
-  assign flush        = (state == DRAIN) && drain_done && !read_valid && (queue_count == 2'd0);
-  assign sym_busy = (state != IDLE);
+  assign flush        = in_drain[0] && drain_done && !read_valid && (queue_count == 2'd0);
+  assign sym_busy     = !in_idle;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (symbol_start) begin
+          state_next = FILL;
+        end
+      end
+      FILL: begin
+        if (z_take && z_last) begin
+          state_next = COMPUTE;
+        end
+      end
+      COMPUTE: begin
+        if (compute_done && settling && planner_idle) begin
+          state_next = DRAIN;
+        end
+      end
+      default: begin
+        if (flush) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state   <= IDLE;
-      sto_buf <= 1'b0;
+      in_idle <= 1'b1;
     end else begin
-      case (state)
-        IDLE: begin
-          if (symbol_start) begin
-            state   <= FILL;
-            sto_buf <= fill_buf;
-          end
-        end
-        FILL: begin
-          if (z_take && z_last) begin
-            state <= COMPUTE;
-          end
-        end
-        COMPUTE: begin
-          if (compute_done && settled && planner_idle) begin
-            state <= DRAIN;
-          end
-        end
-        default: begin
-          if (flush) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state   <= state_next;
+      in_idle <= (state_next == IDLE);
+    end
+  end
+
+  // The fill, compute and drain flags each have a copy per group of loads, kept apart in synthesis.
+  for (genvar copy = 0; copy < 2; copy++) begin : fill_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_fill[copy] <= 1'b0;
+      end else begin
+        in_fill[copy] <= (state_next == FILL);
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : compute_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_compute[copy] <= 1'b0;
+      end else begin
+        in_compute[copy] <= (state_next == COMPUTE);
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : drain_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_drain[copy] <= 1'b0;
+      end else begin
+        in_drain[copy] <= (state_next == DRAIN);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sto_buf <= 1'b0;
+    end else if (symbol_start) begin
+      sto_buf <= fill_buf;
     end
   end
 
