@@ -7,5 +7,10 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
   -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
   -or_seed 1 -verbose 1
 
+# ANTENNAS
+# The kit's technology LEF gives no antenna rules, so this check has nothing
+# to measure and no diode is inserted. The report is kept to show it.
+check_antennas -report_file $build_dir/reports/antenna.rpt
+
 global_connect
 write_db $build_dir/5_2_route.odb
