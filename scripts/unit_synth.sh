@@ -1,12 +1,17 @@
 #!/bin/bash
 # Synthesise one unit alone at the slow corner with ideal wires, for its cell
 # count and register-to-register paths while the RTL changes.
-# Usage: scripts/unit_synth.sh MODULE [OUTPUT_FOLDER]
+# Usage: scripts/unit_synth.sh MODULE [OUTPUT_FOLDER [PARAMETER=VALUE ...]]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 top=$1
 out=${2:-build/unit/$top}
+shift $(( $# < 2 ? $# : 2 ))
+overrides=""
+for setting in "$@"; do
+  overrides="$overrides -G $setting"
+done
 platform=$FLOW_HOME/platforms/asap7
 mkdir -p "$out/lib"
 
@@ -36,7 +41,7 @@ done
   for lib in "${libs[@]}" "${macros[@]}"; do
     echo "read_liberty -lib $lib"
   done
-  echo "read_slang $files --top $top"
+  echo "read_slang $files --top $top$overrides"
   echo "hierarchy -check -top $top"
   echo "synth -flatten -top $top -noabc"
   echo "dfflibmap $lib_args $dont_use"
@@ -73,7 +78,9 @@ awk '/ cells$/ {cells=$1} / DFF[A-Z0-9]*x[0-9]_ASAP7/ {flops+=$1} END {print "ce
   echo "set_output_delay 0 -clock core_clk [all_outputs]"
   echo "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]"
   echo "set_max_fanout 24 [current_design]"
-  echo "set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}"
+  # ABC maps to LVT only. repair_design of this OpenROAD otherwise swaps
+  # nearly every driver to RVT, which costs about 300 ps on the deprecoder.
+  echo "set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}"
   echo "repair_design -pre_placement -buffer_gain 4.0"
   echo "report_checks -group_path_count 5 -endpoint_path_count 1 -fields {fanout} -format full"
   echo "report_worst_slack -max"
