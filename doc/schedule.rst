@@ -52,15 +52,67 @@ the metric they give differs from leaf-by-leaf decoding, so the RTL must take th
 With E = 1,024 (no shortening) the same payload leaves 17 rate-0 nodes, and the count with eight
 units is 3,895.
 
+Measured on the RTL
+-------------------
+
+The testbench (``+test=workload``) measures ``polar1024_cycles`` of 4,087 on the frozen RTL with eight
+units and rate-0 nodes, 332 cycles more than the 3,755 counted above. The unit notes split the
+measured count. The polar decoder's unit testbench takes 3,903 cycles from the hand-over to the last
+history write (``doc/units/polar_decoder.rst``), ``crc_out``'s takes 183 from ``pol_valid`` to the
+status word (``doc/units/back_end.rst``), and the output slice adds one cycle before the port.
+
+====================================== ======= ======= ==========
+Part (cycles)                          Count   RTL     Difference
+====================================== ======= ======= ==========
+decoder, to the last history write     3,604   3,903   299
+path choice                            2       3       1
+traceback                              130     147     17
+payload and status beats, slice        19      34      15
+**polar1024_cycles**                   3,755   4,087   332
+====================================== ======= ======= ==========
+
+Most of the difference is in the decoder. The polar note breaks down its 4,048 cycles for E = 1,087,
+where the count gives 3,744. The register passes with the leaves (1,410), the rate-0 nodes (34) and
+survivor selection (1,022) match the count exactly. The count leaves out the partial-sum writes and
+folding chains (213 cycles) and the stage-4 re-reads and final flush (49). The root and SRAM passes
+with their start-up take 1,320 cycles against the count's 1,278. That makes 304 cycles at E = 1,087,
+close to the 299 at E = 768.
+
+The rest is in ``crc_out``, which the count still charges as the earlier design did. Path choice is a
+tree over three cycles, not two. The traceback writes each group of 32 decided bits back into the
+history macro (16 write cycles and one more cycle of latency), and each payload word takes two
+cycles, since its group is read back from the macro.
+
+The count is a planning figure and stays as it is. With four units it gives 4,413 cycles, and the
+same 332 cycles on top would miss the 4,600 limit.
+
 RM decoding
 -----------
 
-We assume one 32-point transform per cycle, pipelined over its five butterfly stages, then two
-cycles for the search and two beats through the output slice. ``rm_cycles`` is then 43 for K = 11
-(32 masks) and 12 for K = 6 and below, against a target of 64.
+The RM decoder issues one 32-point transform per mask and cycle into a pipeline of nine registers,
+and ``crc_out`` then sends one payload beat and the status beat. ``rm_cycles`` counts the edges from
+the first cycle of the accumulators' valid to the port's acceptance of the status beat:
+
+=================================================== ======================== ======
+Step                                                Edges                    K = 11
+=================================================== ======================== ======
+leave idle, then one mask a cycle                   ``2^(K-6)``, or 1 for    32
+                                                    K of 6 and below
+transform over label bits 1 to 4, 3 and 4 together  3                        3
+pair over label bit 0, magnitude                    2                        2
+maximum over the 16 pairs                           4                        4
+maximum over masks, ``rm_valid``                    1                        1
+``crc_out`` takes the result                        1                        1
+payload and status beats through the slice          2                        2
+**rm_cycles**                                                                **45**
+=================================================== ======================== ======
+
+That is 45 for K = 11 (32 masks) and 14 for K = 6 and below, against a target of 64. The testbench
+measures 45, and ``rm_cycles`` in ``model/schedule.py`` gives the same. Its five transform stages are
+the transform and pair rows here, and its two extra cycles are the maximum over masks and the take.
 
 Running
 -------
 
-``python3 model/schedule.py`` prints every figure above. ``--a``, ``--e`` and ``--log2n`` select
+``python3 model/schedule.py`` prints every count above. ``--a``, ``--e`` and ``--log2n`` select
 another job.
