@@ -7,7 +7,7 @@ transform precoding, descrambles to 6-bit QPSK LLRs, recovers the mother code of
 decodes it with an RM(32,K) decoder or a CRC-aided list-8 polar decoder. It is one flat ASAP7 block,
 ``pucch_decoder``, clocked at 900 MHz. The ports, formats and registers are in the interface document
 (``doc/interface.rst``); this document gives the function bit by bit, the micro-architecture, the
-clocking and the floorplan.
+clocking, and the size that fixes the outline.
 
 Data flow
 ---------
@@ -325,3 +325,123 @@ a synchronizer's first stage. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 wrapper with ``SE`` on ``scan_en``. Shift runs at 100 MHz on ``clk`` and ``apb_pclk``. ``test_mode``
 bypasses the reset synchronizers. The scan ports exist in the RTL, with ``scan_out`` tied low until the
 chains are stitched.
+
+Size
+----
+
+The block holds 161,271 cells and 30,982.5 um2 after synthesis, macros included. The planned size is
+110,000 cells, and sign-off accepts up to 1.5 times that, 165,000. The netlist is 1.47 times the plan
+and 3,729 cells (2.3%) under the bound. These figures are Yosys's report from ``make synth`` (ORFS
+synthesis with ABC's speed script at the slow corner, ``build/flow/reports/synth_stat.txt``), before
+scan swap and repair.
+
+Units
+~~~~~
+
+We synthesize each unit alone with ``scripts/unit_synth.sh MODULE`` at the slow corner, on LVT cells
+with a 1,111 ps target. The cell and flop counts are Yosys's, before any buffering. The slack is the
+worst register-to-register slack with ideal clock and wires after OpenROAD's gain buffering, with the
+unit's ports taken as register boundaries. A macro counts as one cell of the unit that owns it.
+``axis_slice`` is run at each width that the top gives it (``scripts/unit_synth.sh axis_slice
+build/unit/axis_slice_66 WIDTH=66``).
+
+================================== ========= ======= ======= ==================
+Unit                               Instances Cells   Flops   Worst slack (ps)
+================================== ========= ======= ======= ==================
+``front_ctrl``                     1         2,341   276     -328
+``combiner``                       1         10,364  1,996   +75
+``deprecoder``                     1         24,544  3,738   +101
+``demapper``                       1         2,147   340     +157
+``rate_recovery`` (2 macros)       1         10,621  1,470   +489
+``rm_decoder``                     1         13,732  2,406   +395
+``polar_decoder`` (6 macros)       1         81,748  7,530   +131
+``crc_out`` (1 macro)              1         2,560   521     +461
+``apb_regs``                       1         718     197     +814
+``core_crossing``                  1         1,312   312     +268
+``axis_slice``, ``WIDTH`` = 66     1         609     135     +848
+``axis_slice``, ``WIDTH`` = 81     1         744     165     +840
+``axis_slice``, ``WIDTH`` = 33     1         312     69      +852
+``reset_sync``                     2         12      4       +1,020
+``clock_gate``                     8         8       0
+**sum**                                      151,772 19,159
+================================== ========= ======= ======= ==================
+
+The ``rate_recovery`` row includes ``channel_address``, and the ``sync_2ff`` wrappers are inside
+``apb_regs`` and ``core_crossing``. The top's own logic (ten flops of the reset chains and the RM
+start event, and the ``pipe_en`` gates) is not run alone. ``apb_regs`` runs on ``apb_pclk`` at 10 ns, so its slack at the
+core period is only a bound.
+
+The worst path of ``front_ctrl`` misses the period by 328 ps at ideal wires. It starts on the
+parity-check leaf position ``pc0`` of the job register, selects that leaf's frozen flag, and ends on
+the information-leaf count ``info_count`` through the count's adders. The other units keep at least
+75 ps. Only ``rate_recovery``, ``rm_decoder``, ``crc_out``, ``apb_regs`` and the slices keep the
+margin of about +380 ps that the unit notes set aside for placement.
+
+The whole design has 9,499 more cells (6.3%) than the sum of its units. The unit counts hold no
+buffers, while ABC's speed script in ``make synth`` ends by buffering and resizing the mapped netlist,
+so the whole count carries its buffers. For scale, the unit runs' gain buffering adds 16,998 buffers
+to the sum. Two differences work the other way: the flow's synthesis puts a clock gate on every group
+of eight or more register bits with one enable (``flow/synth.tcl``), which saves a multiplexer a bit,
+and flat synthesis merges equal logic and registers across unit boundaries.
+
+Macros
+~~~~~~
+
+====================== ========= ================== ============ ============
+Macro                  Instances LEF size (um)      Area (um2)   Total (um2)
+====================== ========= ================== ============ ============
+``fakeram7_64x256``    6         33.250 x 46.800    1,556.1      9,336.6
+``fakeregfile_128x64`` 2         8.360 x 33.600     280.9        561.8
+``fakeram_256x128``    1         16.720 x 84.000    1,404.5      1,404.5
+**total**              9                                         11,302.9
+====================== ========= ================== ============ ============
+
+The two channel buffers and the four LLR memories are the ``fakeram7_64x256``, the partial sums sit
+in the ``fakeregfile_128x64`` and the survivor history in the ``fakeram_256x128``. The macros'
+Liberty areas (1,517.4, 275.2 and 1,375.9 um2) are smaller than their LEF outlines, and Yosys counts
+the Liberty figure.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+Yosys's 30,982.5 um2 takes the macros at 11,030.8 um2 of Liberty area, so the standard cells are
+19,951.7 um2. The floorplan step (``flow/floorplan.tcl`` on ``1_synth.odb``) adds up the LEF
+outlines of every instance and gets 31,254.6 um2. The difference of 272.1 um2 is exactly the macros'
+LEF outlines over their Liberty areas (6 x 38.7 + 2 x 5.7 + 28.5 um2). At RTL freeze this figure was
+written to ``frozen_area_um2`` in ``flow/settings.tcl``, and the outline no longer follows the netlist.
+
+The outline is a 3:2 box of width ``W`` and height ``H`` with its top-right quarter, ``W/2`` by
+``H/2``, removed as the notch for the estimator's memory. The core sits ``m`` = 2.16 um inside every
+edge of the L, the notch edges included, so the core of the L is
+``(W - 2m)(H/2 - 2m) + (W/2 - 2m)(H/2)``. It must hold the area at 52% utilization:
+
+* The core needed is 31,254.6 / 0.52 = 60,105.0 um2.
+* Three quarters of a 3:2 box is ``W^2 / 2``, so ``W`` starts at ``sqrt(2 x 60,105.0)`` = 346.7 um,
+  rounded up to two sites (0.108 um).
+* ``H`` is ``W / 1.5`` rounded up to four rows (1.08 um), so the inner corner sits on the site and row
+  grid. ``W`` grows by two sites until the core of the L holds 60,105.0 um2.
+
+================================ ======================================================
+Figure                           Value
+================================ ======================================================
+bounding box ``W`` x ``H``       353.160 x 236.520 um
+notch                            176.580 x 118.260 um
+die of the L                     62,647.1 um2
+core of the L                    348.840 x 113.940 + 172.260 x 118.260 = 60,118.3 um2
+utilization                      31,254.6 / 60,118.3 = 51.99%
+================================ ======================================================
+
+The box is 1.493:1 rather than 3:2. At ``W`` = 353.160 um, ``W / 1.5`` is 235.440 um, exactly 218
+groups of four rows, but the width that the script accumulates in floating point lies just above
+353.160, so the height rounds up to 219 groups (236.520 um). A height of 235.440 um would leave the
+core at 59,836.9 um2, 268.1 um2 short, and the script would have stepped on to 353.268 x 236.520 um.
+The macro coordinates and pins that follow from this outline are in the floorplan document.
+
+Processing elements
+~~~~~~~~~~~~~~~~~~~
+
+``POLAR_PE`` is 8, the planned value. The testbench (``+test=workload``) measures ``polar1024_cycles``
+of 4,087 against the limit of 4,600, and ``rm_cycles`` of 45 against 64. ``model/schedule.py`` counts
+4,413 cycles with four units per path, 4% under the limit, but the RTL with eight units takes 332
+cycles more than the model's 3,755 (``doc/schedule.rst``). At four units the same gap gives about
+4,745 cycles, which misses the limit, so the polar decoder keeps eight units and its 81,748 cells.
