@@ -25,19 +25,19 @@ at 52% utilization of the L's core:
 ================================ ======================
 Figure                           Value
 ================================ ======================
-cell and macro area ``A``        34,756 um2
-of which memories                11,303 um2
-core of the L needed             66,838 um2
-die bounding box                 372.600 x 249.480 um
-notch                            186.300 x 124.740 um
-core of the L                    67,048 um2
-utilization of the L's core      51.8%
+cell and macro area ``A``        31,254.6 um2
+of which memories                11,302.9 um2
+core of the L needed             60,105.0 um2
+die bounding box                 353.160 x 236.520 um
+notch                            176.580 x 118.260 um
+core of the L                    60,118.3 um2
+utilization of the L's core      51.99%
 ================================ ======================
 
-The outline follows the synthesized area until RTL freeze. At freeze the measured area is written to
-``frozen_area_um2`` in ``flow/settings.tcl``, and the outline does not move after that. The area above
-is about 67% over the plan's first estimate of 20,800 um2, because the synthesized netlist holds
-207,000 cells and 18,156 flops against the 55,000 cells and 8,500 flops that were estimated.
+The outline followed the synthesized area until RTL freeze, when the measured area was written to
+``frozen_area_um2`` in ``flow/settings.tcl``. It does not move after that. The specification's Size
+section works through these figures. The area is about 50% over the plan's first estimate of 20,800
+um2, because the synthesized netlist holds 161,271 cells against the 55,000 that were estimated.
 
 Rectilinear die
 ~~~~~~~~~~~~~~~
@@ -48,7 +48,7 @@ outline in the database and the abstract is the L itself, and the two notch edge
 that can carry pins.
 
 Some steps still work on the bounding box. The floorplan step reports the bounding box's core area
-(90,288 um2 against the L's 67,048), and the routers' grids cover the whole box. The notch therefore
+(81,001 um2 against the L's 60,118), and the routers' grids cover the whole box. The notch therefore
 also carries a placement blockage and a routing obstruction on every routing and cut layer, so nothing
 is placed or routed there even by a tool that sees only the box. ``scripts/checks/keepouts.tcl`` holds
 the notch empty of rows, cells and wires.
@@ -63,13 +63,13 @@ is cut out of the rows and covered by a placement blockage.
 ==================== ====================== ============= ========== ======================
 Instance             Master                 Size (um)     Orient     Origin (um)
 ==================== ====================== ============= ========== ======================
-``u_llr_mem0``       ``fakeram7_64x256``    33.25 x 46.8  MY         143.050, 2.160
-``u_llr_mem1``       ``fakeram7_64x256``    33.25 x 46.8  R0         196.300, 2.160
-``u_llr_mem2``       ``fakeram7_64x256``    33.25 x 46.8  MY         233.870, 2.160
-``u_llr_mem3``       ``fakeram7_64x256``    33.25 x 46.8  R0         287.120, 2.160
-``u_psum_mem0``      ``fakeregfile_128x64`` 8.36 x 33.6   MY         291.650, 88.944
-``u_psum_mem1``      ``fakeregfile_128x64`` 8.36 x 33.6   R0         312.010, 88.944
-``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         122.010, 2.160
+``u_llr_mem0``       ``fakeram7_64x256``    33.25 x 46.8  MY         133.330, 2.160
+``u_llr_mem1``       ``fakeram7_64x256``    33.25 x 46.8  R0         186.580, 2.160
+``u_llr_mem2``       ``fakeram7_64x256``    33.25 x 46.8  MY         224.150, 2.160
+``u_llr_mem3``       ``fakeram7_64x256``    33.25 x 46.8  R0         277.400, 2.160
+``u_psum_mem0``      ``fakeregfile_128x64`` 8.36 x 33.6   MY         281.930, 82.464
+``u_psum_mem1``      ``fakeregfile_128x64`` 8.36 x 33.6   R0         302.290, 82.464
+``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         112.290, 2.160
 ``u_chan_buf1``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 30.144
 ``u_chan_buf0``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 83.424
 ==================== ====================== ============= ========== ======================
@@ -83,8 +83,8 @@ The coordinates come from these rules:
   20 um takes both rows of pin escapes and leaves room for the hold buffers that every memory input
   needs, about five a pin for 50 ps.
 - The two partial-sum memories stand upright against the notch wall, above the east end of the LLR
-  row, pins facing a shared channel of 12 um. The lower arm's core is 120 um tall, so about 40 um of
-  rows remain between them and the LLR row.
+  row, pins facing a shared channel of 12 um. The lower arm's core is 114 um tall, so about 33.5 um
+  of rows remain between them and the LLR row.
 - The history memory stands on the south edge 4.32 um west of ``u_llr_mem0``, pins facing west
   towards ``crc_out``.
 - The channel buffers stand on the west edge, mirrored so that their pins face east towards rate
@@ -132,8 +132,9 @@ M8     2.0 um at 10 um                       mesh
 M9     2.0 um at 10 um                       mesh, one strap of each rail under every pad
 ====== ===================================== ====================================================
 
-The grid was sized on this floorplan (``runs/flow-ir-grid.rst``). The kit's own pitches gave 1.53%
-on VDD, and M7 at twice the density bought only 0.14 points more, so M7 stays sparse.
+The grid was sized on the outline before freeze, 372.600 x 249.480 um (``runs/flow-ir-grid.rst``).
+The kit's own pitches gave 1.53% on VDD, and M7 at twice the density bought only 0.14 points more, so
+M7 stays sparse.
 
 Vias above M6 use a cut pitch of 78 nm (V6, V7) and 114 nm (V8), because pdngen's default arrays break
 the via spacing of the kit's rules. Signals route on M2 to M7, and M8 and M9 carry the supply alone.
@@ -156,5 +157,8 @@ limit                                     2%
 ========================================= ===================
 
 These figures are an estimate: the activity is assumed, the placement is rough, and the memories have
-an abstract and typical-only view. Sign-off's own drop check runs on the routed design with the
+an abstract and typical-only view. They were taken on the outline before freeze (372.600 x 249.480 um)
+and have not been repeated on the frozen L. The bump points in ``signoff/pucch_decoder.bumps.toml`` come
+from the same run, so some of them (up to x = 354.660 um) lie east of the frozen box until
+``make bumps`` writes them again. Sign-off's own drop check runs on the routed design with the
 workload's activity.

@@ -319,8 +319,8 @@ Test
 ----
 
 Full scan with ASAP7 ``SDFH`` flops, whose ``QN`` output inverts each chain. Sixteen chains: chains 0
-to 14 on ``clk`` and chain 15 on ``apb_pclk``, each under 1,400 flops (the core has about 18,100
-flops), stitched by placement, and none ends on
+to 14 on ``clk`` and chain 15 on ``apb_pclk``, each under 1,400 flops (``make synth`` gives 18,975
+flops in all), stitched by placement, and none ends on
 a synchronizer's first stage. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper with ``SE`` on ``scan_en``. Shift runs at 100 MHz on ``clk`` and ``apb_pclk``. ``test_mode``
 bypasses the reset synchronizers. The scan ports exist in the RTL, with ``scan_out`` tied low until the
@@ -329,7 +329,8 @@ chains are stitched.
 Size
 ----
 
-The block holds 161,271 cells and 30,982.5 um2 after synthesis, macros included. The planned size is
+The block holds 161,271 cells, 18,975 of them flops, and 30,982.5 um2 after synthesis, macros
+included. The planned size is
 110,000 cells, and sign-off accepts up to 1.5 times that, 165,000. The netlist is 1.47 times the plan
 and 3,729 cells (2.3%) under the bound. These figures are Yosys's report from ``make synth`` (ORFS
 synthesis with ABC's speed script at the slow corner, ``build/flow/reports/synth_stat.txt``), before
@@ -368,8 +369,8 @@ Unit                               Instances Cells   Flops   Worst slack (ps)
 
 The ``rate_recovery`` row includes ``channel_address``, and the ``sync_2ff`` wrappers are inside
 ``apb_regs`` and ``core_crossing``. The top's own logic (ten flops of the reset chains and the RM
-start event, and the ``pipe_en`` gates) is not run alone. ``apb_regs`` runs on ``apb_pclk`` at 10 ns, so its slack at the
-core period is only a bound.
+start event, and the ``pipe_en`` gates) is not run alone. ``apb_regs`` runs on ``apb_pclk`` at 10 ns,
+so its slack at the core period is only a bound.
 
 The worst path of ``front_ctrl`` misses the period by 328 ps at ideal wires. It starts on the
 parity-check leaf position ``pc0`` of the job register, selects that leaf's frozen flag, and ends on
@@ -377,12 +378,14 @@ the information-leaf count ``info_count`` through the count's adders. The other 
 75 ps. Only ``rate_recovery``, ``rm_decoder``, ``crc_out``, ``apb_regs`` and the slices keep the
 margin of about +380 ps that the unit notes set aside for placement.
 
-The whole design has 9,499 more cells (6.3%) than the sum of its units. The unit counts hold no
-buffers, while ABC's speed script in ``make synth`` ends by buffering and resizing the mapped netlist,
-so the whole count carries its buffers. For scale, the unit runs' gain buffering adds 16,998 buffers
-to the sum. Two differences work the other way: the flow's synthesis puts a clock gate on every group
-of eight or more register bits with one enable (``flow/synth.tcl``), which saves a multiplexer a bit,
-and flat synthesis merges equal logic and registers across unit boundaries.
+The whole design has 9,499 more cells (6.3%) than the sum of its units, and 184 fewer flops although
+its count also holds the top's ten. The unit counts hold no buffers, while ABC's speed script in
+``make synth`` ends by buffering and resizing the mapped netlist, so the whole count carries 14,197
+buffers. For scale, the unit runs' gain buffering adds 16,998 buffers to the sum. Two differences
+work the other way. The flow's synthesis puts a clock gate on every group of eight or more register
+bits with one enable (``flow/synth.tcl``), 348 of them besides the eight unit gates, which saves a
+multiplexer a bit. Flat synthesis also merges equal logic and registers across unit boundaries and
+removes logic whose outputs the top does not use, and only these steps can remove flops.
 
 Macros
 ~~~~~~
