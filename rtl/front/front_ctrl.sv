@@ -107,6 +107,9 @@ module front_ctrl
   logic [10:0] info_count;
   logic [6:0]  free_leaves;
   logic [1:0]  pc_free;
+  logic [6:0]  free_leaves_q;
+  logic [1:0]  pc_free_q;
+  logic        count_valid;
   logic [10:0] leaf_count;
 
   assign beat_take = in_valid & in_take;
@@ -172,7 +175,7 @@ module front_ctrl
         end
       end
       S_COUNT: begin
-        if (~flag_q_valid) begin
+        if (~flag_q_valid & ~count_valid) begin
           state_next = (info_count == job.k_r) ? S_START : S_HARD;
         end
       end
@@ -373,15 +376,24 @@ module front_ctrl
     end
   end
 
+  // The flag word's counts are registered ahead of the sum, because the
+  // popcount and the sum together do not fit one cycle.
+  always_ff @(posedge clk) begin
+    free_leaves_q <= free_leaves;
+    pc_free_q     <= pc_free;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flag_q       <= '0;
       flag_q_valid <= 1'b0;
       flag_q_index <= '0;
       flag_index   <= '0;
+      count_valid  <= 1'b0;
       info_count   <= '0;
     end else begin
       flag_q_valid <= (state == S_FLAGS) & beat_take;
+      count_valid  <= flag_q_valid;
       if ((state == S_FLAGS) & beat_take) begin
         flag_q       <= in_data;
         flag_q_index <= flag_index;
@@ -390,14 +402,14 @@ module front_ctrl
       if (state == S_RR_START) begin
         flag_index <= '0;
         info_count <= '0;
-      end else if (flag_q_valid) begin
-        info_count <= info_count + 11'(free_leaves) - 11'(pc_free);
+      end else if (count_valid) begin
+        info_count <= info_count + 11'(free_leaves_q) - 11'(pc_free_q);
       end
     end
   end
 
   assign rr_abort = ((state == S_FLAGS) & beat_take & (~in_user | in_last))
-                  | ((state == S_COUNT) & ~flag_q_valid & (info_count != job.k_r));
+                  | ((state == S_COUNT) & ~flag_q_valid & ~count_valid & (info_count != job.k_r));
 
   // UNIT STARTS
   assign comb_job_valid = (state == S_START) & ~started_comb;
