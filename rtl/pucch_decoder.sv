@@ -267,6 +267,7 @@ module pucch_decoder
   apb_regs u_apb_regs (
     .clk             (apb_pclk),
     .rst             (apb_rst),
+    .reset_held      (!apb_rst_n_sync),
     .psel            (apb_psel),
     .penable         (apb_penable),
     .pwrite          (apb_pwrite),

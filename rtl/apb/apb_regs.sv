@@ -2,6 +2,7 @@
 module apb_regs (
   input  logic        clk,               // apb_pclk
   input  logic        rst,
+  input  logic        reset_held,        // synchronizer output, low two edges before rst
 
   // APB
   input  logic        psel,
@@ -129,10 +130,12 @@ module apb_regs (
   // The internal reset ends four edges after apb_presetn rises, and an access in the first cycle
   // after the port reset must still work. A write wins over the reset, and tail_write keeps the
   // rest of the reset from undoing it. The master makes no access while apb_presetn is low.
+  // tail_write is cleared while the synchronizer still holds the reset, because a power-up value
+  // of 1 would otherwise keep every register from its reset value.
   logic tail_write;
 
   always_ff @(posedge clk) begin
-    tail_write <= rst && (tail_write || write_llr_shift || write_clear);
+    tail_write <= rst && (write_llr_shift || write_clear || (tail_write && !reset_held));
   end
 
   always_ff @(posedge clk) begin

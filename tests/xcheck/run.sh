@@ -48,6 +48,6 @@ status=$?
 
 result=$(grep -E "^XCHECK (PASS|FAIL)" "$work/vvp.log" | tail -1)
 [ -n "$result" ] || fail "no verdict in $work/vvp.log"
-grep -E "^unknown| not low " "$work/vvp.log" | head -10
+grep -E "^unknown| not low |^LLR_SHIFT" "$work/vvp.log" | head -10
 echo "$result"
 [[ "$result" == "XCHECK PASS"* ]]

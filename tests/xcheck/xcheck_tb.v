@@ -21,6 +21,9 @@ module xcheck_tb;
   wire        apb_pready;
   wire        apb_pslverr;
   wire [15:0] scan_out;
+  reg         apb_psel = 1'b0;
+  reg         apb_penable = 1'b0;
+  reg  [11:0] apb_paddr = 12'h0;
 
   pucch_decoder dut (
     .clk               (clk),
@@ -40,10 +43,10 @@ module xcheck_tb;
     .m_axis_dec_tlast  (m_axis_dec_tlast),
     .apb_pclk          (apb_pclk),
     .apb_presetn       (apb_presetn),
-    .apb_psel          (1'b0),
-    .apb_penable       (1'b0),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
     .apb_pwrite        (1'b0),
-    .apb_paddr         (12'h0),
+    .apb_paddr         (apb_paddr),
     .apb_pwdata        (32'h0),
     .apb_prdata        (apb_prdata),
     .apb_pready        (apb_pready),
@@ -110,11 +113,45 @@ module xcheck_tb;
     end
   end
 
+  // REGISTER READS
+  // ID, LLR_SHIFT and STATUS must read as known values once both resets have
+  // ended, and LLR_SHIFT as its reset value. The counter registers are not
+  // judged: their copy handshake starts from unknown flops on both sides, which
+  // four-state simulation never resolves, although any real start state does.
+  integer reads = 0;
+
+  task read_register;
+    input [11:0] address;
+    begin
+      @(posedge apb_pclk);
+      #1;
+      apb_psel = 1'b1;
+      apb_paddr = address;
+      @(posedge apb_pclk);
+      #1;
+      apb_penable = 1'b1;
+      @(posedge apb_pclk);
+      reads = reads + 1;
+      if ((^apb_prdata) !== 1'b0 && (^apb_prdata) !== 1'b1) begin
+        misses = misses + 1;
+        $display("unknown apb_prdata %h reading %h at %0.3f ns", apb_prdata, address, $realtime);
+      end else if (address == 12'h004 && apb_prdata !== 32'h0000080a) begin
+        misses = misses + 1;
+        $display("LLR_SHIFT reads %h after reset at %0.3f ns", apb_prdata, $realtime);
+      end
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
   // SEQUENCE
   // Every register starts unknown. Both resets are asserted together and each
   // is held for exactly its minimum length of 8 cycles. The ready and valid
   // outputs must be known, and low, from the second edge of the core reset on,
   // and every control output once its reset has ended.
+  integer address;
+
   initial begin
     #20.3;
     rst_n = 1'b0;
@@ -137,12 +174,14 @@ module xcheck_tb;
       end
     join
     repeat (40) @(posedge apb_pclk);
-    if (misses == 0 && core_samples > 300 && apb_samples >= 40)
-      $display("XCHECK PASS: control outputs known on %0d core and %0d APB edges",
-               core_samples, apb_samples);
+    for (address = 0; address < 12; address = address + 4)
+      read_register(address);
+    if (misses == 0 && core_samples > 300 && apb_samples >= 40 && reads == 3)
+      $display("XCHECK PASS: control outputs known on %0d core and %0d APB edges, %0d registers read",
+               core_samples, apb_samples, reads);
     else
-      $display("XCHECK FAIL: %0d unknown control outputs on %0d core and %0d APB edges",
-               misses, core_samples, apb_samples);
+      $display("XCHECK FAIL: %0d unknown control outputs or register values on %0d core and %0d APB edges, %0d registers read",
+               misses, core_samples, apb_samples, reads);
     $finish;
   end
 
