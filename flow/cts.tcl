@@ -1,6 +1,7 @@
 set input 3_place
 set timing 1
 source flow/setup.tcl
+source flow/clusters.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
@@ -27,37 +28,6 @@ foreach inst [$block getInsts] {
 # that insertion delay. Each gate with more sinks than gate_fanout is split by
 # location into clones of about that many, each at its sinks' centre, so the
 # gates sit one or two levels above the registers.
-proc sink_centre {sinks} {
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] found sx sy
-    set x [expr {$x + $sx}]
-    set y [expr {$y + $sy}]
-  }
-  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
-}
-
-proc split_sinks {sinks count} {
-  if {$count <= 1} {
-    return [list $sinks]
-  }
-  set points {}
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] found x y
-    lappend points [list $sink $x $y]
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set low [expr {$count / 2}]
-  set cut [expr {[llength $points] * $low / $count}]
-  set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
-  set second [lmap point [lrange $points $cut end] {lindex $point 0}]
-  return [concat [split_sinks $first $low] [split_sinks $second [expr {$count - $low}]]]
-}
-
 set clones 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue

@@ -62,7 +62,7 @@ $(FLOW_BUILD)/gpl_mode: FORCE
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/gpl_mode flow/global_place.tcl $(FLOW_COMMON)
 	$(call RUN_STAGE,global_place)
 
-$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl flow/clusters.tcl $(FLOW_COMMON)
 	$(call RUN_STAGE,scan_stitch)
 
 $(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/repair.tcl $(FLOW_COMMON)
@@ -74,7 +74,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_3_repair.odb flow/detail_place.tcl $(
 # CLOCK TREE
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clusters.tcl $(FLOW_COMMON)
 	$(call RUN_STAGE,cts)
 
 # ROUTING

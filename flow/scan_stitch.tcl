@@ -1,6 +1,7 @@
 set input 3_1_global_place
 source flow/setup.tcl
 source flow/scan_common.tcl
+source flow/clusters.tcl
 
 # DOMAINS
 # The last chain shifts on apb_clk and all others on core_clk, so no chain
@@ -130,6 +131,41 @@ dict for {number chain} $chains {
   }
   puts "chain $number: [llength $chain] flops"
 }
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, about 19,000 pins. Placement
+# and repair rebuild a Steiner tree of the whole net after each buffer that
+# they add, which held repair_design for over an hour on it, so the net is cut
+# here by location into a buffer tree of scan_fanout loads a buffer.
+set scan_enable [$block findNet scan_en]
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
+set loads [lmap iterm [$scan_enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set level 0
+while {[llength $loads] > $scan_fanout} {
+  set groups [split_sinks $loads [expr {([llength $loads] + $scan_fanout - 1) / $scan_fanout}]]
+  set buffer_inputs {}
+  set index 0
+  foreach group $groups {
+    set name "scan_en_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm A] connect $scan_enable
+    lassign [sink_centre $group] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffer_inputs [$buffer findITerm A]
+    incr index
+  }
+  puts "scan_en tree level $level: [llength $groups] buffers"
+  set loads $buffer_inputs
+  incr level
+}
+$scan_enable setDoNotTouch 0
 global_connect
 
 # LEGALIZE

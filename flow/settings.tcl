@@ -28,6 +28,10 @@ set bump_pad 16.0
 set place_density 0.65
 set tap_distance 25
 
+# SCAN
+set scan_fanout 24                  ;# loads of each scan_en tree buffer
+set scan_buffer BUFx4_ASAP7_75t_L
+
 # CLOCK TREE
 set gate_fanout 400                 ;# sinks of one clock gate before it is cloned
 set cts_root_buffer BUFx12_ASAP7_75t_L
