@@ -39,8 +39,14 @@ set hold_buffer_percent 20
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set route_adjustment 0.25
-set route_iterations 64
+# The first pass through routing meets a netlist whose wiring demand is near
+# the tracks' capacity (runs/flow-grt-congestion.rst). The global router's
+# capacity is derated by a tenth only, and both routers stop after a bounded
+# number of rounds, so the stages end and the overflow and violations that
+# are left can be read.
+set route_adjustment 0.10
+set route_congestion_iterations 5
+set route_iterations 5
 
 # FILL
 set fill_cells {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
