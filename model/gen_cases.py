@@ -361,6 +361,7 @@ def crowded_lists():
     case.add(JobSpec(format3=1, polar=1, a=500, mrb=16, nsym=2, snr_db=3), "N=1024 A=500")
     case.add(JobSpec(format3=1, polar=1, a=1013, mrb=16, nsym=12, segments=2, snr_db=-1), "C=2 behind N=1024")
     case.add(JobSpec(format3=1, polar=1, a=100, mrb=4, nsym=2, snr_db=-20), "noise only")
+    case.add(JobSpec(format3=1, polar=1, a=200, mrb=4, nsym=6, snr_db=-7.0), "list metrics across 512")
     return case
 
 
