@@ -1059,8 +1059,8 @@ module pucch_decoder_tb;
     int       crc_fails;
     int       error_count;
     string    names[$];
-    names = '{"polar_f2", "polar_f3", "prbs", "rm", "full_scale", "malformed", "low_snr", "segmented",
-              "idft", "rm_close", "polar_list"};
+    // Folders that another run already checks bit for bit are left out, to keep the bench short.
+    names = '{"polar_f3", "full_scale", "malformed", "idft", "rm_close", "polar_list"};
     chosen_sets(names);
     load_sets(names, jobs);
     watchdog_us = 900.0;
