@@ -22,7 +22,7 @@ flow reaches placement. Clock tree, routing and the whole sign-off run have not 
 | Stall test, 30% stalls and back-pressure, bit-exact | pass | pass (two seeds) | `signoff-bench9` |
 | Bench runs (ten) | all pass | all pass | `signoff-bench9` |
 | Line and branch coverage | at least 90% | 99.8% and 99.1% | `signoff-cov1` |
-| Mutants caught, all and control | at least 85% and 70% | 83% (25 of 30) and 90% (18 of 20) | `signoff-function` of `make ci` (open) |
+| Mutants caught, all and control | at least 85% and 70% | 83% (25 of 30) and 95% (19 of 20) | `signoff-function` of `make function` on 9b9b89d (open) |
 | Four-state reset check (Icarus) | no unknown control output | pass | `tests/xcheck/run.sh` |
 | Core clock at SS, 0.63 V, 100 C with OCV | 1.111 ns | placed WNS -277 ps, TNS -625 ns (ideal clocks) | `flow-place-first` (open) |
 | Hold at FF before the clock tree | 0 ps | -5 ps | `flow-place-first` (open) |
