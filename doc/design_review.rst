@@ -111,7 +111,7 @@ Second review
      - Format 3, 16 PRBs, 3 data symbols, A = 400: the buffer switch falls inside a symbol whose samples are still in the first buffer.
      - high
      - The first buffer is released only after the spanning symbol's remaining samples are read out and accumulated in the second
-     - bench ``+test=function`` and ``+test=review`` (C = 2, odd and even A)
+     - bench ``+test=review`` and ``+test=stall`` (C = 2, odd and even A)
    * - S5
      - ``rst_n`` falls just before an edge: the synchronizer output reaches registers and ports untimed.
      - medium
