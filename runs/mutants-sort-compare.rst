@@ -43,6 +43,9 @@ bench runs, time together       62 s             48 s
 simulated time, ``function``    569 us           361 us
 =============================== ================ ================
 
+A repeat on ``13db0e9``, which changes only documents, gave the same mutant and coverage figures,
+and its runs took 58 s for the same simulated time on a busier machine.
+
 Both columns come from ``make function``, that is ``signoff run signoff/pucch_decoder.toml --only
 lock,design,bench,coverage,mutants -j 8 --out build/signoff-function``. The whole draw still misses
 its bar by one mutant, and the bench is still above its limit of 40 s. Gate-level simulation was not

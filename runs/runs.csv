@@ -23,3 +23,4 @@ clock-tree-stock,2026-12-24,cts,,,,,,,"same tree less its 56 delay buffers: FAIL
 clock-tree-stock,2026-12-24,cts,,,,,,,"then 4 to 7 buffers ahead of each macro clock pin: PASS, insertion 344 ps, skew 184 ps, macros within 24 ps"
 scan-shift-swap,2026-12-24,cts,,,,,,,"scripts/scan_shift.sh on the scratch tree 3 of clock-tree-stock: 16 chains, PASS; built in 296 s on 4 threads"
 mutants-sort-compare,2026-12-24,function,,,,,,,"make function on 9b9b89d: bench, coverage (99.875% lines, 99.059% branches) pass; mutants 25 of 30 and 19 of 20, open; runs 48 s together"
+mutants-sort-compare,2026-12-24,function,,,,,,,"make function on 13db0e9 (documents only since 9b9b89d): same figures; runs 58 s together on a busier machine"
