@@ -24,3 +24,7 @@ clock-tree-stock,2026-12-24,cts,,,,,,,"then 4 to 7 buffers ahead of each macro c
 scan-shift-swap,2026-12-24,cts,,,,,,,"scripts/scan_shift.sh on the scratch tree 3 of clock-tree-stock: 16 chains, PASS; built in 296 s on 4 threads"
 mutants-sort-compare,2026-12-24,function,,,,,,,"make function on 9b9b89d: bench, coverage (99.875% lines, 99.059% branches) pass; mutants 25 of 30 and 19 of 20, open; runs 48 s together"
 mutants-sort-compare,2026-12-24,function,,,,,,,"make function on 13db0e9 (documents only since 9b9b89d): same figures; runs 58 s together on a busier machine"
+flow-grt-congestion,2026-12-24,global_route,,,,898280,,,"global route alone on the CI placement of 4506cab at the kit's 0.25 adjustment: 80% of M2 to M7 used, M3 96%, 3.9 m of wire"
+flow-grt-congestion,2026-12-24,global_route,,,,598765,,,"same at 0.10: M3 81%"
+flow-grt-congestion,2026-12-24,global_route,,,,413408,,,"same at 0.00: M3 72%"
+gatesim-apb-reset,2026-12-24,function,,,,,,,"gatesim on the synthesized netlist of 4506cab: FAIL, every run reads LLR_SHIFT 0x0c12 for 0x080a from random starts; fixed in apb_regs"
