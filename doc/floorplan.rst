@@ -149,16 +149,15 @@ by the same run). The M8 and M9 layers take 0.401 ohm a square, as sign-off read
 ========================================= ===================
 Estimate                                  Value
 ========================================= ===================
-logic power (vectorless, typical)         55.9 mW
+logic power (vectorless, typical)         51.6 mW
 memory power                              36.0 mW
-worst drop, VDD                           1.04%
-worst drop, VSS                           0.65%
+worst drop, VDD                           0.89%
+worst drop, VSS                           0.67%
 limit                                     2%
 ========================================= ===================
 
 These figures are an estimate: the activity is assumed, the placement is rough, and the memories have
-an abstract and typical-only view. They were taken on the outline before freeze (372.600 x 249.480 um)
-and have not been repeated on the frozen L. The bump points in ``signoff/pucch_decoder.bumps.toml`` come
-from the same run, so some of them (up to x = 354.660 um) lie east of the frozen box until
-``make bumps`` writes them again. Sign-off's own drop check runs on the routed design with the
-workload's activity.
+an abstract and typical-only view. They come from ``make bumps`` on the frozen L (netlist of commit
+4506cab), which also wrote the 92 VDD and 72 VSS source points in ``signoff/pucch_decoder.bumps.toml``.
+On the outline before freeze the same estimate gave 1.04% and 0.65%. Sign-off's own drop check runs on
+the routed design with the workload's activity.
