@@ -37,4 +37,10 @@ The counter registers are not judged there. Their copy handshake starts from unk
 sides, and four-state simulation never resolves that, although any real start state does. The
 gate-level bench covers them from its random starts.
 
-Not run: the gate-level bench on the fixed RTL's netlist. The RTL bench passes on it.
+The same check on the synthesized netlist of the fixed RTL (commit acbba29, 160,083 cells) passed
+all ten bench runs from the three random starts and from all ones, in 714 s::
+
+  ERROR gatesim      10 of 11 items passed, 714 s
+          error final/build: files.odb: there is no file build/flow/6_final.odb
+
+The eleventh item, the final netlist, still fails because no routed database exists.

@@ -29,3 +29,4 @@ flow-grt-congestion,2026-12-24,global_route,,,,598765,,,"same at 0.10: M3 81%"
 flow-grt-congestion,2026-12-24,global_route,,,,413408,,,"same at 0.00: M3 72%"
 gatesim-apb-reset,2026-12-24,function,,,,,,,"gatesim on the synthesized netlist of 4506cab: FAIL, every run reads LLR_SHIFT 0x0c12 for 0x080a from random starts; fixed in apb_regs"
 flow-ir-floorplan,2026-12-24,floorplan,,,,,,31255,"make bumps on the frozen L (353.160 x 236.520 um): 51.6 mW logic, 36 mW memories; drop 0.89% VDD, 0.67% VSS; 92 VDD and 72 VSS bump points"
+gatesim-apb-reset,2026-12-24,function,,,,,,,"gatesim on the synthesized netlist of acbba29: all ten runs pass from random starts and all ones; the final netlist item fails, no routed database"
