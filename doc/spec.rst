@@ -329,12 +329,13 @@ chains are stitched.
 Size
 ----
 
-The block holds 161,271 cells, 18,975 of them flops, and 30,982.5 um2 after synthesis, macros
+The block holds 160,083 cells, 18,985 of them flops, and 30,870.2 um2 after synthesis, macros
 included. The planned size is
-110,000 cells, and sign-off accepts up to 1.5 times that, 165,000. The netlist is 1.47 times the plan
-and 3,729 cells (2.3%) under the bound. These figures are Yosys's report from ``make synth`` (ORFS
-synthesis with ABC's speed script at the slow corner, ``build/flow/reports/synth_stat.txt``), before
-scan swap and repair.
+110,000 cells, and sign-off accepts up to 1.5 times that, 165,000. The netlist is 1.46 times the plan
+and 4,917 cells (3.0%) under the bound. These figures are Yosys's report from ``make synth`` (ORFS
+synthesis with ABC's speed script at the slow corner, ``build/flow/reports/synth_stat.txt``) on
+commit acbba29, before scan swap and repair. The netlist at RTL freeze (commit 4506cab) held 161,271
+cells and 30,982.5 um2, and its measured area sizes the outline below.
 
 Units
 ~~~~~
@@ -344,12 +345,13 @@ with a 1,111 ps target. The cell and flop counts are Yosys's, before any bufferi
 worst register-to-register slack with ideal clock and wires after OpenROAD's gain buffering, with the
 unit's ports taken as register boundaries. A macro counts as one cell of the unit that owns it.
 ``axis_slice`` is run at each width that the top gives it (``scripts/unit_synth.sh axis_slice
-build/unit/axis_slice_66 WIDTH=66``).
+build/unit/axis_slice_66 WIDTH=66``). The rows come from the RTL of commit 4506cab, and the ``front_ctrl`` row
+from commit 63a15d3. ``apb_regs`` was not run again after its write guard changed in commit acbba29.
 
 ================================== ========= ======= ======= ==================
 Unit                               Instances Cells   Flops   Worst slack (ps)
 ================================== ========= ======= ======= ==================
-``front_ctrl``                     1         2,341   276     -328
+``front_ctrl``                     1         2,385   286     +136
 ``combiner``                       1         10,364  1,996   +75
 ``deprecoder``                     1         24,544  3,738   +101
 ``demapper``                       1         2,147   340     +157
@@ -364,7 +366,7 @@ Unit                               Instances Cells   Flops   Worst slack (ps)
 ``axis_slice``, ``WIDTH`` = 33     1         312     69      +852
 ``reset_sync``                     2         12      4       +1,020
 ``clock_gate``                     8         8       0
-**sum**                                      151,772 19,159
+**sum**                                      151,816 19,169
 ================================== ========= ======= ======= ==================
 
 The ``rate_recovery`` row includes ``channel_address``, and the ``sync_2ff`` wrappers are inside
@@ -372,13 +374,15 @@ The ``rate_recovery`` row includes ``channel_address``, and the ``sync_2ff`` wra
 start event, and the ``pipe_en`` gates) is not run alone. ``apb_regs`` runs on ``apb_pclk`` at 10 ns,
 so its slack at the core period is only a bound.
 
-The worst path of ``front_ctrl`` misses the period by 328 ps at ideal wires. It starts on the
-parity-check leaf position ``pc0`` of the job register, selects that leaf's frozen flag, and ends on
-the information-leaf count ``info_count`` through the count's adders. The other units keep at least
+Before commit 63a15d3 the worst path of ``front_ctrl`` missed the period by 328 ps at ideal wires
+(2,341 cells, 276 flops). It started on the parity-check leaf position ``pc0`` of the job register,
+selected that leaf's frozen flag, and ended on the information-leaf count ``info_count`` through the
+flag word's popcount and the count's adders. The popcount and the parity-check count are now
+registered ahead of the sum, one cycle later, and the unit keeps +136 ps. Every unit keeps at least
 75 ps. Only ``rate_recovery``, ``rm_decoder``, ``crc_out``, ``apb_regs`` and the slices keep the
 margin of about +380 ps that the unit notes set aside for placement.
 
-The whole design has 9,499 more cells (6.3%) than the sum of its units, and 184 fewer flops although
+The whole design has 8,267 more cells (5.4%) than the sum of its units, and 184 fewer flops although
 its count also holds the top's ten. The unit counts hold no buffers, while ABC's speed script in
 ``make synth`` ends by buffering and resizing the mapped netlist, so the whole count carries 14,197
 buffers. For scale, the unit runs' gain buffering adds 16,998 buffers to the sum. Two differences
