@@ -7,10 +7,6 @@ source flow/setup.tcl
 # without the timing weights (FLOW_GPL=routability), because each timing
 # round rebuffers the whole netlist, about 25 minutes a round at this size.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-
-# The timing rounds leave scan_en alone, since the scan stitch builds its
-# buffer tree from the placement.
-set_dont_touch [get_nets scan_en]
 set mode timing
 if {[info exists ::env(FLOW_GPL)]} {
   set mode $::env(FLOW_GPL)

@@ -133,11 +133,20 @@ dict for {number chain} $chains {
 }
 
 # SCAN ENABLE TREE
-# scan_en reaches every scan flop and clock gate, about 19,000 pins. Placement
-# and repair rebuild a Steiner tree of the whole net after each buffer that
-# they add, which held repair_design for over an hour on it, so the net is cut
-# here by location into a buffer tree of scan_fanout loads a buffer.
+# scan_en reaches every scan flop and clock gate, about 19,000 pins. Repair
+# rebuilds a Steiner tree of the whole net after each buffer that it adds,
+# which held repair_design for over an hour on it, so the open SE pins join
+# the net here and it is cut by location into a buffer tree of scan_fanout
+# loads a buffer.
 set scan_enable [$block findNet scan_en]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  set pin [$inst findITerm SE]
+  if {[$pin getNet] eq "NULL"} {
+    $pin connect $scan_enable
+  }
+}
 set buffer_master [[ord::get_db] findMaster $scan_buffer]
 set loads [lmap iterm [$scan_enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set level 0
@@ -165,7 +174,6 @@ while {[llength $loads] > $scan_fanout} {
   set loads $buffer_inputs
   incr level
 }
-$scan_enable setDoNotTouch 0
 global_connect
 
 # LEGALIZE

@@ -2,8 +2,10 @@ set input 2_4_pdn
 source flow/setup.tcl
 
 # Every DFFHQN becomes the SDFH of the same drive and flavour, under the
-# same name. Both give QN, so the function is unchanged with SE low. SI stays
-# open until the chains are stitched after global placement.
+# same name. Both give QN, so the function is unchanged with SE low. SI and
+# SE stay open until the chains are stitched after global placement, because
+# the placer's timing rounds rebuild the Steiner tree of a net after every
+# buffer they add, and scan_en would have 19,000 pins.
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
@@ -29,12 +31,12 @@ foreach inst [$block getInsts] {
   dict for {pin net} $nets {
     [$scan findITerm $pin] connect $net
   }
-  [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
 # CLOCK GATES
 # Synthesis ties SE low on the gates that it infers. In shift every gate must
-# pass the clock, so SE joins scan_en as on the clock_gate wrapper's gates.
+# pass the clock, so the tie is removed and SE joins scan_en at the stitch,
+# as on the clock_gate wrapper's gates.
 set joined 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -42,7 +44,6 @@ foreach inst [$block getInsts] {
   set net [$pin getNet]
   if {$net eq $scan_enable} continue
   $pin disconnect
-  $pin connect $scan_enable
   incr joined
   if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     set driver [$net getFirstOutput]
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
 global_connect
 
 puts "swapped $swapped flops to scan flops"
-puts "joined SE of $joined inferred clock gates to scan_en"
+puts "freed SE of $joined inferred clock gates for scan_en"
 dict for {master count} $kept {
   puts "kept $count $master"
 }
