@@ -53,7 +53,7 @@ First review
      - Lower arm too short for the partial-sum macros stacked above the LLR row; lane group's middle cut too crowded.
      - high
      - Partial-sum macros side by side, LLR row reaching west past the inner corner, lanes centred on the inner corner
-     - placement run record (``runs/``)
+     - ``flow-grt-congestion``: the LLR memories' pin band overflows (one gcell 105 tracks over on M3), and the upper arm's west half more so; open
    * - R8
      - One feed point per bump reads 2.7% drop at 1.6 W/mm2.
      - high
