@@ -50,9 +50,12 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/scan_swap.tcl $(FL
 # PLACEMENT
 place: $(FLOW_BUILD)/3_place.odb
 
-# CI places without timing weights. The mode is kept in a file that changes
-# only with the mode, so switching it reruns global placement.
-FLOW_GPL ?= timing
+# Global placement runs without timing weights unless FLOW_GPL=timing. On the
+# frozen netlist one timing round took over 54 minutes without ending
+# (runs/flow-place-frozen.rst), so repair after placement does that work. The
+# mode is kept in a file that changes only with the mode, so switching it
+# reruns global placement.
+FLOW_GPL ?= routability
 export FLOW_GPL
 
 $(FLOW_BUILD)/gpl_mode: FORCE

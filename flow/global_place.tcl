@@ -2,12 +2,13 @@ set input 2_floorplan
 set timing 1
 source flow/setup.tcl
 
-# Timing-driven placement at the slow corner. The scan flops' SI pins are
-# still open, so only functional paths pull on the placement. CI places
-# without the timing weights (FLOW_GPL=routability), because each timing
-# round rebuffers the whole netlist, about 25 minutes a round at this size.
+# Routability-driven placement, with timing weights at the slow corner when
+# FLOW_GPL=timing. The scan flops' SI and SE pins are still open, so only
+# functional paths pull on the placement. Each timing round rebuffers the
+# whole netlist, which took over 54 minutes a round on the frozen netlist, so
+# the flow places without them by default.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set mode timing
+set mode routability
 if {[info exists ::env(FLOW_GPL)]} {
   set mode $::env(FLOW_GPL)
 }
