@@ -121,10 +121,11 @@ bumps: ir-estimate
 floorplan-image: $(FLOW_BUILD)/2_floorplan.odb
 	IMAGE_INPUT=2_floorplan QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 
-# The README's picture.
+# The README's picture. Cells are drawn only at 0.25 um a pixel or finer, so
+# the picture is scaled down afterwards.
 placed-image: $(FLOW_BUILD)/3_place.odb
 	IMAGE_INPUT=3_place QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
-	cp $(FLOW_BUILD)/3_place.png doc/images/placed.png
+	convert $(FLOW_BUILD)/3_place.png -resize 50% -colors 32 doc/images/placed.png
 
 # HAND-OFF VIEWS
 # Abstract LEF, netlist, pin list, SPEF and a timing model for each corner,
