@@ -30,3 +30,8 @@ flow-grt-congestion,2026-12-24,global_route,,,,413408,,,"same at 0.00: M3 72%"
 gatesim-apb-reset,2026-12-24,function,,,,,,,"gatesim on the synthesized netlist of 4506cab: FAIL, every run reads LLR_SHIFT 0x0c12 for 0x080a from random starts; fixed in apb_regs"
 flow-ir-floorplan,2026-12-24,floorplan,,,,,,31255,"make bumps on the frozen L (353.160 x 236.520 um): 51.6 mW logic, 36 mW memories; drop 0.89% VDD, 0.67% VSS; 92 VDD and 72 VSS bump points"
 gatesim-apb-reset,2026-12-24,function,,,,,,,"gatesim on the synthesized netlist of acbba29: all ten runs pass from random starts and all ones; the final netlist item fails, no routed database"
+flow-place-frozen,2026-12-24,global_place,,,,,,,"FLOW_GPL=timing on acbba29: first timing round ran 54 min without ending; stopped"
+flow-place-frozen,2026-12-24,repair,-1.014,-1320.501,,,,35212,"make FLOW_GPL=routability place on a clean clone of 835f262: repair_design and 200 passes of repair_timing, 2,218 s; 10,846 endpoints fail"
+flow-place-frozen,2026-12-24,detail_place,-1.007,-1294.490,-0.011,,,35212,"slow corner, placement parasitics, ideal clocks; polar 5,250, inverse DFT 1,765, combiner 1,092 failing endpoints"
+ci-5c6a785,2026-12-24,function,,,,,,,"make ci on a clean clone of 5c6a785, tests to mutants: bench pass (55 s), coverage 99.875% and 99.059%, mutants 25 of 30 and 19 of 20 (open); 27 min"
+ci-flow-835f262,2026-12-24,scan_stitch,,,,,,31142,"make ci-flow on a clean clone of 835f262: early PASS, every flow check PASS (utilization 51.80%, SLVT 11.4%); 54 min on a loaded machine"
