@@ -8,48 +8,81 @@ decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 bl
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed database of run `flow-place-first` (`runs/flow-place-first.rst`): the L with the estimator's notch at the top right, the channel buffers on the west edge, the LLR memories and the history memory along the south edge, and the partial-sum memories against the notch wall.
+The picture is the placed database of run `flow-place-frozen` (`runs/flow-place-frozen.rst`), drawn
+without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
+the channel buffers on the west edge, the history memory and the four LLR memories along the south
+edge, and the partial-sum memories under the notch.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench, and the
-flow reaches placement. Clock tree, routing and the whole sign-off run have not been done.
+The design is **not signed off**. The RTL is frozen and passes its testbench, and the flow reaches
+detailed placement and a first clock tree. Routing, GDS and the whole sign-off run have not been done: the
+netlist's wiring demand is about 80% of the tracks on M2 to M7 (`runs/flow-grt-congestion.rst`), and
+a global route with congestion rounds did not end in 28 minutes on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,052 cycles | `signoff-bench9` (bench `+test=workload`, DECODE_CYCLES register) |
-| RM throughput | at most 64 cycles | 44 cycles | `signoff-bench9` |
-| Stall test, 30% stalls and back-pressure, bit-exact | pass | pass (two seeds) | `signoff-bench9` |
-| Bench runs (ten) | all pass | all pass | `signoff-bench9` |
-| Line and branch coverage | at least 90% | 99.8% and 99.1% | `signoff-cov1` |
-| Mutants caught, all and control | at least 85% and 70% | 83% (25 of 30) and 95% (19 of 20) | `signoff-function` of `make function` on 9b9b89d (open) |
-| Four-state reset check (Icarus) | no unknown control output | pass | `tests/xcheck/run.sh` |
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.111 ns | placed WNS -277 ps, TNS -625 ns (ideal clocks) | `flow-place-first` (open) |
-| Hold at FF before the clock tree | 0 ps | -5 ps | `flow-place-first` (open) |
-| Planned size | 110,000 cells, 1.5 times allowed | 207,199 synthesized cells, 18,156 flops | `flow-place-first` (open) |
-| Utilization of the L (outline not frozen) | 52% | 51.99% of 67,226 um2; box 372.600 x 249.480 um, notch 186.300 x 124.740 um | `make ci-flow` on a clean clone |
-| Static IR drop, floorplan estimate | at most 2% per rail | 1.04% VDD, 0.65% VSS | `flow-ir-floorplan` (estimate) |
-| SLVT share | at most 35% of cells | 12.4% placed | `flow-place-first` |
-| Scan chains | one domain each, under 1,400 flops | 15 of 1,206 on clk, 1 of 199 on apb_pclk | `make ci-flow` on a clean clone |
-| Hold at FF, routing, DRC, LVS, signoff IR | pass | not run | |
+| Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,087 cycles | `ci-5c6a785` (bench `+test=workload`, DECODE_CYCLES register) |
+| RM throughput | at most 64 cycles | 45 cycles | `ci-5c6a785` |
+| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 55 s (open) | `ci-5c6a785` |
+| Line and branch coverage | at least 90% | 99.9% and 99.1% | `ci-5c6a785` |
+| Mutants caught, all and control | at least 85% and 70% | 83% (25 of 30) and 95% (19 of 20) (open) | `ci-5c6a785` |
+| Gate-level bench, synthesized netlist | pass from random starts and all ones | pass (10 runs) | `gatesim-apb-reset` |
+| Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`gatesim-apb-reset`) |
+| Planned size | at most 165,000 cells (1.5 times 110,000) | 160,083 cells, 18,985 flops | `make synth` on `acbba29` |
+| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -1,007 ps, TNS -1,294 ns, 10,767 failing endpoints (ideal clocks) (open) | `flow-place-frozen` |
+| Hold at FF before the clock tree | 0 ps | -11 ps | `flow-place-frozen` |
+| Utilization of the frozen L | 52% at the floorplan | 51.80% of 60,118.3 um2; 58.3% after scan swap and repair | `ci-flow-835f262`, `flow-place-frozen` |
+| Static IR drop, floorplan estimate | at most 2% per rail | 0.89% VDD, 0.67% VSS | `flow-ir-floorplan` (estimate) |
+| SLVT share | at most 35% of cells | 11.5% placed | `flow-place-frozen` |
+| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,253 flops on clk, 1 of 199 on apb_pclk | `ci-flow-835f262` |
+| Global routing overflow | none | 898,280 at the kit's adjustment (open) | `flow-grt-congestion` |
+| Routing, DRC, LVS, sign-off IR, hold after routing | pass | not run | |
 
-The bench figures come from commit `2a819f2`, coverage from `db0764e`, and the placement figures from
-the RTL before commit `d26b289`; the DECODE_CYCLES register and the sixteen scan chains came after
-that placement. CI places
-without timing weights to stay near 15 minutes, so its placement is for the checks only. Every SRAM has a typical Liberty view only, so every timing
+Runs are listed in `runs/runs.csv`. `ci-5c6a785` is `make ci` on a clean clone of commit `5c6a785`,
+whose RTL and bench equal this commit's. Every SRAM has a typical Liberty view only, so every timing
 figure that crosses a macro is an estimate.
+
+## RTL freeze
+
+The RTL is frozen from commit `4fa9394`. The outline is sized from the cell and macro area measured on
+the netlist of that RTL, 31,254.6 um2 (`frozen_area_um2` in `flow/settings.tcl`), at 52% utilization
+of the L's core:
+
+| Figure | Value |
+|---|---|
+| cell and macro area at freeze | 31,254.6 um2 (11,303 um2 of it in the nine macros) |
+| bounding box | 353.160 x 236.520 um (83,529.4 um2) |
+| notch, top right | 176.580 x 118.260 um (20,882.4 um2) |
+| die area of the L | 62,647.1 um2 |
+| core of the L | 60,118.3 um2 |
+
+Two RTL changes came after the freeze, each for a reason from a report:
+
+- `front_ctrl` registers the flag word's popcount before the information-leaf sum, because unit
+  synthesis showed its worst path 328 ps over the period (`doc/spec.rst`, Size).
+- `apb_regs` clears its write guard while the reset synchronizer holds the reset, because the
+  gate-level bench from random starts read LLR_SHIFT as 0x0c12 after reset (`runs/gatesim-apb-reset.rst`).
 
 ## What is open
 
-- Setup timing at placement misses the 1.111 ns period by 277 ps. Of 6,431 failing endpoints,
-  4,293 are in the polar lanes, whose f/g chain needs another pipeline register (an RTL change).
-- The synthesized netlist holds about 212,000 cells and 18,100 flops, against the plan's 55,000 cells
-  and the specification's planned 110,000. The polar lanes, the RM transform, the inverse DFT's word
-  slots and the weight table are larger than planned.
-- The mutant score is below its bar; the survivors are listed in `signoff/pending`.
+- Routing. The netlist's wiring demand is about 80% of the tracks on M2 to M7 at the kit's
+  derating, with the west half of the upper arm (inverse DFT, combiner, rate recovery) and the LLR
+  memories' pin band worst (`runs/flow-grt-congestion.rst`, review finding R7). Detailed routing, fill,
+  the GDS, the hand-off views and the whole `signoff run` in both modes wait for a netlist and
+  floorplan that route. The routing stages run a bounded number of rounds for a first pass.
+- Setup timing at placement misses the period by 1,007 ps (`runs/flow-place-frozen.rst`). The
+  placer's timing rounds took over 54 minutes a round and were stopped, so the placement has no
+  timing weights, and the combiner's multipliers and the polar lanes are spread out. Units keep only
+  +75 to +136 ps at ideal wires.
+- The mutant score is one short of its bar in the whole draw; the survivors and their reasons are
+  in `signoff/pending` and `tb/README.rst`.
+- The bench's runs take 55 s together against the 40 s that the specification allows.
+- The four-state reset check does not judge the counter registers, whose copy handshake starts from
+  unknown flops on both sides; the gate-level bench covers them from random starts.
+- The gate-level bench has not run on a final netlist, because there is no routed database.
 - Format 3 jobs fill the channel buffer more slowly than the polar decoder decodes, so a stream of
   large format 3 jobs is limited by the front end, not by the decoder (`doc/units/deprecoder.rst`).
-- Clock tree, routing, GDS, the hand-off views and a whole sign-off run are not done.
 
 ## Layout of the repository
 
@@ -80,8 +113,23 @@ Verilog, and Python 3 with NumPy and pytest.
 make ci
 ```
 
-It runs the model's self-tests, `signoff run signoff/pucch_decoder.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run
---early` on the placed database, and the project's floorplan and scan checks. `.ci/run` calls it. On a clean clone of commit `df5d780` it passed in 41 minutes (18 of them in the
-mutant check).
-`make place` builds through detailed placement.
+It runs the model's self-tests, the four-state reset check, `signoff run signoff/pucch_decoder.toml
+--only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching,
+`signoff run --early` on the placed database, and the project's floorplan and scan checks.
+`.ci/run` calls it. On clean clones, the tests up to the mutants took 27 minutes on commit `5c6a785`
+(`ci-5c6a785`, 23 of them in the mutant check), and `make ci-flow` took 54 minutes on commit
+`835f262` (`ci-flow-835f262`, 14 of them in synthesis), both on a machine that was running other
+flow jobs at the same time.
+
+## Other targets
+
+| Target | What it does |
+|---|---|
+| `make place` | the flow through detailed placement |
+| `make cts`, `make route`, `make gds` | the clock tree, global and detailed routing, fill and the GDS |
+| `make signoff` | everything to GDS, the whole `signoff run`, and the project's own checks on the routed design: scan shift through every chain, clock skew and insertion delay, the floorplan and scan targets, SLVT share and the four-state reset check |
+| `make views` | hand-off views: abstract LEF, netlist, pin list, SPEF and a timing model for each corner |
+| `make bumps` | the drop estimate on the floorplan's grid and the bump points of `signoff/pucch_decoder.bumps.toml` |
+| `make placed-image` | the picture above, from the placed database |
+
+The project's own checks stand only for what the `signoff` command does not measure.
