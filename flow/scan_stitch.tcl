@@ -155,9 +155,8 @@ while {[llength $loads] > $scan_fanout} {
   set buffer_inputs {}
   set index 0
   foreach group $groups {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
     [$buffer findITerm Y] connect $net
     foreach load $group {
       $load disconnect
