@@ -35,3 +35,6 @@ flow-place-frozen,2026-12-24,repair,-1.014,-1320.501,,,,35212,"make FLOW_GPL=rou
 flow-place-frozen,2026-12-24,detail_place,-1.007,-1294.490,-0.011,,,35212,"slow corner, placement parasitics, ideal clocks; polar 5,250, inverse DFT 1,765, combiner 1,092 failing endpoints"
 ci-5c6a785,2026-12-24,function,,,,,,,"make ci on a clean clone of 5c6a785, tests to mutants: bench pass (55 s), coverage 99.875% and 99.059%, mutants 25 of 30 and 19 of 20 (open); 27 min"
 ci-flow-835f262,2026-12-24,scan_stitch,,,,,,31142,"make ci-flow on a clean clone of 835f262: early PASS, every flow check PASS (utilization 51.80%, SLVT 11.4%); 54 min on a loaded machine"
+flow-cts-first,2026-12-24,cts,-1.043,-2555.982,-0.149,,,,"flow/cts.tcl on flow-place-frozen: 24 gate clones, tree built; hold repair on 9,965 endpoints stopped after 20 min; figures from the tree without repair"
+flow-cts-first,2026-12-24,cts,,,,,,,"scripts/checks/clock_tree.tcl: FAIL, core_clk insertion 554 ps, skew 275 ps; apb_clk 269 ps, 64 ps; port registers within 28.4 ps; macros within 97.2 ps"
+flow-cts-first,2026-12-24,cts,,,,,,,"make scan-shift on the tree: FAIL, Verilator does not build, 842 scan_en tree buffers share their net's name; fixed in the stitch"

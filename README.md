@@ -16,7 +16,8 @@ edge, and the partial-sum memories under the notch.
 ## Status
 
 The design is **not signed off**. The RTL is frozen and passes its testbench, and the flow reaches
-detailed placement and a first clock tree. Routing, GDS and the whole sign-off run have not been done: the
+detailed placement. A first clock tree was built, but its hold repair did not finish
+(`runs/flow-cts-first.rst`). Routing, GDS and the whole sign-off run have not been done: the
 netlist's wiring demand is about 80% of the tracks on M2 to M7 (`runs/flow-grt-congestion.rst`), and
 a global route with congestion rounds did not end in 28 minutes on it.
 
@@ -36,6 +37,8 @@ a global route with congestion rounds did not end in 28 minutes on it.
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.89% VDD, 0.67% VSS | `flow-ir-floorplan` (estimate) |
 | SLVT share | at most 35% of cells | 11.5% placed | `flow-place-frozen` |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,253 flops on clk, 1 of 199 on apb_pclk | `ci-flow-835f262` |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 554 ps, 275 ps; macros up to 97 ps from their registers (open) | `flow-cts-first` |
+| Hold at FF after the tree, before repair | 0 ps | -149 ps on 9,965 endpoints (open) | `flow-cts-first` |
 | Global routing overflow | none | 898,280 at the kit's adjustment (open) | `flow-grt-congestion` |
 | Routing, DRC, LVS, sign-off IR, hold after routing | pass | not run | |
 
