@@ -49,7 +49,13 @@ Scan shift
   %Error: .../pucch_decoder.v:689199:20: Unsupported in C: Instance has the same name as variable: 'scan_en_tree_0_10'
 
 The scan-enable tree gave each buffer and its output net one name, which a Verilog netlist cannot
-hold. The stitch now names them apart (``scan_en_buffer_*`` and ``scan_en_*``).
+hold. The stitch now names them apart (``scan_en_buffer_*`` and ``scan_en_*``). With that change the stitch ran again on the
+same global placement, and the scan shift passed through the new tree::
+
+  SCAN SHIFT PASS: 16 chains, 18981 flops, 1389 cycles at 10.0 ns (.../3_2_scan_stitch.odb; built in 496 s, shifted in 4 s)
+
+The tree database itself was not stitched again, so the shift has not run through a clock tree of
+this netlist.
 
 What follows
 ------------

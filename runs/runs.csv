@@ -38,3 +38,4 @@ ci-flow-835f262,2026-12-24,scan_stitch,,,,,,31142,"make ci-flow on a clean clone
 flow-cts-first,2026-12-24,cts,-1.043,-2555.982,-0.149,,,,"flow/cts.tcl on flow-place-frozen: 24 gate clones, tree built; hold repair on 9,965 endpoints stopped after 20 min; figures from the tree without repair"
 flow-cts-first,2026-12-24,cts,,,,,,,"scripts/checks/clock_tree.tcl: FAIL, core_clk insertion 554 ps, skew 275 ps; apb_clk 269 ps, 64 ps; port registers within 28.4 ps; macros within 97.2 ps"
 flow-cts-first,2026-12-24,cts,,,,,,,"make scan-shift on the tree: FAIL, Verilator does not build, 842 scan_en tree buffers share their net's name; fixed in the stitch"
+flow-cts-first,2026-12-24,scan_stitch,,,,,,,"stitch of commit 2e8a4cd on the same global placement, then make scan-shift: PASS, 16 chains, 18,981 flops, built in 496 s"

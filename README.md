@@ -37,6 +37,7 @@ a global route with congestion rounds did not end in 28 minutes on it.
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.89% VDD, 0.67% VSS | `flow-ir-floorplan` (estimate) |
 | SLVT share | at most 35% of cells | 11.5% placed | `flow-place-frozen` |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,253 flops on clk, 1 of 199 on apb_pclk | `ci-flow-835f262` |
+| Scan shift through every chain | every chain passes | 16 of 16 on the stitched placement | `flow-cts-first` |
 | Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 554 ps, 275 ps; macros up to 97 ps from their registers (open) | `flow-cts-first` |
 | Hold at FF after the tree, before repair | 0 ps | -149 ps on 9,965 endpoints (open) | `flow-cts-first` |
 | Global routing overflow | none | 898,280 at the kit's adjustment (open) | `flow-grt-congestion` |
