@@ -39,3 +39,4 @@ flow-cts-first,2026-12-24,cts,-1.043,-2555.982,-0.149,,,,"flow/cts.tcl on flow-p
 flow-cts-first,2026-12-24,cts,,,,,,,"scripts/checks/clock_tree.tcl: FAIL, core_clk insertion 554 ps, skew 275 ps; apb_clk 269 ps, 64 ps; port registers within 28.4 ps; macros within 97.2 ps"
 flow-cts-first,2026-12-24,cts,,,,,,,"make scan-shift on the tree: FAIL, Verilator does not build, 842 scan_en tree buffers share their net's name; fixed in the stitch"
 flow-cts-first,2026-12-24,scan_stitch,,,,,,,"stitch of commit 2e8a4cd on the same global placement, then make scan-shift: PASS, 16 chains, 18,981 flops, built in 496 s"
+ci-flow-2e8a4cd,2026-12-24,scan_stitch,,,,,,31142,"stitch of 2e8a4cd on the global placement of ci-flow-835f262, then make flow-checks and signoff run --early: every check PASS, early PASS"
