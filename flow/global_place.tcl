@@ -2,6 +2,12 @@ set input 2_floorplan
 set timing 1
 source flow/setup.tcl
 
+# SYNTHESIS BUFFERS
+# ABC's fanout buffers are sized without wires and often come as chains of
+# ten-load stages, fifteen deep on one inverse DFT path. They are removed
+# here, so that repair_design buffers each net again from its placement.
+remove_buffers
+
 # Routability-driven placement, with timing weights at the slow corner when
 # FLOW_GPL=timing. The scan flops' SI and SE pins are still open, so only
 # functional paths pull on the placement. Each timing round rebuffers the

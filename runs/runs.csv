@@ -40,3 +40,9 @@ flow-cts-first,2026-12-24,cts,,,,,,,"scripts/checks/clock_tree.tcl: FAIL, core_c
 flow-cts-first,2026-12-24,cts,,,,,,,"make scan-shift on the tree: FAIL, Verilator does not build, 842 scan_en tree buffers share their net's name; fixed in the stitch"
 flow-cts-first,2026-12-24,scan_stitch,,,,,,,"stitch of commit 2e8a4cd on the same global placement, then make scan-shift: PASS, 16 chains, 18,981 flops, built in 496 s"
 ci-flow-2e8a4cd,2026-12-24,scan_stitch,,,,,,31142,"stitch of 2e8a4cd on the global placement of ci-flow-835f262, then make flow-checks and signoff run --early: every check PASS, early PASS"
+flow-place-buffers,2026-12-24,global_place,,,,,,,"FLOW_GPL=timing with SE open on the floorplan of 835f262: first timing round over 60 min in Rebuffer::fullyRebuffer; stopped"
+flow-place-buffers,2026-12-24,cts,,,,,,,"clock_tree_synthesis -balance_levels on flow-place-frozen: same tree (261 delay buffers); hold at the fast corner fails on 7,387 endpoints, 6,339 of them SI"
+flow-place-buffers,2026-12-24,repair,-0.255,-399.392,,,,33527,"remove_buffers before global placement on the floorplan of 835f262 (14,136 ABC buffers): repair_design -799 ps, repair_timing 3,841 s"
+flow-place-buffers,2026-12-24,detail_place,-0.265,-393.657,,,,33527,"same run after detailed placement; early PASS (partial), every CI flow check PASS, SLVT 6.4%"
+flow-grt-first,2026-12-24,cts,-1.033,,-0.080,,,37682,"make cts on flow-place-frozen (scan_en tree renamed), FLOW_LATE_REPAIR=0: 859 hold buffers, RSZ-0064, 1,873 s"
+flow-grt-first,2026-12-24,global_route,,,,,,,"first global route at 0.10 with five rounds: no overflow figure after 3 h 45 min; stopped"

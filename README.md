@@ -19,7 +19,10 @@ The design is **not signed off**. The RTL is frozen and passes its testbench, an
 detailed placement. A first clock tree was built, but its hold repair did not finish
 (`runs/flow-cts-first.rst`). Routing, GDS and the whole sign-off run have not been done: the
 netlist's wiring demand is about 80% of the tracks on M2 to M7 (`runs/flow-grt-congestion.rst`), and
-a global route with congestion rounds did not end in 28 minutes on it.
+the first pass's global route ran 3 hours 45 minutes without an overflow figure and was stopped
+(`runs/flow-grt-first.rst`). Global placement now starts by removing ABC's 14,136 synthesis
+buffers, which brought placed WNS from -1,007 ps to -265 ps (`runs/flow-place-buffers.rst`); the
+clock tree and routing have not run on that placement yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +34,7 @@ a global route with congestion rounds did not end in 28 minutes on it.
 | Gate-level bench, synthesized netlist | pass from random starts and all ones | pass (10 runs) | `gatesim-apb-reset` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`gatesim-apb-reset`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000) | 160,083 cells, 18,985 flops | `make synth` on `acbba29` |
-| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -1,007 ps, TNS -1,294 ns, 10,767 failing endpoints (ideal clocks) (open) | `flow-place-frozen` |
+| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -265 ps, TNS -394 ns (ideal clocks) (open) | `flow-place-buffers` |
 | Hold at FF before the clock tree | 0 ps | -11 ps | `flow-place-frozen` |
 | Utilization of the frozen L | 52% at the floorplan | 51.80% of 60,118.3 um2; 58.3% after scan swap and repair | `ci-flow-835f262`, `flow-place-frozen` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.89% VDD, 0.67% VSS | `flow-ir-floorplan` (estimate) |
@@ -75,10 +78,13 @@ Two RTL changes came after the freeze, each for a reason from a report:
   memories' pin band worst (`runs/flow-grt-congestion.rst`, review finding R7). Detailed routing, fill,
   the GDS, the hand-off views and the whole `signoff run` in both modes wait for a netlist and
   floorplan that route. The routing stages run a bounded number of rounds for a first pass.
-- Setup timing at placement misses the period by 1,007 ps (`runs/flow-place-frozen.rst`). The
-  placer's timing rounds took over 54 minutes a round and were stopped, so the placement has no
-  timing weights, and the combiner's multipliers and the polar lanes are spread out. Units keep only
-  +75 to +136 ps at ideal wires.
+- Setup timing at placement misses the period by 265 ps (`runs/flow-place-buffers.rst`), down
+  from 1,007 ps once the synthesis buffers are removed before placement. The placer's timing rounds
+  took over 60 minutes a round and were stopped, so the placement has no timing weights, and the
+  combiner's multipliers are still stretched between the sample and weight registers. Units keep
+  only +75 to +136 ps at ideal wires. The worst paths of the new placement have not been read yet.
+- Hold repair after the tree stops with endpoints left (RSZ-0064, -73 ps); most hold misses are scan
+  inputs, the rest memory inputs (`runs/flow-grt-first.rst`).
 - The mutant score is one short of its bar in the whole draw; the survivors and their reasons are
   in `signoff/pending` and `tb/README.rst`.
 - The bench's runs take 55 s together against the 40 s that the specification allows.
