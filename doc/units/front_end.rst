@@ -87,13 +87,21 @@ copy. A PRB has at least 16 beats (8 resource elements of two beats in format 2)
 cycles, so a sample never waits for the ring and samples are not checked against it. A stall holds the
 ring and the beats alike.
 
-The multiply-accumulate pipeline has four stages: the sample and its 40 weight bits are registered at
-the take, then eight 10 x 12 products, then the sum over the two antennas of the beat, then the sum of
-the two beats. Each product is formed from five radix-4 Booth partial products of the sample, selected
-by the weight's digits. A negative partial product is inverted, and its carry-in joins the sum as one
-more operand, so the whole product maps to one carry-save tree. ``z`` leaves through a four-entry queue,
-one resource element per transfer, with the symbol's last element marked. The queue entry carries the
-job's format, which routes it to the demapper (format 2) or to the deprecoder (format 3).
+The multiply-accumulate pipeline has five stages: the sample and its 40 weight bits are registered at
+the take, then the carry-save words of eight 10 x 12 products, then the products, then the sum over the
+two antennas of the beat, then the sum of the two beats. Each product is formed from five radix-4 Booth
+partial products of the sample, selected by the weight's digits. A negative partial product is
+inverted, and its carry-in joins the sum as one more operand. A carry-save tree of three full-adder
+levels reduces the six operands to a sum word and a carry word, which are registered and added in the
+next stage. The multiply is split there because the sample and weight registers are placed far apart,
+and the first cycle also carries the wire between them.
+
+``z`` leaves through a four-entry queue, one resource element per transfer, with the symbol's last
+element marked. The queue entry carries the job's format, which routes it to the demapper (format 2)
+or to the deprecoder (format 3). A sample beat that starts a resource element takes a credit, and the
+credit returns when the element leaves the queue, at the earliest seven cycles later. Four credits
+therefore sustain one element every two cycles with nothing to spare, and a longer pipeline needs a
+deeper queue.
 
 LLRs
 ----

@@ -271,13 +271,23 @@ module combiner
     end
   end
 
-  // Radix-4 Booth product of a 12-bit sample and a 10-bit weight. Negative partial products are inverted and
-  // their carry-in is added as one more operand, so the sum maps to one carry-save tree.
-  function automatic logic [21:0] product(input logic [11:0] sample, input logic [9:0] weight);
-    logic [2:0]  digit;
-    logic [12:0] magnitude;
-    logic [21:0] partial [5];
-    logic [21:0] carries;
+  // Carry-save adder, sum in word 0 and carry in word 1
+  function automatic logic [1:0][21:0] compress(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Radix-4 Booth partial products of a 12-bit sample and a 10-bit weight. Negative partial products are inverted
+  // and their carry-in is added as one more operand. A carry-save tree reduces the six operands to a sum and a
+  // carry word, and the product is their sum.
+  function automatic logic [1:0][21:0] product_terms(input logic [11:0] sample, input logic [9:0] weight);
+    logic [2:0]       digit;
+    logic [12:0]      magnitude;
+    logic [21:0]      partial [5];
+    logic [21:0]      carries;
+    logic [1:0][21:0] first;
+    logic [1:0][21:0] second;
+    logic [1:0][21:0] third;
     carries = '0;
     for (int i = 0; i < 5; i++) begin
       digit = {weight[2*i+1], weight[2*i], (i == 0) ? 1'b0 : weight[2*i-1]};
@@ -293,8 +303,45 @@ module combiner
         partial[i] = 22'({{9{magnitude[12]}}, magnitude}) << (2*i);
       end
     end
-    return partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + carries;
+
+    // Six operands to two in three levels
+    first  = compress(partial[0], partial[1], partial[2]);
+    second = compress(partial[3], partial[4], carries);
+    third  = compress(first[0], first[1], second[0]);
+    return compress(third[0], third[1], second[1]);
   endfunction
+
+  // Carry-save words
+  // The final add of each product waits for the next stage. Once placed, the sample and weight registers are far
+  // apart, and the Booth select and the tree need the rest of the cycle for the wire between them.
+  logic               c_valid;
+  logic               c_half;
+  logic               c_end;
+  logic               c_format3;
+  logic [1:0][21:0]   c_rr [2];
+  logic [1:0][21:0]   c_ii [2];
+  logic [1:0][21:0]   c_ri [2];
+  logic [1:0][21:0]   c_ir [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= t_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_half    <= t_half;
+    c_end     <= t_end;
+    c_format3 <= t_format3;
+    for (int a = 0; a < 2; a++) begin
+      c_rr[a] <= product_terms(t_sample[32*a +: 12], t_weight[20*a +: 10]);
+      c_ii[a] <= product_terms(t_sample[32*a+16 +: 12], t_weight[20*a+10 +: 10]);
+      c_ri[a] <= product_terms(t_sample[32*a+16 +: 12], t_weight[20*a +: 10]);
+      c_ir[a] <= product_terms(t_sample[32*a +: 12], t_weight[20*a+10 +: 10]);
+    end
+  end
 
   // Products
   logic               m_valid;
@@ -310,19 +357,19 @@ module combiner
     if (rst) begin
       m_valid <= 1'b0;
     end else begin
-      m_valid <= t_valid;
+      m_valid <= c_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    m_half    <= t_half;
-    m_end     <= t_end;
-    m_format3 <= t_format3;
+    m_half    <= c_half;
+    m_end     <= c_end;
+    m_format3 <= c_format3;
     for (int a = 0; a < 2; a++) begin
-      m_rr[a] <= product(t_sample[32*a +: 12], t_weight[20*a +: 10]);
-      m_ii[a] <= product(t_sample[32*a+16 +: 12], t_weight[20*a+10 +: 10]);
-      m_ri[a] <= product(t_sample[32*a+16 +: 12], t_weight[20*a +: 10]);
-      m_ir[a] <= product(t_sample[32*a +: 12], t_weight[20*a+10 +: 10]);
+      m_rr[a] <= c_rr[a][0] + c_rr[a][1];
+      m_ii[a] <= c_ii[a][0] + c_ii[a][1];
+      m_ri[a] <= c_ri[a][0] + c_ri[a][1];
+      m_ir[a] <= c_ir[a][0] + c_ir[a][1];
     end
   end
 
@@ -386,7 +433,9 @@ module combiner
   assign dep_valid    = (queue_count != 3'd0) & head_format3;
   assign queue_pop    = (dmp_valid & dmp_ready) | (dep_valid & dep_ready);
 
-  // One credit is taken by the first beat of a resource element and returned when it leaves the queue.
+  // One credit is taken by the first beat of a resource element and returned when it leaves the queue. The
+  // credit comes back seven cycles after the first beat at the earliest, so four entries keep one element every
+  // two cycles with none to spare. Another pipeline stage would need a deeper queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head  <= '0;
