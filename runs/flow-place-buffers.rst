@@ -55,5 +55,21 @@ Other probes of the same session
 - Of the 7,387 endpoints that failed hold at the fast corner on that tree, 6,339 are scan inputs (SI),
   about 790 are memory inputs and 257 are functional D pins.
 
-Not checked: the clock tree and routing on the new placement, and the worst paths after repair, which
-were not read yet.
+Worst paths after detailed placement, one for each unit that ends them:
+
+=========================================================== ================================================== ==========
+Start                                                       End                                                Slack (ps)
+=========================================================== ================================================== ==========
+``u_polar_decoder.u_paths.metric[81]``                      ``u_crc_out.pair_key[2][4]``                       -265
+``u_polar_decoder.root_lane_b[24]``                         ``u_polar_decoder.g_lane[6].u_lane.stage3[0][25]`` -250
+``u_deprecoder.u_scale.out_valid``                          ``u_deprecoder.u_cache.lane_select[40]``           -223
+``u_deprecoder.in_fill[1]``                                 ``u_front_ctrl.beat_count[11]``                    -179
+a flat register of the core crossing                        ``u_core_crossing.jobs[31]``                       -172
+``u_deprecoder.in_fill[1]``                                 ``u_rate_recovery.buf_state[1][0]``                -165
+``u_combiner.t_weight[30]``                                 ``u_combiner.m_ii[0][42]``                         -161
+=========================================================== ================================================== ==========
+
+Of the 500 worst endpoints, 433 are paths inside the polar decoder and 49 inside the inverse DFT.
+
+Not checked: the clock tree and routing on the new placement. The placement ran on the RTL before the
+combiner's two-stage product, so its combiner path is that of the one-cycle multiply.

@@ -8,7 +8,7 @@ decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 bl
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed database of run `flow-place-frozen` (`runs/flow-place-frozen.rst`), drawn
+The picture is the placed database of run `flow-place-buffers` (`runs/flow-place-buffers.rst`), drawn
 without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
 the channel buffers on the west edge, the history memory and the four LLR memories along the south
 edge, and the partial-sum memories under the notch.
@@ -47,7 +47,10 @@ clock tree and routing have not run on that placement yet.
 | Routing, DRC, LVS, sign-off IR, hold after routing | pass | not run | |
 
 Runs are listed in `runs/runs.csv`. `ci-5c6a785` is `make ci` on a clean clone of commit `5c6a785`,
-whose RTL and bench equal this commit's. Every SRAM has a typical Liberty view only, so every timing
+whose bench equals this commit's; since then the combiner's product takes two cycles, and that
+change's bench, coverage and mutant runs gave the same results (lines 99.876%, branches 99.061%, 25
+of 30 and 19 of 20). The placement figures of `flow-place-buffers` come from the RTL before that
+change, with this commit's placement scripts. Every SRAM has a typical Liberty view only, so every timing
 figure that crosses a macro is an estimate.
 
 ## RTL freeze
@@ -64,12 +67,16 @@ of the L's core:
 | die area of the L | 62,647.1 um2 |
 | core of the L | 60,118.3 um2 |
 
-Two RTL changes came after the freeze, each for a reason from a report:
+Three RTL changes came after the freeze, each for a reason from a report:
 
 - `front_ctrl` registers the flag word's popcount before the information-leaf sum, because unit
   synthesis showed its worst path 328 ps over the period (`doc/spec.rst`, Size).
 - `apb_regs` clears its write guard while the reset synchronizer holds the reset, because the
   gate-level bench from random starts read LLR_SHIFT as 0x0c12 after reset (`runs/gatesim-apb-reset.rst`).
+- The combiner's Booth product is split over two cycles at the carry-save words, because the placed
+  design's worst path ran through it (-1,007 ps, `runs/flow-place-frozen.rst`). Unit slack went from
+  +75 to +161 ps for 218 more cells and 332 more flops. Port latency grows by one cycle
+  (`polar1024_port_cycles` 6,011, `rm_port_cycles` 63).
 
 ## What is open
 
@@ -81,8 +88,9 @@ Two RTL changes came after the freeze, each for a reason from a report:
 - Setup timing at placement misses the period by 265 ps (`runs/flow-place-buffers.rst`), down
   from 1,007 ps once the synthesis buffers are removed before placement. The placer's timing rounds
   took over 60 minutes a round and were stopped, so the placement has no timing weights, and the
-  combiner's multipliers are still stretched between the sample and weight registers. Units keep
-  only +75 to +136 ps at ideal wires. The worst paths of the new placement have not been read yet.
+  combiner's multipliers are still stretched between the sample and weight registers. The worst
+  endpoints are now inside the polar decoder (433 of the 500 worst) and the inverse DFT. The combiner's
+  product takes two cycles since the placement run (unit slack +75 to +161 ps).
 - Hold repair after the tree stops with endpoints left (RSZ-0064, -73 ps); most hold misses are scan
   inputs, the rest memory inputs (`runs/flow-grt-first.rst`).
 - The mutant score is one short of its bar in the whole draw; the survivors and their reasons are
