@@ -345,14 +345,14 @@ with a 1,111 ps target. The cell and flop counts are Yosys's, before any bufferi
 worst register-to-register slack with ideal clock and wires after OpenROAD's gain buffering, with the
 unit's ports taken as register boundaries. A macro counts as one cell of the unit that owns it.
 ``axis_slice`` is run at each width that the top gives it (``scripts/unit_synth.sh axis_slice
-build/unit/axis_slice_66 WIDTH=66``). The rows come from the RTL of commit 4506cab, and the ``front_ctrl`` row
-from commit 63a15d3. ``apb_regs`` was not run again after its write guard changed in commit acbba29.
+build/unit/axis_slice_66 WIDTH=66``). The rows come from the RTL of commit 4506cab, the ``front_ctrl`` row
+from commit 63a15d3 and the ``combiner`` row from commit ecee703. ``apb_regs`` was not run again after its write guard changed in commit acbba29.
 
 ================================== ========= ======= ======= ==================
 Unit                               Instances Cells   Flops   Worst slack (ps)
 ================================== ========= ======= ======= ==================
 ``front_ctrl``                     1         2,385   286     +136
-``combiner``                       1         10,364  1,996   +75
+``combiner``                       1         10,582  2,328   +161
 ``deprecoder``                     1         24,544  3,738   +101
 ``demapper``                       1         2,147   340     +157
 ``rate_recovery`` (2 macros)       1         10,621  1,470   +489
@@ -366,7 +366,7 @@ Unit                               Instances Cells   Flops   Worst slack (ps)
 ``axis_slice``, ``WIDTH`` = 33     1         312     69      +852
 ``reset_sync``                     2         12      4       +1,020
 ``clock_gate``                     8         8       0
-**sum**                                      151,816 19,169
+**sum**                                      152,034 19,501
 ================================== ========= ======= ======= ==================
 
 The ``rate_recovery`` row includes ``channel_address``, and the ``sync_2ff`` wrappers are inside

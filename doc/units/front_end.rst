@@ -14,18 +14,18 @@ Boundary slices
 straight from flops, and the port data reaches a flop through the slice's own multiplexer only. During
 reset and in the first cycle after it the port-side ready is low.
 
-============== ===== ==========================================================================
-Port           Dir   Function
-============== ===== ==========================================================================
-``s_data``     in    port data (``WIDTH`` bits)
-``s_valid``    in    port valid
-``s_ready``    out   port ready, a flop
-``m_data``     out   core data, a flop
-``m_valid``    out   core valid, a flop
-``m_ready``    in    core pop; the top drives ``take & pipe_en`` on an input slice
-``holds_beat`` out   registered: the core side holds a beat (input slice status for ``pipe_en``)
-``cannot_accept`` out registered: no room for another beat (output slice status for ``pipe_en``)
-============== ===== ==========================================================================
+================= ===== ==========================================================================
+Port              Dir   Function
+================= ===== ==========================================================================
+``s_data``        in    port data (``WIDTH`` bits)
+``s_valid``       in    port valid
+``s_ready``       out   port ready, a flop
+``m_data``        out   core data, a flop
+``m_valid``       out   core valid, a flop
+``m_ready``       in    core pop; the top drives ``take & pipe_en`` on an input slice
+``holds_beat``    out   registered: the core side holds a beat (input slice status for ``pipe_en``)
+``cannot_accept`` out   registered: no room for another beat (output slice status for ``pipe_en``)
+================= ===== ==========================================================================
 
 On the output slice the top drives ``s_valid`` with ``push & pipe_en``. The slice takes one beat in a
 cycle with ``cannot_accept`` low, so ``pipe_en`` must be low whenever ``cannot_accept`` is high.
@@ -262,7 +262,7 @@ buffering) gives the following cell counts:
 Unit              Cells   Flops
 ================= ======= ======
 ``front_ctrl``    2,341   276
-``combiner``      10,364  1,996
+``combiner``      10,582  2,328
 ``demapper``      2,147   340
 ``rate_recovery`` 10,621  1,470
 ================= ======= ======
