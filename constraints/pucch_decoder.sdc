@@ -117,6 +117,16 @@ if {$sdc_mode eq "shift"} {
 set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $test_in
 set_input_delay {*}$core_clock -min 0 $test_in
 
+# The flow times this SDC alone, with the test controls left free, so that
+# shift paths get hold repair. scan_en and test_mode change only in shift,
+# where the clocks run at 10 ns, and the functional mode's SDC holds both at
+# 0. In the flow their paths get nine core periods, into the APB registers
+# too, and hold stays on the launching edge. The sign-off modes leave this
+# out.
+if {$sdc_mode eq "func" && [info exists flow_timing]} {
+  set_max_delay [expr {9 * $core_period}] -from $test_in
+}
+
 # CROSSINGS
 # Every path between the two clocks ends on a sync_2ff first stage or on
 # handshake data that is held until its request has been synchronised, so the

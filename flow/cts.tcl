@@ -68,12 +68,20 @@ foreach inst [$block getInsts] {
 puts "added $clones clock gate clones"
 detailed_placement
 
+# The clones' enable and scan enable nets now reach across the unit, and
+# were last buffered for one gate.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # TREE
 # Dummy loads are left out: the tree builder finds no layout for the inverter
-# that it picks for them (CTS-0118), with two corners loaded.
+# that it picks for them (CTS-0118), with two corners loaded. The tree's nets
+# get no non-default rule, because the global router spent its congestion
+# rounds taking the rule off clock nets one at a time (GRT-0273).
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers
+  -apply_ndr none -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # Leaf nets below a gated net: every net that a tree buffer under it drives
 # and that reaches a register's clock pin.
@@ -123,6 +131,161 @@ foreach entry $macro_clocks {
   $pin connect $best
   puts "[$inst getName]/$name on [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um from its driver"
 }
+
+# SCAN ORDER
+# The chains were stitched by placement before the tree, so a flop's SI often
+# comes from a flop on another branch, and the fast corner's hold check sees
+# that skew (8,286 misses and 17,079 hold buffers on the first tree). The
+# flops of each chain are put in order again by the leaf net that clocks
+# them, so that most SI checks lie within one leaf. Every chain keeps its
+# flops, its first and last flop, and each synchroniser pair in sequence.
+source flow/scan_common.tcl
+
+proc port_behind {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc nearest_order {units x y} {
+  set order {}
+  while {[llength $units]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach unit $units {
+      set distance [expr {abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set unit [lindex $units $best]
+    set units [lreplace $units $best $best]
+    lappend order [lindex $unit 0]
+    set x [lindex $unit 1]
+    set y [lindex $unit 2]
+  }
+  return $order
+}
+
+set previous_flop {}
+set first_flops {}
+set old_si_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  lappend old_si_nets [$net getName]
+  set source [source_register $net]
+  if {$source ne ""} {
+    dict set previous_flop $inst $source
+  } elseif {[regexp {^scan_in\[(\d+)\]$} [port_behind $net] -> number]} {
+    dict set first_flops $number $inst
+  }
+}
+set next_flop {}
+dict for {flop source} $previous_flop {
+  dict set next_flop $source $flop
+}
+
+set moved 0
+dict for {number first} $first_flops {
+  set chain [list $first]
+  while {[dict exists $next_flop [lindex $chain end]]} {
+    lappend chain [dict get $next_flop [lindex $chain end]]
+  }
+
+  # A synchroniser's second stage stays right behind its first stage, at
+  # the ends of the chain too.
+  set head [lrange $chain 0 0]
+  if {[llength $chain] > 2 && [source_register [[[lindex $chain 1] findITerm D] getNet]] eq $first} {
+    set head [lrange $chain 0 1]
+  }
+  set tail [lrange $chain end end]
+  if {[llength $chain] > [llength $head] + 1 && [source_register [[[lindex $chain end] findITerm D] getNet]] eq [lindex $chain end-1]} {
+    set tail [lrange $chain end-1 end]
+  }
+  set groups {}
+  set middle [lrange $chain [llength $head] end-[llength $tail]]
+  for {set index 0} {$index < [llength $middle]} {incr index} {
+    set flop [lindex $middle $index]
+    set members [list $flop]
+    set following [lindex $middle [expr {$index + 1}]]
+    if {$following ne "" && [source_register [[$following findITerm D] getNet]] eq $flop} {
+      lappend members $following
+      incr index
+    }
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    lassign [$flop getLocation] x y
+    dict lappend groups $leaf [list $members $x $y]
+  }
+
+  # Leaves in nearest-neighbour order from the first flop, and the flops of
+  # each leaf likewise from where the last leaf ended.
+  set leaf_units {}
+  dict for {leaf units} $groups {
+    set x 0
+    set y 0
+    foreach unit $units {
+      set x [expr {$x + [lindex $unit 1]}]
+      set y [expr {$y + [lindex $unit 2]}]
+    }
+    lappend leaf_units [list $leaf [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
+  }
+  lassign [[lindex $head end] getLocation] x y
+  set order $head
+  foreach leaf [nearest_order $leaf_units $x $y] {
+    foreach members [nearest_order [dict get $groups $leaf] $x $y] {
+      lappend order {*}$members
+      lassign [[lindex $members end] getLocation] x y
+    }
+  }
+  lappend order {*}$tail
+  if {[lsort $order] ne [lsort $chain]} {
+    error "scan order of chain $number lost or repeated a flop"
+  }
+
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set flop [lindex $order $index]
+    set driver_net [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    set pin [$flop findITerm SI]
+    if {[$pin getNet] ne $driver_net} {
+      $pin disconnect
+      $pin connect $driver_net
+      incr moved
+    }
+  }
+}
+
+# Buffers that drove only SI pins are left without loads.
+set removed 0
+set nets [lsort -unique $old_si_nets]
+while {[llength $nets]} {
+  set nets [lassign $nets name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  if {[lsearch -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1] >= 0} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend nets [$input getName]
+  incr removed
+}
+puts "scan order: [dict size $first_flops] chains, $moved SI pins moved, $removed buffers removed"
 
 # TIMING
 # The SDC is read again with the tree built, so port budgets count from the

@@ -77,7 +77,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_3_repair.odb flow/detail_place.tcl $(
 # CLOCK TREE
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clusters.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clusters.tcl flow/scan_common.tcl $(FLOW_COMMON)
 	$(call RUN_STAGE,cts)
 
 # ROUTING

@@ -36,6 +36,7 @@ if {[info exists timing] && $timing} {
   if {[info exists clock_tree_built] && $clock_tree_built} {
     estimate_parasitics -placement
   }
+  set flow_timing 1
   read_sdc constraints/pucch_decoder.sdc
 
   # The fractional-drive cells and the scan-less DFFHQx4 stay out, as in
