@@ -1,6 +1,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir build/flow
 set memories {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128}
+file mkdir $build_dir/reports
 source flow/settings.tcl
 
 # DATABASE
