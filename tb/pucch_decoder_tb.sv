@@ -661,11 +661,18 @@ module pucch_decoder_tb;
     return null;
   endfunction
 
+  // Shortest job at other settings. The reset sweep runs one after every reset,
+  // and a format 2 RM job leaves the inverse DFT out of that wait.
   function automatic pucch_job pick_changed(input pucch_job jobs[$]);
-    foreach (jobs[i])
-      if (!jobs[i].malformed() && jobs[i].llr_shift != SHIFT_RESET && jobs[i].ant_data.size() <= 64)
-        return jobs[i];
-    return null;
+    pucch_job shortest;
+    shortest = null;
+    foreach (jobs[i]) begin
+      if (jobs[i].malformed() || jobs[i].llr_shift == SHIFT_RESET || jobs[i].ant_data.size() > 64)
+        continue;
+      if (shortest == null || jobs[i].ant_data.size() < shortest.ant_data.size())
+        shortest = jobs[i];
+    end
+    return shortest;
   endfunction
 
   task automatic need(input pucch_job job, input string what);
