@@ -1060,11 +1060,18 @@ module pucch_decoder_tb;
     end
   endtask
 
+  task automatic expect_counts(input pucch_job jobs[$]);
+    int job_count;
+    int crc_fails;
+    int error_count;
+    count_results(jobs, job_count, crc_fails, error_count);
+    expect_counter(ADDR_JOBS, job_count, "JOBS");
+    expect_counter(ADDR_CRC, crc_fails, "CRC_FAILS");
+    expect_counter(ADDR_ERRORS, error_count, "ERRORS");
+  endtask
+
   task automatic test_function();
     pucch_job jobs[$];
-    int       job_count;
-    int       crc_fails;
-    int       error_count;
     string    names[$];
     // Folders that another run already checks bit for bit are left out, to keep the bench short.
     names = '{"polar_f3", "full_scale", "malformed", "idft", "rm_close", "polar_list"};
@@ -1075,24 +1082,20 @@ module pucch_decoder_tb;
     set_stalls(0);
     send_set(jobs);
     wait_drained(400000, "function set");
-    count_results(jobs, job_count, crc_fails, error_count);
-    expect_counter(ADDR_JOBS, job_count, "JOBS");
-    expect_counter(ADDR_CRC, crc_fails, "CRC_FAILS");
-    expect_counter(ADDR_ERRORS, error_count, "ERRORS");
+    expect_counts(jobs);
   endtask
 
   // REGISTERS
   task automatic test_apb();
     pucch_job    jobs[$];
+    pucch_job    counted[$];
     pucch_job    plain;
     pucch_job    changed;
     pucch_job    traffic;
     logic [31:0] value;
-    int          job_count;
-    int          crc_fails;
-    int          error_count;
     logic [11:0] unmapped[6] = '{12'h024, 12'h020, 12'h040, 12'h100, 12'h800, 12'hFFC};
-    load_sets('{"polar_f2", "rm", "low_snr"}, jobs);
+    load_sets('{"polar_f2", "rm"}, jobs);
+    load_set("low_snr", counted);
     plain = pick(jobs, -1, -1, -1, 64, SHIFT_RESET, PRE_RESET);
     need(plain, "a short job at the reset settings");
     changed = pick_changed(jobs);
@@ -1160,17 +1163,15 @@ module pucch_decoder_tb;
     wait_drained(40000, "jobs around a settings write");
 
     // Counters and CLEAR
+    // The low_snr jobs include CRC failures. The stall runs check every job
+    // of these folders bit for bit, so the others are not sent again here.
     apb_write(ADDR_CLEAR, 32'h1, 1'b0);
     expect_counter(ADDR_JOBS, 0, "JOBS after CLEAR");
-    foreach (jobs[i])
-      send_job(jobs[i]);
+    send_set(counted);
     wait_drained(100000, "counted jobs");
-    count_results(jobs, job_count, crc_fails, error_count);
-    expect_counter(ADDR_JOBS, job_count, "JOBS");
-    expect_counter(ADDR_CRC, crc_fails, "CRC_FAILS");
-    expect_counter(ADDR_ERRORS, error_count, "ERRORS");
+    expect_counts(counted);
     apb_write(ADDR_CLEAR, 32'h0, 1'b0);
-    expect_counter(ADDR_JOBS, job_count, "JOBS after writing 0 to CLEAR");
+    expect_counter(ADDR_JOBS, counted.size(), "JOBS after writing 0 to CLEAR");
     apb_write(ADDR_CLEAR, 32'h1, 1'b0);
     expect_counter(ADDR_JOBS, 0, "JOBS after CLEAR");
     expect_counter(ADDR_CRC, 0, "CRC_FAILS after CLEAR");
