@@ -1222,6 +1222,7 @@ module pucch_decoder_tb;
     pucch_job jobs[$];
     pucch_job stream[$];
     pucch_job segmented[$];
+    pucch_job hopping[4];         // shortest hopping job of each format and code
     int       plain;
     load_sets('{"polar_f2", "polar_f3", "rm"}, jobs);
     load_set("stream", stream);
@@ -1231,9 +1232,25 @@ module pucch_decoder_tb;
     set_stalls(0);
 
     // Weights ahead of samples, at the start and at the hop boundary
+    // The longer hopping jobs of each kind are checked bit for bit by the
+    // function and stall runs, so one of each kind is enough here.
+    foreach (jobs[i]) begin
+      int kind;
+      if (jobs[i].malformed() || !jobs[i].hop())
+        continue;
+      kind = 2 * jobs[i].format3() + jobs[i].polar();
+      if (hopping[kind] == null || jobs[i].ant_data.size() < hopping[kind].ant_data.size())
+        hopping[kind] = jobs[i];
+    end
+    foreach (hopping[kind])
+      need(hopping[kind], "a hopping job of each format and code");
     plain = 0;
     foreach (jobs[i]) begin
-      if (jobs[i].malformed() || (!jobs[i].hop() && plain >= 3))
+      if (jobs[i].malformed())
+        continue;
+      if (jobs[i].hop() && jobs[i] != hopping[2 * jobs[i].format3() + jobs[i].polar()])
+        continue;
+      if (!jobs[i].hop() && plain >= 3)
         continue;
       if (!jobs[i].hop())
         plain++;
