@@ -1258,9 +1258,12 @@ module pucch_decoder_tb;
       wait_drained(40000, {"weights before samples: ", jobs[i].describe()});
     end
 
-    // Two-block jobs right behind long polar jobs, the second buffer still busy
+    // Two-block jobs right behind N = 1,024 jobs
+    // A two-block job with N = 1,024 already stands in front of the next one,
+    // so the N = 1,024 stream job goes only where the job ahead is shorter.
     foreach (segmented[i]) begin
-      send_job(stream[0]);
+      if (i == 0 || segmented[i - 1].log2n() != 10)
+        send_job(stream[0]);
       send_job(segmented[i]);
     end
     wait_drained(400000, "two-block jobs behind long jobs");
