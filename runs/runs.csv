@@ -46,3 +46,9 @@ flow-place-buffers,2026-12-24,repair,-0.255,-399.392,,,,33527,"remove_buffers be
 flow-place-buffers,2026-12-24,detail_place,-0.265,-393.657,,,,33527,"same run after detailed placement; early PASS (partial), every CI flow check PASS, SLVT 6.4%"
 flow-grt-first,2026-12-24,cts,-1.033,,-0.080,,,37682,"make cts on flow-place-frozen (scan_en tree renamed), FLOW_LATE_REPAIR=0: 859 hold buffers, RSZ-0064, 1,873 s"
 flow-grt-first,2026-12-24,global_route,,,,,,,"first global route at 0.10 with five rounds: no overflow figure after 3 h 45 min; stopped"
+bench-base,2026-12-24,bench,,,,,,,"signoff run --only bench -j 6 on 8810aef: ten runs pass, 1,062 us simulated, 55 s together"
+bench-base2,2026-12-24,bench,,,,,,,"same on a copy of 8810aef on a loaded machine: 67 s together"
+bench-final,2026-12-24,bench,,,,,,,"signoff run --only bench -j 6 on 6738118 (jobs checked by another run left out): ten runs pass, 962 us simulated, 53 s together"
+bench-final2,2026-12-24,bench,,,,,,,"same on 6738118 on a loaded machine: 54 s together; bench-base3 on 8810aef right after it: 62 s"
+signoff-cov,2026-12-24,function,,,,,,,"signoff run --only lock,design,bench,coverage -j 6 on 6738118: all pass, lines 99.876%, branches 99.061%, runs 54 s together"
+signoff-mut-a,2026-12-24,function,,,,,,,"signoff run --only mutants -j 6 on 6738118: 25 of 30 and 19 of 20, same six survivors, open; 23 min"

@@ -28,7 +28,7 @@ clock tree and routing have not run on that placement yet.
 |---|---|---|---|
 | Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,087 cycles | `ci-5c6a785` (bench `+test=workload`, DECODE_CYCLES register) |
 | RM throughput | at most 64 cycles | 45 cycles | `ci-5c6a785` |
-| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 55 s (open) | `ci-5c6a785` |
+| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 54 s (open) | `bench-final2` |
 | Line and branch coverage | at least 90% | 99.9% and 99.1% | `ci-5c6a785` |
 | Mutants caught, all and control | at least 85% and 70% | 83% (25 of 30) and 95% (19 of 20) (open) | `ci-5c6a785` |
 | Gate-level bench, synthesized netlist | pass from random starts and all ones | pass (10 runs) | `gatesim-apb-reset` |
@@ -46,11 +46,13 @@ clock tree and routing have not run on that placement yet.
 | Global routing overflow | none | 898,280 at the kit's adjustment (open) | `flow-grt-congestion` |
 | Routing, DRC, LVS, sign-off IR, hold after routing | pass | not run | |
 
-Runs are listed in `runs/runs.csv`. `ci-5c6a785` is `make ci` on a clean clone of commit `5c6a785`,
-whose bench equals this commit's; since then the combiner's product takes two cycles, and that
-change's bench, coverage and mutant runs gave the same results (lines 99.876%, branches 99.061%, 25
-of 30 and 19 of 20). The placement figures of `flow-place-buffers` come from the RTL before that
-change, with this commit's placement scripts. Every SRAM has a typical Liberty view only, so every timing
+Runs are listed in `runs/runs.csv`. `ci-5c6a785` is `make ci` on a clean clone of commit `5c6a785`.
+Since then the combiner's product takes two cycles, and the bench leaves out jobs that another run
+already checks. The bench, coverage and mutant runs of both changes gave the same results (lines
+99.876%, branches 99.061%, 25 of 30 and 19 of 20), those of the bench on `6738118` being
+`signoff-cov` and `signoff-mut-a` (`runs/bench-time.rst`). The placement figures of
+`flow-place-buffers` come from the RTL before the combiner change, with this commit's placement
+scripts. Every SRAM has a typical Liberty view only, so every timing
 figure that crosses a macro is an estimate.
 
 ## RTL freeze
@@ -95,7 +97,8 @@ Three RTL changes came after the freeze, each for a reason from a report:
   inputs, the rest memory inputs (`runs/flow-grt-first.rst`).
 - The mutant score is one short of its bar in the whole draw; the survivors and their reasons are
   in `signoff/pending` and `tb/README.rst`.
-- The bench's runs take 55 s together against the 40 s that the specification allows.
+- The bench's runs take about 54 s together against the 40 s that the specification allows. Most
+  of the time is the inverse DFT of format 3 jobs that no other run checks (`runs/bench-time.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
 - The gate-level bench has not run on a final netlist, because there is no routed database.
