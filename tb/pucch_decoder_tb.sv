@@ -1165,8 +1165,8 @@ module pucch_decoder_tb;
     wait_drained(40000, "jobs around a settings write");
 
     // Counters and CLEAR
-    // The low_snr jobs include CRC failures. The stall runs check every job
-    // of these folders bit for bit, so the others are not sent again here.
+    // Only the low_snr jobs, which include CRC failures, are counted. The stall
+    // runs already check the polar_f2 and rm jobs bit for bit.
     apb_write(ADDR_CLEAR, 32'h1, 1'b0);
     expect_counter(ADDR_JOBS, 0, "JOBS after CLEAR");
     send_set(counted);
