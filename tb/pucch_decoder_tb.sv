@@ -634,6 +634,7 @@ module pucch_decoder_tb;
     u_dec.ready_mode = 0;
     send_set(jobs);
     wait_drained(200000, "stall set");
+    expect_counts(jobs);
   endtask
 
   // JOB CHOICE
@@ -661,11 +662,18 @@ module pucch_decoder_tb;
     return null;
   endfunction
 
+  // Shortest job at other settings. The reset sweep runs one after every reset,
+  // and a format 2 RM job leaves the inverse DFT out of that wait.
   function automatic pucch_job pick_changed(input pucch_job jobs[$]);
-    foreach (jobs[i])
-      if (!jobs[i].malformed() && jobs[i].llr_shift != SHIFT_RESET && jobs[i].ant_data.size() <= 64)
-        return jobs[i];
-    return null;
+    pucch_job shortest;
+    shortest = null;
+    foreach (jobs[i]) begin
+      if (jobs[i].malformed() || jobs[i].llr_shift == SHIFT_RESET || jobs[i].ant_data.size() > 64)
+        continue;
+      if (shortest == null || jobs[i].ant_data.size() < shortest.ant_data.size())
+        shortest = jobs[i];
+    end
+    return shortest;
   endfunction
 
   task automatic need(input pucch_job job, input string what);
@@ -1053,14 +1061,22 @@ module pucch_decoder_tb;
     end
   endtask
 
+  task automatic expect_counts(input pucch_job jobs[$]);
+    int job_count;
+    int crc_fails;
+    int error_count;
+    count_results(jobs, job_count, crc_fails, error_count);
+    expect_counter(ADDR_JOBS, job_count, "JOBS");
+    expect_counter(ADDR_CRC, crc_fails, "CRC_FAILS");
+    expect_counter(ADDR_ERRORS, error_count, "ERRORS");
+  endtask
+
   task automatic test_function();
     pucch_job jobs[$];
-    int       job_count;
-    int       crc_fails;
-    int       error_count;
     string    names[$];
     // Folders that another run already checks bit for bit are left out, to keep the bench short.
-    names = '{"polar_f3", "full_scale", "malformed", "idft", "rm_close", "polar_list"};
+    // The rest are grouped by their settings, because each change drains the decoder first.
+    names = '{"polar_f3", "rm_close", "polar_list", "full_scale", "idft"};
     chosen_sets(names);
     load_sets(names, jobs);
     watchdog_us = 900.0;
@@ -1068,24 +1084,20 @@ module pucch_decoder_tb;
     set_stalls(0);
     send_set(jobs);
     wait_drained(400000, "function set");
-    count_results(jobs, job_count, crc_fails, error_count);
-    expect_counter(ADDR_JOBS, job_count, "JOBS");
-    expect_counter(ADDR_CRC, crc_fails, "CRC_FAILS");
-    expect_counter(ADDR_ERRORS, error_count, "ERRORS");
+    expect_counts(jobs);
   endtask
 
   // REGISTERS
   task automatic test_apb();
     pucch_job    jobs[$];
+    pucch_job    counted[$];
     pucch_job    plain;
     pucch_job    changed;
     pucch_job    traffic;
     logic [31:0] value;
-    int          job_count;
-    int          crc_fails;
-    int          error_count;
     logic [11:0] unmapped[6] = '{12'h024, 12'h020, 12'h040, 12'h100, 12'h800, 12'hFFC};
-    load_sets('{"polar_f2", "rm", "low_snr"}, jobs);
+    load_sets('{"polar_f2", "rm"}, jobs);
+    load_set("low_snr", counted);
     plain = pick(jobs, -1, -1, -1, 64, SHIFT_RESET, PRE_RESET);
     need(plain, "a short job at the reset settings");
     changed = pick_changed(jobs);
@@ -1153,17 +1165,15 @@ module pucch_decoder_tb;
     wait_drained(40000, "jobs around a settings write");
 
     // Counters and CLEAR
+    // Only the low_snr jobs, which include CRC failures, are counted. The stall
+    // runs already check the polar_f2 and rm jobs bit for bit.
     apb_write(ADDR_CLEAR, 32'h1, 1'b0);
     expect_counter(ADDR_JOBS, 0, "JOBS after CLEAR");
-    foreach (jobs[i])
-      send_job(jobs[i]);
+    send_set(counted);
     wait_drained(100000, "counted jobs");
-    count_results(jobs, job_count, crc_fails, error_count);
-    expect_counter(ADDR_JOBS, job_count, "JOBS");
-    expect_counter(ADDR_CRC, crc_fails, "CRC_FAILS");
-    expect_counter(ADDR_ERRORS, error_count, "ERRORS");
+    expect_counts(counted);
     apb_write(ADDR_CLEAR, 32'h0, 1'b0);
-    expect_counter(ADDR_JOBS, job_count, "JOBS after writing 0 to CLEAR");
+    expect_counter(ADDR_JOBS, counted.size(), "JOBS after writing 0 to CLEAR");
     apb_write(ADDR_CLEAR, 32'h1, 1'b0);
     expect_counter(ADDR_JOBS, 0, "JOBS after CLEAR");
     expect_counter(ADDR_CRC, 0, "CRC_FAILS after CLEAR");
@@ -1212,6 +1222,7 @@ module pucch_decoder_tb;
     pucch_job jobs[$];
     pucch_job stream[$];
     pucch_job segmented[$];
+    pucch_job hopping[4];         // shortest hopping job of each format and code
     int       plain;
     load_sets('{"polar_f2", "polar_f3", "rm"}, jobs);
     load_set("stream", stream);
@@ -1221,9 +1232,25 @@ module pucch_decoder_tb;
     set_stalls(0);
 
     // Weights ahead of samples, at the start and at the hop boundary
+    // The longer hopping jobs of each kind are checked bit for bit by the
+    // function and stall runs, so one of each kind is enough here.
+    foreach (jobs[i]) begin
+      int kind;
+      if (jobs[i].malformed() || !jobs[i].hop())
+        continue;
+      kind = 2 * jobs[i].format3() + jobs[i].polar();
+      if (hopping[kind] == null || jobs[i].ant_data.size() < hopping[kind].ant_data.size())
+        hopping[kind] = jobs[i];
+    end
+    foreach (hopping[kind])
+      need(hopping[kind], "a hopping job of each format and code");
     plain = 0;
     foreach (jobs[i]) begin
-      if (jobs[i].malformed() || (!jobs[i].hop() && plain >= 3))
+      if (jobs[i].malformed())
+        continue;
+      if (jobs[i].hop() && jobs[i] != hopping[2 * jobs[i].format3() + jobs[i].polar()])
+        continue;
+      if (!jobs[i].hop() && plain >= 3)
         continue;
       if (!jobs[i].hop())
         plain++;
@@ -1231,9 +1258,12 @@ module pucch_decoder_tb;
       wait_drained(40000, {"weights before samples: ", jobs[i].describe()});
     end
 
-    // Two-block jobs right behind long polar jobs, the second buffer still busy
+    // Two-block jobs right behind N = 1,024 jobs
+    // A two-block job with N = 1,024 already stands in front of the next one,
+    // so the N = 1,024 stream job goes only where the job ahead is shorter.
     foreach (segmented[i]) begin
-      send_job(stream[0]);
+      if (i == 0 || segmented[i - 1].log2n() != 10)
+        send_job(stream[0]);
       send_job(segmented[i]);
     end
     wait_drained(400000, "two-block jobs behind long jobs");
