@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 # Overflow is reported rather than fatal, so that the congestion map and the
 # database of a crowded run can be read.
 pin_access
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -27,7 +27,7 @@ if {$late_repair_passes > 0} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
+global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing

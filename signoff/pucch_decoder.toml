@@ -1,5 +1,8 @@
 include = ["signoff/pucch_decoder.limits.toml", "signoff/pucch_decoder.bumps.toml"]
 design = "design.json"
+# The full-size layout takes several times the default time-outs in the
+# layout, timing and gate-level checks.
+patience = 4
 
 [vars]
 layout = "6_final"
