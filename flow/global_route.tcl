@@ -20,15 +20,24 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-global_route -start_incremental
-repair_design
-if {$late_repair_passes > 0} {
-  repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+# FLOW_GRT_REPAIR=0 leaves the repairs at global route out. On the full
+# netlist repair_design alone ran over an hour here, so a first pass to GDS
+# routes the tree stage's netlist as it is.
+set grt_repair 1
+if {[info exists ::env(FLOW_GRT_REPAIR)]} {
+  set grt_repair $::env(FLOW_GRT_REPAIR)
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
-  -congestion_report_file $build_dir/reports/congestion_repair.rpt
+if {$grt_repair} {
+  global_route -start_incremental
+  repair_design
+  if {$late_repair_passes > 0} {
+    repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/congestion_repair.rpt
+}
 
 estimate_parasitics -global_routing
 report_clock_skew

@@ -52,3 +52,10 @@ bench-final,2026-12-24,bench,,,,,,,"signoff run --only bench -j 6 on 6738118 (jo
 bench-final2,2026-12-24,bench,,,,,,,"same on 6738118 on a loaded machine: 54 s together; bench-base3 on 8810aef right after it: 62 s"
 signoff-cov,2026-12-24,function,,,,,,,"signoff run --only lock,design,bench,coverage -j 6 on 6738118: all pass, lines 99.876%, branches 99.061%, runs 54 s together"
 signoff-mut-a,2026-12-24,function,,,,,,,"signoff run --only mutants -j 6 on 6738118: 25 of 30 and 19 of 20, same six survivors, open; 23 min"
+flow-pass2,2026-12-24,synth,,,,,,30924,"make place on a clean clone of 8810aef (8 threads): 160,086 cells after synthesis"
+flow-pass2,2026-12-24,repair,-0.312,-740.462,,,,33611,"remove_buffers (14,066), repair_design 7,232 buffers, repair_timing 3,633 s from -840 ps"
+flow-pass2,2026-12-24,detail_place,-0.312,-533.759,,,,33611,"same placement read with the flow-only bound on the test controls of bfb0e1f"
+exp-rb-tree,2026-12-24,cts,-0.697,-1329.186,-0.071,,,35503,"tree stage of 8810aef on the flow-place-buffers placement, FLOW_LATE_REPAIR=0: 17,079 hold buffers, RSZ-0064, 2,206 s"
+exp-rb-tree,2026-12-24,cts,-0.471,-670.332,-0.142,,,34264,"tree only, with clone repair, no non-default rule and the test-control bound; scan order gives 2,317 hold misses (was 5,657)"
+exp-rb-tree,2026-12-24,cts,-1.414,-1572.798,-0.141,,,34477,"probe: clones of at most 64 sinks (190 clones, 446 delay buffers); not kept"
+exp-rb-tree,2026-12-24,global_route,-0.687,-1435.616,,,,,"global route at 0.10 with five rounds on the tree of 8810aef: overflow left beside the partial-sum memories (x 280-320 um, y 60-120 um)"
