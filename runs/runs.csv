@@ -59,3 +59,5 @@ exp-rb-tree,2026-12-24,cts,-0.697,-1329.186,-0.071,,,35503,"tree stage of 8810ae
 exp-rb-tree,2026-12-24,cts,-0.471,-670.332,-0.142,,,34264,"tree only, with clone repair, no non-default rule and the test-control bound; scan order gives 2,317 hold misses (was 5,657)"
 exp-rb-tree,2026-12-24,cts,-1.414,-1572.798,-0.141,,,34477,"probe: clones of at most 64 sinks (190 clones, 446 delay buffers); not kept"
 exp-rb-tree,2026-12-24,global_route,-0.687,-1435.616,,,,,"global route at 0.10 with five rounds on the tree of 8810aef: overflow left beside the partial-sum memories (x 280-320 um, y 60-120 um)"
+flow-pass2,2026-12-24,cts,-0.504,-970.730,-0.005,,,34985,"tree stage of 29f0a3e with FLOW_LATE_REPAIR=0 (the run with setup repair was stopped after 80 minutes in its first pass): 25 clones, 227 delay buffers, scan order, 8,601 hold buffers, 1,462 s"
+flow-pass2,2026-12-24,global_route,-0.569,-1308.074,-0.182,10442,,34985,"global_route.tcl of cf0ec39 with FLOW_GRT_REPAIR=0, 12 threads, 1,239 s; five rounds at 0.10; overflow beside the partial-sum memories"

@@ -8,21 +8,20 @@ decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 bl
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed database of run `flow-place-buffers` (`runs/flow-place-buffers.rst`), drawn
+The picture is the placed database of run `flow-pass2` (`runs/flow-pass2.rst`), drawn
 without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
 the channel buffers on the west edge, the history memory and the four LLR memories along the south
 edge, and the partial-sum memories under the notch.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen and passes its testbench, and the flow reaches
-detailed placement. A first clock tree was built, but its hold repair did not finish
-(`runs/flow-cts-first.rst`). Routing, GDS and the whole sign-off run have not been done: the
-netlist's wiring demand is about 80% of the tracks on M2 to M7 (`runs/flow-grt-congestion.rst`), and
-the first pass's global route ran 3 hours 45 minutes without an overflow figure and was stopped
-(`runs/flow-grt-first.rst`). Global placement now starts by removing ABC's 14,136 synthesis
-buffers, which brought placed WNS from -1,007 ps to -265 ps (`runs/flow-place-buffers.rst`); the
-clock tree and routing have not run on that placement yet.
+The design is **not signed off**. The RTL is frozen and passes its testbench. The second pass
+(`runs/flow-pass2.rst`) placed the full netlist at -312 ps, built the clock tree with every hold
+miss repaired, and routed it globally with 10,442 overflow left beside the partial-sum memories.
+Detailed routing of that database is running. The GDS and the whole sign-off run come after it.
+Global placement starts by removing ABC's synthesis buffers, which halved the wire
+(`runs/flow-place-buffers.rst`), and the tree stage now orders the scan chains by clock leaf
+(`runs/flow-cts-tree.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,16 +33,17 @@ clock tree and routing have not run on that placement yet.
 | Gate-level bench, synthesized netlist | pass from random starts and all ones | pass (10 runs) | `gatesim-apb-reset` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`gatesim-apb-reset`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000) | 160,083 cells, 18,985 flops | `make synth` on `acbba29` |
-| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -265 ps, TNS -394 ns (ideal clocks) (open) | `flow-place-buffers` |
+| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -312 ps, TNS -534 ns (ideal clocks) (open) | `flow-pass2` |
+| Core clock at SS after the tree and at global route | 1.111 ns | WNS -504 ps, then -569 ps; TNS -971 ns, then -1,308 ns (open) | `flow-pass2` |
 | Hold at FF before the clock tree | 0 ps | -11 ps | `flow-place-frozen` |
 | Utilization of the frozen L | 52% at the floorplan | 51.80% of 60,118.3 um2; 58.3% after scan swap and repair | `ci-flow-835f262`, `flow-place-frozen` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.89% VDD, 0.67% VSS | `flow-ir-floorplan` (estimate) |
 | SLVT share | at most 35% of cells | 11.5% placed | `flow-place-frozen` |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,253 flops on clk, 1 of 199 on apb_pclk | `ci-flow-835f262` |
 | Scan shift through every chain | every chain passes | 16 of 16 on the stitched placement | `flow-cts-first` |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 554 ps, 275 ps; macros up to 97 ps from their registers (open) | `flow-cts-first` |
-| Hold at FF after the tree, before repair | 0 ps | -149 ps on 9,965 endpoints (open) | `flow-cts-first` |
-| Global routing overflow | none | 898,280 at the kit's adjustment (open) | `flow-grt-congestion` |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | up to 719 ps at the registers, clone gates at 201 ps (open) | `flow-pass2` |
+| Hold at FF after the tree | 0 ps | -140 ps on 3,003 endpoints before repair; 8,601 hold buffers, none left at the tree; -182 ps at global route (open) | `flow-pass2` |
+| Global routing overflow | none | 10,442 after five rounds at 0.10 (M2 to M7 at 33% of capacity, 2.0 m of wire) (open) | `flow-pass2` |
 | Routing, DRC, LVS, sign-off IR, hold after routing | pass | not run | |
 
 Runs are listed in `runs/runs.csv`. `ci-5c6a785` is `make ci` on a clean clone of commit `5c6a785`.
@@ -82,19 +82,18 @@ Three RTL changes came after the freeze, each for a reason from a report:
 
 ## What is open
 
-- Routing. The netlist's wiring demand is about 80% of the tracks on M2 to M7 at the kit's
-  derating, with the west half of the upper arm (inverse DFT, combiner, rate recovery) and the LLR
-  memories' pin band worst (`runs/flow-grt-congestion.rst`, review finding R7). Detailed routing, fill,
-  the GDS, the hand-off views and the whole `signoff run` in both modes wait for a netlist and
-  floorplan that route. The routing stages run a bounded number of rounds for a first pass.
-- Setup timing at placement misses the period by 265 ps (`runs/flow-place-buffers.rst`), down
-  from 1,007 ps once the synthesis buffers are removed before placement. The placer's timing rounds
-  took over 60 minutes a round and were stopped, so the placement has no timing weights, and the
-  combiner's multipliers are still stretched between the sample and weight registers. The worst
-  endpoints are now inside the polar decoder (433 of the 500 worst) and the inverse DFT. The combiner's
-  product takes two cycles since the placement run (unit slack +75 to +161 ps).
-- Hold repair after the tree stops with endpoints left (RSZ-0064, -73 ps); most hold misses are scan
-  inputs, the rest memory inputs (`runs/flow-grt-first.rst`).
+- Routing. Global routing leaves 10,442 overflow, nearly all beside the partial-sum memories at the
+  notch's inner corner (x 280 to 320 um, y 40 to 120 um), where the polar lanes and the LLR memories'
+  read data meet the pin channel of the memory pair (`runs/flow-pass2.rst`). The channel is closed at
+  the top by the notch. Detailed routing, fill, the GDS, the hand-off views and the whole
+  `signoff run` in both modes follow from the second pass.
+- Setup timing misses the period by 312 ps at placement and by 504 ps after the tree. Inside the
+  polar decoder's lanes the paths are too long for the period with placement's wires. After the tree
+  the clones of the unit clock gates take their clock about 520 ps ahead of the registers that
+  compute `pipe_en`, because the tree builder balances below the gates. The setup repair after the
+  tree did not end its first pass in 80 minutes, and the repairs at global route (over an hour for
+  `repair_design` alone) were left out of this pass (`FLOW_LATE_REPAIR=0`, `FLOW_GRT_REPAIR=0`).
+- Hold reads -182 ps at global route, after the tree stage left none.
 - The mutant score is one short of its bar in the whole draw; the survivors and their reasons are
   in `signoff/pending` and `tb/README.rst`.
 - The bench's runs take about 54 s together against the 40 s that the specification allows. Most
