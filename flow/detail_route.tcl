@@ -3,8 +3,8 @@ source flow/setup.tcl
 
 # ROUTE
 # The seed and thread count are fixed, so a rerun gives the same wires.
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
   -or_seed 1 -verbose 1
 
 # ANTENNAS
