@@ -53,7 +53,14 @@ set route_congestion_iterations 5
 set route_iterations 5
 
 # FILL
-set fill_cells {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each threshold voltage's gaps with that flavour's own
+# cells (DPL-0050 with the LVT set alone).
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # REPAIR
 set repair_passes 200
