@@ -78,3 +78,14 @@ scheme = "qualified"
 from = ["u_core_crossing.count_data"]
 to = ["u_apb_regs.crc_fails", "u_apb_regs.errors", "u_apb_regs.jobs"]
 reason = "counter values are held stable while the request is high and taken only once the synchronised request arrives"
+
+# NETLIST
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map has no field in these write-data bits, so a write ignores them"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every register answers in the access phase's first cycle, so the APB has no wait states and pready is tied high"
