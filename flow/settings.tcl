@@ -51,6 +51,11 @@ set min_clock_layer M4
 set route_adjustment 0.10
 set route_congestion_iterations 5
 set route_iterations 5
+# FLOW_ROUTE_ITERATIONS sets the detailed router's rounds for a first pass
+# that must end in a given time.
+if {[info exists ::env(FLOW_ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(FLOW_ROUTE_ITERATIONS)
+}
 
 # FILL
 # The placer fills each threshold voltage's gaps with that flavour's own
