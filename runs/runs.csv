@@ -61,3 +61,4 @@ exp-rb-tree,2026-12-24,cts,-1.414,-1572.798,-0.141,,,34477,"probe: clones of at 
 exp-rb-tree,2026-12-24,global_route,-0.687,-1435.616,,,,,"global route at 0.10 with five rounds on the tree of 8810aef: overflow left beside the partial-sum memories (x 280-320 um, y 60-120 um)"
 flow-pass2,2026-12-24,cts,-0.504,-970.730,-0.005,,,34985,"tree stage of 29f0a3e with FLOW_LATE_REPAIR=0 (the run with setup repair was stopped after 80 minutes in its first pass): 25 clones, 227 delay buffers, scan order, 8,601 hold buffers, 1,462 s"
 flow-pass2,2026-12-24,global_route,-0.569,-1308.074,-0.182,10442,,34985,"global_route.tcl of cf0ec39 with FLOW_GRT_REPAIR=0, 12 threads, 1,239 s; five rounds at 0.10; overflow beside the partial-sum memories"
+ci-flow-71be407,2026-12-24,scan_stitch,,,,,,,"make ci-flow on a clean clone of 71be407 with 3 threads beside detailed routing: early PASS (partial), every flow check PASS, SLVT 5.2%, utilization 51.89%"
