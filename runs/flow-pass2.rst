@@ -85,3 +85,21 @@ GDS and view stages and ``signoff run`` ran on a copy of the global-routed datab
 The run was stopped after the first groups, when memory ran short beside detailed routing. Its
 routing, timing and deck checks could not judge an unrouted database, and are not figures of
 this pass.
+
+Detailed route
+--------------
+
+The detailed routing stage of commit 07938ac started on the global-routed database with 12 threads.
+Its first run, with five rounds, reached 108,226 violations at 80% of round 0 after 33 minutes and
+was stopped so that a shorter run could end in the session. The second, with
+``FLOW_ROUTE_ITERATIONS=1``, ended round 0 after 48.5 minutes (8 h 55 min of processor time, 25 GB
+at its peak)::
+
+    Completing 100% with 136657 violations.
+  [INFO DRT-0199]   Number of violations = 153076.
+  Total wire length = 1724238 um.
+  Total number of vias = 2326885.
+
+The router then started round 1, because the option counts from round 0, and the run was stopped
+when the session's time ran out. No routed database was written, so fill, the GDS, the views and
+the whole sign-off run did not run on this pass. Where the violations lie was not read.

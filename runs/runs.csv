@@ -62,3 +62,4 @@ exp-rb-tree,2026-12-24,global_route,-0.687,-1435.616,,,,,"global route at 0.10 w
 flow-pass2,2026-12-24,cts,-0.504,-970.730,-0.005,,,34985,"tree stage of 29f0a3e with FLOW_LATE_REPAIR=0 (the run with setup repair was stopped after 80 minutes in its first pass): 25 clones, 227 delay buffers, scan order, 8,601 hold buffers, 1,462 s"
 flow-pass2,2026-12-24,global_route,-0.569,-1308.074,-0.182,10442,,34985,"global_route.tcl of cf0ec39 with FLOW_GRT_REPAIR=0, 12 threads, 1,239 s; five rounds at 0.10; overflow beside the partial-sum memories"
 ci-flow-71be407,2026-12-24,scan_stitch,,,,,,,"make ci-flow on a clean clone of 71be407 with 3 threads beside detailed routing: early PASS (partial), every flow check PASS, SLVT 5.2%, utilization 51.89%"
+flow-pass2,2026-12-24,detail_route,,,,,153076,,"detailed_route.tcl of 07938ac, 12 threads, FLOW_ROUTE_ITERATIONS=1: 153,076 violations after round 0 (48.5 min, 25 GB); stopped in round 1, no database written"

@@ -18,7 +18,8 @@ edge, and the partial-sum memories under the notch.
 The design is **not signed off**. The RTL is frozen and passes its testbench. The second pass
 (`runs/flow-pass2.rst`) placed the full netlist at -312 ps, built the clock tree with every hold
 miss repaired, and routed it globally with 10,442 overflow left beside the partial-sum memories.
-Detailed routing of that database is running. The GDS and the whole sign-off run come after it.
+Detailed routing ended its first round with 153,076 violations and was stopped in its second, so
+no routed database, GDS or whole sign-off run exists yet.
 Global placement starts by removing ABC's synthesis buffers, which halved the wire
 (`runs/flow-place-buffers.rst`), and the tree stage now orders the scan chains by clock leaf
 (`runs/flow-cts-tree.rst`).
@@ -44,7 +45,8 @@ Global placement starts by removing ABC's synthesis buffers, which halved the wi
 | Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | up to 719 ps at the registers, clone gates at 201 ps (open) | `flow-pass2` |
 | Hold at FF after the tree | 0 ps | -140 ps on 3,003 endpoints before repair; 8,601 hold buffers, none left at the tree; -182 ps at global route (open) | `flow-pass2` |
 | Global routing overflow | none | 10,442 after five rounds at 0.10 (M2 to M7 at 33% of capacity, 2.0 m of wire) (open) | `flow-pass2` |
-| Routing, DRC, LVS, sign-off IR, hold after routing | pass | not run | |
+| Detailed routing | no violation | 153,076 after the first round; run stopped in the second (open) | `flow-pass2` |
+| DRC, LVS, sign-off IR, hold after routing | pass | not run | |
 
 Runs are listed in `runs/runs.csv`. `ci-5c6a785` is `make ci` on a clean clone of commit `5c6a785`.
 Since then the combiner's product takes two cycles, and the bench leaves out jobs that another run
@@ -85,8 +87,9 @@ Three RTL changes came after the freeze, each for a reason from a report:
 - Routing. Global routing leaves 10,442 overflow, nearly all beside the partial-sum memories at the
   notch's inner corner (x 280 to 320 um, y 40 to 120 um), where the polar lanes and the LLR memories'
   read data meet the pin channel of the memory pair (`runs/flow-pass2.rst`). The channel is closed at
-  the top by the notch. Detailed routing, fill, the GDS, the hand-off views and the whole
-  `signoff run` in both modes follow from the second pass.
+  the top by the notch. Detailed routing
+  left 153,076 violations after its first round. Fill, the GDS, the hand-off views and the
+  whole `signoff run` in both modes have not run on a routed database.
 - Setup timing misses the period by 312 ps at placement and by 504 ps after the tree. Inside the
   polar decoder's lanes the paths are too long for the period with placement's wires. After the tree
   the clones of the unit clock gates take their clock about 520 ps ahead of the registers that
