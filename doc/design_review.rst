@@ -77,7 +77,9 @@ First review
    * - R12
      - A fourth cycle in the survivor loop adds 511 cycles.
      - medium
-     - Loop fixed at three cycles with its own budget; rate-0 nodes of 16 leaves.
+     - Loop fixed at three cycles with its own budget; rate-0 nodes of 16 leaves. The orders of 92
+       of the 120 candidate pairs are settled from registered metrics in the candidate cycle, so the
+       select cycle compares only the 28 pairs of sums (``runs/rtl-polar-sort.rst``)
      - bench ``+test=workload``; placed timing of the select paths (open)
 
 Second review

@@ -82,4 +82,3 @@ flow-pass5,2026-12-25,detail_route,,,,,19347,,"database before repair, 12 thread
 flow-pass6,2026-12-25,place,-0.096,-18.208,,,,34839,"RTL b169ae6 (pipe_en's force pair): 168,175 cells in synthesis, utilization 51.94%; 607 endpoints miss; repair 6,142 s on 4 threads beside detailed routing; flow checks pass, SLVT 5.5%"
 flow-pass6,2026-12-25,cts,-0.167,-71.996,0.000,,,36261,"tree stage with the delay buffer trim (148 of 457 removed), FLOW_LATE_REPAIR=0: 315 clones, 5,552 hold buffers, hold +0.1 ps; clock tree check 457 ps, skew 162 ps; 1,312 s on 3 threads"
 flow-pass6,2026-12-25,global_route,,,,,,36261,"FLOW_GRT_REPAIR=0, 4 threads beside detailed routing and sign-off: overflow not removed after 30 of 50 rounds, stopped 2 h 15 min into the stage"
-flow-pass6,2026-12-25,bench,,,,,,,"RTL b169ae6: bench 14 of 14, 55 s, polar1024_cycles 4,090, rm_cycles 45; four-state reset check passes; synthesis with the survivor sort of a7b21aa added measured 32,093.4 um2, 52.31% of the L, so the sort was reverted on main"

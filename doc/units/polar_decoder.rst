@@ -175,21 +175,40 @@ An information leaf takes three cycles, and the next leaf computes in the fourth
 1. Candidate cycle. The leaf unit gives each slot's leaf magnitude and hard decision from its copy
    of the stage-1 registers, and ``polar_paths`` adds the magnitude to the slot's metric once (16
    bits, saturating). The hard decision only chooses which bit value takes the sum and which keeps
-   the metric, so it arrives last. The 16 candidate metrics are registered with their valid bits
-   in every cycle, not only at an information leaf, so that the leaf decision never drives their
-   enables. Nothing that they depend on changes between the candidate cycle and the landing. A
-   frozen or parity-check leaf takes the sum of its decided bit as the new metric.
-2. Select cycle. ``polar_sort`` compares each of the 120 candidate pairs once, counts for each
-   candidate the candidates that rank ahead of it (metric, then candidate index ``2s + u``) in a tree
-   of full adders five levels deep, and picks for each slot the candidate whose rank equals the slot
-   number. The candidate metrics are registered three times. Two copies feed eight comparators
-   each, and the third feeds only the landing multiplexers of the metrics.
+   the metric, so it arrives last. The candidate metrics are registered for the landing in every
+   cycle, not only at an information leaf, so that the leaf decision never drives their enables.
+   Nothing that they depend on changes between the candidate cycle and the landing. A frozen or
+   parity-check leaf takes the sum of its decided bit as the new metric. In the same cycle
+   ``polar_sort`` settles and registers the order of 92 of the 120 candidate pairs (see below).
+2. Select cycle. ``polar_sort`` compares the 28 pairs of sums, counts for each candidate the
+   candidates that rank ahead of it (metric, then candidate index ``2s + u``) in trees of full
+   adders, and picks for each slot the candidate whose rank equals the slot number.
 3. Landing cycle. Every unit that lands the selects registers its own copy of them at the end of the
    select cycle: each lane one per f/g unit and one for its partial-sum bytes, ``polar_paths`` one per
    slot, ``polar_pointers`` one per table row and ``polar_history`` one. The copies steer 16-to-1
    multiplexers for the metrics, CRC and parity registers and the folded partial-sum byte, and 8-to-1
    multiplexers for the lane registers, the left byte and both pointer rows. The history entry is
    collected in the same cycle.
+
+The sort sees each slot as two items, the kept metric ``m`` and the sum ``m + p``, because the
+candidates of a lower slot always have the lower indices and only a tie inside one slot needs the
+hard decision. The metrics are registered a cycle before the penalties arrive, so every metric
+difference is ready early. The order of two kept metrics is the sign of their difference. The order
+of a kept metric and a sum is a 7-bit compare of one penalty with the low bits of the difference,
+unless the difference is beyond plus or minus 128. These bits are registered at the end of the
+candidate cycle, so only the pairs of sums are compared in the select cycle, from a registered copy
+of the sums. A sum's rank is split accordingly: its eight order bits from registers are counted
+while the sums are compared, and the slot number minus that count is matched with the count of the
+sums ahead of it.
+
+=============================== ======= ==========================================================
+Sort register                   Bits    Content
+=============================== ======= ==========================================================
+``kept_order``                  8 x 16  items ahead of each kept metric, valid slots only
+``sum_order``                   8 x 8   kept metrics ahead of each sum, valid slots only
+``sum``                         8 x 16  saturated sums, for the 28 pairs of sums
+``valid``, ``hard``             8, 8    slot active, hard decision
+=============================== ======= ==========================================================
 
 No timing exception is needed. The LLR macros are not on the landing path, because the address of
 the next read does not depend on the selects and the crossbar takes the landed pointers one cycle
@@ -204,7 +223,7 @@ Timing and size
 
 We synthesize each unit alone with ``scripts/unit_synth.sh`` (slow corner, ideal wires, inputs taken
 as register outputs). The figures below are estimates before placement, from the RTL of commit
-c0bd14c (``polar_sort`` and ``polar_history`` from an earlier commit, unchanged since). Placement
+c0bd14c, with ``polar_sort``, ``polar_paths`` and ``polar_decoder`` from commit a7b21aa. Placement
 adds about 35 to 40% to these delays at this size, so each unit aims at a worst slack of about
 +380 ps.
 
@@ -213,14 +232,15 @@ Unit                Cells   Flops  Worst slack (ps) Worst path
 =================== ======= ====== ================ ==============================================
 ``polar_lane``      6,409   697    +357             control copy, operand select, f or g, node
                                                     register
-``polar_paths``     8,891   1,111  +529             slot metric, penalty sum, metric
+``polar_paths``     7,855   584    +538             slot metric, penalty sum, metric
                                                     multiplexer
-``polar_sort``      5,343   0      +382             candidate metrics to the select outputs
+``polar_sort``      5,899   328    +377             order registers, count, rank match, select
+                                                    outputs
 ``polar_pointers``  5,659   488    +626             landing copy of a row (145 loads), table
                                                     multiplexer, crossbar select copy
 ``polar_history``   579     191    +487             entry count, collection enables
 ``polar_fg``        161     0      +687             inputs to output
-``polar_decoder``   83,487  8,002  +186             candidate cycle: stage-1 copy, leaf unit,
+``polar_decoder``   83,601  7,803  +161             candidate cycle: stage-1 copy, leaf unit,
                                                     metric sum, frozen-leaf update
 =================== ======= ====== ================ ==============================================
 
@@ -231,7 +251,7 @@ placement. Each lane decodes its unit mode from its own copy of ``pipe2`` and ``
 reason, because a decode shared by the eight lanes would drive 64 registers. The candidate cycle is
 the tightest path that is logic rather than fan-out.
 
-The register copies of controls, selects and candidates account for about 2,000 of the flops.
+The register copies of controls, selects and candidates account for about 1,500 of the flops.
 
 The f/g unit alone lost about 60 ps when ``u`` moved to its output, because both sums are now
 saturated. Inside the lane this is the operand path, which after placement starts at the lane's own

@@ -193,14 +193,12 @@ module polar_decoder
   logic [2:0]   llr_own_stage;
   logic         psum_own;
   logic [2:0]   psum_own_stage;
-  logic [255:0] cand_metric;
-  logic [255:0] cand_copy;
-  logic [15:0]  cand_valid;
   logic         land_next;
   logic [31:0]  select_next;
   logic [7:0]   select_valid_next;
   logic [7:0]   parity_bit;
   logic [127:0] slot_metric;
+  logic [127:0] penalized_metric;
   logic [7:0]   slot_crc_ok;
   logic [7:0]   slot_active;
   logic [95:0]  llr_select;
@@ -801,9 +799,7 @@ module polar_decoder
     .leaf_parity       (leaf_parity),
     .rate0_update_next (rate0_sum),
     .rate0_penalty     (rate0_penalty),
-    .cand_metric       (cand_metric),
-    .cand_copy         (cand_copy),
-    .cand_valid        (cand_valid),
+    .penalized         (penalized_metric),
     .land_next         (land_next),
     .select_next       (select_next),
     .select_valid_next (select_valid_next),
@@ -822,11 +818,14 @@ module polar_decoder
   end
 
   polar_sort u_sort (
-    .cand_metric  (cand_metric),
-    .cand_copy    (cand_copy),
-    .cand_valid   (cand_valid),
-    .select       (select_next),
-    .select_valid (select_valid_next)
+    .clk            (clk),
+    .metric         (slot_metric),
+    .active         (slot_active),
+    .leaf_magnitude (leaf_magnitude),
+    .leaf_hard      (leaf_hard),
+    .penalized      (penalized_metric),
+    .select         (select_next),
+    .select_valid   (select_valid_next)
   );
 
   polar_pointers u_pointers (

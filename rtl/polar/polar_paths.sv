@@ -14,9 +14,7 @@ module polar_paths (
   input  logic [87:0]  rate0_penalty,      // slot k in bits 11k+10:11k
 
   // SURVIVOR SELECTION
-  output logic [255:0] cand_metric,
-  output logic [255:0] cand_copy,
-  output logic [15:0]  cand_valid,
+  output logic [127:0] penalized,          // metric plus leaf penalty of slot k in bits 16k+15:16k
   input  logic         land_next,
   input  logic [31:0]  select_next,
   input  logic [7:0]   select_valid_next,
@@ -111,41 +109,22 @@ module polar_paths (
 
   // One sum per slot. The hard decision only picks which bit value takes it, so it can come late.
   for (genvar k = 0; k < 8; k++) begin : g_slot
-    logic [15:0] penalized;
-
-    assign penalized      = add_leaf(metric[16*k +: 16], leaf_magnitude[7*k +: 7]);
-    assign metric_zero[k] = leaf_hard[k] ? penalized : metric[16*k +: 16];
-    assign metric_one[k]  = leaf_hard[k] ? metric[16*k +: 16] : penalized;
-    assign rotated[k]     = {parity[k][0], parity[k][4:1]};
-    assign parity_bit[k]  = rotated[k][0];
-    assign crc_ok[k]      = (crc[k] == '0);
+    assign penalized[16*k +: 16] = add_leaf(metric[16*k +: 16], leaf_magnitude[7*k +: 7]);
+    assign metric_zero[k]        = leaf_hard[k] ? penalized[16*k +: 16] : metric[16*k +: 16];
+    assign metric_one[k]         = leaf_hard[k] ? metric[16*k +: 16] : penalized[16*k +: 16];
+    assign rotated[k]            = {parity[k][0], parity[k][4:1]};
+    assign parity_bit[k]         = rotated[k][0];
+    assign crc_ok[k]             = (crc[k] == '0);
   end
 
   // CANDIDATES
-  // The candidates are registered in every cycle, so that the decision of the information leaf
-  // never drives their 272 enables. Metrics, leaf LLRs and partial sums do not change from the
-  // candidate cycle to the landing, so the sort and the landing see the candidates of the leaf.
-  (* keep *) always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      cand_metric[32*k +: 16]      <= metric_zero[k];
-      cand_metric[32*k + 16 +: 16] <= metric_one[k];
-      cand_valid[2*k]              <= active[k];
-      cand_valid[2*k + 1]          <= active[k];
-    end
-  end
-
-  // A second copy of the candidate metrics serves half of the sort's comparators, and a third the
-  // landing multiplexers, so that the sort inputs see no other load.
+  // The candidate metrics are registered in every cycle, so that the decision of the information
+  // leaf never drives their enables. Metrics, leaf LLRs and partial sums do not change from the
+  // candidate cycle to the landing, so the landing sees the candidates of the leaf. polar_sort
+  // orders the candidates from the same inputs in its own registers.
   logic [255:0] cand_land;
 
-  (* keep *) always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      cand_copy[32*k +: 16]      <= metric_zero[k];
-      cand_copy[32*k + 16 +: 16] <= metric_one[k];
-    end
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       cand_land[32*k +: 16]      <= metric_zero[k];
       cand_land[32*k + 16 +: 16] <= metric_one[k];
