@@ -25,18 +25,19 @@ at 52% utilization of the L's core:
 ================================ ======================
 Figure                           Value
 ================================ ======================
-cell and macro area ``A``        32,167.9 um2
+cell and macro area ``A``        32,365.5 um2
 of which memories                11,302.9 um2
-core of the L needed             61,861.3 um2
-die bounding box                 358.344 x 239.760 um
-notch                            179.172 x 119.880 um
-core of the L                    61,872.3 um2
-utilization of the L's core      51.99%
+core of the L needed             62,241.3 um2
+die bounding box                 359.640 x 240.840 um
+notch                            179.820 x 120.420 um
+core of the L                    62,386.4 um2
+utilization of the L's core      51.88%
 ================================ ======================
 
 The outline followed the synthesized area until RTL freeze, when the measured area was written to
-``frozen_area_um2`` in ``flow/settings.tcl``. It moved once more, when the timing changes that
-followed the second placement added 913 um2. The specification's Size section works through these
+``frozen_area_um2`` in ``flow/settings.tcl``. It moved twice more: when the timing changes that
+followed the second placement added 913 um2, and when the survivor sort of the seventh pass added
+198 um2 (``runs/flow-pass7.rst``). The specification's Size section works through these
 figures. The area is about 55% over the plan's first estimate of 20,800 um2, because the synthesized
 netlist holds 168,370 cells against the 55,000 that were estimated.
 
@@ -49,7 +50,7 @@ outline in the database and the abstract is the L itself, and the two notch edge
 that can carry pins.
 
 Some steps still work on the bounding box. The floorplan step reports the bounding box's core area
-(83,351 um2 against the L's 61,872), and the routers' grids cover the whole box. The notch therefore
+(84,040 um2 against the L's 62,386), and the routers' grids cover the whole box. The notch therefore
 also carries a placement blockage and a routing obstruction on every routing and cut layer, so nothing
 is placed or routed there even by a tool that sees only the box. ``scripts/checks/keepouts.tcl`` holds
 the notch empty of rows, cells and wires.
@@ -64,13 +65,13 @@ is cut out of the rows and covered by a placement blockage.
 ==================== ====================== ============= ========== ======================
 Instance             Master                 Size (um)     Orient     Origin (um)
 ==================== ====================== ============= ========== ======================
-``u_llr_mem0``       ``fakeram7_64x256``    33.25 x 46.8  MY         135.922, 2.160
-``u_llr_mem1``       ``fakeram7_64x256``    33.25 x 46.8  R0         189.172, 2.160
-``u_llr_mem2``       ``fakeram7_64x256``    33.25 x 46.8  MY         226.742, 2.160
-``u_llr_mem3``       ``fakeram7_64x256``    33.25 x 46.8  R0         279.992, 2.160
-``u_psum_mem0``      ``fakeregfile_128x64`` 8.36 x 33.6   MY         327.464, 43.104
-``u_psum_mem1``      ``fakeregfile_128x64`` 8.36 x 33.6   R0         347.824, 43.104
-``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         114.882, 2.160
+``u_llr_mem0``       ``fakeram7_64x256``    33.25 x 46.8  MY         127.120, 2.160
+``u_llr_mem1``       ``fakeram7_64x256``    33.25 x 46.8  R0         190.370, 2.160
+``u_llr_mem2``       ``fakeram7_64x256``    33.25 x 46.8  MY         227.940, 2.160
+``u_llr_mem3``       ``fakeram7_64x256``    33.25 x 46.8  R0         291.190, 2.160
+``u_psum_mem0``      ``fakeregfile_128x64`` 8.36 x 33.6   MY         328.760, 43.392
+``u_psum_mem1``      ``fakeregfile_128x64`` 8.36 x 33.6   R0         349.120, 43.392
+``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         106.080, 2.160
 ``u_chan_buf1``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 30.144
 ``u_chan_buf0``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 83.424
 ==================== ====================== ============= ========== ======================
@@ -78,19 +79,29 @@ Instance             Master                 Size (um)     Orient     Origin (um)
 The coordinates come from these rules:
 
 - The four LLR memories stand on the core's south edge as two mirrored pairs, each pair's pins facing
-  a shared channel of 20 um. The first pair's channel is centred on the inner corner, under the lane
-  group, so the row reaches 43 um west of the corner. The pairs stand 4.32 um apart, back to back.
-- Each memory's 521 signal pins take 521 of the 975 M4 tracks along its 46.8 um edge. A channel of
-  20 um takes both rows of pin escapes and leaves room for the hold buffers that every memory input
-  needs, about five a pin for 50 ps.
+  a shared channel of 30 um. The first pair's channel would be centred on the inner corner, under the
+  lane group; the row moves west until it ends at the partial-sum pair's halo, which puts that
+  channel's centre 4.45 um west of the corner and the row 52.7 um west of it. The pairs stand
+  4.32 um apart, back to back.
+- Each memory's 521 signal pins take 521 of the 975 M4 tracks along its 46.8 um edge, and the pair's
+  1,042 nets leave the channel through its open north end on the vertical layers M3, M5 and M7. The
+  plan's channel of 20 um has about 1,040 such tracks. On the fifth pass, detailed routing left
+  about 4,300 violations in and above the first pair's channel, and global routing of the sixth
+  pass's placement, with the lower layers derated by a quarter, overflowed by up to 774 in each
+  20 um square of it (``runs/flow-pass7.rst``). The channel is therefore 30 um from the seventh pass
+  on, which gives about 1,550 vertical tracks, and leaves room for the hold buffers that every memory
+  input needs.
+- A soft placement blockage covers each pair's channel mouth: the channel and 6 um either side,
+  12 um beyond the memories' edge beyond their halo, on both open ends of the partial-sum channel.
+  The global placer leaves it empty; legalisation may still put repair and hold buffers there.
 - The two partial-sum memories stand upright side by side against the east edge, beyond the east
   end of the LLR row, pins facing a shared channel of 12 um, halfway up the lower arm, so that the
   channel opens both north and south. The plan put them above the east end of the LLR row, against
   the notch wall. There, global routing of the second pass left 10,442 overflow in the lower arm's
   east end: the pair's blockage cut the horizontal tracks that the lanes and the LLR read data cross
   to 3 to 5 a gcell, and the channel opened only to the south (``runs/flow-pass2.rst``). Against the
-  east edge no through traffic crosses them, and 14.2 um of rows remain between the pair and
-  ``u_llr_mem3``.
+  east edge no through traffic crosses them. From the seventh pass, ``u_llr_mem3``'s halo meets the
+  pair's halo.
 - The history memory stands on the south edge 4.32 um west of ``u_llr_mem0``, pins facing west
   towards ``crc_out``.
 - The channel buffers stand on the west edge, mirrored so that their pins face east towards rate

@@ -422,29 +422,36 @@ The timing changes that followed the second placement (``runs/rtl-polar-paths.rs
 the floorplan step 32,167.9 um2, which is 53.5% of the old core. That figure replaced the frozen one,
 so the outline keeps 52%.
 
+The survivor sort of the seventh pass (``runs/rtl-polar-sort.rst``, ``runs/flow-pass7.rst``) settles
+most of the survivor order from registered metrics a cycle earlier, for the select cycle's slack.
+Yosys then gave 170,461 cells and 32,093.4 um2, and the floorplan step 32,365.5 um2, 52.31% of the
+outline before it. That figure replaced the frozen one in the same way.
+
 The outline is a 3:2 box of width ``W`` and height ``H`` with its top-right quarter, ``W/2`` by
 ``H/2``, removed as the notch for the estimator's memory. The core sits ``m`` = 2.16 um inside every
 edge of the L, the notch edges included, so the core of the L is
 ``(W - 2m)(H/2 - 2m) + (W/2 - 2m)(H/2)``. It must hold the area at 52% utilization:
 
-* The core needed is 32,167.9 / 0.52 = 61,861.3 um2.
-* Three quarters of a 3:2 box is ``W^2 / 2``, so ``W`` starts at ``sqrt(2 x 61,861.3)`` = 351.7 um,
+* The core needed is 32,365.5 / 0.52 = 62,241.3 um2.
+* Three quarters of a 3:2 box is ``W^2 / 2``, so ``W`` starts at ``sqrt(2 x 62,241.3)`` = 352.8 um,
   rounded up to two sites (0.108 um).
 * ``H`` is ``W / 1.5`` rounded up to four rows (1.08 um), so the inner corner sits on the site and row
-  grid. ``W`` grows by two sites until the core of the L holds 61,861.3 um2.
+  grid. ``W`` grows by two sites until the core of the L holds 62,241.3 um2.
 
 ================================ ======================================================
 Figure                           Value
 ================================ ======================================================
-bounding box ``W`` x ``H``       358.344 x 239.760 um
-notch                            179.172 x 119.880 um
-die of the L                     64,437.4 um2
-core of the L                    354.024 x 115.560 + 174.852 x 119.880 = 61,872.3 um2
-utilization                      32,167.9 / 61,872.3 = 51.99%
+bounding box ``W`` x ``H``       359.640 x 240.840 um
+notch                            179.820 x 120.420 um
+die of the L                     64,961.8 um2
+core of the L                    355.320 x 116.100 + 175.500 x 120.420 = 62,386.4 um2
+utilization                      32,365.5 / 62,386.4 = 51.88%
 ================================ ======================================================
 
-The box is 1.495:1 rather than 3:2, because ``W / 1.5`` (238.896 um) is rounded up to 222 groups of
-four rows. The outline at freeze was 353.160 x 236.520 um, with a core of 60,118.3 um2.
+The box is 1.493:1 rather than 3:2. ``W / 1.5`` is 239.760 um, 222 groups of four rows, but the
+script reaches ``W`` as a sum of two-site steps, whose floating-point quotient lies just above 222, so
+``H`` rounds up to 223 groups. The previous outline, 358.344 x 239.760 um, was 1.495:1, because its
+``W / 1.5`` (238.896 um) rounded up to 222 groups. The outline at freeze was 353.160 x 236.520 um, with a core of 60,118.3 um2.
 The macro coordinates and pins that follow from this outline are in the floorplan document.
 
 Processing elements

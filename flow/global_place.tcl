@@ -8,6 +8,47 @@ source flow/setup.tcl
 # here, so that repair_design buffers each net again from its placement.
 remove_buffers
 
+# CHANNEL MOUTHS
+# Every pin of a memory pair leaves its shared channel through the channel's
+# open end. On the fifth pass, detailed routing left 4,300 of its 19,347
+# violations at the mouth of the first LLR pair's channel, where the placer
+# had packed logic against the memories' top edges (runs/flow-pass5.rst). A
+# soft blockage over each mouth keeps the global placer's cells out of it,
+# while the repair and hold buffers that legalisation places may still use
+# it. The mouth spans the channel and a margin either side, and reaches
+# mouth_depth above the memories' top edges (and below the bottom edges of a
+# pair that stands clear of the core's edge).
+proc macro_box {role} {
+  global block dbu
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*${role}*" [$inst getName]]} {
+      set box [$inst getBBox]
+      return [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $dbu}}]
+    }
+  }
+  error "no macro $role"
+}
+proc mouth {x0 x1 y0 y1} {
+  global block dbu mouth_density
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  $blockage setMaxDensity $mouth_density
+  puts [format "channel mouth %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+}
+set core_box [$block getCoreArea]
+set core_bottom [expr {[$core_box yMin] / double($dbu)}]
+foreach {west east} {u_llr_mem0 u_llr_mem1 u_llr_mem2 u_llr_mem3 u_psum_mem0 u_psum_mem1} {
+  lassign [macro_box $west] wx0 wy0 wx1 wy1
+  lassign [macro_box $east] ex0 ey0 ex1 ey1
+  set x0 [expr {$wx1 - $mouth_margin}]
+  set x1 [expr {$ex0 + $mouth_margin}]
+  mouth $x0 $x1 [expr {$wy1 + $macro_halo}] [expr {$wy1 + $macro_halo + $mouth_depth}]
+  if {$wy0 - $macro_halo - $mouth_depth > $core_bottom} {
+    mouth $x0 $x1 [expr {$wy0 - $macro_halo - $mouth_depth}] [expr {$wy0 - $macro_halo}]
+  }
+}
+
 # Routability-driven placement, with timing weights at the slow corner when
 # FLOW_GPL=timing. The scan flops' SI and SE pins are still open, so only
 # functional paths pull on the placement. Each timing round rebuffers the

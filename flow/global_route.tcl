@@ -5,7 +5,9 @@ source flow/setup.tcl
 
 # LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ROUTE
 # Overflow is reported rather than fatal, so that the congestion map and the

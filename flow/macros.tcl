@@ -47,9 +47,12 @@ set hist_width 16.72
 # channel. The first pair's channel is centred on the inner corner, under the
 # lanes, so the row reaches west past the corner. It moves west only where
 # the lower arm is too short for it.
+# The row ends where the partial-sum pair's halo begins.
+set psum1_x [expr {$right - $psum_width}]
+set psum0_x [expr {$psum1_x - $psum_channel - $psum_width}]
 set row_width [expr {4 * $llr_width + 2 * $llr_channel + $llr_pair_gap}]
 set llr0_x [expr {$width / 2 - $llr_channel / 2 - $llr_width}]
-set llr0_x [expr {min($llr0_x, $right - $row_width)}]
+set llr0_x [expr {min($llr0_x, $psum0_x - 2 * $macro_halo - $row_width)}]
 set llr1_x [expr {$llr0_x + $llr_width + $llr_channel}]
 set llr2_x [expr {$llr1_x + $llr_width + $llr_pair_gap}]
 set llr3_x [expr {$llr2_x + $llr_width + $llr_channel}]
@@ -63,10 +66,8 @@ place [find_macro fakeram7_64x256 u_llr_mem3] $llr3_x $bottom R0
 # facing one shared channel. The pair stands halfway up the lower arm, so the
 # channel opens both north and south, and its blockage no longer cuts the
 # horizontal tracks that the lanes and the LLR read data cross.
-set psum1_x [expr {$right - $psum_width}]
-set psum0_x [expr {$psum1_x - $psum_channel - $psum_width}]
 set psum_y [expr {($bottom + $lower_top - $psum_height) / 2}]
-if {$psum0_x - $macro_halo < $llr3_x + $llr_width + $macro_halo} {
+if {$psum0_x - $macro_halo < $llr3_x + $llr_width + $macro_halo - 1e-6} {
   error "partial-sum pair overlaps the LLR row's halo"
 }
 place [find_macro fakeregfile_128x64 u_psum_mem0] $psum0_x $psum_y MY

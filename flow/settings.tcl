@@ -3,13 +3,20 @@ set utilization 0.52
 set aspect_ratio 1.5
 set core_margin 2.16
 # Cell and macro area that sizes the L, measured on the synthesized netlist at
-# RTL freeze and again after the timing changes that followed it. The outline
-# does not follow the netlist between such changes.
-set frozen_area_um2 32167.9
+# RTL freeze and again after each timing change that followed it: the last,
+# the survivor sort of the seventh pass (runs/flow-pass7.rst), measured
+# 32,365.5 um2. The outline does not follow the netlist between such changes.
+set frozen_area_um2 32365.5
 
 # MACROS
 set macro_halo 2.16                 ;# keep-out for cells round every macro
-set llr_channel 20.0                ;# shared pin channel of each LLR pair
+# Each LLR pair's 1,042 pins leave through its shared channel. At 20 um the
+# channel's vertical tracks on M3, M5 and M7 barely outnumber them: the fifth
+# pass left 4,300 routing violations at the first pair's channel, and global
+# routing of the sixth pass's placement, with the lower layers derated by a
+# quarter, overflowed by up to 774 in each 20 um square of it
+# (runs/flow-pass7.rst). At 30 um, two thirds of those tracks carry the pins.
+set llr_channel 30.0                ;# shared pin channel of each LLR pair
 set llr_pair_gap 4.32               ;# between the two LLR pairs, no pins
 set psum_channel 12.0               ;# shared pin channel of the partial-sum pair
 set hist_gap 4.32                   ;# history macro to LLR0, no pins
@@ -27,6 +34,12 @@ set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.65
+set mouth_margin 6.0                ;# um either side of a memory pair's channel
+set mouth_depth 12.0                ;# um of soft blockage beyond the memories' edge
+set mouth_density 40.0              ;# percent of a mouth's sites that the global placer may fill
+if {[info exists ::env(FLOW_MOUTH_DENSITY)]} {
+  set mouth_density $::env(FLOW_MOUTH_DENSITY)
+}
 set tap_distance 25
 
 # SCAN
@@ -47,13 +60,20 @@ set hold_buffer_percent 20
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-# The global router's capacity is derated by a tenth only. Its overflow on
-# the fourth pass was local, at most four tracks a cell at the memories' pin
-# channels, with a third of the tracks in use, when its five extra rounds
-# ended (runs/flow-pass4.rst), so it gets the stock fifty rounds. The
-# detailed router stops after a bounded number of rounds, so that the stage
-# ends and the violations that are left can be read.
-set route_adjustment 0.10
+# The global router's capacity is derated layer by layer. With a tenth on
+# every layer, the fifth pass routed globally without overflow, yet detailed
+# routing left 19,347 violations, 17,000 of them on M2 to M4 above the LLR
+# row (runs/flow-pass5.rst): the global router's model of the lower layers
+# was too generous for this density. The lower layers, which also serve the
+# cells' pin access, are derated most, as in the platform's own setting of a
+# quarter; the upper layers keep more of their tracks, so that long wires move
+# up. The derating is set at global route only, so that the placer does not
+# inflate cells by it. The router gets the stock fifty congestion rounds,
+# which removed the fourth pass's local overflow at the memories' channels
+# (runs/flow-pass5.rst). The detailed router stops after a bounded number of
+# rounds, so that the stage ends and the violations that are left can be
+# read.
+set route_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 50
 set route_iterations 5
 # FLOW_ROUTE_ITERATIONS sets the detailed router's rounds for a first pass
