@@ -114,6 +114,12 @@ foreach entry $macro_clocks {
   lassign [$pin getAvgXY] found x y
   set best $net
   set best_distance 1e30
+  # The leaves of the gate's clones count too. Hung on the leaves of the
+  # gate that synthesis gave them, the memories were 85 to 285 um from their
+  # driver on the sixth pass's placement, and setup read -600 ps after the
+  # tree (runs/flow-pass7.rst). Through a clone, the sign-off command's
+  # equivalence check finds no partner for the clone and fails on the
+  # memory's clock pin, which stays open.
   set leaves [leaf_nets $net]
   for {set index 1} {[set clone [$block findNet "[$net getName]_clone$index"]] ne "NULL"} {incr index} {
     lappend leaves {*}[leaf_nets $clone]
@@ -128,8 +134,23 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
+  # One tree stage up from the nearest leaf: a memory input needs 50 ps of
+  # hold at every corner, and hung on a leaf the LLR memories were clocked
+  # 50 to 70 ps after the registers that write them, so that hold repair
+  # filled the pin channels with buffers. A stage earlier, their clock leads
+  # their registers, which the read paths gain and the write paths, with
+  # their margin, can give.
+  for {set stage 0} {$stage < $macro_clock_lead_stages} {incr stage} {
+    set driver [$best getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    if {![regexp {^(BUF|CLKBUF)} [[$driver_inst getMaster] getName]]} break
+    set parent [[$driver_inst findITerm A] getNet]
+    if {$parent eq "NULL"} break
+    set best $parent
+  }
   $pin connect $best
-  puts "[$inst getName]/$name on [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um from its driver"
+  puts "[$inst getName]/$name on [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um from its nearest leaf's driver"
 }
 
 # DELAY BUFFER TRIM
@@ -386,6 +407,36 @@ dict for {number first} $first_flops {
     }
   }
 }
+
+# Long scan hops. The order above ends a chain's tour with jumps between
+# leaves far apart: on the seventh pass one SI pin 290 um away hung on a lane
+# register's QN, whose net then carried 60 fF and read -430 ps after the
+# tree (runs/flow-pass7.rst). Every SI pin farther than scan_hop_limit from
+# the flop that drives it gets a buffer beside that flop, so the long wire
+# hangs off a net of its own and the functional net sees one input pin.
+set hop_master [[ord::get_db] findMaster $scan_hop_buffer]
+set hops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SI]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [$inst getLocation] x y
+  if {abs($x - $dx) + abs($y - $dy) <= $scan_hop_limit * $dbu} continue
+  set buffer [odb::dbInst_create $block $hop_master "scan_hop_$hops"]
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  set hop_net [odb::dbNet_create $block "scan_hop_net_$hops"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $hop_net
+  $pin disconnect
+  $pin connect $hop_net
+  incr hops
+}
+puts "scan order: $hops SI pins farther than $scan_hop_limit um behind a buffer"
 
 # Buffers that drove only SI pins are left without loads.
 set removed 0

@@ -45,6 +45,8 @@ set tap_distance 25
 # SCAN
 set scan_fanout 24                  ;# loads of each scan_en tree buffer
 set scan_buffer BUFx4_ASAP7_75t_L
+set scan_hop_limit 30.0             ;# um, longest SI wire left on a functional net
+set scan_hop_buffer BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 set gate_fanout 250                 ;# sinks of one clock gate before it is cloned
@@ -52,6 +54,7 @@ set gate_span 40.0                  ;# um, widest sink spread of one clock gate
 set gate_cell ICGx2_ASAP7_75t_L
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_lead_stages 1       ;# tree stages between a memory's clock pin and the nearest leaf
 set trim_tolerance 12.0              ;# ps, half a delay buffer
 set hold_margin 10                  ;# ps, over the SDC's 8 ps uncertainty
 set hold_buffer_percent 20
