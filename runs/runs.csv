@@ -82,3 +82,10 @@ flow-pass5,2026-12-25,detail_route,,,,,19347,,"database before repair, 12 thread
 flow-pass6,2026-12-25,place,-0.096,-18.208,,,,34839,"RTL b169ae6 (pipe_en's force pair): 168,175 cells in synthesis, utilization 51.94%; 607 endpoints miss; repair 6,142 s on 4 threads beside detailed routing; flow checks pass, SLVT 5.5%"
 flow-pass6,2026-12-25,cts,-0.167,-71.996,0.000,,,36261,"tree stage with the delay buffer trim (148 of 457 removed), FLOW_LATE_REPAIR=0: 315 clones, 5,552 hold buffers, hold +0.1 ps; clock tree check 457 ps, skew 162 ps; 1,312 s on 3 threads"
 flow-pass6,2026-12-25,global_route,,,,,,36261,"FLOW_GRT_REPAIR=0, 4 threads beside detailed routing and sign-off: overflow not removed after 30 of 50 rounds, stopped 2 h 15 min into the stage"
+flow-pass7,2026-12-25,synth,,,,,,32093,"RTL d5b6cb8 with the survivor sort: 170,461 cells; the floorplan step measures 32,365.5 um2, frozen again; bench 14 of 14, 56 s on the loaded machine, polar1024_cycles 4,090, rm_cycles 45"
+flow-pass7,2026-12-25,global_route,,,,4717,,,"probe: the sixth pass's stitched placement routed globally for ten rounds at M2 0.30, M3-M4 0.25, M5-M7 0.15; 774 a 20 um square at the first LLR channel; 20:34 on 4 threads"
+flow-pass7,2026-12-25,global_place,,,,,,,"mouths closed to the placer: diverged in the last 100 iterations, 2.366 m HPWL; mouths at 40%: 1.287 m; no mouths: 1.275 m; pass goes on at 40%"
+flow-pass7,2026-12-25,global_route,,,,3184,,,"probe: this pass's stitched placement, same ten rounds and derating; 577 a 20 um square at the first LLR channel's east half; 17:08 on 4 threads"
+flow-pass7,2026-12-25,place,-0.013,-0.114,,,,35130,"three repair_timing calls: -134 ps (935 endpoints), -9.3 ps (23), -7.5 ps (3); -13.4 ps after detailed placement; repair stage 4,954 s on 8 threads; flow checks pass, utilization 51.88%, SLVT 7.8%"
+flow-pass7,2026-12-25,cts,-0.199,-27.136,-0.001,,,36471,"tree stage, FLOW_LATE_REPAIR=0, 899 s on 8 threads: 319 clones, 106 of 439 delay buffers trimmed, 44 scan hops buffered, 4,355 hold buffers; clock tree check: insertion 480 ps, skew 166 ps, u_llr_mem2 92.7 ps ahead; worst u_ant_slice.holds_beat to combiner gate clone enables"
+signoff-pass5,2026-12-25,signoff,-1.039,,-0.113,,,,"whole run on the routed fifth pass (b6a014f checkout, -j 2), stopped after 5 h 20 min: 16 checks pass; lvs, electrical, slack, rtl, clocks open; equiv fails on 10 memory clock pins, ir on VSS 2.89%; drc, routing, mutants not ended"

@@ -8,26 +8,27 @@ decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 bl
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed database of run `flow-pass6` (`runs/flow-pass6.rst`), drawn
+The picture is the placed database of run `flow-pass7` (`runs/flow-pass7.rst`), drawn
 without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
 the channel buffers on the west edge, the history memory and the four LLR memories along the south
-edge, and the partial-sum pair against the east edge.
+edge with their 30 um pin channels, and the partial-sum pair against the east edge.
 
 ## Status
 
-The design is **not signed off**. The sixth pass takes `pipe_en`'s force term apart from the core
-reset, which synthesis had merged with it, and trims the tree builder's delay buffers
-(`runs/flow-pass6.rst`). It places at -96 ps and -18.2 ns (ideal clocks), against -201 ps and
--138 ns in the fourth pass, and reads -167 ps and -72 ns after the tree, against -444 ps and -260 ns.
-The worst paths left are in the polar decoder: the survivor loop's select cycle, the lanes and the
-pointer tables. The survivor sort of commit a7b21aa settles most of the select cycle's comparisons a
-cycle earlier (`runs/rtl-polar-sort.rst`). It is in this commit's RTL but has not been placed yet.
+The design is **not signed off**. The seventh pass (`runs/flow-pass7.rst`) places the survivor sort
+on an outline sized again for it, with LLR pin channels of 30 um, partial blockages at the memory
+channels' mouths and global routing derated per layer. The repair stage now calls the repairer
+three times, and the placed design misses setup at SS with ideal clocks by 13.4 ps on 16 endpoints
+(TNS -0.11 ns), against -96 ps and -18.2 ns in the sixth pass. The tree
+stage buffers long scan hops and clocks the memories a stage ahead of their leaves; after the tree
+the pass reads -199 ps and -27.1 ns with 4,355 hold buffers, against -167 ps, -72 ns and 5,552 in the sixth. It has not been routed.
 
-Global routing now runs the stock fifty congestion rounds and routes the fourth pass's tree with
-no overflow (`runs/flow-pass5.rst`). Four rounds of detailed routing on that pass leave 19,347
-violations, against 79,718 after two rounds in the second pass, most of them on M2 to M4 above the
-LLR row. The sign-off command on that database finds 935 LVS shorts, and was stopped before
-its timing checks ended.
+A whole `signoff run` ran on the routed fifth pass for 5 h 20 min and was stopped before landing,
+so it has no verdict line (`runs/signoff-pass5.rst`). It passes size, structure, design, grid, crossings, placement, bench, coverage, macros, the
+gate-level bench, parasitics, corners, power, exceptions, constrained and sdc. LVS (935 shorts),
+electrical, slack, the `rtl` proof and clocks fail with pending rows; `equiv` fails on the memories'
+clock pins, which hang below clones of their clock gates, and the drop check on VSS (2.89% at
+`u_psum_mem1`). The DRC, routing and mutant checks had not ended.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,42 +37,42 @@ its timing checks ended.
 | Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 48 s (open) | `rtl-pipe-sort-merge` |
 | Line and branch coverage | at least 90% | 99.8% and 99.0% | `rtl-pipe-sort-merge` |
 | Mutants caught, all and control | at least 85% and 70% | 93% (28 of 30) and 95% (19 of 20) | `rtl-pipe-sort-merge` |
-| Gate-level bench, synthesized netlist | pass from random starts and all ones | pass (10 runs) on the RTL before the timing changes; not run since | `gatesim-apb-reset` |
+| Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed fifth pass's netlists | `signoff-pass5` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
-| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -96 ps, TNS -18.2 ns (ideal clocks), 607 endpoints (open) | `flow-pass6` |
-| Core clock at SS after the tree and at global route | 1.111 ns | WNS -167 ps, TNS -72.0 ns after the tree; global routing stopped after 30 rounds with overflow left (open) | `flow-pass6` |
-| Utilization of the L | 52% at the floorplan | 51.94% of 61,872.3 um2 | `flow-pass6` |
-| Static IR drop, floorplan estimate | at most 2% per rail | 0.99% VDD, 1.51% VSS | `flow-pass4` (estimate) |
-| SLVT share | at most 35% of cells | 5.5% at scan stitch | `flow-pass6` |
-| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,333 flops on clk, 1 of 199 on apb_pclk | `flow-pass6` |
+| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -13.4 ps, TNS -0.11 ns (ideal clocks), 16 endpoints | `flow-pass7` |
+| Core clock at SS after the tree and at global route | 1.111 ns | WNS -199 ps, TNS -27.1 ns after the tree and hold repair (no setup repair after the tree); not routed yet (open) | `flow-pass7` |
+| Utilization of the L | 52% at the floorplan | 51.88% of 62,386.4 um2 | `flow-pass7` |
+| Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
+| SLVT share | at most 35% of cells | 7.8% at scan stitch | `flow-pass7` |
+| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,319 flops on clk, 1 of 199 on apb_pclk | `flow-pass7` |
 | Scan shift through every chain | every chain passes | 16 of 16 chains, 20,182 flops, on the routed netlist | `flow-pass5` |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 457 ps insertion, 162 ps skew; port registers within 28.2 ps of their interface's mean (open) | `flow-pass6` |
-| Hold at FF after the tree | 0 ps | 2,704 endpoints before repair; 5,552 hold buffers, none left at the tree (+0.1 ps) | `flow-pass6` |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 480 ps insertion, 166 ps skew; port registers within 12.4 ps of their interface's mean; `u_llr_mem2` 92.7 ps ahead of its registers against 50 ps (open) | `flow-pass7` |
+| Hold at FF after the tree | 0 ps | 2,248 endpoints before repair; 4,355 hold buffers, -0.5 ps left at the tree | `flow-pass7` |
 | Global routing overflow | none | none after 22 of 50 rounds at 0.10 (M2 to M7 at 36% of capacity, 2.29 m of wire) | `flow-pass5` |
 | Detailed routing | no violation | 19,347 after four rounds (open) | `flow-pass5` |
-| Whole sign-off run on a routed database | SIGNOFF PASS | not ended; layout and timing checks of the fifth pass stopped after 44 minutes with size, design and structure passing and LVS failing on 935 shorts (open) | `flow-pass5` |
+| Whole sign-off run on a routed database | SIGNOFF PASS | the whole run on the routed fifth pass: 16 checks pass; lvs, electrical, slack, rtl and clocks open, equiv and ir fail; drc, routing and mutants not ended when it was stopped (open) | `signoff-pass5` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
-commit `b169ae6`, on the outline of this commit. This commit's RTL adds the survivor sort of
-`a7b21aa`, which no pass has placed yet. Every SRAM has a
-typical Liberty view only, so every timing figure that crosses a macro is an estimate.
+commit `b169ae6`, on the outline before this commit's. The seventh carries this commit's RTL, with
+the survivor sort, on this commit's outline. Every SRAM has a typical Liberty view only, so every
+timing figure that crosses a macro is an estimate.
 
 ## RTL freeze
 
 The RTL is frozen from commit `4fa9394`. The outline is sized from the cell and macro area measured on
 the synthesized netlist at 52% utilization of the L's core (`frozen_area_um2` in
-`flow/settings.tcl`). The timing changes below added 913 um2, so the area was measured again on
+`flow/settings.tcl`). The timing changes below added 1,111 um2, so the area was measured again on
 their netlist and the outline follows it:
 
 | Figure | At freeze | Now |
 |---|---|---|
-| cell and macro area | 31,254.6 um2 | 32,167.9 um2 (11,303 um2 of it in the nine macros) |
-| bounding box | 353.160 x 236.520 um | 358.344 x 239.760 um (85,916.6 um2) |
-| notch, top right | 176.580 x 118.260 um | 179.172 x 119.880 um (21,479.1 um2) |
-| die area of the L | 62,647.1 um2 | 64,437.4 um2 |
-| core of the L | 60,118.3 um2 | 61,872.3 um2 |
+| cell and macro area | 31,254.6 um2 | 32,365.5 um2 (11,303 um2 of it in the nine macros) |
+| bounding box | 353.160 x 236.520 um | 359.640 x 240.840 um (86,615.7 um2) |
+| notch, top right | 176.580 x 118.260 um | 179.820 x 120.420 um (21,653.9 um2) |
+| die area of the L | 62,647.1 um2 | 64,961.8 um2 |
+| core of the L | 60,118.3 um2 | 62,386.4 um2 |
 
 These RTL changes came after the freeze, each for a reason from a report:
 
@@ -98,32 +99,24 @@ These RTL changes came after the freeze, each for a reason from a report:
   the fourth pass's tree, `runs/flow-pass6.rst`).
 - The survivor sort settles 92 of its 120 pair orders from registered metrics in the candidate
   cycle, because the select cycle's path to the lane controls and pointer rows missed by 326 ps
-  after the fourth pass's tree (`runs/rtl-polar-sort.rst`).
+  after the fourth pass's tree (`runs/rtl-polar-sort.rst`). It added 198 um2, and the outline was
+  sized again for it in the seventh pass.
 
 Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`rtl-pipe-sort-merge`).
 
 ## What is open
 
-- Setup timing. The sixth pass places at -96 ps and -18.2 ns and reads -167 ps and -72 ns after the
-  tree (`runs/flow-pass6.rst`). The worst groups are the survivor loop's select cycle, the polar
-  lanes and the pointer tables. In the worst path 111 ps is skew between two registers of the polar
-  decoder and 200 ps is wire buffering to the pointer table. The sort change of this commit's RTL has
-  not been placed. The setup repairs after the tree and at global route are left out
-  (`FLOW_LATE_REPAIR=0`, `FLOW_GRT_REPAIR=0`). At global route `repair_design` alone took about 40
-  minutes in the fifth pass (`runs/flow-pass5.rst`).
-- Clock tree. Insertion is 457 ps against the 350 ps target, and registers spread over 162 ps. The
-  trim of the tree builder's delay buffers lowers the latest groups but does not touch the skew
-  inside one gate's branches. `u_llr_mem0`'s clock sits 58.4 ps after its registers' mean, against
-  50 ps.
-- Routing. The fifth pass routes globally with no overflow, but detailed routing still leaves 19,347
-  violations after four rounds, almost all of them on M2 to M4 above the LLR row, at the mouth of
-  the pin channel between `u_llr_mem0` and `u_llr_mem1` and over the densest polar logic
-  (`runs/flow-pass5.rst`).
-- Sign-off. No whole `signoff run` has ended on a routed database. On the fifth pass the layout and
-  timing checks were started without DRC and routing, and were stopped after 44 minutes. Size,
-  design and structure passed, LVS found 935 shorts, and of the timing runs only shift mode at SS
-  had ended (hold -45 ps, slew and capacitance misses on shorted or open nets). The read of the
-  written netlist by the `rtl` check needs 17 GB and was not run again.
+- Setup timing after the tree. The seventh pass places at -13.4 ps but reads -199 ps and -27.1 ns after the tree (`runs/flow-pass7.rst`). The setup repairs after the tree and at global route
+  are still left out (`FLOW_LATE_REPAIR=0`, `FLOW_GRT_REPAIR=0`).
+- Clock tree. Insertion is 480 ps against the 350 ps target, and registers spread over 166 ps. The memories now hang a tree stage above their nearest leaf, which took hold buffers from 5,552 to 4,355, but leaves `u_llr_mem2` 92.7 ps and `u_llr_mem3` 64.5 ps ahead of their registers, against 50 ps. The memories hang on leaves below clones of their units' clock gates,
+  which the sign-off command's equivalence check cannot pair, so `equiv` fails on their ten clock
+  pins (`runs/flow-pass7.rst`). On the original gates' leaves they sat up to 285 um away.
+- Routing. The seventh pass has not been routed. A ten-round global-route probe of its placement
+  overflows 3,184, against 4,717 on the sixth pass's, still at the first LLR pair's channel and in
+  the band above the LLR row. The fifth pass's detailed routing left 19,347 violations after four
+  rounds (`runs/flow-pass5.rst`).
+- Sign-off. The whole run on the routed fifth pass fails `equiv` on the memory clock pins, the drop check on VSS (2.89% at the partial-sum pair) and the checks that its routing violations break; its DRC, routing and mutant checks had not ended after five hours. Synthesis does not keep its
+  registers' names, so the `rtl` check cannot pair 4,344 of them (`runs/signoff-pass5.rst`).
 - The bench's runs take about 48 s together against the 40 s that the specification allows
   (`runs/bench-time.rst`).
 - The sign-off mutant draw leaves `needed` stuck at 1 in `deprecoder_cache.sv` as a survivor,
@@ -131,9 +124,11 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   found (`tb/README.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
-- The gate-level bench has not run on the netlists of the fourth to sixth passes.
+- The gate-level bench passes on the fifth pass's netlists; it has not run on the sixth's or
+  seventh's.
 - `make signoff` has not run from a clean checkout as one command. The stage times of the fifth
-  and sixth passes add up to about eight hours before the sign-off run itself.
+  and sixth passes add up to about eight hours before the sign-off run itself, and the whole
+  sign-off run of the fifth pass took over five hours with two jobs.
 - Format 3 jobs fill the channel buffer more slowly than the polar decoder decodes, so a stream of
   large format 3 jobs is limited by the front end, not by the decoder (`doc/units/deprecoder.rst`).
 
@@ -169,7 +164,7 @@ make ci
 It runs the model's self-tests, the four-state reset check, `signoff run signoff/pucch_decoder.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching,
 `signoff run --early` on the placed database, and the project's floorplan and scan checks.
-`.ci/run` calls it. On the landing of commit `b6a014f` it took 79 minutes, against the 20 that
+`.ci/run` calls it. On the landing of commit `f7abcbb` it took 77 minutes, against the 20 that
 CI aims at. On this commit's RTL the mutant check alone took 82 minutes with one job on a loaded
 machine (`rtl-pipe-sort-merge`).
 
