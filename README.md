@@ -44,6 +44,7 @@ clock pins, which hang below clones of their clock gates, and the drop check on 
 | Core clock at SS after the tree and at global route | 1.111 ns | WNS -199 ps, TNS -27.1 ns after the tree and hold repair (no setup repair after the tree); not routed yet (open) | `flow-pass7` |
 | Utilization of the L | 52% at the floorplan | 51.88% of 62,386.4 um2 | `flow-pass7` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
+| Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VSS 2.89% (20.3 mV) at `u_psum_mem1` (open); VDD passes | `signoff-pass5` |
 | SLVT share | at most 35% of cells | 7.8% at scan stitch | `flow-pass7` |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,319 flops on clk, 1 of 199 on apb_pclk | `flow-pass7` |
 | Scan shift through every chain | every chain passes | 16 of 16 chains, 20,182 flops, on the routed netlist | `flow-pass5` |
