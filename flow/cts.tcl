@@ -6,21 +6,35 @@ source flow/clusters.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the registers that meet them. Their clock pins are taken off the
-# gated nets here and joined to the nearest leaf of the same net's register
-# tree after it is built.
-set macro_clocks {}
+# MEMORY CLOCK GATES
+# Every macro has a gate of its own in the RTL. The gate is placed beside the
+# macro's clock pin and taken off the clock for the tree builder, which would
+# otherwise give the macros a tree of their own, clocked well ahead of the
+# registers that meet them. After the tree its clock pin joins the tree net
+# whose arrival suits the macro.
+set memory_gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin [$inst getITerms] {
-    set name [[$pin getMTerm] getName]
-    if {$name ni {clk wclk rclk}} continue
-    lappend macro_clocks [list $inst $name [$pin getNet]]
-    $pin disconnect
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set memory_pins {}
+  set others 0
+  foreach iterm [$gated getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend memory_pins $iterm
+    } else {
+      incr others
+    }
   }
+  if {![llength $memory_pins] || $others} continue
+  lassign [[lindex $memory_pins 0] getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm CLK] disconnect
+  lappend memory_gates [list $inst $memory_pins]
 }
+puts "[llength $memory_gates] memory clock gates off the tree"
 
 # CLOCK GATE CLONES
 # A gate at the root of a wide tree is clocked far ahead of its registers, and
@@ -31,9 +45,11 @@ foreach inst [$block getInsts] {
 # slew into a tree, so every gate takes gate_cell.
 set clones 0
 set gate_master [[ord::get_db] findMaster $gate_cell]
+set memory_gate_names [lmap entry $memory_gates {[lindex $entry 0] getName}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   $inst swapMaster $gate_master
+  if {[$inst getName] in $memory_gate_names} continue
   set gated [[$inst findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated getITerms] {
@@ -83,76 +99,6 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -apply_ndr none -root_buf $cts_root_buffer -buf_list $cts_buffers
 
-# Leaf nets below a gated net: every net that a tree buffer under it drives
-# and that reaches a register's clock pin.
-proc leaf_nets {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets current]
-    set registers 0
-    foreach iterm [$current getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        incr registers
-      } elseif {[regexp {^(BUF|INV|CLKBUF)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$registers} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-foreach entry $macro_clocks {
-  lassign $entry inst name net
-  set pin [$inst findITerm $name]
-  lassign [$pin getAvgXY] found x y
-  set best $net
-  set best_distance 1e30
-  # The leaves of the gate's clones count too. Hung on the leaves of the
-  # gate that synthesis gave them, the memories were 85 to 285 um from their
-  # driver on the sixth pass's placement, and setup read -600 ps after the
-  # tree (runs/flow-pass7.rst). Through a clone, the sign-off command's
-  # equivalence check finds no partner for the clone and fails on the
-  # memory's clock pin, which stays open.
-  set leaves [leaf_nets $net]
-  for {set index 1} {[set clone [$block findNet "[$net getName]_clone$index"]] ne "NULL"} {incr index} {
-    lappend leaves {*}[leaf_nets $clone]
-  }
-  foreach leaf $leaves {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  # One tree stage up from the nearest leaf: a memory input needs 50 ps of
-  # hold at every corner, and hung on a leaf the LLR memories were clocked
-  # 50 to 70 ps after the registers that write them, so that hold repair
-  # filled the pin channels with buffers. A stage earlier, their clock leads
-  # their registers, which the read paths gain and the write paths, with
-  # their margin, can give.
-  for {set stage 0} {$stage < $macro_clock_lead_stages} {incr stage} {
-    set driver [$best getFirstOutput]
-    if {$driver eq "NULL"} break
-    set driver_inst [$driver getInst]
-    if {![regexp {^(BUF|CLKBUF)} [[$driver_inst getMaster] getName]]} break
-    set parent [[$driver_inst findITerm A] getNet]
-    if {$parent eq "NULL"} break
-    set best $parent
-  }
-  $pin connect $best
-  puts "[$inst getName]/$name on [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um from its nearest leaf's driver"
-}
-
 # DELAY BUFFER TRIM
 # The tree builder pads branches with delay buffers to balance gated and free
 # registers, but its own delay estimate left the gates' register groups up to
@@ -181,7 +127,7 @@ foreach inst [$block getInsts] {
     set chain {}
     set root ""
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 100} {incr depth} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
       set ports [$net getBTerms]
       if {[llength $ports]} {
         set root [[lindex $ports 0] getName]
@@ -272,6 +218,144 @@ foreach buffer $removed {
 set final [lsort -real [dict values $arrival]]
 puts [format "clock trim: %d delay buffers removed, expected arrivals %.1f to %.1f ps" \
   [llength $removed] [lindex $final 0] [lindex $final end]]
+
+# MEMORY CLOCK TAPS
+# Each memory gate's clock joins the net of the free clock tree whose arrival,
+# with the gate's own delay, comes nearest to macro_clock_lead ps ahead of the
+# mean arrival of the registers that the macro's data pins meet. A memory input
+# needs 50 ps of hold at every corner, so the macro leads its registers a
+# little. Only nets driven within macro_clock_reach um of the macro count, so
+# that the tap does not add a long clock wire. Each gate's delay is measured
+# once it is connected, and its tap is chosen again with it.
+proc free_tree_nets {port_name} {
+  set nets {}
+  set queue [list [[$::block findBTerm $port_name] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc mean_register_arrival {memory_pins} {
+  set sinks {}
+  set sources {}
+  foreach iterm $memory_pins {
+    set inst [$iterm getInst]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set direction [get_property $pin direction]
+      if {[get_property $pin lib_pin_name] in {clk wclk rclk}} continue
+      if {$direction eq "input"} {
+        lappend sinks $pin
+      } elseif {$direction eq "output"} {
+        lappend sources $pin
+      }
+    }
+  }
+  set pins {}
+  lappend pins {*}[get_fanin -to $sinks -startpoints_only -flat]
+  lappend pins {*}[get_fanout -from $sources -endpoints_only -flat]
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst eq "" || ![regexp {^(DFF|SDF|ASYNC)} [get_property $inst ref_name]]} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq ""} continue
+    set value [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $value]} continue
+    set total [expr {$total + $value}]
+    incr count
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+proc choose_tap {candidates x y target gate_delay} {
+  global dbu macro_clock_reach
+  set best ""
+  set best_error 1e30
+  set nearest ""
+  set nearest_distance 1e30
+  foreach candidate $candidates {
+    lassign $candidate net arrival dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {$distance > $macro_clock_reach} continue
+    set error [expr {abs($arrival + $gate_delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return [expr {$best eq "" ? $nearest : $best}]
+}
+
+set candidates {}
+foreach net [free_tree_nets clk] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set arrival 0.0
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    lassign [$driver getAvgXY] found dx dy
+  }
+  if {![string is double -strict $arrival]} continue
+  lappend candidates [list $net $arrival $dx $dy]
+}
+
+set taps {}
+foreach entry $memory_gates {
+  lassign $entry gate memory_pins
+  lassign [[lindex $memory_pins 0] getAvgXY] found x y
+  set mean [mean_register_arrival $memory_pins]
+  if {$mean eq ""} {
+    error "[[[lindex $memory_pins 0] getInst] getName] meets no register"
+  }
+  dict set taps [$gate getName] [list $gate $memory_pins $x $y [expr {$mean - $macro_clock_lead}]]
+}
+
+set gate_delays {}
+foreach round {1 2} {
+  dict for {name tap} $taps {
+    lassign $tap gate memory_pins x y target
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    set gate_delay [expr {[dict exists $gate_delays $name] ? [dict get $gate_delays $name] : 0.0}]
+    $clock_pin connect [choose_tap $candidates $x $y $target $gate_delay]
+  }
+  estimate_parasitics -placement
+  dict for {name tap} $taps {
+    lassign $tap gate memory_pins x y target
+    set tap_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set memory_pin [lindex $memory_pins 0]
+    set memory_arrival [get_property [get_pins [[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]] arrival_max_rise]
+    dict set gate_delays $name [expr {$memory_arrival - $tap_arrival}]
+    if {$round == 2} {
+      puts [format "%s on %s: memory clock at %.1f ps, target %.1f ps" $name \
+        [[[$gate findITerm CLK] getNet] getName] $memory_arrival $target]
+    }
+  }
+}
 
 # SCAN ORDER
 # The chains were stitched by placement before the tree, so a flop's SI often

@@ -179,6 +179,49 @@ module pucch_decoder
     .gated_clk   (crc_out_clk)
   );
 
+  // MEMORY CLOCK GATES
+  // Each macro has a gate of its own, so that the tree stage can place it beside the macro and
+  // choose its tap by arrival. A macro hung below a copy of its unit's gate has a clock that
+  // equivalence checking cannot pair.
+  logic [1:0] chan_buf_clk;
+  logic [3:0] llr_mem_clk;
+  logic [1:0] psum_mem_clk;
+  logic       hist_mem_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_cg_chan_buf
+    clock_gate u_cg (
+      .clk         (clk),
+      .enable      (pipe_en),
+      .test_enable (scan_en),
+      .gated_clk   (chan_buf_clk[b])
+    );
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_cg_llr_mem
+    clock_gate u_cg (
+      .clk         (clk),
+      .enable      (pipe_en),
+      .test_enable (scan_en),
+      .gated_clk   (llr_mem_clk[m])
+    );
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_cg_psum_mem
+    clock_gate u_cg (
+      .clk         (clk),
+      .enable      (pipe_en),
+      .test_enable (scan_en),
+      .gated_clk   (psum_mem_clk[m])
+    );
+  end
+
+  clock_gate u_cg_hist_mem (
+    .clk         (clk),
+    .enable      (pipe_en),
+    .test_enable (scan_en),
+    .gated_clk   (hist_mem_clk)
+  );
+
   // BOUNDARY SLICES
   // The slices run on the free clock. Pops and pushes on the core side are qualified with
   // pipe_en because the units behind them see no edge while it is low.
@@ -510,6 +553,7 @@ module pucch_decoder
 
   rate_recovery u_rate_recovery (
     .clk          (rate_recovery_clk),
+    .mem_clk      (chan_buf_clk),
     .rst          (core_rst),
     .job_valid    (rr_job_valid),
     .job_ready    (rr_job_ready),
@@ -583,6 +627,8 @@ module pucch_decoder
     .POLAR_PE (POLAR_PE)
   ) u_polar_decoder (
     .clk        (polar_decoder_clk),
+    .llr_clk    (llr_mem_clk),
+    .psum_clk   (psum_mem_clk),
     .rst        (core_rst),
     .blk_valid  (cb_valid),
     .blk_ready  (cb_ready),
@@ -607,6 +653,7 @@ module pucch_decoder
   // OUTPUT
   crc_out u_crc_out (
     .clk             (crc_out_clk),
+    .hist_clk        (hist_mem_clk),
     .rst             (core_rst),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),

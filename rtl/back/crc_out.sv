@@ -1,6 +1,7 @@
 // Path choice, traceback and decoded-stream words in job order.
 module crc_out (
   input  logic         clk,
+  input  logic         hist_clk,         // history memory, gated like clk
   input  logic         rst,
 
   // JOB DESCRIPTORS
@@ -460,7 +461,7 @@ module crc_out (
   assign read_addr = trace_issue ? trace_addr : {fetch_group, 3'd0};
 
   ram_256x128 u_hist_mem (
-    .clk   (clk),
+    .clk   (hist_clk),
     .ce    (hist_we || group_write || hist_read),
     .we    (hist_we || group_write),
     .addr  (hist_we ? hist_addr : (group_write ? group_addr : read_addr)),

@@ -3,6 +3,7 @@ module rate_recovery
   import pucch_pkg::*;
 (
   input  logic           clk,
+  input  logic [1:0]     mem_clk,           // channel buffers, gated like clk
   input  logic           rst,
 
   // JOB START
@@ -712,7 +713,7 @@ module rate_recovery
   end
 
   ram_64x256 u_chan_buf0 (
-    .clk   (clk),
+    .clk   (mem_clk[0]),
     .ce    (ram_ce[0]),
     .we    (ram_we[0]),
     .addr  (ram_addr[0]),
@@ -721,7 +722,7 @@ module rate_recovery
   );
 
   ram_64x256 u_chan_buf1 (
-    .clk   (clk),
+    .clk   (mem_clk[1]),
     .ce    (ram_ce[1]),
     .we    (ram_we[1]),
     .addr  (ram_addr[1]),

@@ -5,6 +5,8 @@ module polar_decoder
   parameter int POLAR_PE = 8
 ) (
   input  logic         clk,
+  input  logic [3:0]   llr_clk,          // LLR memories, gated like clk
+  input  logic [1:0]   psum_clk,         // partial-sum memories, gated like clk
   input  logic         rst,
 
   // BLOCK HAND-OVER FROM RATE RECOVERY
@@ -386,7 +388,7 @@ module polar_decoder
   end
 
   ram_64x256 u_llr_mem0 (
-    .clk   (clk),
+    .clk   (llr_clk[0]),
     .ce    (llr_ce),
     .we    (llr_we),
     .addr  (llr_addr),
@@ -395,7 +397,7 @@ module polar_decoder
   );
 
   ram_64x256 u_llr_mem1 (
-    .clk   (clk),
+    .clk   (llr_clk[1]),
     .ce    (llr_ce),
     .we    (llr_we),
     .addr  (llr_addr),
@@ -404,7 +406,7 @@ module polar_decoder
   );
 
   ram_64x256 u_llr_mem2 (
-    .clk   (clk),
+    .clk   (llr_clk[2]),
     .ce    (llr_ce),
     .we    (llr_we),
     .addr  (llr_addr),
@@ -413,7 +415,7 @@ module polar_decoder
   );
 
   ram_64x256 u_llr_mem3 (
-    .clk   (clk),
+    .clk   (llr_clk[3]),
     .ce    (llr_ce),
     .we    (llr_we),
     .addr  (llr_addr),
@@ -659,7 +661,7 @@ module polar_decoder
   end
 
   regfile_128x64 u_psum_mem0 (
-    .clk   (clk),
+    .clk   (psum_clk[0]),
     .wen   (psum_wen[0]),
     .waddr (psum_waddr[0]),
     .wdata (psum_wdata[0]),
@@ -670,7 +672,7 @@ module polar_decoder
   );
 
   regfile_128x64 u_psum_mem1 (
-    .clk   (clk),
+    .clk   (psum_clk[1]),
     .wen   (psum_wen[1]),
     .waddr (psum_waddr[1]),
     .wdata (psum_wdata[1]),

@@ -31,6 +31,7 @@ module crc_out_tb;
 
   crc_out dut (
     .clk             (clk),
+    .hist_clk        (clk),
     .rst             (rst),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),

@@ -455,6 +455,7 @@ module front_tb;
 
   rate_recovery u_rate_recovery (
     .clk        (gclk),
+    .mem_clk    ({2{gclk}}),
     .rst        (rst),
     .job_valid  (rr_job_valid),
     .job_ready  (rr_job_ready),

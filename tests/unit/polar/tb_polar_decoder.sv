@@ -30,6 +30,8 @@ module tb_polar_decoder;
     .POLAR_PE (8)
   ) dut (
     .clk        (clk),
+    .llr_clk    ({4{clk}}),
+    .psum_clk   ({2{clk}}),
     .rst        (rst),
     .blk_valid  (blk_valid),
     .blk_ready  (blk_ready),
