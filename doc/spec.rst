@@ -262,8 +262,10 @@ is low, and the weight table holds every weight of the current hop. While the ta
 weights a missing sample is a bubble and the core runs on, so the weight port is never blocked by a
 missing sample. While the core reset is asserted ``pipe_en`` is high.
 
-``pipe_en`` enables the clock gates of the core units, macros included. A macro whose clock edge is
-held keeps its read data, so a stall never loses a read in flight.
+``pipe_en`` enables the clock gates of the core units, macros included. Each of the nine macros has
+a gate of its own beside the eight unit gates, so that the layout can place it at the macro and tap
+its clock from the tree at the arrival that suits the macro. A macro whose clock edge is held keeps
+its read data, so a stall never loses a read in flight.
 
 A source on the antenna stream must not make the samples of a job wait for a decoded output of an
 earlier job: inside a sample stream the missing sample holds the whole core.
