@@ -260,7 +260,9 @@ crossing logic and the reset chain. It is low when the output slice is full and 
 ``tready`` is low, or when the front end is inside a job's sample stream, its registered input valid
 is low, and the weight table holds every weight of the current hop. While the table still lacks
 weights a missing sample is a bubble and the core runs on, so the weight port is never blocked by a
-missing sample. While the core reset is asserted ``pipe_en`` is high.
+missing sample. While the core reset is asserted ``pipe_en`` is high. ``pipe_en`` is a register,
+loaded in each cycle with the value that these conditions take after the edge, so that its broadcast
+to the clock gates starts at a flop.
 
 ``pipe_en`` enables the clock gates of the core units, macros included. Each of the nine macros has
 a gate of its own beside the eight unit gates, so that the layout can place it at the macro and tap

@@ -59,8 +59,7 @@ module pucch_decoder
   logic ant_port_open;
   logic wgt_port_open;
   logic dec_port_open;
-  logic pipe_release;
-  logic pipe_hold_off;                       // low while pipe_en is forced high
+  logic pipe_release;                        // low while pipe_en is forced high
 
   reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -69,14 +68,11 @@ module pucch_decoder
     .rst_n_out (core_rst_n_sync)
   );
 
-  // The force term of pipe_en is an active-low pair. With the same input as core_rst, synthesis
-  // merged it into the reset flop, and pipe_en then started behind the reset's buffer tree.
   always_ff @(posedge clk) begin
     core_reset_stage <= !core_rst_n_sync;
     core_rst         <= core_reset_stage;
     core_in_reset    <= core_reset_stage;
     pipe_release     <= core_rst_n_sync;
-    pipe_hold_off    <= pipe_release;
     ant_port_open    <= core_rst_n_sync;
     wgt_port_open    <= core_rst_n_sync;
     dec_port_open    <= core_rst_n_sync;
@@ -100,18 +96,33 @@ module pucch_decoder
   end
 
   // PIPELINE ENABLE
-  // Every term is a flop output, so pipe_en is two gate levels from its sources.
+  // pipe_en drives every clock gate across the die, so it is a register of its own. It is loaded
+  // with the enable of the next cycle, computed from the values that its terms take at the next
+  // edge. The front control and the combiner keep their values while their gates are closed.
   logic pipe_en;
+  logic pipe_en_next;
   logic ant_holds_beat;
   logic ant_cannot_accept;
+  logic ant_holds_beat_next;
   logic wgt_holds_beat;
   logic wgt_cannot_accept;
   logic dec_holds_beat;
   logic dec_cannot_accept;
+  logic dec_cannot_accept_next;
   logic in_sample_stream;
+  logic in_sample_stream_next;
   logic weights_complete;
+  logic weights_complete_next;
+  logic stream_after;
+  logic complete_after;
 
-  assign pipe_en = !pipe_hold_off || !(dec_cannot_accept || (in_sample_stream && !ant_holds_beat && weights_complete));
+  assign stream_after   = pipe_en ? in_sample_stream_next : in_sample_stream;
+  assign complete_after = pipe_en ? weights_complete_next : weights_complete;
+  assign pipe_en_next   = !pipe_release || !(dec_cannot_accept_next || (stream_after && !ant_holds_beat_next && complete_after));
+
+  always_ff @(posedge clk) begin
+    pipe_en <= pipe_en_next;
+  end
 
   // UNIT CLOCK GATES
   logic front_ctrl_clk;
@@ -243,46 +254,52 @@ module pucch_decoder
   axis_slice #(
     .WIDTH (66)
   ) u_ant_slice (
-    .clk           (clk),
-    .rst           (core_rst),
-    .s_data        ({s_axis_ant_tuser, s_axis_ant_tlast, s_axis_ant_tdata}),
-    .s_valid       (s_axis_ant_tvalid),
-    .s_ready       (ant_ready),
-    .m_data        (ant_beat),
-    .m_valid       (ant_valid),
-    .m_ready       (in_take && pipe_en),
-    .holds_beat    (ant_holds_beat),
-    .cannot_accept (ant_cannot_accept)
+    .clk                (clk),
+    .rst                (core_rst),
+    .s_data             ({s_axis_ant_tuser, s_axis_ant_tlast, s_axis_ant_tdata}),
+    .s_valid            (s_axis_ant_tvalid),
+    .s_ready            (ant_ready),
+    .m_data             (ant_beat),
+    .m_valid            (ant_valid),
+    .m_ready            (in_take && pipe_en),
+    .holds_beat         (ant_holds_beat),
+    .cannot_accept      (ant_cannot_accept),
+    .holds_beat_next    (ant_holds_beat_next),
+    .cannot_accept_next ()
   );
 
   axis_slice #(
     .WIDTH (81)
   ) u_wgt_slice (
-    .clk           (clk),
-    .rst           (core_rst),
-    .s_data        ({wgt_last, wgt_data}),
-    .s_valid       (wgt_valid),
-    .s_ready       (wgt_slice_ready),
-    .m_data        (wgt_beat),
-    .m_valid       (wgt_beat_valid),
-    .m_ready       (comb_wgt_ready && pipe_en),
-    .holds_beat    (wgt_holds_beat),
-    .cannot_accept (wgt_cannot_accept)
+    .clk                (clk),
+    .rst                (core_rst),
+    .s_data             ({wgt_last, wgt_data}),
+    .s_valid            (wgt_valid),
+    .s_ready            (wgt_slice_ready),
+    .m_data             (wgt_beat),
+    .m_valid            (wgt_beat_valid),
+    .m_ready            (comb_wgt_ready && pipe_en),
+    .holds_beat         (wgt_holds_beat),
+    .cannot_accept      (wgt_cannot_accept),
+    .holds_beat_next    (),
+    .cannot_accept_next ()
   );
 
   axis_slice #(
     .WIDTH (33)
   ) u_dec_slice (
-    .clk           (clk),
-    .rst           (core_rst),
-    .s_data        ({out_last, out_data}),
-    .s_valid       (out_valid && pipe_en),
-    .s_ready       (dec_slice_ready),
-    .m_data        (dec_beat),
-    .m_valid       (dec_valid),
-    .m_ready       (m_axis_dec_tready),
-    .holds_beat    (dec_holds_beat),
-    .cannot_accept (dec_cannot_accept)
+    .clk                (clk),
+    .rst                (core_rst),
+    .s_data             ({out_last, out_data}),
+    .s_valid            (out_valid && pipe_en),
+    .s_ready            (dec_slice_ready),
+    .m_data             (dec_beat),
+    .m_valid            (dec_valid),
+    .m_ready            (m_axis_dec_tready),
+    .holds_beat         (dec_holds_beat),
+    .cannot_accept      (dec_cannot_accept),
+    .holds_beat_next    (),
+    .cannot_accept_next (dec_cannot_accept_next)
   );
 
   assign s_axis_ant_tready = ant_ready && ant_port_open;
@@ -390,45 +407,46 @@ module pucch_decoder
   logic        desc_wgt_error;
 
   front_ctrl u_front_ctrl (
-    .clk                (front_ctrl_clk),
-    .rst                (core_rst),
-    .settings_valid     (settings_valid),
-    .settings_llr_shift (settings_llr_shift),
-    .settings_pre_shift (settings_pre_shift),
-    .in_valid           (ant_valid),
-    .in_take            (in_take),
-    .in_data            (ant_beat[63:0]),
-    .in_last            (ant_beat[64]),
-    .in_user            (ant_beat[65]),
-    .in_sample_stream   (in_sample_stream),
-    .job                (job),
-    .comb_job_valid     (comb_job_valid),
-    .comb_job_ready     (comb_job_ready),
-    .comb_busy          (comb_busy),
-    .comb_wgt_error     (comb_wgt_error),
-    .smp_valid          (smp_valid),
-    .smp_ready          (smp_ready),
-    .smp_data           (smp_data),
-    .dmp_job_valid      (dmp_job_valid),
-    .dmp_job_ready      (dmp_job_ready),
-    .dep_job_valid      (dep_job_valid),
-    .dep_job_ready      (dep_job_ready),
-    .rr_job_valid       (rr_job_valid),
-    .rr_job_ready       (rr_job_ready),
-    .rr_abort           (rr_abort),
-    .rr_end_valid       (rr_end_valid),
-    .rr_end_bad         (rr_end_bad),
-    .flag_valid         (flag_valid),
-    .flag_ready         (flag_ready),
-    .flag_data          (flag_data),
-    .desc_valid         (desc_valid),
-    .desc_ready         (desc_ready),
-    .desc_polar         (desc_polar),
-    .desc_two_blocks    (desc_two_blocks),
-    .desc_a_r           (desc_a_r),
-    .desc_filler        (desc_filler),
-    .desc_malformed     (desc_malformed),
-    .desc_wgt_error     (desc_wgt_error)
+    .clk                   (front_ctrl_clk),
+    .rst                   (core_rst),
+    .settings_valid        (settings_valid),
+    .settings_llr_shift    (settings_llr_shift),
+    .settings_pre_shift    (settings_pre_shift),
+    .in_valid              (ant_valid),
+    .in_take               (in_take),
+    .in_data               (ant_beat[63:0]),
+    .in_last               (ant_beat[64]),
+    .in_user               (ant_beat[65]),
+    .in_sample_stream      (in_sample_stream),
+    .in_sample_stream_next (in_sample_stream_next),
+    .job                   (job),
+    .comb_job_valid        (comb_job_valid),
+    .comb_job_ready        (comb_job_ready),
+    .comb_busy             (comb_busy),
+    .comb_wgt_error        (comb_wgt_error),
+    .smp_valid             (smp_valid),
+    .smp_ready             (smp_ready),
+    .smp_data              (smp_data),
+    .dmp_job_valid         (dmp_job_valid),
+    .dmp_job_ready         (dmp_job_ready),
+    .dep_job_valid         (dep_job_valid),
+    .dep_job_ready         (dep_job_ready),
+    .rr_job_valid          (rr_job_valid),
+    .rr_job_ready          (rr_job_ready),
+    .rr_abort              (rr_abort),
+    .rr_end_valid          (rr_end_valid),
+    .rr_end_bad            (rr_end_bad),
+    .flag_valid            (flag_valid),
+    .flag_ready            (flag_ready),
+    .flag_data             (flag_data),
+    .desc_valid            (desc_valid),
+    .desc_ready            (desc_ready),
+    .desc_polar            (desc_polar),
+    .desc_two_blocks       (desc_two_blocks),
+    .desc_a_r              (desc_a_r),
+    .desc_filler           (desc_filler),
+    .desc_malformed        (desc_malformed),
+    .desc_wgt_error        (desc_wgt_error)
   );
 
   // COMBINER
@@ -441,28 +459,29 @@ module pucch_decoder
   logic        z_dep_ready;
 
   combiner u_combiner (
-    .clk              (combiner_clk),
-    .rst              (core_rst),
-    .job_valid        (comb_job_valid),
-    .job_ready        (comb_job_ready),
-    .job              (job),
-    .job_busy         (comb_busy),
-    .job_wgt_error    (comb_wgt_error),
-    .smp_valid        (smp_valid),
-    .smp_ready        (smp_ready),
-    .smp_data         (smp_data),
-    .wgt_valid        (wgt_beat_valid),
-    .wgt_ready        (comb_wgt_ready),
-    .wgt_data         (wgt_beat[79:0]),
-    .wgt_last         (wgt_beat[80]),
-    .weights_complete (weights_complete),
-    .z_re             (z_re),
-    .z_im             (z_im),
-    .z_sym_end        (z_sym_end),
-    .dmp_valid        (z_dmp_valid),
-    .dmp_ready        (z_dmp_ready),
-    .dep_valid        (z_dep_valid),
-    .dep_ready        (z_dep_ready)
+    .clk                   (combiner_clk),
+    .rst                   (core_rst),
+    .job_valid             (comb_job_valid),
+    .job_ready             (comb_job_ready),
+    .job                   (job),
+    .job_busy              (comb_busy),
+    .job_wgt_error         (comb_wgt_error),
+    .smp_valid             (smp_valid),
+    .smp_ready             (smp_ready),
+    .smp_data              (smp_data),
+    .wgt_valid             (wgt_beat_valid),
+    .wgt_ready             (comb_wgt_ready),
+    .wgt_data              (wgt_beat[79:0]),
+    .wgt_last              (wgt_beat[80]),
+    .weights_complete      (weights_complete),
+    .weights_complete_next (weights_complete_next),
+    .z_re                  (z_re),
+    .z_im                  (z_im),
+    .z_sym_end             (z_sym_end),
+    .dmp_valid             (z_dmp_valid),
+    .dmp_ready             (z_dmp_ready),
+    .dep_valid             (z_dep_valid),
+    .dep_ready             (z_dep_ready)
   );
 
   // DEPRECODER

@@ -157,7 +157,7 @@ timed synchronous signals.
 For a core reset pulse that covers ``k`` rising edges of ``clk`` (``k`` may be 0 for a pulse between
 edges, because the synchronizer clears asynchronously), the synchronizer releases two edges after the
 pulse ends and the stages follow one edge each. ``core_rst`` is then high for ``k + 2`` cycles and the
-force term (``pipe_hold_off`` low) holds every clock gate open in the same cycles, so every unit register sees at least two
+force term (``pipe_release`` low, one edge earlier) holds every clock gate open in the same cycles, so every unit register sees at least two
 reset edges. The boundary slices reset in the same cycles and stay empty. The handshakes need no time
 of their own because the settings resend is requested by a level that lasts until the capture.
 
@@ -174,32 +174,45 @@ high ``s_axis_ant_tready``, ``wgt_ready`` and ``m_axis_dec_tvalid`` are held low
 Pipeline enable
 ---------------
 
-``pipe_en`` is one AND-OR of five flop outputs:
+``pipe_en`` is a register. It is loaded with the AND-OR of the values that its five terms will hold
+after the same edge:
 
 ::
 
-    pipe_en = !pipe_hold_off
-            | !(dec_cannot_accept | (in_sample_stream & !ant_holds_beat & weights_complete))
+    pipe_en_next = !pipe_release
+                 | !(dec_cannot_accept_next | (stream_after & !ant_holds_beat_next & complete_after))
 
-======================= ========================== ================================================
-Source                  Unit                       Meaning
-======================= ========================== ================================================
-``pipe_hold_off``       top                        second stage of its own pair, low forces the gates open
-``dec_cannot_accept``   output ``axis_slice``      the slice holds two beats
-``in_sample_stream``    ``front_ctrl``             inside a job's samples
-``ant_holds_beat``      antenna ``axis_slice``     a beat waits for the core
-``weights_complete``    ``combiner``               the table holds every weight of the current hop
-======================= ========================== ================================================
+========================== ====================== ===================================================
+Term                       Unit                   Meaning at the next edge
+========================== ====================== ===================================================
+``pipe_release``           top                    low forces the gates open
+``dec_cannot_accept_next`` output ``axis_slice``  the slice will hold two beats
+``stream_after``           ``front_ctrl``         inside a job's samples
+``ant_holds_beat_next``    antenna ``axis_slice`` a beat will wait for the core
+``complete_after``         ``combiner``           the table will hold every weight of the current hop
+========================== ====================== ===================================================
 
-It drives the enable of one ``clock_gate`` per unit, with ``scan_en`` on the test enable. The units
-and their macros run on the gated clocks. The slices stay on the free clock, so their core-side pops
-(``in_take``, the combiner's weight ready) and the output push are ANDed with ``pipe_en``. Output events
-for the counters are qualified the same way.
+The slices run on the free clock, so their terms are the next states of their own flops.
+``front_ctrl`` and ``combiner`` run behind their gates, so ``stream_after`` and ``complete_after`` are
+their next states while ``pipe_en`` is high and their present values while it is low. The register
+therefore holds in every cycle the value that the AND-OR of the five flop outputs would give, and
+behaviour at the ports is unchanged.
 
-The force term is an active-low pair (``pipe_release``, ``pipe_hold_off``) so that synthesis cannot
+``pipe_en`` drives the enable of one ``clock_gate`` per unit and one per macro, with ``scan_en`` on
+the test enable. The units and their macros run on the gated clocks. The slices stay on the free
+clock, so their core-side pops (``in_take``, the combiner's weight ready) and the output push are
+ANDed with ``pipe_en``. Output events for the counters are qualified the same way.
+
+The layout splits each gate into copies near its registers, so ``pipe_en`` reaches several hundred
+gate enables across the die. As an AND-OR of flops in the three slices, the front control and the
+combiner, it started with about 400 ps of logic and wire between those units before its own buffer
+tree, and the gating checks missed by up to 280 ps after the tree (runs/flow-pass8.rst). As a
+register, it starts the broadcast at its clock-to-output delay, and the AND-OR moves to the register's
+input, which has the whole cycle.
+
+The force term is taken from ``pipe_release``, a first stage of its own, so that synthesis cannot
 merge it with ``core_rst``. A keep attribute did not prevent that merge, and ``pipe_en`` then started
-behind the reset's buffer tree, about 550 ps into the cycle at the slow corner (run flow-pass4). The
-other four sources are single flops inside their units.
+behind the reset's buffer tree, about 550 ps into the cycle at the slow corner (run flow-pass4).
 
 Size
 ----

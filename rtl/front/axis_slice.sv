@@ -17,7 +17,9 @@ module axis_slice #(
 
   // STATUS FOR THE PIPELINE ENABLE
   output logic             holds_beat,
-  output logic             cannot_accept
+  output logic             cannot_accept,
+  output logic             holds_beat_next,   // values at the next edge
+  output logic             cannot_accept_next
 );
 
   logic [1:0][WIDTH-1:0] entry;
@@ -82,5 +84,8 @@ module axis_slice #(
   assign s_ready       = ready_q;
   assign holds_beat    = m_valid;
   assign cannot_accept = ~ready_q;
+
+  assign holds_beat_next    = ~rst & (count_next != 2'd0);
+  assign cannot_accept_next = rst | (count_next == 2'd2);
 
 endmodule

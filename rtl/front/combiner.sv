@@ -23,6 +23,7 @@ module combiner
   input  logic [79:0] wgt_data,
   input  logic        wgt_last,
   output logic        weights_complete,
+  output logic        weights_complete_next,   // value at the next edge of clk
 
   // COMBINED VALUES
   output logic [24:0] z_re,
@@ -140,20 +141,22 @@ module combiner
     end
   end
 
+  assign weights_complete_next = ~rst & active_next & table_full_next &
+                                 (load_hop_next == (hop_next & (sym_next >= nsym_hop1_next)));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      active           <= 1'b0;
-      table_full       <= 1'b0;
-      load_hop         <= 1'b0;
-      sym              <= '0;
-      weights_complete <= 1'b0;
+      active     <= 1'b0;
+      table_full <= 1'b0;
+      load_hop   <= 1'b0;
+      sym        <= '0;
     end else begin
-      active           <= active_next;
-      table_full       <= table_full_next;
-      load_hop         <= load_hop_next;
-      sym              <= sym_next;
-      weights_complete <= active_next & table_full_next & (load_hop_next == (hop_next & (sym_next >= nsym_hop1_next)));
+      active     <= active_next;
+      table_full <= table_full_next;
+      load_hop   <= load_hop_next;
+      sym        <= sym_next;
     end
+    weights_complete <= weights_complete_next;
   end
 
   // JOB FIELDS

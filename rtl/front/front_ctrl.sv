@@ -17,6 +17,7 @@ module front_ctrl
   input  logic        in_last,
   input  logic        in_user,
   output logic        in_sample_stream,
+  output logic        in_sample_stream_next,   // value at the next edge of clk
 
   // JOB PARAMETERS
   output job_t        job,
@@ -224,14 +225,15 @@ module front_ctrl
     endcase
   end
 
+  assign in_sample_stream_next = ~rst & (state_next == S_SAMPLES);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state            <= S_IDLE;
-      in_sample_stream <= 1'b0;
+      state <= S_IDLE;
     end else begin
-      state            <= state_next;
-      in_sample_stream <= (state_next == S_SAMPLES);
+      state <= state_next;
     end
+    in_sample_stream <= in_sample_stream_next;
   end
 
   // HEADER FIELDS
