@@ -46,18 +46,46 @@ puts "[llength $memory_gates] memory clock gates off the tree"
 set clones 0
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set memory_gate_names [lmap entry $memory_gates {[lindex $entry 0] getName}]
+set leaf_gates {}
+set upper_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   $inst swapMaster $gate_master
   if {[$inst getName] in $memory_gate_names} continue
+  set drives_gate 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_gate 1
+    }
+  }
+  if {$drives_gate} {
+    lappend upper_gates $inst
+  } else {
+    lappend leaf_gates $inst
+  }
+}
+
+# A register-enable gate that synthesis put behind a unit gate gets a unit
+# gate clone of its own beside it, once its own clones are made. Under a
+# shared unit clone it sat three buffer levels down, and the tree builder
+# balanced every other branch to those doubly gated registers
+# (runs/flow-cts-gates.rst).
+foreach inst [concat $leaf_gates $upper_gates] {
   set gated [[$inst findITerm GCLK] getNet]
   set sinks {}
+  set gate_sinks {}
   foreach iterm [$gated getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_sinks [list $iterm]
+    } else {
       lappend sinks $iterm
     }
   }
-  set groups [split_compact $sinks $gate_fanout $gate_span]
+  set groups $gate_sinks
+  if {[llength $sinks]} {
+    lappend groups {*}[split_compact $sinks $gate_fanout $gate_span]
+  }
   set index 0
   foreach group $groups {
     if {$index == 0} {
