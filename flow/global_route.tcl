@@ -11,7 +11,12 @@ foreach {layer adjustment} $route_adjustments {
 
 # ROUTE
 # Overflow is reported rather than fatal, so that the congestion map and the
-# database of a crowded run can be read.
+# database of a crowded run can be read. FLOW_GRT_ITERATIONS bounds the
+# congestion rounds for a pass that must reach detailed routing in a given
+# time: on the seventh pass each round took about six minutes.
+if {[info exists ::env(FLOW_GRT_ITERATIONS)]} {
+  set route_congestion_iterations $::env(FLOW_GRT_ITERATIONS)
+}
 pin_access
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
