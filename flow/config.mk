@@ -29,7 +29,11 @@ export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys would recode the state machines, and the recoded state flops carry names
+# that the RTL lacks, which the sign-off RTL check cannot pair (six flops of
+# front_ctrl on the eighth pass, runs/flow-pass8.rst). -nofsm keeps the RTL's
+# encoding: 170,585 cells and 32,103 um2 against 169,575 and 31,940 without it.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The twiddle tables are two 512 x 15 ROMs, which map to logic.
