@@ -125,9 +125,10 @@ on the fifth pass, 61 of 20,722 differ or stay unpaired::
     note: 6 registers of the final netlist have no partner: _312367_, _312368_, ...
 
 Eight of them are the constant net above. The six unpaired netlist flops are ``front_ctrl``'s state
-register, which Yosys recoded, and the 57 unmatched registers are ``front_ctrl``'s and the
-deprecoder's state flags and the deprecoder cache's 48 lane selects, whose RTL copies synthesis
-merged. 52 points in the combiner and the demapper were undecided and rest on random runs. The next
+register, which Yosys recoded. The 57 unmatched registers are ``u_front_ctrl.in_sample_stream``, the
+deprecoder's one-hot state copies (``in_idle``, ``in_fill``, ``in_compute``, ``in_drain``) and the
+deprecoder cache's 48 replicated lane selects. Only the first has a known cause, the recoded state
+machine. 52 points in the combiner and the demapper were undecided and rest on random runs. The next
 synthesis keeps the RTL's state encoding (``-nofsm``): on the ninth pass's RTL it gave 170,585 cells
-and 32,103.4 um2, no flop with a made-up name, and 51.90% of the L at the floorplan. The lane
-selects were not followed further.
+and 32,103.4 um2, no flop with a made-up name, and 51.90% of the L at the floorplan. The deprecoder's
+registers were not traced further.
