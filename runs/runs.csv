@@ -89,3 +89,8 @@ flow-pass7,2026-12-25,global_route,,,,3184,,,"probe: this pass's stitched placem
 flow-pass7,2026-12-25,place,-0.013,-0.114,,,,35130,"three repair_timing calls: -134 ps (935 endpoints), -9.3 ps (23), -7.5 ps (3); -13.4 ps after detailed placement; repair stage 4,954 s on 8 threads; flow checks pass, utilization 51.88%, SLVT 7.8%"
 flow-pass7,2026-12-25,cts,-0.199,-27.136,-0.001,,,36471,"tree stage, FLOW_LATE_REPAIR=0, 899 s on 8 threads: 319 clones, 106 of 439 delay buffers trimmed, 44 scan hops buffered, 4,355 hold buffers; clock tree check: insertion 480 ps, skew 166 ps, u_llr_mem2 92.7 ps ahead; worst u_ant_slice.holds_beat to combiner gate clone enables"
 signoff-pass5,2026-12-25,signoff,-1.039,,-0.113,,,,"whole run on the routed fifth pass (b6a014f checkout, -j 2), stopped after 5 h 20 min: 16 checks pass; lvs, electrical, slack, rtl, clocks open; equiv fails on 10 memory clock pins, ir on VSS 2.89%; drc, routing, mutants not ended"
+flow-pass8-trials,2026-12-25,cts,-0.295,-72.459,0.004,,,36377,"tree stage on a copy of flow-pass7's placement with a gate of its own per memory, FLOW_LATE_REPAIR=0: own unit clones for the inferred gates give 789 clones, 166 delay buffers, latest expected arrival 556 ps (637 without), 2,578 hold buffers (4,423 without); setup worse because pipe_en is still the AND-OR"
+flow-pass8,2026-12-25,synth,,,,,,32071,"arrays mapped to flops before memory_share; a clock gate per memory; 170,552 cells, 19,960 flops, 6 with made-up names"
+flow-pass8,2026-12-25,place,0.0002,0.000,,,,35027,"repair 3,144 s on 8 threads, +0.24 ps after detailed placement, no endpoint missing; flow checks pass, utilization 51.84%, SLVT 7.4%"
+flow-pass8,2026-12-25,cts,-0.449,-66.728,-0.001,,,36257,"FLOW_LATE_REPAIR=0, 906 s on 6 threads: 749 clones, 123 delay buffers, memory clocks within +41.4 ps of their targets, 2,680 hold buffers; worst pipe_en into polar gate clone enables"
+signoff-pass8-tree,2026-12-25,equiv,,,,,,,"signoff --only equiv,rtl -D layout=4_cts on flow-pass8: equiv 6 of 6 once the constant scan_out[0] net is renamed as flow/finish.tcl does; rtl 4 of 6, 61 of 20,722 next states and 4 memory inputs open, outputs match"
