@@ -103,6 +103,23 @@ Hold repair added 2,680 buffers, and the stage ended at -449 ps and -66.7 ns for
 hold, and 36,257 um2. Every one of the 30 worst endpoints is the enable of a polar decoder gate
 clone, reached through the AND-OR of ``pipe_en``.
 
+The project's clock tree check (``make clock-tree CLOCK_TREE_DB=build/flow/4_cts.odb``) read:
+
+====================================== ============= =============
+Figure                                 Seventh pass  Eighth pass
+====================================== ============= =============
+core_clk insertion at SS               480 ps        387 ps
+core_clk skew at SS                    166 ps        102 ps
+port registers from their mean         12.4 ps       26.1 ps
+memories from their registers' mean    92.7 ps       32.3 ps
+====================================== ============= =============
+
+Only the insertion delay still fails, against 350 ps.
+
+The seventh pass's global route (``FLOW_GRT_REPAIR=0``) was stopped after 26 of its 50 congestion
+rounds and 2 h 30 min, with no overflow figure printed, because each round took about six minutes
+and the pass had been overtaken by this one. ``FLOW_GRT_ITERATIONS`` now bounds the rounds.
+
 Equivalence and RTL checks on the tree database
 -----------------------------------------------
 

@@ -94,3 +94,5 @@ flow-pass8,2026-12-25,synth,,,,,,32071,"arrays mapped to flops before memory_sha
 flow-pass8,2026-12-25,place,0.0002,0.000,,,,35027,"repair 3,144 s on 8 threads, +0.24 ps after detailed placement, no endpoint missing; flow checks pass, utilization 51.84%, SLVT 7.4%"
 flow-pass8,2026-12-25,cts,-0.449,-66.728,-0.001,,,36257,"FLOW_LATE_REPAIR=0, 906 s on 6 threads: 749 clones, 123 delay buffers, memory clocks within +41.4 ps of their targets, 2,680 hold buffers; worst pipe_en into polar gate clone enables"
 signoff-pass8-tree,2026-12-25,equiv,,,,,,,"signoff --only equiv,rtl -D layout=4_cts on flow-pass8: equiv 6 of 6 once the constant scan_out[0] net is renamed as flow/finish.tcl does; rtl 4 of 6, 61 of 20,722 next states and 4 memory inputs open, outputs match"
+flow-pass7,2026-12-25,global_route,,,,,,,"FLOW_GRT_REPAIR=0, stopped after 26 of 50 congestion rounds (2 h 30 min, about six minutes a round), no overflow figure; overtaken by flow-pass8"
+flow-pass8,2026-12-25,clock_tree,,,,,,,"make clock-tree on the tree database: insertion 387 ps (fails, 350), skew 102 ps, port registers within 26.1 ps, memories within 32.3 ps"
