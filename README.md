@@ -103,30 +103,46 @@ These RTL changes came after the freeze, each for a reason from a report:
   after the fourth pass's tree (`runs/rtl-polar-sort.rst`). It added 198 um2, and the outline was
   sized again for it in the seventh pass.
 
-Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`rtl-pipe-sort-merge`).
+- Every memory gets a `clock_gate` of its own, enabled by `pipe_en` as its unit's gate is, because
+  the memories hung below clones of their units' gates, which the sign-off equivalence check cannot
+  pair (`runs/signoff-pass5.rst`). The gates add nine cells.
+- `pipe_en` becomes a register loaded with the next cycle's enable, because the gating checks of the
+  unit gate clones missed by 199 to 449 ps after the tree, with about 400 ps of the path in the
+  AND-OR and the wires between the slices (`runs/flow-pass8.rst`). Behaviour at the ports is
+  unchanged, and the bench gives the same cycle counts.
+
+Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`rtl-pipe-register`).
 
 ## What is open
 
-- Setup timing after the tree. The seventh pass places at -13.4 ps but reads -199 ps and -27.1 ns after the tree (`runs/flow-pass7.rst`). The setup repairs after the tree and at global route
-  are still left out (`FLOW_LATE_REPAIR=0`, `FLOW_GRT_REPAIR=0`).
-- Clock tree. Insertion is 480 ps against the 350 ps target, and registers spread over 166 ps. The memories now hang a tree stage above their nearest leaf, which took hold buffers from 5,552 to 4,355, but leaves `u_llr_mem2` 92.7 ps and `u_llr_mem3` 64.5 ps ahead of their registers, against 50 ps. The memories hang on leaves below clones of their units' clock gates,
-  which the sign-off command's equivalence check cannot pair, so `equiv` fails on their ten clock
-  pins (`runs/flow-pass7.rst`). On the original gates' leaves they sat up to 285 um away.
-- Routing. The seventh pass has not been routed. A ten-round global-route probe of its placement
-  overflows 3,184, against 4,717 on the sixth pass's, still at the first LLR pair's channel and in
-  the band above the LLR row. The fifth pass's detailed routing left 19,347 violations after four
-  rounds (`runs/flow-pass5.rst`).
-- Sign-off. The whole run on the routed fifth pass fails `equiv` on the memory clock pins, the drop check on VSS (2.89% at the partial-sum pair) and the checks that its routing violations break; its DRC, routing and mutant checks had not ended after five hours. Synthesis does not keep its
-  registers' names, so the `rtl` check cannot pair 4,344 of them (`runs/signoff-pass5.rst`).
-- The bench's runs take about 48 s together against the 40 s that the specification allows
-  (`runs/bench-time.rst`).
+- Setup timing after the tree. The eighth pass places with no miss but reads -449 ps and -66.7 ns
+  after the tree, every one of the worst endpoints a `pipe_en` gating check
+  (`runs/flow-pass8.rst`). The ninth pass makes `pipe_en` a register (`runs/flow-pass9.rst`). The
+  setup repairs after the tree and at global route have not yet run on a full pass.
+- Clock tree. Insertion is 387 ps against the 350 ps target on the eighth pass. Skew, port
+  registers and memories meet the project's check.
+- Routing. No pass since the fifth has been routed. The seventh pass's global route was stopped
+  after 26 of 50 congestion rounds and 2 h 30 min. The fifth pass's detailed routing left 19,347
+  violations after four rounds (`runs/flow-pass5.rst`).
+- Sign-off. The whole run on the routed fifth pass fails the drop check on VSS (2.89% at the
+  partial-sum pair) and the checks that its routing violations break; its DRC, routing and mutant
+  checks had not ended after five hours. On the eighth pass's tree database `equiv` passes and
+  `rtl` leaves 61 next states open: front_ctrl's recoded state machine, which the next synthesis
+  keeps (`-nofsm`), and the deprecoder's one-hot state copies and replicated lane selects, not yet
+  traced.
+- The mutant draw on the ninth pass's RTL leaves five survivors (`rtl-pipe-register`), two of
+  them in this pass's new logic: `pipe_en` held at 1 on the enable of `u_llr_mem3`'s own gate, and
+  held at 0 as the select of `complete_after`. The others are `core_rst` held at 0 in the combiner's
+  `s_valid` reset, the APB synchronizer's first stage never reset, and `needed` below. None has a
+  better test yet.
+- The bench's runs took 38.3 s together in one run and 45 s in another on the loaded machine,
+  against the 40 s that the specification allows (`runs/bench-time.rst`, `rtl-pipe-register`).
 - The sign-off mutant draw leaves `needed` stuck at 1 in `deprecoder_cache.sv` as a survivor,
   although each single slot held at 1 by hand fails `workload`. Which bit the tool holds was not
   found (`tb/README.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
-- The gate-level bench passes on the fifth pass's netlists; it has not run on the sixth's or
-  seventh's.
+- The gate-level bench passes on the fifth pass's netlists; it has not run on any later pass's.
 - `make signoff` has not run from a clean checkout as one command. The stage times of the fifth
   and sixth passes add up to about eight hours before the sign-off run itself, and the whole
   sign-off run of the fifth pass took over five hours with two jobs.
