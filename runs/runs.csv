@@ -96,3 +96,4 @@ flow-pass8,2026-12-25,cts,-0.449,-66.728,-0.001,,,36257,"FLOW_LATE_REPAIR=0, 906
 signoff-pass8-tree,2026-12-25,equiv,,,,,,,"signoff --only equiv,rtl -D layout=4_cts on flow-pass8: equiv 6 of 6 once the constant scan_out[0] net is renamed as flow/finish.tcl does; rtl 4 of 6, 61 of 20,722 next states and 4 memory inputs open, outputs match"
 flow-pass7,2026-12-25,global_route,,,,,,,"FLOW_GRT_REPAIR=0, stopped after 26 of 50 congestion rounds (2 h 30 min, about six minutes a round), no overflow figure; overtaken by flow-pass8"
 flow-pass8,2026-12-25,clock_tree,,,,,,,"make clock-tree on the tree database: insertion 387 ps (fails, 350), skew 102 ps, port registers within 26.1 ps, memories within 32.3 ps"
+rtl-pipe-register,2026-12-25,function,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 3 on the ninth pass's RTL (4bcdce0): bench 14 of 14, runs 38.3 s together, polar1024_cycles 4,090, rm_cycles 45; lines 99.83%, branches 99.04%; mutants 90% (27 of 30) and 90% (18 of 20), five survivors"
