@@ -97,3 +97,6 @@ signoff-pass8-tree,2026-12-25,equiv,,,,,,,"signoff --only equiv,rtl -D layout=4_
 flow-pass7,2026-12-25,global_route,,,,,,,"FLOW_GRT_REPAIR=0, stopped after 26 of 50 congestion rounds (2 h 30 min, about six minutes a round), no overflow figure; overtaken by flow-pass8"
 flow-pass8,2026-12-25,clock_tree,,,,,,,"make clock-tree on the tree database: insertion 387 ps (fails, 350), skew 102 ps, port registers within 26.1 ps, memories within 32.3 ps"
 rtl-pipe-register,2026-12-25,function,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 3 on the ninth pass's RTL (4bcdce0): bench 14 of 14, runs 38.3 s together, polar1024_cycles 4,090, rm_cycles 45; lines 99.83%, branches 99.04%; mutants 90% (27 of 30) and 90% (18 of 20), five survivors"
+flow-pass9,2026-12-25,synth,,,,,,31940,"pipe_en register (RTL 4bcdce0); 169,575 cells, 19,959 flops"
+flow-pass9,2026-12-25,place,-0.201,-14.139,,,,34951,"repair 8,070 s on 8 threads, calls end at -294, -205 and -203 ps; 96 endpoints miss, worst op_stage to u_pointers.llr_select (-869 ps before repair, -643 on flow-pass8)"
+flow-nofsm-ci,2026-12-25,place,,,,,,,"synthesis with -nofsm on the ninth pass's RTL through scan stitch, as CI runs it: 170,585 cells, 32,103 um2, no made-up flop name; early sign-off 4 of 4 checks pass; flow checks pass, utilization 51.90%, SLVT 9.5%"

@@ -1,0 +1,53 @@
+Ninth pass: pipe_en as a register
+=================================
+
+The eighth pass missed by up to 449 ps after the tree, and every one of its worst endpoints was a
+``pipe_en`` gating check at a gate clone (``runs/flow-pass8.rst``). The seventh pass's path shows
+where the time goes: about 400 ps from the slices' flops through the AND-OR and the wire between
+the slices, then about 520 ps of buffer chain to the clone enables. The ninth pass makes
+``pipe_en`` a register, so that the broadcast starts at a flop. The RTL is that of commit 4bcdce0,
+and synthesis, floorplan and the tree stage are the eighth pass's (without ``-nofsm``, which came
+after this pass started). All stages ran on 8 threads beside the eighth pass's checks.
+
+Change
+------
+
+``pipe_en`` is loaded in every cycle with the enable that its five flops will give after the edge
+(``doc/units/back_end.rst``, Pipeline enable). The slices give the next states of their status
+flops. The front control and the combiner run behind their own gates, so the top takes their next
+states while ``pipe_en`` is high and their present values while it is low. The force term is
+``pipe_release``, one edge ahead of the old ``pipe_hold_off``, which is gone. The bench passes 14 of
+14 with the same cycle counts (``polar1024_cycles`` 4,090, ``rm_cycles`` 45), coverage stays at
+99.83% of lines and 99.04% of branches, and the mutant check passes at 90% and 90%
+(``rtl-pipe-register``). Two survivors lie in the new logic: ``pipe_en`` held at 1 on the enable of
+``u_llr_mem3``'s gate, and held at 0 as the select of ``complete_after``. Neither has a better test
+yet.
+
+Synthesis
+---------
+
+Synthesis gave 169,575 cells and 31,940.1 um2 with 19,959 flops, against 170,552 and 32,070.8 um2
+on the eighth pass. ``pipe_en$_DFF_P_`` is one flop.
+
+Placement
+---------
+
+Global placement gave 1.248 m of wire (eighth pass 1.240 m). The repair stage took 8,070 s, against
+3,144 s on the eighth pass, and its three calls ended at -294, -205 and -203 ps. After detailed
+placement the pass reads -200.8 ps and -14.1 ns at SS with ideal clocks, on 96 endpoints, and
+34,951 um2. The eighth pass placed the same polar decoder with no miss. Both start from the same
+worst path, the polar decoder's operation stage through the pointer tables' select logic into
+``u_pointers.llr_select``, at -643 ps on the eighth pass's stitched placement after buffering and
+-869 ps on this one, where its wires run longer::
+
+    Startpoint: u_polar_decoder.op_stage[0]$_SDFF_PP0_
+    Endpoint: u_polar_decoder.u_pointers.llr_select[45]$_DFF_P_
+      652.1 ^ load_slew1176/Y (BUFx16f_ASAP7_75t_R)
+      788.9 ^ wire1174/Y (BUFx16f_ASAP7_75t_R)
+      999.2 v wire1119/Y (BUFx16f_ASAP7_75t_R)
+     1904.4 v u_polar_decoder.u_pointers.llr_select[45]$_DFF_P_/D
+     -868.5   slack (VIOLATED)
+
+The ``pipe_en`` change does not touch this path. The path ends the seventh pass's placement too
+(``runs/flow-pass7.rst``), so it is the design's own weakness, which placement alone covers only
+on some runs. The RTL of the pointer tables' select is the next change to consider.
