@@ -51,3 +51,34 @@ worst path, the polar decoder's operation stage through the pointer tables' sele
 The ``pipe_en`` change does not touch this path. The path ends the seventh pass's placement too
 (``runs/flow-pass7.rst``), so it is the design's own weakness, which placement alone covers only
 on some runs. The RTL of the pointer tables' select is the next change to consider.
+
+Tree
+----
+
+The tree stage ran as on the eighth pass (``FLOW_LATE_REPAIR=0``, 690 s on 8 threads): 767 gate
+clones, 47 of 159 delay buffers removed, registers expected between 476.4 and 557.7 ps, 2,373 hold
+buffers. It ends at -282 ps and -71.7 ns for setup, +3.1 ps for hold, and 36,166 um2, against -449
+ps and -66.7 ns on the eighth pass. The ``pipe_en`` gating checks still lead, but the logic ahead of
+the broadcast is gone. What is left is the broadcast itself, about 1,070 ps of buffer chain built
+by ``repair_design`` for about a thousand loads, with fanouts of 31 to 55 and slews to 212 ps::
+
+    Startpoint: pipe_en$_DFF_P_
+    Endpoint: u_cg_polar_decoder.u_icg_clone392 (rising clock gating-check end-point clocked by core_clk)
+      517.8 ^ pipe_en$_DFF_P_/CLK (SDFHx3_ASAP7_75t_L)
+      615.8 ^ pipe_en$_DFF_P_/QN (SDFHx3_ASAP7_75t_L)
+     1099.9 v wire8304/Y (BUFx24_ASAP7_75t_R)
+     1503.5 v wire10398/Y (BUFx16f_ASAP7_75t_R)
+     1685.8 v u_cg_polar_decoder.u_icg_clone392/ENA (ICGx2_ASAP7_75t_L)
+     1472.2 ^ u_cg_polar_decoder.u_icg_clone392/CLK
+     -282.5   slack (VIOLATED)
+
+The gate's clock arrives 100 ps earlier than the register's, and 787 ps remain for the broadcast,
+which a buffer tree of three or four levels spans. The pointer tables' select path from placement
+follows at -240 ps.
+
+The clock tree check (``make clock-tree``) reads 388 ps of insertion, 102 ps of skew and port
+registers within 6.4 ps of their interface's mean. ``u_chan_buf1`` is 79.0 ps behind its registers'
+mean, over 50. The stage tapped its gate from ``clknet_1_0_0_clk_regs``, an upper net of the free
+tree, where its own timing expected the memory 7.2 ps after its target. Its choice counts the tap
+net's arrival at the driver, not at the far end of a long net, so a tap should be limited to the
+leaf and delay-buffer nets.
