@@ -77,8 +77,8 @@ which a buffer tree of three or four levels spans. The pointer tables' select pa
 follows at -240 ps.
 
 The clock tree check (``make clock-tree``) reads 388 ps of insertion, 102 ps of skew and port
-registers within 6.4 ps of their interface's mean. ``u_chan_buf1`` is 79.0 ps behind its registers'
-mean, over 50. The stage tapped its gate from ``clknet_1_0_0_clk_regs``, an upper net of the free
-tree, where its own timing expected the memory 7.2 ps after its target. Its choice counts the tap
-net's arrival at the driver, not at the far end of a long net, so a tap should be limited to the
-leaf and delay-buffer nets.
+registers within 6.4 ps of their interface's mean. ``u_chan_buf1`` is clocked 79.0 ps after its
+registers' mean, over 50. The stage tapped its gate from ``clknet_1_0_0_clk_regs``, an upper net of the free
+tree, where its own timing expected the memory 7.2 ps after its target. The two estimates were not
+reconciled. The choice counts a tap net's arrival at its driver, which on a long upper net may lie
+well before the far end, so limiting taps to leaf and delay-buffer nets is the likely fix.
