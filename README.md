@@ -21,7 +21,9 @@ keeps the RTL's register names for arrays. On its tree database the sign-off com
 passes, the memory clock pins included, and `rtl` leaves 61 of 20,722 next states open, against
 11,839 of 15,679 on the fifth pass. It places with no setup miss at SS with ideal clocks, but reads
 -449 ps after the tree on the `pipe_en` gating checks. The ninth pass (`runs/flow-pass9.rst`) makes
-`pipe_en` a register. Neither pass is routed yet.
+`pipe_en` a register, which takes the AND-OR and its wires off those checks: after the tree it reads
+-282 ps, now on `pipe_en`'s own buffer chain, although its placement missed by 201 ps on the polar
+pointer-table select that the eighth pass's placement closed. Neither pass is routed yet.
 
 A whole `signoff run` ran on the routed fifth pass for 5 h 20 min and was stopped before landing,
 so it has no verdict line (`runs/signoff-pass5.rst`). It passes size, structure, design, grid, crossings, placement, bench, coverage, macros, the
@@ -39,16 +41,16 @@ VSS (2.89% at `u_psum_mem1`). The DRC, routing and mutant checks had not ended.
 | Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed fifth pass's netlists | `signoff-pass5` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
-| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS +0.24 ps, TNS 0 (ideal clocks) | `flow-pass8` |
-| Core clock at SS after the tree and at global route | 1.111 ns | WNS -449 ps, TNS -66.7 ns after the tree and hold repair (no setup repair after the tree), on the `pipe_en` gating checks; not routed yet (open) | `flow-pass8` |
+| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS +0.24 ps, TNS 0 (ideal clocks) on the eighth pass; -200.8 ps, -14.1 ns on 96 endpoints on the ninth (open) | `flow-pass8`, `flow-pass9` |
+| Core clock at SS after the tree and at global route | 1.111 ns | WNS -282 ps, TNS -71.7 ns after the tree and hold repair (no setup repair after the tree), on `pipe_en`'s buffer chain to the gate enables; not routed yet (open) | `flow-pass9` |
 | Utilization of the L | 52% at the floorplan | 51.84% of 62,386.4 um2 | `flow-pass8` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
 | Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VSS 2.89% (20.3 mV) at `u_psum_mem1` (open); VDD passes | `signoff-pass5` |
 | SLVT share | at most 35% of cells | 7.4% at scan stitch | `flow-pass8` |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,318 flops on clk, 1 of 199 on apb_pclk | `flow-pass8` |
 | Scan shift through every chain | every chain passes | 16 of 16 chains, 20,182 flops, on the routed netlist | `flow-pass5` |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 387 ps insertion, 102 ps skew; port registers within 26.1 ps of their interface's mean; memories within 32.3 ps of their registers (insertion open) | `flow-pass8` (`make clock-tree` on the tree database) |
-| Hold at FF after the tree | 0 ps | 1,750 endpoints before repair; 2,680 hold buffers, -1.2 ps left at the tree | `flow-pass8` |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 388 ps insertion, 102 ps skew; port registers within 6.4 ps of their interface's mean; `u_chan_buf1` 79.0 ps after its registers against 50 ps, the other memories within 32 ps (open) | `flow-pass9` (`make clock-tree`; `flow-pass8`: 387 ps, memories within 32.3 ps) |
+| Hold at FF after the tree | 0 ps | 1,713 endpoints before repair; 2,373 hold buffers, +3.1 ps left at the tree | `flow-pass9` |
 | Global routing overflow | none | none after 22 of 50 rounds at 0.10 (M2 to M7 at 36% of capacity, 2.29 m of wire) | `flow-pass5` |
 | Detailed routing | no violation | 19,347 after four rounds (open) | `flow-pass5` |
 | Equivalence and RTL proofs | pass | on the eighth pass's tree database: `equiv` 6 of 6 items once the constant `scan_out[0]` net is renamed as the finishing stage does; `rtl` 4 of 6, 61 of 20,722 next states and 4 memory inputs open (open) | `signoff-pass8-tree` |
@@ -117,10 +119,13 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 
 - Setup timing after the tree. The eighth pass places with no miss but reads -449 ps and -66.7 ns
   after the tree, every one of the worst endpoints a `pipe_en` gating check
-  (`runs/flow-pass8.rst`). The ninth pass makes `pipe_en` a register (`runs/flow-pass9.rst`). The
-  setup repairs after the tree and at global route have not yet run on a full pass.
-- Clock tree. Insertion is 387 ps against the 350 ps target on the eighth pass. Skew, port
-  registers and memories meet the project's check.
+  (`runs/flow-pass8.rst`). The ninth pass makes `pipe_en` a register and reads -282 ps, on the
+  broadcast that `repair_design` buffers as a chain of about 1,070 ps (`runs/flow-pass9.rst`). The
+  broadcast needs a buffer tree. The ninth pass's placement misses by 201 ps on the pointer-table
+  select, which the eighth closed, so that path needs an RTL change. The setup repairs after the
+  tree and at global route have not yet run on a full pass.
+- Clock tree. Insertion is 388 ps against the 350 ps target on the ninth pass, and `u_chan_buf1`
+  is clocked 79 ps after its registers, because its gate was tapped from an upper tree net.
 - Routing. No pass since the fifth has been routed. The seventh pass's global route was stopped
   after 26 of 50 congestion rounds and 2 h 30 min. The fifth pass's detailed routing left 19,347
   violations after four rounds (`runs/flow-pass5.rst`).
