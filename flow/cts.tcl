@@ -110,6 +110,61 @@ foreach inst [concat $leaf_gates $upper_gates] {
   }
 }
 puts "added $clones clock gate clones"
+
+# ENABLE TREES
+# pipe_en reaches every unit gate clone across the die, and repair_design
+# buffered its thousand loads as a chain of about 1,070 ps on the ninth pass
+# (runs/flow-pass9.rst). Every enable net with more than enable_fanout gate
+# enables gets a tree by location instead: groups of at most enable_fanout
+# pins, each behind a buffer at its centre, level by level up to the net.
+proc enable_tree {net sinks level} {
+  global block enable_fanout enable_buffers
+  if {[llength $sinks] <= $enable_fanout} {
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    return 0
+  }
+  set master [[ord::get_db] findMaster [lindex $enable_buffers [expr {min($level, [llength $enable_buffers] - 1)}]]]
+  set count [expr {([llength $sinks] + $enable_fanout - 1) / $enable_fanout}]
+  set inputs {}
+  set index 0
+  foreach group [split_sinks $sinks $count] {
+    set name "enable_tree_[$net getId]_${level}_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    lassign [sink_centre $group] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $output
+    }
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return [expr {$index + [enable_tree $net $inputs [expr {$level + 1}]]}]
+}
+
+set enable_pins {}
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm ENA]
+  set net [$pin getNet]
+  if {$net ne "NULL"} {
+    dict lappend enable_pins [$net getId] $pin
+    dict set enable_nets [$net getId] $net
+  }
+}
+set tree_buffers 0
+dict for {id pins} $enable_pins {
+  if {[llength $pins] <= $enable_fanout} continue
+  incr tree_buffers [enable_tree [dict get $enable_nets $id] $pins 0]
+}
+puts "enable trees: $tree_buffers buffers"
 detailed_placement
 
 # The clones' enable and scan enable nets now reach across the unit, and

@@ -56,6 +56,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_lead 25.0           ;# ps, memory clock ahead of its registers' mean
 set macro_clock_reach 60.0          ;# um, farthest tap driver from a memory clock pin
+set enable_fanout 16                 ;# gate enables behind one buffer of an enable tree
+set enable_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trim_tolerance 12.0              ;# ps, half a delay buffer
 set hold_margin 10                  ;# ps, over the SDC's 8 ps uncertainty
 set hold_buffer_percent 20

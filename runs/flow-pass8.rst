@@ -116,6 +116,30 @@ memories from their registers' mean    92.7 ps       32.3 ps
 
 Only the insertion delay still fails, against 350 ps.
 
+Global route of the eighth pass's tree database (``FLOW_GRT_REPAIR=0``, ``FLOW_GRT_ITERATIONS=15``,
+4 threads, 38 min of routing after 10 min of pin access) ended with 2,921 overflow, 2.29 m of wire,
+and -1,238 ps at SS on the global routes' parasitics without repair::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1272379        749890           58.94%             2 /  0 / 361
+    M4             1370595        617523           45.06%             3 /  0 / 1267
+    M6             1034770        336746           32.54%             3 /  0 / 1268
+    Total          8155404       3281388           40.24%            11 /  4 / 2921
+
+By 20 um square (x across, y up, in um), from ``congestion.rpt``::
+
+    y \ x   140  180  200  220  240  260  280
+    100       .   33  180  105   45    .    .
+     80       .   30  173  116   41    .    .
+     60       .   31  163  107   47    .    .
+     40       .  155  126   93   79   26    .
+     20       5  351   51   60  138   26    1
+      0       .  416   61   26  205   28    .
+
+It is horizontal overflow on M4 and M6 in the two LLR pairs' pin channels (x = 180 and 240) and in
+the lanes' band above the row, as on the seventh pass's probe (3,184 after ten rounds). The channel
+and the band need more horizontal capacity before detailed routing.
+
 The seventh pass's global route (``FLOW_GRT_REPAIR=0``) was stopped after 26 of its 50 congestion
 rounds and 2 h 30 min, with no overflow figure printed, because each round took about six minutes
 and the pass had been overtaken by this one. ``FLOW_GRT_ITERATIONS`` now bounds the rounds.

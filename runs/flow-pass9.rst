@@ -82,3 +82,25 @@ registers' mean, over 50. The stage tapped its gate from ``clknet_1_0_0_clk_regs
 tree, where its own timing expected the memory 7.2 ps after its target. The two estimates were not
 reconciled. The choice counts a tap net's arrival at its driver, which on a long upper net may lie
 well before the far end, so limiting taps to leaf and delay-buffer nets is the likely fix.
+
+Enable trees
+------------
+
+The tree stage now builds a tree by location for every enable net that reaches more than 16 gate
+enables, before ``repair_design``: groups of at most 16 pins by location, each behind a buffer at
+its centre (BUFx8, then BUFx12f and BUFx16f a level up), level by level up to the net
+(``enable_fanout``, ``enable_buffers``). A trial on a copy of this pass's placement
+(``FLOW_LATE_REPAIR=0``, 4 threads, 730 s) added 46 tree buffers and read:
+
+====================================== ============== ==============
+Figure                                 Ninth pass     Enable trees
+====================================== ============== ==============
+setup WNS after hold repair            -282 ps        -240 ps
+setup TNS after hold repair            -71.7 ns       -49.5 ns
+worst ``pipe_en`` gating check         -282 ps        +24 ps
+hold buffers                           2,373          2,373
+====================================== ============== ==============
+
+Every gating check is met. The worst endpoints are now the pointer-table selects that placement
+left at -201 ps. The trial's database is not the pass's own, which make rebuilds with the enable
+trees from the next pass on.
