@@ -23,7 +23,10 @@ passes, the memory clock pins included, and `rtl` leaves 61 of 20,722 next state
 -449 ps after the tree on the `pipe_en` gating checks. The ninth pass (`runs/flow-pass9.rst`) makes
 `pipe_en` a register, which takes the AND-OR and its wires off those checks: after the tree it reads
 -282 ps, now on `pipe_en`'s own buffer chain, although its placement missed by 201 ps on the polar
-pointer-table select that the eighth pass's placement closed. Neither pass is routed yet.
+pointer-table select that the eighth pass's placement closed. With a buffer tree by location on
+every wide enable net, a trial of the tree stage on that placement meets every gating check and
+reads -240 ps, on the pointer-table selects. The eighth pass's global route overflows 2,921 in the
+LLR pin channels and the lanes' band. Neither pass is routed in detail.
 
 A whole `signoff run` ran on the routed fifth pass for 5 h 20 min and was stopped before landing,
 so it has no verdict line (`runs/signoff-pass5.rst`). It passes size, structure, design, grid, crossings, placement, bench, coverage, macros, the
@@ -51,7 +54,7 @@ VSS (2.89% at `u_psum_mem1`). The DRC, routing and mutant checks had not ended.
 | Scan shift through every chain | every chain passes | 16 of 16 chains, 20,182 flops, on the routed netlist | `flow-pass5` |
 | Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 388 ps insertion, 102 ps skew; port registers within 6.4 ps of their interface's mean; `u_chan_buf1` 79.0 ps after its registers against 50 ps, the other memories within 32 ps (open) | `flow-pass9` (`make clock-tree`; `flow-pass8`: 387 ps, memories within 32.3 ps) |
 | Hold at FF after the tree | 0 ps | 1,713 endpoints before repair; 2,373 hold buffers, +3.1 ps left at the tree | `flow-pass9` |
-| Global routing overflow | none | none after 22 of 50 rounds at 0.10 (M2 to M7 at 36% of capacity, 2.29 m of wire) | `flow-pass5` |
+| Global routing overflow | none | 2,921 after 15 rounds (M4 1,267, M6 1,268, M2 361), 2.29 m of wire (open) | `flow-pass8` |
 | Detailed routing | no violation | 19,347 after four rounds (open) | `flow-pass5` |
 | Equivalence and RTL proofs | pass | on the eighth pass's tree database: `equiv` 6 of 6 items once the constant `scan_out[0]` net is renamed as the finishing stage does; `rtl` 4 of 6, 61 of 20,722 next states and 4 memory inputs open (open) | `signoff-pass8-tree` |
 | Whole sign-off run on a routed database | SIGNOFF PASS | the whole run on the routed fifth pass: 16 checks pass; lvs, electrical, slack, rtl and clocks open, equiv and ir fail; drc, routing and mutants not ended when it was stopped (open) | `signoff-pass5` |
@@ -121,13 +124,15 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   after the tree, every one of the worst endpoints a `pipe_en` gating check
   (`runs/flow-pass8.rst`). The ninth pass makes `pipe_en` a register and reads -282 ps, on the
   broadcast that `repair_design` buffers as a chain of about 1,070 ps (`runs/flow-pass9.rst`). The
-  broadcast needs a buffer tree. The ninth pass's placement misses by 201 ps on the pointer-table
+  tree stage now builds enable trees, which met every gating check in a trial on that placement. The ninth pass's placement misses by 201 ps on the pointer-table
   select, which the eighth closed, so that path needs an RTL change. The setup repairs after the
   tree and at global route have not yet run on a full pass.
 - Clock tree. Insertion is 388 ps against the 350 ps target on the ninth pass, and `u_chan_buf1`
   is clocked 79 ps after its registers, because its gate was tapped from an upper tree net.
-- Routing. No pass since the fifth has been routed. The seventh pass's global route was stopped
-  after 26 of 50 congestion rounds and 2 h 30 min. The fifth pass's detailed routing left 19,347
+- Routing. No pass since the fifth has been routed. The eighth pass's global route overflows
+  2,921 after 15 rounds, on M4 and M6 in the LLR pin channels and in the lanes' band above the row
+  (`runs/flow-pass8.rst`). The seventh pass's global route was stopped after 26 of 50 congestion
+  rounds and 2 h 30 min. The fifth pass's detailed routing left 19,347
   violations after four rounds (`runs/flow-pass5.rst`).
 - Sign-off. The whole run on the routed fifth pass fails the drop check on VSS (2.89% at the
   partial-sum pair) and the checks that its routing violations break; its DRC, routing and mutant
