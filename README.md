@@ -8,7 +8,7 @@ decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 bl
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed database of run `flow-pass7` (`runs/flow-pass7.rst`), drawn
+The picture is the placed database of run `flow-pass8` (`runs/flow-pass8.rst`), drawn
 without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
 the channel buffers on the west edge, the history memory and the four LLR memories along the south
 edge with their 30 um pin channels, and the partial-sum pair against the east edge.
@@ -61,8 +61,11 @@ VSS (2.89% at `u_psum_mem1`). The DRC, routing and mutant checks had not ended.
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
-commit `b169ae6`, on the outline before this commit's. The seventh carries this commit's RTL, with
-the survivor sort, on this commit's outline. Every SRAM has a typical Liberty view only, so every
+commit `b169ae6`, on the outline before this commit's. The seventh carries the RTL of commit
+`d5b6cb8`, with the survivor sort, the eighth that of commit `bb7e515`, and the ninth that of commit
+`4bcdce0`, which is this commit's RTL. All three stand on this commit's outline. The eighth and ninth
+were synthesized without `-nofsm`, which this commit adds, and the ninth's tree stage ran without
+the enable trees, which a trial on its placement measured. Every SRAM has a typical Liberty view only, so every
 timing figure that crosses a macro is an estimate.
 
 ## RTL freeze
