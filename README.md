@@ -194,9 +194,9 @@ make ci
 It runs the model's self-tests, the four-state reset check, `signoff run signoff/pucch_decoder.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching,
 `signoff run --early` on the placed database, and the project's floorplan and scan checks.
-`.ci/run` calls it. On the landing of commit `f7abcbb` it took 77 minutes, against the 20 that
-CI aims at. On this commit's RTL the mutant check alone took 82 minutes with one job on a loaded
-machine (`rtl-pipe-sort-merge`).
+`.ci/run` calls it. On the landing of commit `ad2070e` it took 62 minutes (3,730 s), against the 20 that
+CI aims at. On this commit's RTL the mutant check alone took 30 minutes with three jobs on a
+loaded machine (`rtl-pipe-register`).
 
 ## Other targets
 
