@@ -310,12 +310,24 @@ puts [format "clock trim: %d delay buffers removed, expected arrivals %.1f to %.
 # little. Only nets driven within macro_clock_reach um of the macro count, so
 # that the tap does not add a long clock wire. Each gate's delay is measured
 # once it is connected, and its tap is chosen again with it.
+# Taps are leaf nets, which reach register or gate clock pins, and the delay
+# buffers' nets. On the ninth pass an upper net of the tree, whose arrival
+# at its driver lay well before its far end, clocked u_chan_buf1 79 ps after
+# its registers (runs/flow-pass9.rst).
 proc free_tree_nets {port_name} {
   set nets {}
   set queue [list [[$::block findBTerm $port_name] getNet]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    lappend nets $net
+    set leaf [string match delaynet_* [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend nets $net
+    }
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]

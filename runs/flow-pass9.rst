@@ -104,3 +104,13 @@ hold buffers                           2,373          2,373
 Every gating check is met. The worst endpoints are now the pointer-table selects that placement
 left at -201 ps. The trial's database is not the pass's own, which make rebuilds with the enable
 trees from the next pass on.
+
+Memory taps on leaf nets
+------------------------
+
+The memory gates' taps are now limited to leaf nets, which reach register or gate clock pins, and
+the delay buffers' nets. A trial on a copy of this pass's placement, with the enable trees
+(``FLOW_LATE_REPAIR=0``, 853 s on 4 threads), tapped ``u_chan_buf1``'s gate from
+``clknet_leaf_7_clk``. The clock tree check then read every memory within 19.9 ps of its registers'
+mean, ``u_chan_buf1`` at +0.4 ps, and 388 ps of insertion, still over 350. Setup read -240 ps and
+-48.3 ns, hold +3.1 ps.
