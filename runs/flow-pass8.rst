@@ -173,3 +173,7 @@ machine. 52 points in the combiner and the demapper were undecided and rest on r
 synthesis keeps the RTL's state encoding (``-nofsm``): on the ninth pass's RTL it gave 170,585 cells
 and 32,103.4 um2, no flop with a made-up name, and 51.90% of the L at the floorplan. The deprecoder's
 registers were not traced further.
+
+A detailed routing probe of that global route (8 threads, not the flow's pinned 12) ended its first
+round after 39 minutes with 107,522 violations and 1.92 m of wire, against 167,000 after the fifth
+pass's first round. It was stopped in the second round, before landing, so that CI has the machine.

@@ -104,3 +104,4 @@ flow-pass9,2026-12-25,cts,-0.282,-71.672,0.003,,,36166,"FLOW_LATE_REPAIR=0, 690 
 flow-pass9-enable-trees,2026-12-25,cts,-0.240,-49.477,0.003,,,,"tree stage with enable trees by location on a copy of flow-pass9's placement, FLOW_LATE_REPAIR=0, 730 s on 4 threads: 46 tree buffers; worst pipe_en gating check +24 ps; worst endpoints the pointer-table selects from placement"
 flow-pass8,2026-12-25,global_route,-1.238,-718.845,-0.139,2921,,,"FLOW_GRT_REPAIR=0, FLOW_GRT_ITERATIONS=15, 4 threads, 38 min routing: 2,921 overflow (M4 1,267, M6 1,268, M2 361) in the LLR pin channels and the lanes' band; 2.29 m of wire"
 flow-pass9-leaf-taps,2026-12-25,cts,-0.240,-48.315,0.003,,,,"enable trees and memory taps on leaf and delay nets, on a copy of flow-pass9's placement, FLOW_LATE_REPAIR=0, 853 s on 4 threads: clock tree check memories within 19.9 ps (u_chan_buf1 +0.4 ps), insertion 388 ps"
+flow-pass8,2026-12-26,detail_route,,,,,107522,,"probe on flow-pass8's global route, 8 threads: 107,522 violations after the first round (fifth pass: about 167,000), 1.92 m of wire; stopped in the second round before landing"
