@@ -48,18 +48,34 @@ module polar_pointers (
   end
 
   // TABLES
+  // llr_base is the next LLR table state without the ownership update of this cycle. The update
+  // comes late from the sequencer, so it is applied to the table here and to the crossbar selects
+  // only after their registers.
+  logic [2:0] llr_base [8][6];
   logic [2:0] llr_next [8][6];
   logic [2:0] psum_next [8][6];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int s = 0; s < 6; s++) begin
-        if (clear[k] || (llr_own && llr_own_stage == 3'(s))) begin
-          llr_next[k][s] = 3'(k);
+        if (clear[k]) begin
+          llr_base[k][s] = 3'(k);
         end else if (land[k]) begin
-          llr_next[k][s] = llr_table[parent[k]][s];
+          llr_base[k][s] = llr_table[parent[k]][s];
         end else begin
-          llr_next[k][s] = llr_table[k][s];
+          llr_base[k][s] = llr_table[k][s];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 6; s++) begin
+        if (llr_own && llr_own_stage == 3'(s)) begin
+          llr_next[k][s] = 3'(k);
+        end else begin
+          llr_next[k][s] = llr_base[k][s];
         end
       end
     end
@@ -85,23 +101,37 @@ module polar_pointers (
   end
 
   // LLR CROSSBAR SELECTS
-  // The LLR crossbar select of a slot drives 128 multiplexer bits, so it is registered from the
-  // next table state in four copies, one per 32 bits of the slice.
-  logic [2:0] llr_option [8][4];
+  // The LLR crossbar select of a slot drives 128 multiplexer bits, so it is registered in four
+  // copies, one per 32 bits of the slice. A slot selects itself where the read's stage is the one
+  // that every slot takes over in this cycle, and otherwise its entry of llr_base at that stage.
+  // The two parts are registered apart and joined after the registers: the late ownership update
+  // then reaches four flops, not the 96 select flops through the table
+  // (runs/rtl-pointer-select.rst).
+  logic [2:0] base_option [8][4];
+  logic [3:0] own_option;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int o = 0; o < 4; o++) begin
-        llr_option[k][o] = llr_next[k][llr_stages[3*o +: 3]];
+    for (int o = 0; o < 4; o++) begin
+      own_option[o] = llr_own && (llr_own_stage == llr_stages[3*o +: 3]);
+      for (int k = 0; k < 8; k++) begin
+        base_option[k][o] = llr_base[k][llr_stages[3*o +: 3]];
       end
     end
   end
 
+  logic [95:0] base_select;
+  logic [3:0]  own_select;
+
   for (genvar j = 0; j < 4; j++) begin : g_copy
     (* keep *) always_ff @(posedge clk) begin
+      own_select[j] <= own_option[llr_choice];
       for (int k = 0; k < 8; k++) begin
-        llr_select[24*j + 3*k +: 3] <= llr_option[k][llr_choice];
+        base_select[24*j + 3*k +: 3] <= base_option[k][llr_choice];
       end
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_slot
+      assign llr_select[24*j + 3*k +: 3] = own_select[j] ? 3'(k) : base_select[24*j + 3*k +: 3];
     end
   end
 
