@@ -67,7 +67,11 @@ the writing lane. At a survivor landing every slot takes its parent's row of bot
 * The LLR crossbar (``polar_xbar``, 128-bit slices) sits on the read data of the four macros and
   is steered by the LLR pointers of the stage being read. Its selects are registered in the cycle
   of the read, from the table state of the next cycle, in four copies per slot (one per 32 bits of
-  the slice), so that a landing in the cycle of the read still steers the data.
+  the slice), so that a landing in the cycle of the read still steers the data. An operation that
+  starts in the cycle of the read takes the stage over for every slot, which the sequencer decides
+  late in the cycle. That case is registered as one flag per copy and applied after the registers
+  (each slot then selects its own lane), so that it does not run through the table into the 96
+  select flops (``runs/rtl-pointer-select.rst``).
 * The partial-sum crossbars (8-bit slices) sit on the read data of both macros and are steered by
   the partial-sum pointers of the stage being read. Their selects are registered in the cycle of the
   read from the table state of the next cycle, like the LLR selects. Each lane picks the macro that

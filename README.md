@@ -118,6 +118,10 @@ These RTL changes came after the freeze, each for a reason from a report:
   unit gate clones missed by 199 to 449 ps after the tree, with about 400 ps of the path in the
   AND-OR and the wires between the slices (`runs/flow-pass8.rst`). Behaviour at the ports is
   unchanged, and the bench gives the same cycle counts.
+- The polar pointer tables register the ownership update of the crossbar selects as one flag per
+  copy and apply it after the registers, because the ninth pass placed at -200.8 ps on the path
+  from the sequencer through the tables into the 96 select flops (`runs/rtl-pointer-select.rst`).
+  The module is proven sequentially equivalent to the one before (`tests/equiv/run.sh`).
 
 Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`rtl-pipe-register`).
 
