@@ -48,11 +48,12 @@ module polar_pointers (
   end
 
   // TABLES
-  // llr_base is the next LLR table state without the ownership update of this cycle. The update
-  // comes late from the sequencer, so it is applied to the table here and to the crossbar selects
-  // only after their registers.
+  // llr_base and psum_base are the next table states without the ownership update of this cycle.
+  // The update comes late from the sequencer, so it is applied to the tables here and to the
+  // crossbar selects only after their registers.
   logic [2:0] llr_base [8][6];
   logic [2:0] llr_next [8][6];
+  logic [2:0] psum_base [8][6];
   logic [2:0] psum_next [8][6];
 
   always_comb begin
@@ -84,12 +85,24 @@ module polar_pointers (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int s = 0; s < 6; s++) begin
-        if (psum_clear[k] || (psum_own && psum_own_stage == 3'(s))) begin
-          psum_next[k][s] = 3'(k);
+        if (psum_clear[k]) begin
+          psum_base[k][s] = 3'(k);
         end else if (psum_land[k]) begin
-          psum_next[k][s] = psum_table[psum_parent[k]][s];
+          psum_base[k][s] = psum_table[psum_parent[k]][s];
         end else begin
-          psum_next[k][s] = psum_table[k][s];
+          psum_base[k][s] = psum_table[k][s];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 6; s++) begin
+        if (psum_own && psum_own_stage == 3'(s)) begin
+          psum_next[k][s] = 3'(k);
+        end else begin
+          psum_next[k][s] = psum_base[k][s];
         end
       end
     end
@@ -136,11 +149,19 @@ module polar_pointers (
   end
 
   // PARTIAL-SUM CROSSBAR SELECTS
-  // Registered in the cycle of the read from the next table state, like the LLR selects.
+  // Registered in the cycle of the read from the next table state, split like the LLR selects.
+  logic [23:0] psum_base_select;
+  logic        psum_own_select;
+
   always_ff @(posedge clk) begin
+    psum_own_select <= psum_own && (psum_own_stage == psum_stage);
     for (int k = 0; k < 8; k++) begin
-      psum_select[3*k +: 3] <= psum_next[k][psum_stage];
+      psum_base_select[3*k +: 3] <= psum_base[k][psum_stage];
     end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_psum_slot
+    assign psum_select[3*k +: 3] = psum_own_select ? 3'(k) : psum_base_select[3*k +: 3];
   end
 
 endmodule
