@@ -308,7 +308,10 @@ puts [format "clock trim: %d delay buffers removed, expected arrivals %.1f to %.
 # mean arrival of the registers that the macro's data pins meet. A memory input
 # needs 50 ps of hold at every corner, so the macro leads its registers a
 # little. Only nets driven within macro_clock_reach um of the macro count, so
-# that the tap does not add a long clock wire. Each gate's delay is measured
+# that the tap does not add a long clock wire, unless none of them comes within
+# macro_clock_tolerance of the target: the reach then doubles, twice at most.
+# On a trial of the tree with SLVT gates, every net within reach of
+# u_psum_mem1 missed its target by 69 ps or more. Each gate's delay is measured
 # once it is connected, and its tap is chosen again with it.
 # Taps are leaf nets, which reach register or gate clock pins, and the delay
 # buffers' nets. On the ninth pass an upper net of the tree, whose arrival
@@ -378,9 +381,7 @@ proc mean_register_arrival {memory_pins} {
 }
 
 proc choose_tap {candidates x y target gate_delay} {
-  global dbu macro_clock_reach
-  set best ""
-  set best_error 1e30
+  global dbu macro_clock_reach macro_clock_tolerance
   set nearest ""
   set nearest_distance 1e30
   foreach candidate $candidates {
@@ -390,12 +391,21 @@ proc choose_tap {candidates x y target gate_delay} {
       set nearest $net
       set nearest_distance $distance
     }
-    if {$distance > $macro_clock_reach} continue
-    set error [expr {abs($arrival + $gate_delay - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+  }
+  foreach reach [list $macro_clock_reach [expr {2 * $macro_clock_reach}] [expr {4 * $macro_clock_reach}]] {
+    set best ""
+    set best_error 1e30
+    foreach candidate $candidates {
+      lassign $candidate net arrival dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+      if {$distance > $reach} continue
+      set error [expr {abs($arrival + $gate_delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
     }
+    if {$best ne "" && $best_error <= $macro_clock_tolerance} break
   }
   return [expr {$best eq "" ? $nearest : $best}]
 }

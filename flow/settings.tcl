@@ -51,11 +51,15 @@ set scan_hop_buffer BUFx2_ASAP7_75t_L
 # CLOCK TREE
 set gate_fanout 250                 ;# sinks of one clock gate before it is cloned
 set gate_span 40.0                  ;# um, widest sink spread of one clock gate
-set gate_cell ICGx2_ASAP7_75t_L
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree's buffers and gate clones are SLVT: with LVT ones core_clk reached
+# its registers and memories at up to 388 ps on the ninth pass's placement,
+# against 350 (runs/flow-pass10.rst).
+set gate_cell ICGx2_ASAP7_75t_SL
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set macro_clock_lead 25.0           ;# ps, memory clock ahead of its registers' mean
 set macro_clock_reach 60.0          ;# um, farthest tap driver from a memory clock pin
+set macro_clock_tolerance 20.0      ;# ps, tap error that widens the reach
 set enable_fanout 16                 ;# gate enables behind one buffer of an enable tree
 set enable_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trim_tolerance 12.0              ;# ps, half a delay buffer

@@ -59,7 +59,7 @@ verilator --binary --timing --top-module scan_shift_tb -Mdir "$work/obj" -j "$th
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   tests/scan/scan_shift_tb.sv "$netlist" "$work/cells.v" "$work/physical_cells.v" \
-  rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx2_ASAP7_75t_L.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv \
+  rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx2_ASAP7_75t_L.sv rtl/models/ICGx2_ASAP7_75t_SL.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv \
   rtl/models/fakeregfile_128x64.sv \
   > "$work/verilator.log" 2>&1 || {
     grep -m 5 "%Error" "$work/verilator.log"
