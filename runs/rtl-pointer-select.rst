@@ -30,11 +30,16 @@ stage is the one taken over in this cycle (4 flops). The select is the slot's ow
 flag is set and the registered entry otherwise, one AND-OR level after the registers. The
 crossbar's path from the select registers had +98 ps on the same placement.
 
+The partial-sum crossbar select had the same structure, with the partial-sum ownership update
+(``psum_own``) coming from the same sequencer decision. It had +6.1 ps on the ninth pass's placement
+after repair, and the tenth pass's repair started from it at -481 ps (``runs/flow-pass10.rst``).
+It is split the same way, into 24 flops of ``psum_base`` and one flag (commit 6013635).
+
 The change is a restructuring of ``polar_pointers`` alone. ``tests/equiv/run.sh`` proves the module
 sequentially equivalent to that of commit c25210b with Yosys (``equiv_make``, ``equiv_simple -seq 2``,
 ``equiv_induct``). The proof treats the gold model's reads of a table past stage 9 as free, which the
-sequencer never issues. With one of the four flags forced low, the same script fails on 96
-unproven points.
+sequencer never issues. With one of the four LLR flags forced low, the same script fails on 96
+unproven points, and with the partial-sum flag forced low on 24.
 
 Checks on this RTL
 ------------------

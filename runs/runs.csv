@@ -105,3 +105,9 @@ flow-pass9-enable-trees,2026-12-25,cts,-0.240,-49.477,0.003,,,,"tree stage with 
 flow-pass8,2026-12-25,global_route,-1.238,-718.845,-0.139,2921,,,"FLOW_GRT_REPAIR=0, FLOW_GRT_ITERATIONS=15, 4 threads, 38 min routing: 2,921 overflow (M4 1,267, M6 1,268, M2 361) in the LLR pin channels and the lanes' band; 2.29 m of wire"
 flow-pass9-leaf-taps,2026-12-25,cts,-0.240,-48.315,0.003,,,,"enable trees and memory taps on leaf and delay nets, on a copy of flow-pass9's placement, FLOW_LATE_REPAIR=0, 853 s on 4 threads: clock tree check memories within 19.9 ps (u_chan_buf1 +0.4 ps), insertion 388 ps"
 flow-pass8,2026-12-26,detail_route,,,,,107522,,"probe on flow-pass8's global route, 8 threads: 107,522 violations after the first round (fifth pass: about 167,000), 1.92 m of wire; stopped in the second round before landing"
+rtl-pointer-select,2026-12-26,bench,,,,,,,"LLR crossbar select split in polar_pointers (6408cd2): tests/equiv proves the module equivalent to c25210b; polar unit benches pass; signoff --only bench 14 of 14, polar1024_cycles 4,090, rm_cycles 45"
+flow-pass10,2026-12-26,synth,,,,,,31960,"RTL 6408cd2, -nofsm; 169,397 cells, 19,932 flops"
+flow-pass10,2026-12-26,place,-0.010,-0.145,,,,35071,"repair 2,643 s on 8 threads from -481 ps (psum_select), last call +0.23 ps; -10.1 ps after detailed placement"
+flow-pass10-tree-slvt-buffers,2026-12-26,cts,-0.259,-47.971,0.008,,,,"tree stage with SLVT tree buffers on a copy of flow-pass9's placement, FLOW_LATE_REPAIR=0, 735 s on 4 threads: insertion 358 ps, skew 116 ps, memories within 21.8 ps, 2,251 hold buffers"
+flow-pass10-tree-slvt-gates,2026-12-26,cts,-0.232,-37.266,0.008,,,,"as above with SLVT gate clones, 707 s: insertion 338 ps, skew 90 ps, u_psum_mem1 51.0 ps after its registers, 2,236 hold buffers"
+flow-pass10-tree-tap-reach,2026-12-26,cts,-0.232,-38.565,0.007,,,,"as above with the memory tap reach doubling past 20 ps of error, 678 s: clock tree check passes, insertion 338 ps, skew 90 ps, memories within 19.4 ps, 2,089 hold buffers"
