@@ -1194,9 +1194,11 @@ module pucch_decoder_tb;
 
   // SECOND REVIEW
   // The header is sent first, and the samples only once the weights they need
-  // have all been taken, at the start of a job and at its hop boundary.
-  task automatic weights_first(input pucch_job job);
+  // have all been taken, at the start of a job and at its hop boundary. With
+  // early_samples set, the second hop's samples wait on the antenna port instead.
+  task automatic weights_first(input pucch_job job, input bit early_samples, ref longint offsets[$]);
     int limit;
+    int first_hop_beats;
     use_settings(job);
     expect_output(job);
     queue_samples(job, 0, job.header_beats());
@@ -1217,16 +1219,50 @@ module pucch_decoder_tb;
       queue_samples(job, job.header_beats(), job.ant_data.size() - job.header_beats());
       return;
     end
-    queue_samples(job, job.header_beats(), job.hop_boundary_beat() - job.header_beats());
+
+    // Hop boundary
+    first_hop_beats = job.hop_boundary_beat() - job.header_beats();
+    u_ant.taken_cycles.delete();
+    u_wgt.taken_cycles.delete();
+    u_ant.record = 1;
+    u_wgt.record = 1;
+    queue_samples(job, job.header_beats(), first_hop_beats);
+    if (early_samples)
+      queue_samples(job, job.hop_boundary_beat(), job.ant_data.size() - job.hop_boundary_beat());
     queue_weights(job, job.weights_per_hop(), job.weights_per_hop());
     limit = 20000;
     while (!(u_wgt.idle() && u_ant.idle()) && limit > 0) begin
       @(posedge clk);
       limit--;
     end
-    check(u_wgt.idle(), "second hop's weights not taken while no sample waits");
-    queue_samples(job, job.hop_boundary_beat(), job.ant_data.size() - job.hop_boundary_beat());
+    u_ant.record = 0;
+    u_wgt.record = 0;
+    check(u_wgt.idle(), "second hop's weights not taken");
+    offsets.delete();
+    if (u_ant.taken_cycles.size() >= first_hop_beats) begin
+      foreach (u_wgt.taken_cycles[i])
+        offsets.push_back(u_wgt.taken_cycles[i] - u_ant.taken_cycles[first_hop_beats - 1]);
+    end
+    if (!early_samples)
+      queue_samples(job, job.hop_boundary_beat(), job.ant_data.size() - job.hop_boundary_beat());
   endtask
+
+  function automatic bit same_offsets(input longint first[$], input longint second[$]);
+    if (first.size() != second.size())
+      return 0;
+    foreach (first[i])
+      if (first[i] != second[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string list_offsets(input longint offsets[$]);
+    string text;
+    text = "";
+    foreach (offsets[i])
+      text = {text, $sformatf(" %0d", offsets[i])};
+    return text;
+  endfunction
 
   task automatic test_review();
     pucch_job jobs[$];
@@ -1234,6 +1270,8 @@ module pucch_decoder_tb;
     pucch_job segmented[$];
     pucch_job hopping[4];         // shortest hopping job of each format and code
     int       plain;
+    longint   missing[$];
+    longint   waiting[$];
     load_sets('{"polar_f2", "polar_f3", "rm"}, jobs);
     load_set("stream", stream);
     load_set("segmented", segmented);
@@ -1264,8 +1302,18 @@ module pucch_decoder_tb;
         continue;
       if (!jobs[i].hop())
         plain++;
-      weights_first(jobs[i]);
+      weights_first(jobs[i], 0, missing);
       wait_drained(40000, {"weights before samples: ", jobs[i].describe()});
+
+      // A missing sample must not hold the core while the table lacks weights, so the second hop's
+      // weights are taken at the same cycles with its samples waiting. Format 2 jobs are enough.
+      if (jobs[i].hop() && !jobs[i].format3()) begin
+        weights_first(jobs[i], 1, waiting);
+        wait_drained(40000, {"second hop's samples waiting: ", jobs[i].describe()});
+        check(missing.size() == jobs[i].weights_per_hop() && same_offsets(missing, waiting),
+              $sformatf("%s: second hop's weights taken at%s cycles after the first hop's last sample with its samples missing, at%s with them waiting",
+                        jobs[i].describe(), list_offsets(missing), list_offsets(waiting)));
+      end
     end
 
     // Two-block jobs right behind N = 1,024 jobs

@@ -19,6 +19,8 @@ module stream_source #(
   int unsigned    beats_taken = 0;
   int unsigned    lasts_taken = 0;
   bit             flush_request = 0;
+  bit             record = 0;           // keep the cycle of every beat taken
+  longint         taken_cycles[$];
 
   initial begin
     data  = '0;
@@ -65,6 +67,8 @@ module stream_source #(
 
     if (valid && ready) begin
       beats_taken++;
+      if (record)
+        taken_cycles.push_back(cycle);
       if (last) begin
         lasts_taken++;
         last_cycles.push_back(cycle);
