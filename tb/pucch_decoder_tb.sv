@@ -630,8 +630,10 @@ module pucch_decoder_tb;
   task automatic test_stall();
     pucch_job jobs[$];
     string    names[$];
+    // The list jobs are decoded here, under stalls, because a hold that loses an LLR read in flight
+    // shows only on N = 1,024 jobs in which every path fails its CRC.
     if (seed % 2 == 1)
-      names = '{"smoke", "low_snr", "malformed"};
+      names = '{"smoke", "low_snr", "malformed", "polar_list"};
     else
       names = '{"prbs", "rm", "polar_f2"};
     chosen_sets(names);
@@ -643,7 +645,7 @@ module pucch_decoder_tb;
     u_dec.configure(seed * 17 + 3, 30);
     u_dec.ready_mode = 0;
     send_set(jobs);
-    wait_drained(200000, "stall set");
+    wait_drained(400000, "stall set");
     expect_counts(jobs);
   endtask
 
@@ -1086,7 +1088,7 @@ module pucch_decoder_tb;
     string    names[$];
     // Folders that another run already checks bit for bit are left out, to keep the bench short.
     // The rest are grouped by their settings, because each change drains the decoder first.
-    names = '{"polar_f3", "rm_close", "polar_list", "full_scale", "idft"};
+    names = '{"polar_f3", "rm_close", "full_scale", "idft"};
     chosen_sets(names);
     load_sets(names, jobs);
     watchdog_us = 900.0;
