@@ -111,3 +111,9 @@ flow-pass10,2026-12-26,place,-0.010,-0.145,,,,35071,"repair 2,643 s on 8 threads
 flow-pass10-tree-slvt-buffers,2026-12-26,cts,-0.259,-47.971,0.008,,,,"tree stage with SLVT tree buffers on a copy of flow-pass9's placement, FLOW_LATE_REPAIR=0, 735 s on 4 threads: insertion 358 ps, skew 116 ps, memories within 21.8 ps, 2,251 hold buffers"
 flow-pass10-tree-slvt-gates,2026-12-26,cts,-0.232,-37.266,0.008,,,,"as above with SLVT gate clones, 707 s: insertion 338 ps, skew 90 ps, u_psum_mem1 51.0 ps after its registers, 2,236 hold buffers"
 flow-pass10-tree-tap-reach,2026-12-26,cts,-0.232,-38.565,0.007,,,,"as above with the memory tap reach doubling past 20 ps of error, 678 s: clock tree check passes, insertion 338 ps, skew 90 ps, memories within 19.4 ps, 2,089 hold buffers"
+flow-pass10,2026-12-26,cts,-0.001,-0.001,0.007,,,36330,"SLVT tree cells, setup repair after the tree, 1,695 s on 8 threads: repair from -88.2 ps to +0.02 ps, 351 hold buffers; clock tree check passes, insertion 338 ps, skew 91 ps, memories within 21.7 ps"
+flow-pass10,2026-12-26,global_route,-0.543,-340.758,-0.081,2461,,,"FLOW_GRT_ITERATIONS=10, 8 threads, 23 min routing: 2,461 overflow (M4 1,002, M6 1,162, M2 248), 2.28 m; figures before the repairs at global route"
+flow-pass11,2026-12-26,synth,,,,,,32161,"RTL 6013635 (LLR and partial-sum select splits), -nofsm; 170,732 cells, 19,930 flops"
+flow-pass11,2026-12-26,place,-0.009,-0.020,,,,35243,"repair 1,938 s on 8 threads, last call +0.01 ps; flow checks pass, utilization 51.99%, SLVT 7.8%"
+flow-pass11,2026-12-26,cts,-0.004,-0.010,0.004,,,36380,"1,303 s on 8 threads, 1,224 hold buffers; clock tree check passes, insertion 339 ps, skew 90 ps, memories within 22.4 ps"
+flow-pass8-route,2026-12-26,detail_route,,,,,23412,,"flow-pass8's global route, 6 threads: 107,522, 28,581 and 23,412 violations after rounds 1 to 3 (about 55 min each), stopped"

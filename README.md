@@ -8,25 +8,27 @@ decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 bl
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed database of run `flow-pass8` (`runs/flow-pass8.rst`), drawn
+The picture is the placed database of run `flow-pass11` (`runs/flow-pass10.rst`), drawn
 without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
 the channel buffers on the west edge, the history memory and the four LLR memories along the south
 edge with their 30 um pin channels, and the partial-sum pair against the east edge.
 
 ## Status
 
-The design is **not signed off**. The eighth pass (`runs/flow-pass8.rst`) gives every memory a
-clock gate of its own, placed beside it and tapped from the free tree by arrival, and synthesis now
-keeps the RTL's register names for arrays. On its tree database the sign-off command's `equiv`
-passes, the memory clock pins included, and `rtl` leaves 61 of 20,722 next states open, against
-11,839 of 15,679 on the fifth pass. It places with no setup miss at SS with ideal clocks, but reads
--449 ps after the tree on the `pipe_en` gating checks. The ninth pass (`runs/flow-pass9.rst`) makes
-`pipe_en` a register, which takes the AND-OR and its wires off those checks: after the tree it reads
--282 ps, now on `pipe_en`'s own buffer chain, although its placement missed by 201 ps on the polar
-pointer-table select that the eighth pass's placement closed. With a buffer tree by location on
-every wide enable net, a trial of the tree stage on that placement meets every gating check and
-reads -240 ps, on the pointer-table selects. The eighth pass's global route overflows 2,921 in the
-LLR pin channels and the lanes' band. Neither pass is routed in detail.
+The design is **not signed off**. The tenth and eleventh passes (`runs/flow-pass10.rst`) close
+setup and hold at SS and FF through the clock tree for the first time. The pointer tables now apply
+the sequencer's late ownership update to the crossbar selects after their registers
+(`runs/rtl-pointer-select.rst`), and the tree is built from SLVT buffers and gate clones. The
+eleventh pass, which carries this commit's RTL, places at -8.7 ps with ideal clocks and reads
+-3.9 ps and -0.01 ns for setup and +4.2 ps for hold after the tree, with 1,224 hold buffers. The
+project's clock tree check passes on both passes (339 ps of insertion, 90 ps of skew). On the
+eleventh pass's tree database the sign-off command's `equiv` passes 6 of 6 items.
+
+Routing is the open front. At global route the tenth pass overflows 2,461 on M4 and M6, at the LLR
+memories' pin edges and in the lanes' band, where the LLR crossbar's 1,024 read-data nets fan out to
+all eight lanes. Before repair it reads -542.6 ps, on lane registers whose wires the congestion
+lengthens. A detailed routing run of the eighth pass, on the same floorplan, went from 107,522
+violations to 28,581 and 23,412 in its second and third rounds and was stopped there.
 
 A whole `signoff run` ran on the routed fifth pass for 5 h 20 min and was stopped before landing,
 so it has no verdict line (`runs/signoff-pass5.rst`). It passes size, structure, design, grid, crossings, placement, bench, coverage, macros, the
@@ -38,34 +40,34 @@ VSS (2.89% at `u_psum_mem1`). The DRC, routing and mutant checks had not ended.
 |---|---|---|---|
 | Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,090 cycles | `rtl-timing-merge` (bench `+test=workload`, DECODE_CYCLES register) |
 | RM throughput | at most 64 cycles | 45 cycles | `rtl-timing-merge` |
-| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 38.3 s in one run and 45 s in another on the loaded machine (open) | `rtl-pipe-register` |
-| Line and branch coverage | at least 90% | 99.8% and 99.0% | `rtl-pipe-register` |
-| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 90% (18 of 20) | `rtl-pipe-register` |
+| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 38.1 s on this commit's bench, 45 s in an earlier run on the loaded machine (open) | `rtl-pointer-select`, `tb/README.rst` |
+| Line and branch coverage | at least 90% | 99.8% (3,541 of 3,547) and 99.0% (1,455 of 1,469) | `flow-pass11` (`signoff run --only lock,design,bench,coverage` on this commit's RTL and bench) |
+| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 90% (18 of 20) on the ninth pass's RTL; the bench now fails on hand-made copies of survivors 26 and 93, and the draw has not been run again (open) | `rtl-pipe-register`, `tb/README.rst` |
 | Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed fifth pass's netlists | `signoff-pass5` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
-| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS +0.24 ps, TNS 0 (ideal clocks) on the eighth pass; -200.8 ps, -14.1 ns on 96 endpoints on the ninth (open) | `flow-pass8`, `flow-pass9` |
-| Core clock at SS after the tree and at global route | 1.111 ns | WNS -282 ps, TNS -71.7 ns after the tree and hold repair (no setup repair after the tree), on `pipe_en`'s buffer chain to the gate enables; not routed yet (open) | `flow-pass9` |
-| Utilization of the L | 52% at the floorplan | 51.84% of 62,386.4 um2 | `flow-pass8` |
+| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -8.7 ps, TNS -0.02 ns (ideal clocks) on the eleventh pass; -10.1 ps, -0.15 ns on the tenth | `flow-pass11`, `flow-pass10` |
+| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its setup and hold repair: WNS -3.9 ps, TNS -0.01 ns on the eleventh pass, -0.63 ps on the tenth; at global route before repair: -542.6 ps, -340.8 ns on the tenth (open) | `flow-pass11`, `flow-pass10` |
+| Utilization of the L | 52% at the floorplan | 51.99% of 62,386.4 um2 | `flow-pass11` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
 | Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VSS 2.89% (20.3 mV) at `u_psum_mem1` (open); VDD passes | `signoff-pass5` |
-| SLVT share | at most 35% of cells | 7.4% at scan stitch | `flow-pass8` |
-| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,318 flops on clk, 1 of 199 on apb_pclk | `flow-pass8` |
+| SLVT share | at most 35% of cells | 7.8% at scan stitch | `flow-pass11` |
+| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,316 flops on clk, 1 of 199 on apb_pclk | `flow-pass11` |
 | Scan shift through every chain | every chain passes | 16 of 16 chains, 20,182 flops, on the routed netlist | `flow-pass5` |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 388 ps insertion, 102 ps skew; port registers within 6.4 ps of their interface's mean; memories within 19.9 ps of their registers (insertion open) | `flow-pass9-leaf-taps` (`make clock-tree` on a trial of this commit's tree stage on the ninth pass's placement) |
-| Hold at FF after the tree | 0 ps | 1,713 endpoints before repair; 2,373 hold buffers, +3.1 ps left at the tree | `flow-pass9` |
-| Global routing overflow | none | 2,921 after 15 rounds (M4 1,267, M6 1,268, M2 361), 2.29 m of wire (open) | `flow-pass8` |
-| Detailed routing | no violation | 19,347 after four rounds (open) | `flow-pass5` |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 339 ps insertion, 90 ps skew; port registers within 6.9 ps of their interface's mean; memories within 22.4 ps of their registers | `flow-pass11` (`make clock-tree` on its tree database) |
+| Hold at FF after the tree | 0 ps | +4.2 ps with 1,224 hold buffers | `flow-pass11` |
+| Global routing overflow | none | 2,461 after 10 rounds (M4 1,002, M6 1,162, M2 248), 2.28 m of wire (open) | `flow-pass10` |
+| Detailed routing | no violation | 23,412 after three rounds on the eighth pass, stopped; 19,347 after four rounds on the fifth (open) | `flow-pass8-route`, `flow-pass5` |
 | Equivalence and RTL proofs | pass | on the eighth pass's tree database: `equiv` 6 of 6 items once the constant `scan_out[0]` net is renamed as the finishing stage does; `rtl` 4 of 6, 61 of 20,722 next states and 4 memory inputs open (open) | `signoff-pass8-tree` |
 | Whole sign-off run on a routed database | SIGNOFF PASS | the whole run on the routed fifth pass: 16 checks pass; lvs, electrical, slack, rtl and clocks open, equiv and ir fail; drc, routing and mutants not ended when it was stopped (open) | `signoff-pass5` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
 commit `b169ae6`, on the outline before this commit's. The seventh carries the RTL of commit
-`d5b6cb8`, with the survivor sort, the eighth that of commit `bb7e515`, and the ninth that of commit
-`4bcdce0`, which is this commit's RTL. All three stand on this commit's outline. The eighth and ninth
-were synthesized without `-nofsm`, which this commit adds, and the ninth's tree stage ran without
-the enable trees, which a trial on its placement measured. Every SRAM has a typical Liberty view only, so every
+`d5b6cb8`, the eighth that of commit `bb7e515`, the ninth that of commit `4bcdce0`, the tenth that
+of commit `6408cd2`, with the LLR select split only, and the eleventh this commit's RTL. The
+seventh to eleventh stand on this commit's outline. The eighth and ninth were synthesized without
+`-nofsm`, and their tree stages ran without this commit's tree cells. Every SRAM has a typical Liberty view only, so every
 timing figure that crosses a macro is an estimate.
 
 ## RTL freeze
@@ -118,45 +120,34 @@ These RTL changes came after the freeze, each for a reason from a report:
   unit gate clones missed by 199 to 449 ps after the tree, with about 400 ps of the path in the
   AND-OR and the wires between the slices (`runs/flow-pass8.rst`). Behaviour at the ports is
   unchanged, and the bench gives the same cycle counts.
-- The polar pointer tables register the ownership update of the crossbar selects as one flag per
-  copy and apply it after the registers, because the ninth pass placed at -200.8 ps on the path
-  from the sequencer through the tables into the 96 select flops (`runs/rtl-pointer-select.rst`).
+- The polar pointer tables register the ownership update of the LLR and partial-sum crossbar
+  selects as one flag per copy and apply it after the registers, because the ninth pass placed at
+  -200.8 ps on the path from the sequencer through the tables into the 96 LLR select flops, and the
+  tenth pass's repair started at -481 ps on the partial-sum selects (`runs/rtl-pointer-select.rst`).
   The module is proven sequentially equivalent to the one before (`tests/equiv/run.sh`).
 
 Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`rtl-pipe-register`).
 
 ## What is open
 
-- Setup timing after the tree. The eighth pass places with no miss but reads -449 ps and -66.7 ns
-  after the tree, every one of the worst endpoints a `pipe_en` gating check
-  (`runs/flow-pass8.rst`). The ninth pass makes `pipe_en` a register and reads -282 ps, on the
-  broadcast that `repair_design` buffers as a chain of about 1,070 ps (`runs/flow-pass9.rst`). The
-  tree stage now builds enable trees, which met every gating check in a trial on that placement. The ninth pass's placement misses by 201 ps on the pointer-table
-  select, which the eighth closed, so that path needs an RTL change. The setup repairs after the
-  tree and at global route have not yet run on a full pass.
-- Clock tree. Insertion is 388 ps against the 350 ps target on the ninth pass. With taps limited to
-  leaf and delay nets every memory lies within 19.9 ps of its registers (`runs/flow-pass9.rst`).
-- Routing. No pass since the fifth has been routed. The eighth pass's global route overflows
-  2,921 after 15 rounds, on M4 and M6 in the LLR pin channels and in the lanes' band above the row
-  (`runs/flow-pass8.rst`). The seventh pass's global route was stopped after 26 of 50 congestion
-  rounds and 2 h 30 min. The fifth pass's detailed routing left 19,347
-  violations after four rounds (`runs/flow-pass5.rst`).
-- Sign-off. The whole run on the routed fifth pass fails the drop check on VSS (2.89% at the
-  partial-sum pair) and the checks that its routing violations break; its DRC, routing and mutant
-  checks had not ended after five hours. On the eighth pass's tree database `equiv` passes and
-  `rtl` leaves 61 next states open: front_ctrl's recoded state machine, which the next synthesis
-  keeps (`-nofsm`), and the deprecoder's one-hot state copies and replicated lane selects, not yet
-  traced.
-- The mutant draw on the ninth pass's RTL leaves five survivors (`rtl-pipe-register`), two of
-  them in this pass's new logic: `pipe_en` held at 1 on the enable of `u_llr_mem3`'s own gate, and
-  held at 0 as the select of `complete_after`. The others are `core_rst` held at 0 in the combiner's
-  `s_valid` reset, the APB synchronizer's first stage never reset, and `needed` below. None has a
-  better test yet.
-- The bench's runs took 38.3 s together in one run and 45 s in another on the loaded machine,
-  against the 40 s that the specification allows (`runs/bench-time.rst`, `rtl-pipe-register`).
-- The sign-off mutant draw leaves `needed` stuck at 1 in `deprecoder_cache.sv` as a survivor,
-  although each single slot held at 1 by hand fails `workload`. Which bit the tool holds was not
-  found (`tb/README.rst`).
+- Routing. The tenth pass's global route overflows 2,461 after 10 rounds, on M4 and M6 at the pin
+  edges of `u_llr_mem1` and `u_llr_mem2` and in the lanes' band above them, where the LLR
+  crossbar's read data reach all eight lanes. Over the memories M6 is the only horizontal layer.
+  The eighth pass's detailed routing, on the same floorplan, fell to 23,412 violations in three
+  rounds, mostly on M2 to M4 (`runs/flow-pass10.rst`). The floorplan around the crossbar needs more
+  horizontal room before a pass can route clean.
+- Timing at global route. The tenth pass reads -542.6 ps before the global-route repairs, on lane
+  registers whose wires the congestion lengthens to 40 to 56 fF. Its repair at global route was
+  still in `repair_design` after more than 45 minutes when this commit was made.
+- Sign-off. No pass since the fifth is routed, so the whole run has not been repeated. The `rtl`
+  proof on the eleventh pass's tree database is listed below the table. The drop check failed on
+  VSS on the fifth pass's outline, whose bump grid had no VSS column above the partial-sum pair;
+  this outline has one, and no sign-off run has read it yet.
+- The mutant draw has not been run on this commit's bench. Survivors 26 and 93 of the ninth pass's
+  draw now fail the bench as hand-made copies, and 2, 25 and 97 are argued as unobservable in
+  `tb/README.rst`.
+- The bench's runs take 38.1 s together against the 40 s that the specification allows, and took
+  45 s in an earlier run on the loaded machine (`runs/bench-time.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
 - The gate-level bench passes on the fifth pass's netlists; it has not run on any later pass's.
