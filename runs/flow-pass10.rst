@@ -126,3 +126,24 @@ Round Violations  Largest groups
 The run was stopped after the third round, so that the sign-off proofs on the eleventh pass could
 have its memory. The fall from the second round to the third was 18%, so the floorplan does not
 route clean in the five rounds that the flow allows.
+
+Sign-off proofs on the eleventh pass's tree
+-------------------------------------------
+
+``signoff run signoff/pucch_decoder.toml --only equiv,rtl -D layout=4_cts_named -j 4`` read the
+eleventh pass's tree database, with the constant net that keeps the name ``scan_out[0]`` renamed as
+the finishing stage does (``4_cts_named``):
+
+=========== ======= ================================================================== ========
+Check       Result  Figure                                                             Time
+=========== ======= ================================================================== ========
+equiv       PASS    6 of 6 items                                                       119 s
+rtl         FAIL    7 of 8 items; the eighth says that nothing fails under the pending 4,019 s
+                    row for ``rtl``, which is therefore removed
+=========== ======= ================================================================== ========
+
+The ``rtl`` proof now pairs every register: one of its 63,672 compare points
+(``u_rate_recovery.u_address.side_area[13]``) rests on 20,000 random cycles, and the rest are proven.
+On the eighth pass's tree 61 next states had stayed open. The front control's state machine was
+recoded by synthesis, which ``-nofsm`` now prevents, and the deprecoder's state copies and lane
+selects, which the command had not paired there, are paired on this netlist.

@@ -117,3 +117,4 @@ flow-pass11,2026-12-26,synth,,,,,,32161,"RTL 6013635 (LLR and partial-sum select
 flow-pass11,2026-12-26,place,-0.009,-0.020,,,,35243,"repair 1,938 s on 8 threads, last call +0.01 ps; flow checks pass, utilization 51.99%, SLVT 7.8%"
 flow-pass11,2026-12-26,cts,-0.004,-0.010,0.004,,,36380,"1,303 s on 8 threads, 1,224 hold buffers; clock tree check passes, insertion 339 ps, skew 90 ps, memories within 22.4 ps"
 flow-pass8-route,2026-12-26,detail_route,,,,,23412,,"flow-pass8's global route, 6 threads: 107,522, 28,581 and 23,412 violations after rounds 1 to 3 (about 55 min each), stopped"
+signoff-pass11-tree,2026-12-26,equiv,,,,,,,"signoff --only equiv,rtl -D layout=4_cts_named -j 4 on flow-pass11 with scan_out[0]'s constant net renamed: equiv 6 of 6; rtl 7 of 8, the eighth only asking to remove the rtl pending row; 1 of 63,672 compare points on random cycles"

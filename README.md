@@ -22,7 +22,9 @@ the sequencer's late ownership update to the crossbar selects after their regist
 eleventh pass, which carries this commit's RTL, places at -8.7 ps with ideal clocks and reads
 -3.9 ps and -0.01 ns for setup and +4.2 ps for hold after the tree, with 1,224 hold buffers. The
 project's clock tree check passes on both passes (339 ps of insertion, 90 ps of skew). On the
-eleventh pass's tree database the sign-off command's `equiv` passes 6 of 6 items.
+eleventh pass's tree database the sign-off command's `equiv` and `rtl` proofs pass: synthesis now
+keeps the state machines' encoding (`-nofsm`), and every register of the netlist has its partner
+in the RTL.
 
 Routing is the open front. At global route the tenth pass overflows 2,461 on M4 and M6, at the LLR
 memories' pin edges and in the lanes' band, where the LLR crossbar's 1,024 read-data nets fan out to
@@ -58,7 +60,7 @@ VSS (2.89% at `u_psum_mem1`). The DRC, routing and mutant checks had not ended.
 | Hold at FF after the tree | 0 ps | +4.2 ps with 1,224 hold buffers | `flow-pass11` |
 | Global routing overflow | none | 2,461 after 10 rounds (M4 1,002, M6 1,162, M2 248), 2.28 m of wire (open) | `flow-pass10` |
 | Detailed routing | no violation | 23,412 after three rounds on the eighth pass, stopped; 19,347 after four rounds on the fifth (open) | `flow-pass8-route`, `flow-pass5` |
-| Equivalence and RTL proofs | pass | on the eighth pass's tree database: `equiv` 6 of 6 items once the constant `scan_out[0]` net is renamed as the finishing stage does; `rtl` 4 of 6, 61 of 20,722 next states and 4 memory inputs open (open) | `signoff-pass8-tree` |
+| Equivalence and RTL proofs | pass | on the eleventh pass's tree database, with the constant `scan_out[0]` net renamed as the finishing stage does: `equiv` 6 of 6 items, `rtl` every proof item (63,672 compare points, one of them on 20,000 random cycles) | `signoff-pass11-tree` |
 | Whole sign-off run on a routed database | SIGNOFF PASS | the whole run on the routed fifth pass: 16 checks pass; lvs, electrical, slack, rtl and clocks open, equiv and ir fail; drc, routing and mutants not ended when it was stopped (open) | `signoff-pass5` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
@@ -139,10 +141,9 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 - Timing at global route. The tenth pass reads -542.6 ps before the global-route repairs, on lane
   registers whose wires the congestion lengthens to 40 to 56 fF. Its repair at global route was
   still in `repair_design` after more than 45 minutes when this commit was made.
-- Sign-off. No pass since the fifth is routed, so the whole run has not been repeated. The `rtl`
-  proof on the eleventh pass's tree database is listed below the table. The drop check failed on
-  VSS on the fifth pass's outline, whose bump grid had no VSS column above the partial-sum pair;
-  this outline has one, and no sign-off run has read it yet.
+- Sign-off. No pass since the fifth is routed, so the whole run has not been repeated. The drop
+  check failed on VSS on the fifth pass's outline, whose bump grid had no VSS column above the
+  partial-sum pair. This outline has one, and no sign-off run has read it yet.
 - The mutant draw has not been run on this commit's bench. Survivors 26 and 93 of the ninth pass's
   draw now fail the bench as hand-made copies, and 2, 25 and 97 are argued as unobservable in
   `tb/README.rst`.
