@@ -92,9 +92,19 @@ Global routing of the tenth pass's tree database (10 congestion rounds, ``FLOW_G
     M7             1221907        115974            9.49%             1 /  2 / 13
     Total          8155858       3278360           40.20%            18 /  7 / 2461
 
-On the eighth pass's global route, whose map is the same, the overflow lies over ``u_llr_mem1`` and
-``u_llr_mem2`` next to their pin edges, fading over about 8 um into each macro, and in the lanes'
-band above them. The nets there are the LLR read data of all four memories: each of the 1,024 bits
+By 20 um square (x across, y up, in um), from ``congestion.rpt``::
+
+    y \ x   160  180  200  220  240  260
+    100       4   32   47   28   12    .
+     80       .   43  139   58   33    .
+     60       .   79  144   61   50    .
+     40       .  343   61   59   54   29
+     20       .  751   89   10  127   27
+      0       .  681  100    3  127   25
+
+The overflow lies over ``u_llr_mem1`` and ``u_llr_mem2`` next to their pin edges (x = 190 and
+261 um) and in the lanes' band above them. On the eighth pass's map, which has the same shape, it
+fades over about 8 um into each macro from the pin edge. The nets there are the LLR read data of all four memories: each of the 1,024 bits
 feeds one crossbar input in every lane, and the lanes sit between the two pin channels, so a route
 from either channel crosses the other memories' edges. Over a memory M6 is the only horizontal
 layer, at 7 tracks a gcell. Vertical M7 is 9.5% used.
