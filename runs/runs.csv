@@ -118,3 +118,5 @@ flow-pass11,2026-12-26,place,-0.009,-0.020,,,,35243,"repair 1,938 s on 8 threads
 flow-pass11,2026-12-26,cts,-0.004,-0.010,0.004,,,36380,"1,303 s on 8 threads, 1,224 hold buffers; clock tree check passes, insertion 339 ps, skew 90 ps, memories within 22.4 ps"
 flow-pass8-route,2026-12-26,detail_route,,,,,23412,,"flow-pass8's global route, 6 threads: 107,522, 28,581 and 23,412 violations after rounds 1 to 3 (about 55 min each), stopped"
 signoff-pass11-tree,2026-12-26,equiv,,,,,,,"signoff --only equiv,rtl -D layout=4_cts_named -j 4 on flow-pass11 with scan_out[0]'s constant net renamed: equiv 6 of 6; rtl 7 of 8, the eighth only asking to remove the rtl pending row; 1 of 63,672 compare points on random cycles"
+flow-pass10,2026-12-26,global_route_repair,-0.775,-352.233,-0.100,,,,"repair_design at global route (74 min, 1,475 buffers on 743 nets, +0.9% area) and an incremental route: -774.8 ps on 3,494 endpoints; setup repair not finished"
+flow-pass11,2026-12-26,global_route,-0.743,-302.323,-0.224,2350,,,"FLOW_GRT_ITERATIONS=10, 6 threads: 2,350 overflow, 2.29 m, figures before repair; stopped in repair_design"
