@@ -15,8 +15,8 @@ edge with their 30 um pin channels, and the partial-sum pair against the east ed
 
 ## Status
 
-The design is **not signed off**. The tenth and eleventh passes (`runs/flow-pass10.rst`) close
-setup and hold at SS and FF through the clock tree for the first time. The pointer tables now apply
+The design is **not signed off**. The tenth and eleventh passes (`runs/flow-pass10.rst`) bring
+setup within 4 ps at SS and close hold at FF through the clock tree, for the first time. The pointer tables now apply
 the sequencer's late ownership update to the crossbar selects after their registers
 (`runs/rtl-pointer-select.rst`), and the tree is built from SLVT buffers and gate clones. The
 eleventh pass, which carries this commit's RTL, places at -8.7 ps with ideal clocks and reads
@@ -29,7 +29,7 @@ in the RTL.
 Routing is the open front. At global route the tenth pass overflows 2,461 on M4 and M6, at the LLR
 memories' pin edges and in the lanes' band, where the LLR crossbar's 1,024 read-data nets fan out to
 all eight lanes. Before repair it reads -542.6 ps, on lane registers whose wires the congestion
-lengthens. A detailed routing run of the eighth pass, on the same floorplan, went from 107,522
+lengthens, and -774.8 ps once `repair_design` has buffered 743 nets and they are routed again. A detailed routing run of the eighth pass, on the same floorplan, went from 107,522
 violations to 28,581 and 23,412 in its second and third rounds and was stopped there.
 
 A whole `signoff run` ran on the routed fifth pass for 5 h 20 min and was stopped before landing,
