@@ -42,9 +42,9 @@ VSS (2.89% at `u_psum_mem1`). The DRC, routing and mutant checks had not ended.
 |---|---|---|---|
 | Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,090 cycles | `rtl-timing-merge` (bench `+test=workload`, DECODE_CYCLES register) |
 | RM throughput | at most 64 cycles | 45 cycles | `rtl-timing-merge` |
-| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 38.1 s on this commit's bench, 45 s in an earlier run on the loaded machine (open) | `rtl-pointer-select`, `tb/README.rst` |
+| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 38.1 s on this commit's bench, 49 s beside global routing (open) | `rtl-pointer-select`, `tb/README.rst`, `signoff-pass11-mutants` |
 | Line and branch coverage | at least 90% | 99.8% (3,541 of 3,547) and 99.0% (1,455 of 1,469) | `flow-pass11` (`signoff run --only lock,design,bench,coverage` on this commit's RTL and bench) |
-| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 90% (18 of 20) on the ninth pass's RTL; the bench now fails on hand-made copies of survivors 26 and 93, and the draw has not been run again (open) | `rtl-pipe-register`, `tb/README.rst` |
+| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 90% (18 of 20); two new survivors in the pointer tables' landing have no better test yet (open) | `signoff-pass11-mutants` (`tb/README.rst`) |
 | Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed fifth pass's netlists | `signoff-pass5` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
@@ -144,11 +144,11 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 - Sign-off. No pass since the fifth is routed, so the whole run has not been repeated. The drop
   check failed on VSS on the fifth pass's outline, whose bump grid had no VSS column above the
   partial-sum pair. This outline has one, and no sign-off run has read it yet.
-- The mutant draw has not been run on this commit's bench. Survivors 26 and 93 of the ninth pass's
-  draw now fail the bench as hand-made copies, and 2, 25 and 97 are argued as unobservable in
-  `tb/README.rst`.
+- Mutants. The draw on this commit catches 27 of 30 and 18 of 20. Survivors 26 and 93 of the
+  ninth pass's draw now fail the bench, and 2, 25 and 97 are argued as unobservable in
+  `tb/README.rst`. Two new survivors, in the pointer tables' landing, have no better test yet.
 - The bench's runs take 38.1 s together against the 40 s that the specification allows, and took
-  45 s in an earlier run on the loaded machine (`runs/bench-time.rst`).
+  49 s in the mutant run beside global routing (`runs/bench-time.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
 - The gate-level bench passes on the fifth pass's netlists; it has not run on any later pass's.
