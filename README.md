@@ -144,8 +144,8 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 - Sign-off. No pass since the fifth is routed, so the whole run has not been repeated. The drop
   check failed on VSS on the fifth pass's outline, whose bump grid had no VSS column above the
   partial-sum pair. This outline has one, and no sign-off run has read it yet.
-- Mutants. The draw on this commit catches 27 of 30 and 18 of 20. Survivors 26 and 93 of the
-  ninth pass's draw now fail the bench, and 2, 25 and 97 are argued as unobservable in
+- Mutants. The draw on this commit catches 27 of 30 and 18 of 20. Mutants 26 and 93 of the
+  ninth pass's draw are now caught by the bench, and 2, 25 and 97 are argued as unobservable in
   `tb/README.rst`. Two new survivors, in the pointer tables' landing, have no better test yet.
 - The bench's runs take 38.1 s together against the 40 s that the specification allows, and took
   49 s in the mutant run beside global routing (`runs/bench-time.rst`).
