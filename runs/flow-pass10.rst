@@ -74,7 +74,8 @@ The eleventh pass carries the RTL of this commit, with the partial-sum select sp
 (``runs/rtl-pointer-select.rst``), through the same stages on 8 threads. Synthesis gave 170,732
 cells and 32,160.6 um2 with 19,930 flops. Repair took 1,938 s and its last call ended at +0.01 ps.
 After detailed placement it reads -8.7 ps and -0.02 ns, 35,243 um2, and the flow checks pass
-(utilization 51.99%, 7.8% SLVT at scan stitch, 16 chains of at most 1,316 flops). The tree stage
+(utilization 51.99%, 7.8% SLVT at scan stitch, 16 chains of at most 1,316 flops), as does
+``signoff run --early`` on its scan stitch database. The tree stage
 (1,303 s) ended at -3.9 ps and -0.01 ns for setup and +4.2 ps for hold, with 1,224 hold buffers and
 36,380 um2, and the clock tree check passes (339 ps, 90 ps of skew, memories within 22.4 ps).
 

@@ -121,3 +121,4 @@ signoff-pass11-tree,2026-12-26,equiv,,,,,,,"signoff --only equiv,rtl -D layout=4
 flow-pass10,2026-12-26,global_route_repair,-0.775,-352.233,-0.100,,,,"repair_design at global route (74 min, 1,475 buffers on 743 nets, +0.9% area) and an incremental route: -774.8 ps on 3,494 endpoints; setup repair not finished"
 flow-pass11,2026-12-26,global_route,-0.743,-302.323,-0.224,2350,,,"FLOW_GRT_ITERATIONS=10, 6 threads: 2,350 overflow, 2.29 m, figures before repair; stopped in repair_design"
 signoff-pass11-mutants,2026-12-26,mutants,,,,,,,"signoff --only lock,design,bench,mutants -j 3 on the eleventh pass's RTL and this bench, beside global routing: bench 14 of 14 (runs 49 s), mutants 27 of 30 and 18 of 20 (1,889 s); survivors 2, 11, 25, 97, 105; 26 and 93 caught by stall +seed=1 and review"
+flow-pass11,2026-12-26,early,,,,,,,"signoff run --early on the eleventh pass's scan stitch database: lock, placement, exceptions, constrained and sdc pass (84,410 timed endpoints, 12 exceptions)"
