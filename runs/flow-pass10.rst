@@ -123,8 +123,8 @@ The worst paths before repair run inside the lanes, from a lane register to anot
 The repairs at global route then ran on the same session. ``repair_design`` took 74 minutes and
 added 1,475 buffers on 743 nets (+0.9% area). After the incremental route the pass read -774.8 ps
 and -352.2 ns on 3,494 endpoints, worse than before the repair, because the new buffers' nets were
-routed into the same congestion. The setup repair that followed had not finished a pass when this
-record was written. The eleventh pass's global route read 2,350 overflow and -742.8 ps before its
+routed into the same congestion. The setup repair that followed was stopped after about an hour,
+before it had finished a pass. The eleventh pass's global route read 2,350 overflow and -742.8 ps before its
 repairs, and was stopped in ``repair_design`` so that the mutant check could have the machine.
 
 Detailed routing of the eighth pass

@@ -139,8 +139,9 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   rounds, mostly on M2 to M4 (`runs/flow-pass10.rst`). The floorplan around the crossbar needs more
   horizontal room before a pass can route clean.
 - Timing at global route. The tenth pass reads -542.6 ps before the global-route repairs, on lane
-  registers whose wires the congestion lengthens to 40 to 56 fF. Its repair at global route was
-  still in `repair_design` after more than 45 minutes when this commit was made.
+  registers whose wires the congestion lengthens to 40 to 56 fF, and -774.8 ps after
+  `repair_design` and an incremental route. Its setup repair at global route was stopped before it
+  finished a pass, about an hour in.
 - Sign-off. No pass since the fifth is routed, so the whole run has not been repeated. The drop
   check failed on VSS on the fifth pass's outline, whose bump grid had no VSS column above the
   partial-sum pair. This outline has one, and no sign-off run has read it yet.
