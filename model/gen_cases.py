@@ -365,6 +365,42 @@ def crowded_lists():
     return case
 
 
+def chosen_slots(result):
+    """Slot of the chosen path of block 0 after each information leaf, as (leaf, slot) pairs."""
+    entries = []
+    for line in result.dump.files["b0_leaves"]:
+        fields = line.split()
+        if fields[1] == "I":
+            entries.append((int(fields[0], 16), int(fields[-1], 16)))
+    slot = int(result.dump.files["b0_result"][0].split()[1])
+    slots = []
+    for leaf, entry in reversed(entries):
+        slots.append((leaf, slot))
+        slot = (entry >> (4 * slot)) & 7
+    return slots[::-1]
+
+
+def third_quarter_lineage():
+    # The stage-9 LLRs of an N = 1,024 block are written by the root g and read again only by the
+    # g at leaf 768, so a wrong stage-9 pointer reaches the output only through the chosen path's
+    # landings in between. Jobs are kept whose chosen path lands in slot 2 an odd number of times
+    # there, so that a pointer bit inverted at each such landing does not cancel.
+    case = Case("polar_lineage", llr_shift=4, pre_shift=5, seed=14, dump_jobs=())
+    found = 0
+    while found < 3:
+        stimulus = build_job(JobSpec(format3=1, polar=1, a=280, mrb=16, nsym=2, snr_db=-5.5), case.rng,
+                             case.llr_shift, case.pre_shift)
+        result = run_stream(stimulus.ant_beats, stimulus.wgt_beats, case.llr_shift, case.pre_shift,
+                            keep_dump=True)[0][0]
+        visits = sum(1 for leaf, slot in chosen_slots(result) if 512 <= leaf < 768 and slot == 2)
+        if visits % 2:
+            case.ant += stimulus.ant_beats
+            case.wgt += stimulus.wgt_beats
+            case.notes.append((f"chosen path in slot 2 at {visits} leaves of 512 to 767", stimulus))
+            found += 1
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "rm": rm_jobs,
@@ -379,6 +415,7 @@ CASES = {
     "idft": transform_sizes,
     "rm_close": close_correlations,
     "polar_list": crowded_lists,
+    "polar_lineage": third_quarter_lineage,
 }
 
 
