@@ -1088,7 +1088,7 @@ module pucch_decoder_tb;
     string    names[$];
     // Folders that another run already checks bit for bit are left out, to keep the bench short.
     // The rest are grouped by their settings, because each change drains the decoder first.
-    names = '{"polar_f3", "rm_close", "full_scale", "idft"};
+    names = '{"polar_f3", "polar_lineage", "rm_close", "full_scale", "idft"};
     chosen_sets(names);
     load_sets(names, jobs);
     watchdog_us = 900.0;
