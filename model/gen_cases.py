@@ -384,8 +384,9 @@ def third_quarter_lineage():
     # The stage-9 LLRs of an N = 1,024 block are written by the root g and read again only by the
     # g at leaf 768, so a wrong stage-9 pointer reaches the output only through the chosen path's
     # landings in between. Jobs are kept whose chosen path lands in slot 2 an odd number of times
-    # there, so that a pointer bit inverted at each such landing does not cancel.
-    case = Case("polar_lineage", llr_shift=4, pre_shift=5, seed=14, dump_jobs=())
+    # there, so that a pointer bit inverted at each such landing does not cancel. Seed 18 is used
+    # because with it two of the three jobs also show a wrong landing select of that entry.
+    case = Case("polar_lineage", llr_shift=4, pre_shift=5, seed=18, dump_jobs=())
     found = 0
     while found < 3:
         stimulus = build_job(JobSpec(format3=1, polar=1, a=280, mrb=16, nsym=2, snr_db=-5.5), case.rng,
@@ -396,7 +397,7 @@ def third_quarter_lineage():
         if visits % 2:
             case.ant += stimulus.ant_beats
             case.wgt += stimulus.wgt_beats
-            case.notes.append((f"chosen path in slot 2 at {visits} leaves of 512 to 767", stimulus))
+            case.notes.append((f"chosen path lands in slot 2 between leaves 512 and 767: {visits}", stimulus))
             found += 1
     return case
 
