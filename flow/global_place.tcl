@@ -49,6 +49,24 @@ foreach {west east} {u_llr_mem0 u_llr_mem1 u_llr_mem2 u_llr_mem3 u_psum_mem0 u_p
   }
 }
 
+# LLR CHANNELS
+# The global placer filled each LLR pair's channel to about 40% with lane and
+# crossbar logic (5,362 cells in the first channel on the eleventh pass), and
+# the two channels' mux stages were then joined by wires across u_llr_mem1
+# and u_llr_mem2, where M6 is the only horizontal layer. Those squares carry
+# most of the global route's overflow (runs/flow-pass12.rst). A soft blockage
+# over each channel's body leaves its tracks to the memory pins, while the
+# hold and repair buffers that legalisation places may still use it.
+foreach {west east} {u_llr_mem0 u_llr_mem1 u_llr_mem2 u_llr_mem3} {
+  lassign [macro_box $west] wx0 wy0 wx1 wy1
+  lassign [macro_box $east] ex0 ey0 ex1 ey1
+  set blockage [odb::dbBlockage_create $block [expr {round(($wx1 + $macro_halo) * $dbu)}] \
+    [expr {round($core_bottom * $dbu)}] [expr {round(($ex0 - $macro_halo) * $dbu)}] \
+    [expr {round(($wy1 + $macro_halo) * $dbu)}]]
+  $blockage setSoft
+  $blockage setMaxDensity $channel_density
+}
+
 # Routability-driven placement, with timing weights at the slow corner when
 # FLOW_GPL=timing. The scan flops' SI and SE pins are still open, so only
 # functional paths pull on the placement. Each timing round rebuffers the

@@ -40,6 +40,10 @@ set mouth_density 40.0              ;# percent of a mouth's sites that the globa
 if {[info exists ::env(FLOW_MOUTH_DENSITY)]} {
   set mouth_density $::env(FLOW_MOUTH_DENSITY)
 }
+set channel_density 25.0            ;# percent of an LLR channel's sites that the global placer may fill
+if {[info exists ::env(FLOW_CHANNEL_DENSITY)]} {
+  set channel_density $::env(FLOW_CHANNEL_DENSITY)
+}
 set tap_distance 25
 
 # SCAN

@@ -122,3 +122,9 @@ flow-pass10,2026-12-26,global_route_repair,-0.775,-352.233,-0.100,,,,"repair_des
 flow-pass11,2026-12-26,global_route,-0.743,-302.323,-0.224,2350,,,"FLOW_GRT_ITERATIONS=10, 6 threads: 2,350 overflow, 2.29 m, figures before repair; stopped in repair_design"
 signoff-pass11-mutants,2026-12-26,mutants,,,,,,,"signoff --only lock,design,bench,mutants -j 3 on the eleventh pass's RTL and this bench, beside global routing: bench 14 of 14 (runs 49 s), mutants 27 of 30 and 18 of 20 (1,889 s); survivors 2, 11, 25, 97, 105; 26 and 93 caught by stall +seed=1 and review"
 flow-pass11,2026-12-26,early,,,,,,,"signoff run --early on the eleventh pass's scan stitch database: lock, placement, exceptions, constrained and sdc pass (84,410 timed endpoints, 12 exceptions)"
+flow-pass11-route,2026-12-26,detail_route,,,,,2679,,"flow-pass11's global route before repair, FLOW_ROUTE_ITERATIONS=3, 12 threads: 108,321, 30,844, 26,089 and 2,679 violations after rounds 1 to 4; 7,918 s, 28.2 GB; most in the first LLR channel and the lanes' band"
+flow-pass11-route,2026-12-26,finish,,,,,2679,,"fill, views and GDS; own checks pass: utilization 51.99%, keep-outs, pin sides, macro orientation, routing layers, 16 scan chains, SLVT 10.3% of logic cells, scan shift of 19,930 flops, clock tree 339 ps and 90 ps, four-state reset"
+flow-pass12-gpl-probe,2026-12-26,global_place,,,,463,,,"channel bodies at 25% for the global placer, eleventh pass's floorplan: HPWL 1.435 m; 10-round global route of the placement: 463 overflow (M6 54), 2.18 m; open channels 698 (M6 237), 10% 583 (M3 214 at the notch edge)"
+flow-pass12,2026-12-26,place,-0.007,-0.009,,,,35382,"LLR channel bodies at 25% for the global placer; repair 3,377 s on 4 threads"
+flow-pass12,2026-12-26,cts,-0.003,-0.003,0.003,,,36603,"1,446 s on 4 threads, 1,783 hold buffers"
+flow-pass12,2026-12-26,global_route,-0.993,-267.387,-0.116,1114,,,"FLOW_GRT_ITERATIONS=10, FLOW_GRT_REPAIR=0, 4 threads: 1,114 overflow (M2 216, M4 676, M6 202), 2.44 m; worst paths from LLR read data with 121 fF of routed wire"

@@ -1,11 +1,13 @@
 source scripts/checks/common.tcl
 
-# SLVT cells over all standard cells, taps and end caps aside.
+# SLVT cells over all logic cells. Taps, end caps, fillers and decaps are
+# left out, since the final database holds about 260,000 of them.
 set limit 35.0
 set counts {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     dict incr counts $flavour
   }
