@@ -93,7 +93,12 @@ The coordinates come from these rules:
   input needs.
 - A soft placement blockage covers each pair's channel mouth: the channel and 6 um either side,
   12 um beyond the memories' edge beyond their halo, on both open ends of the partial-sum channel.
-  The global placer leaves it empty; legalisation may still put repair and hold buffers there.
+  The global placer fills at most 40% of its sites; legalisation may still put repair and hold
+  buffers there.
+- From the twelfth pass a second soft blockage covers each LLR channel's body, between the two
+  memories' halos, and the global placer fills at most 25% of it. Left open, the channels filled
+  to about 40% with lane and crossbar logic, whose wires then crossed the memories on M6 and
+  carried most of the global route's overflow (``runs/flow-pass12.rst``).
 - The two partial-sum memories stand upright side by side against the east edge, beyond the east
   end of the LLR row, pins facing a shared channel of 12 um, halfway up the lower arm, so that the
   channel opens both north and south. The plan put them above the east end of the LLR row, against
