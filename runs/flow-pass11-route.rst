@@ -67,3 +67,71 @@ The SLVT check counted fill and decap cells as cells until this pass, which read
 database. It now counts logic cells only, and fails once its limit is set to 5% (10.3% read). The
 clock tree check estimates wires from placement, so its figures equal those of the tree stage. The
 routed clock is judged by the sign-off run below.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pucch_decoder.toml -j 4`` read the routed eleventh pass from a checkout of
+this pass's RTL with the bench of the ``polar_lineage`` change (run ``signoff-pass11``), beside the
+twelfth pass's stages. Each line is the command's own, with its time from the start of the run:
+
+=============== ======= ================================================================== ========
+Check           Result  Figure                                                             Time
+=============== ======= ================================================================== ========
+lock            PASS    2 of 2                                                             0 s
+size            PASS    2 of 2                                                             80 s
+structure       PASS    7 of 7; one listed constant output, 22 listed unread inputs        117 s
+design          PASS    14 of 14                                                           136 s
+equiv           PASS    6 of 6                                                             290 s
+rtl             ERROR   Yosys was killed by the kernel at 17.3 GB while other checks ran   377 s
+grid            PASS    7 of 7                                                             450 s
+coverage        PASS    3 of 3                                                             945 s
+bench           PASS    14 of 14                                                           1,360 s
+placement       PASS    4 of 4                                                             1,671 s
+lvs             OPEN    217 shorts between nets, VDD and VSS to signal nets among them     2,714 s
+power           PASS    4 of 4, 106 mW                                                     4,083 s
+crossings       PASS    7 of 7                                                             4,627 s
+electrical      OPEN    1 of 13: slew and capacitance in both modes at every corner        5,387 s
+parasitics      PASS    3 of 3                                                             5,398 s
+slack           OPEN    33 of 45                                                           5,406 s
+corners         PASS    11 of 11                                                           5,411 s
+ir              FAIL    2 of 3: VDD 1.80% (12.6 mV), VSS 1.20% (8.4 mV), both within 2%;   5,456 s
+                        the third item asks to remove the drop's pending row
+gatesim         PASS    20 of 20, on the synthesized and the final netlist                 5,576 s
+exceptions      PASS    3 of 3                                                             6,728 s
+clocks          OPEN    14 of 16: clock slew at TT in both modes                           6,730 s
+constrained     PASS    19 of 19                                                           6,730 s
+sdc             PASS    21 of 21                                                           6,730 s
+macros          PASS    15 of 15                                                           6,868 s
+=============== ======= ================================================================== ========
+
+``frozen`` and ``rebuilt`` had nothing to judge, and ``antenna`` is N/A, because the kit has no
+antenna rules. OPEN marks a check whose failures all stand on the pending list.
+
+The drop check passes on both rails for the first time, with the VSS bump column above the
+partial-sum pair. Its only failing item asks to remove the pending row, which is removed. The
+``rtl`` check did not run to a verdict, so it stands as an error of this run, not as a pass. It
+passed on the same pass's tree database (``signoff-pass11-tree``), whose netlist the routing
+changed only by fill cells and the renamed constant net.
+
+Timing per mode and corner, on the command's own extraction:
+
+=============== =================== ================== ==========================================
+Mode, corner    Setup WNS           Hold WNS           Worst paths
+=============== =================== ================== ==========================================
+func SS         -1,055.5 ps (4,062  -246.3 ps (40      setup: a lane's ``stage3`` register to its
+                of 42,840, -561 ns) endpoints)         ``stage2`` register; hold: a lane control
+                                                       register's QN to an operand register's SI
+func TT         -570.0 ps (470)     -219.6 ps (58)     the same
+func FF         -317.6 ps (124)     -209.6 ps (125)    the same
+shift SS        met                 -246.3 ps (40)     hold as in func; removal of ``rst_n`` at
+                                                       the core reset synchronizer -33.9 ps
+shift TT, FF    met                 -219.6, -209.6 ps  removal -29.3 and -25.4 ps
+=============== =================== ================== ==========================================
+
+Electrical: 7,672 pins over the slew limit at SS (2,301 at TT, 1,483 at FF), the worst 12.1 ns
+on the inverse DFT's butterfly registers, and 69 to 76 pins over the capacitance limit, up to
+83 fF on a lane register's output. Clocks: 46 of 19,934 clock pins see up to 243.8 ps of slew at TT
+against 60 ps; port skew now passes. Against the fifth pass's run, setup is about the same at SS,
+hold is worse on the register-to-SI paths that cross the lanes' band, and LVS has 217 shorts
+instead of 935.

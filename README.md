@@ -8,67 +8,68 @@ decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 bl
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed database of run `flow-pass11` (`runs/flow-pass10.rst`), drawn
+The picture is the placed database of run `flow-pass12` (`runs/flow-pass12.rst`), drawn
 without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
 the channel buffers on the west edge, the history memory and the four LLR memories along the south
-edge with their 30 um pin channels, and the partial-sum pair against the east edge.
+edge with their 30 um pin channels, thinned by a soft blockage, and the partial-sum pair against
+the east edge.
 
 ## Status
 
-The design is **not signed off**. The tenth and eleventh passes (`runs/flow-pass10.rst`) bring
-setup within 4 ps at SS and close hold at FF through the clock tree, for the first time. The pointer tables now apply
-the sequencer's late ownership update to the crossbar selects after their registers
-(`runs/rtl-pointer-select.rst`), and the tree is built from SLVT buffers and gate clones. The
-eleventh pass, which carries this commit's RTL, places at -8.7 ps with ideal clocks and reads
--3.9 ps and -0.01 ns for setup and +4.2 ps for hold after the tree, with 1,224 hold buffers. The
-project's clock tree check passes on both passes (339 ps of insertion, 90 ps of skew). On the
-eleventh pass's tree database the sign-off command's `equiv` and `rtl` proofs pass: synthesis now
-keeps the state machines' encoding (`-nofsm`), and every register of the netlist has its partner
-in the RTL.
+The design is **not signed off**. The eleventh pass, which carries this commit's RTL, is routed to
+GDS, the first routed pass since the fifth (`runs/flow-pass11-route.rst`). Its detailed routing
+left 2,679 violations after four rounds, most of them in the first LLR pin channel and in the lanes'
+band above `u_llr_mem1`, where its global route had overflowed. Its setup after the tree was -3.9
+ps with placement estimates, but routed it reads -1,055.5 ps at SS.
 
-Routing is the open front. At global route the tenth pass overflows 2,461 on M4 and M6, at the LLR
-memories' pin edges and in the lanes' band, where the LLR crossbar's 1,024 read-data nets fan out to
-all eight lanes. Before repair it reads -542.6 ps, on lane registers whose wires the congestion
-lengthens, and -774.8 ps once `repair_design` has buffered 743 nets and they are routed again. A detailed routing run of the eighth pass, on the same floorplan, went from 107,522
-violations to 28,581 and 23,412 in its second and third rounds and was stopped there.
+The whole `signoff run` on that pass (`signoff-pass11`) passes lock, size, structure, design,
+equiv, grid, coverage, bench, placement, power, crossings, parasitics, corners, the gate-level
+bench on both netlists, exceptions, constrained, sdc and macros. The drop check now passes on both
+rails (VDD 1.80%, VSS 1.20%), so its pending row is removed. LVS (217 shorts), electrical, slack and
+clocks fail under their pending rows. The `rtl` proof did not reach a verdict, because the kernel
+stopped its Yosys process for memory while other checks ran; on the same pass's tree database it
+passes (`signoff-pass11-tree`). The routing, DRC and mutant checks had not ended when this commit
+was made.
 
-A whole `signoff run` ran on the routed fifth pass for 5 h 20 min and was stopped before landing,
-so it has no verdict line (`runs/signoff-pass5.rst`). It passes size, structure, design, grid, crossings, placement, bench, coverage, macros, the
-gate-level bench, parasitics, corners, power, exceptions, constrained and sdc. LVS (935 shorts),
-electrical, slack, the `rtl` proof and clocks fail with pending rows, and so does the drop check on
-VSS (2.89% at `u_psum_mem1`). The DRC, routing and mutant checks had not ended.
+The twelfth pass (`runs/flow-pass12.rst`) keeps lane and crossbar logic out of the LLR pin
+channels with a soft blockage over each channel's body, and halves the global route's overflow
+(2,350 to 1,114). Its global route reads -993.1 ps. The worst paths now start at the LLR memories'
+read data: each bit reaches a crossbar input in all eight lanes over about 250 um, and its global
+route comes out 2.6 times the placement's estimate, so placement and its repair never see the load.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,090 cycles | `rtl-timing-merge` (bench `+test=workload`, DECODE_CYCLES register) |
 | RM throughput | at most 64 cycles | 45 cycles | `rtl-timing-merge` |
-| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 38.1 s on this commit's bench, 49 s beside global routing (open) | `rtl-pointer-select`, `tb/README.rst`, `signoff-pass11-mutants` |
+| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 39.4 s in the whole run, 42.1 s when measured beside another bench run at a load of 12 to 15 (open) | `signoff-pass11`, `tb/README.rst` |
 | Line and branch coverage | at least 90% | 99.8% (3,541 of 3,547) and 99.0% (1,455 of 1,469) | `flow-pass11` (`signoff run --only lock,design,bench,coverage` on this commit's RTL and bench) |
-| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 90% (18 of 20); two new survivors in the pointer tables' landing have no better test yet (open) | `signoff-pass11-mutants` (`tb/README.rst`) |
-| Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed fifth pass's netlists | `signoff-pass5` |
+| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 90% (18 of 20) on the bench before `polar_lineage`; survivors 11 and 105 fail `function` since then, made by hand and on the draw's own netlist, but no draw has run on this bench (open) | `signoff-pass11-mutants` (`tb/README.rst`) |
+| Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed eleventh pass's netlists | `signoff-pass11` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
 | Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -8.7 ps, TNS -0.02 ns (ideal clocks) on the eleventh pass; -10.1 ps, -0.15 ns on the tenth | `flow-pass11`, `flow-pass10` |
-| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its setup and hold repair: WNS -3.9 ps, TNS -0.01 ns on the eleventh pass, -0.63 ps on the tenth; at global route before repair: -542.6 ps, -340.8 ns on the tenth (open) | `flow-pass11`, `flow-pass10` |
+| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its setup and hold repair: WNS -3.9 ps, TNS -0.01 ns on the eleventh pass, -3.0 ps on the twelfth; at global route before repair: -993.1 ps, -267.4 ns on the twelfth (open) | `flow-pass11`, `flow-pass12` |
+| Core clock routed, both modes, SS, TT and FF | setup and hold met | func setup -1,055.5 ps at SS, -570.0 at TT, -317.6 at FF; hold -246.3 to -209.6 ps; shift setup met, removal of `rst_n` -33.9 ps at SS (open) | `signoff-pass11` |
 | Utilization of the L | 52% at the floorplan | 51.99% of 62,386.4 um2 | `flow-pass11` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
-| Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VSS 2.89% (20.3 mV) at `u_psum_mem1` (open); VDD passes | `signoff-pass5` |
-| SLVT share | at most 35% of cells | 7.8% at scan stitch | `flow-pass11` |
+| Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VDD 1.80% (12.6 mV), VSS 1.20% (8.4 mV), at 106 mW | `signoff-pass11` |
+| SLVT share | at most 35% of cells | 10.3% of logic cells on the routed database, 7.8% at scan stitch | `flow-pass11-route`, `flow-pass11` |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,316 flops on clk, 1 of 199 on apb_pclk | `flow-pass11` |
-| Scan shift through every chain | every chain passes | 16 of 16 chains, 20,182 flops, on the routed netlist | `flow-pass5` |
+| Scan shift through every chain | every chain passes | 16 of 16 chains, 19,930 flops, on the routed netlist | `flow-pass11-route` |
 | Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 339 ps insertion, 90 ps skew; port registers within 6.9 ps of their interface's mean; memories within 22.4 ps of their registers | `flow-pass11` (`make clock-tree` on its tree database) |
 | Hold at FF after the tree | 0 ps | +4.2 ps with 1,224 hold buffers | `flow-pass11` |
-| Global routing overflow | none | 2,461 after 10 rounds (M4 1,002, M6 1,162, M2 248), 2.28 m of wire (open) | `flow-pass10` |
-| Detailed routing | no violation | 23,412 after three rounds on the eighth pass, stopped; 19,347 after four rounds on the fifth (open) | `flow-pass8-route`, `flow-pass5` |
+| Global routing overflow | none | 1,114 after 10 rounds (M4 676, M2 216, M6 202), 2.44 m of wire, on the twelfth pass; 2,350 on the eleventh (open) | `flow-pass12`, `flow-pass11` |
+| Detailed routing | no violation | 2,679 after four rounds on the eleventh pass (open) | `flow-pass11-route` |
 | Equivalence and RTL proofs | pass | on the eleventh pass's tree database, with the constant `scan_out[0]` net renamed as the finishing stage does: `equiv` 6 of 6 items, `rtl` every proof item (63,672 compare points, one of them on 20,000 random cycles) | `signoff-pass11-tree` |
-| Whole sign-off run on a routed database | SIGNOFF PASS | the whole run on the routed fifth pass: 16 checks pass; lvs, electrical, slack, rtl and clocks open, equiv and ir fail; drc, routing and mutants not ended when it was stopped (open) | `signoff-pass5` |
+| Whole sign-off run on a routed database | SIGNOFF PASS | on the routed eleventh pass: 18 checks pass; lvs, electrical, slack and clocks open; ir fails only on its pending row, now removed; rtl stopped for memory; routing, drc and mutants not ended at this commit (open) | `signoff-pass11` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
 commit `b169ae6`, on the outline before this commit's. The seventh carries the RTL of commit
 `d5b6cb8`, the eighth that of commit `bb7e515`, the ninth that of commit `4bcdce0`, the tenth that
-of commit `6408cd2`, with the LLR select split only, and the eleventh this commit's RTL. The
-seventh to eleventh stand on this commit's outline. The eighth and ninth were synthesized without
+of commit `6408cd2`, with the LLR select split only, and the eleventh and twelfth this commit's
+RTL; the twelfth also this commit's channel blockages. The seventh to twelfth stand on this commit's
+outline. The eighth and ninth were synthesized without
 `-nofsm`, and their tree stages ran without this commit's tree cells. Every SRAM has a typical Liberty view only, so every
 timing figure that crosses a macro is an estimate.
 
@@ -132,30 +133,29 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 
 ## What is open
 
-- Routing. The tenth pass's global route overflows 2,461 after 10 rounds, on M4 and M6 at the pin
-  edges of `u_llr_mem1` and `u_llr_mem2` and in the lanes' band above them, where the LLR
-  crossbar's read data reach all eight lanes. Over the memories M6 is the only horizontal layer.
-  The eighth pass's detailed routing, on the same floorplan, fell to 23,412 violations in three
-  rounds, mostly on M2 to M4 (`runs/flow-pass10.rst`). The floorplan around the crossbar needs more
-  horizontal room before a pass can route clean.
-- Timing at global route. The tenth pass reads -542.6 ps before the global-route repairs, on lane
-  registers whose wires the congestion lengthens to 40 to 56 fF, and -774.8 ps after
-  `repair_design` and an incremental route. Its setup repair at global route was stopped before it
-  finished a pass, about an hour in.
-- Sign-off. No pass since the fifth is routed, so the whole run has not been repeated. The drop
-  check failed on VSS on the fifth pass's outline, whose bump grid had no VSS column above the
-  partial-sum pair. This outline has one, and no sign-off run has read it yet.
-- Mutants. The draw on this commit catches 27 of 30 and 18 of 20. Mutants 26 and 93 of the
-  ninth pass's draw are now caught by the bench, and 2, 25 and 97 are argued as unobservable in
-  `tb/README.rst`. Two new survivors, in the pointer tables' landing, have no better test yet.
-- The bench's runs take 38.1 s together against the 40 s that the specification allows, and took
-  49 s in the mutant run beside global routing (`runs/bench-time.rst`).
+- Timing after routing. The LLR read data reach all eight lanes over about 250 um, and their
+  routes come out 2.6 times the placement's estimate, so the routed design misses setup by about
+  1 ns at SS, on lane paths and on the read data themselves (`runs/flow-pass12.rst`). Hold misses
+  by up to 246 ps on lane register-to-SI paths. The repairs at global route did not run on the
+  routed pass. Wire-length limits in the placement repair, repair at global route, and a register
+  stage beside each LLR memory (one more cycle of read latency) are the candidates, none judged
+  yet.
+- Routing. The twelfth pass's global route overflows 1,114 after 10 rounds, in the lanes' band
+  above `u_llr_mem1`. The eleventh pass routed with 2,679 violations and 217 shorts in LVS.
+- Sign-off. On the routed eleventh pass, LVS, electrical, slack and clocks fail under their
+  pending rows. The `rtl` proof stopped for memory, and the routing, DRC and mutant checks had
+  not ended when this commit was made.
+- Mutants. The draw on the eleventh pass's RTL caught 27 of 30 and 18 of 20. Survivors 11 and
+  105, in the pointer tables' landing, fail the `function` run on the `polar_lineage` jobs when made
+  by hand and on the draw's own netlist, but no draw has run on this bench. Survivors 2, 25 and 97
+  are argued as unobservable in `tb/README.rst`.
+- The bench's runs take 39.4 s together in the whole run, against the 40 s that the specification
+  allows, and over 40 s on a loaded machine (`runs/bench-time.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
-- The gate-level bench passes on the fifth pass's netlists; it has not run on any later pass's.
-- `make signoff` has not run from a clean checkout as one command. The stage times of the fifth
-  and sixth passes add up to about eight hours before the sign-off run itself, and the whole
-  sign-off run of the fifth pass took over five hours with two jobs.
+- `make signoff` has not run from a clean checkout as one command. The eleventh pass's stages add
+  up to about four hours before the sign-off run, and that run, with four jobs, had not ended its
+  routing, DRC and mutant checks after two hours.
 - Format 3 jobs fill the channel buffer more slowly than the polar decoder decodes, so a stream of
   large format 3 jobs is limited by the front end, not by the decoder (`doc/units/deprecoder.rst`).
 
@@ -191,8 +191,8 @@ make ci
 It runs the model's self-tests, the four-state reset check, `signoff run signoff/pucch_decoder.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching,
 `signoff run --early` on the placed database, and the project's floorplan and scan checks.
-`.ci/run` calls it. On the landing of commit `ad2070e` it took 62 minutes (3,730 s), against the 20 that
-CI aims at. On this commit's RTL the mutant check alone took 30 minutes with three jobs on a
+`.ci/run` calls it. On the landing of commit `16d8999` it took 70 minutes (4,221 s), against the 20
+that CI aims at. On this commit's RTL the mutant check alone took 30 minutes with three jobs on a
 loaded machine (`rtl-pipe-register`).
 
 ## Other targets
