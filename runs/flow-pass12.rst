@@ -123,7 +123,24 @@ operand registers fed by the crossbar and the rest are lane-internal stage regis
 named cells spread from x = 72 um (lanes 0 and 1) to 318 um (lanes 6 and 7), so each read-data bit
 spans about 250 um.
 
-The read data need buffering that follows the routes, or a shorter reach. The repairs at global
-route were started on this pass's global route (``repair_design`` and hold repair, no setup
-repair) to see whether, with half the overflow, the rebuffered nets route better than on the tenth
-pass.
+The read data need buffering that follows the routes, or a shorter reach.
+
+Repair at global route
+----------------------
+
+The repairs at global route then ran on this pass's global route with ``FLOW_LATE_REPAIR=0``, to
+see whether, with half the overflow, the rebuffered nets route better than on the tenth pass.
+``repair_design`` took about 70 minutes and added 1,263 buffers on 640 nets. After the incremental
+route the pass read:
+
+=============================== ================ ================
+Figure                          Before repair    After repair
+=============================== ================ ================
+overflow                        1,114            1,547
+overflow M2, M4, M6             216, 676, 202    399, 800, 311
+setup WNS and TNS at SS         -993.1, -267 ns  -994.9, -290 ns
+hold WNS at FF                  -116.2 ps        -141.6 ps
+=============================== ================ ================
+
+As on the tenth pass, the new buffers' nets were routed into the same band and nothing was gained.
+The run was stopped before its hold repair.

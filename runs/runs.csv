@@ -128,3 +128,4 @@ flow-pass12-gpl-probe,2026-12-26,global_place,,,,463,,,"channel bodies at 25% fo
 flow-pass12,2026-12-26,place,-0.007,-0.009,,,,35382,"LLR channel bodies at 25% for the global placer; repair 3,377 s on 4 threads"
 flow-pass12,2026-12-26,cts,-0.003,-0.003,0.003,,,36603,"1,446 s on 4 threads, 1,783 hold buffers"
 flow-pass12,2026-12-26,global_route,-0.993,-267.387,-0.116,1114,,,"FLOW_GRT_ITERATIONS=10, FLOW_GRT_REPAIR=0, 4 threads: 1,114 overflow (M2 216, M4 676, M6 202), 2.44 m; worst paths from LLR read data with 121 fF of routed wire"
+flow-pass12,2026-12-26,global_route_repair,-0.995,-290.455,-0.142,1547,,,"repair_design at global route (about 70 min, 1,263 buffers on 640 nets) and an incremental route: overflow 1,114 to 1,547, WNS -993.1 to -994.9 ps; stopped before hold repair"
