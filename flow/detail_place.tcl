@@ -2,7 +2,10 @@ set input 3_3_repair
 set timing 1
 source flow/setup.tcl
 
-detailed_placement
+# The wire-length repair puts buffers along a net's straight path, over the
+# memories too, up to 45 um from the nearest row, so legalisation may move a
+# cell that far.
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ELECTRICAL
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # SETUP
 # Setup at the slow corner with the scan flops and clock gates in place. Hold

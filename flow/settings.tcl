@@ -108,6 +108,11 @@ foreach vt {L R SL} {
 
 # REPAIR
 set repair_passes 200
+# Longest unbuffered wire that repair_design leaves at placement. The LLR read
+# data of the twelfth pass reached eight lanes over about 250 um, and their
+# global routes came out 2.6 times the placement's estimate, so a wire that
+# placement timed as fast took 1.4 ns routed (runs/flow-pass12.rst).
+set max_wire_length 80
 # Setup passes after the tree and at global route. FLOW_LATE_REPAIR=0 skips
 # them, for a pass through the routing stages while the RTL's long paths are
 # still being reworked.

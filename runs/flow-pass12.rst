@@ -144,3 +144,31 @@ hold WNS at FF                  -116.2 ps        -141.6 ps
 
 As on the tenth pass, the new buffers' nets were routed into the same band and nothing was gained.
 The run was stopped before its hold repair.
+
+Thirteenth pass: a wire-length limit in the placement repair
+------------------------------------------------------------
+
+The placement's repair now calls ``repair_design -max_wire_length 80`` (um), so that no net is left
+unbuffered over a reach that its global route may stretch 2.6 times. The pass starts from the
+twelfth pass's scan-stitch database (run ``flow-pass13``). The repair added 13,140 buffers on 5,750
+nets in place of 9,673 on 3,880, some of them over the memories, where legalisation could not reach
+a row within its default 27 um, so detailed placement may now move a cell 1,000 sites and 200 rows
+(39.5 um at most on this pass). Figures, on 4 threads:
+
+================================== ================== ==================
+Figure                             Twelfth pass       Thirteenth pass
+================================== ================== ==================
+placed WNS and TNS, ideal clocks   -6.5 ps, -0.01 ns  -1.8 ps, -0.003 ns
+area after placement               35,382 um2         35,917 um2
+after the tree, setup and hold     -3.0 ps, +2.5 ps   -8.3 ps, +1.9 ps
+hold buffers                       1,783              1,952
+area after the tree                36,603 um2         37,157 um2
+global route overflow              1,114              1,277
+global route wire                  2.44 m             2.48 m
+WNS and TNS at global route        -993.1 ps, -267 ns -460.7 ps, -250 ns
+hold WNS at global route           -116.2 ps          -96.2 ps
+================================== ================== ==================
+
+The worst slack at global route halves, for 1.5% more area and 163 more overflow. TNS moves little,
+so most failing endpoints are still lane paths in the crowded band. The worst paths of this pass
+were not read before this record was written.
