@@ -36,6 +36,8 @@ channels with a soft blockage over each channel's body, and halves the global ro
 (2,350 to 1,114). Its global route reads -993.1 ps. The worst paths now start at the LLR memories'
 read data: each bit reaches a crossbar input in all eight lanes over about 250 um, and its global
 route comes out 2.6 times the placement's estimate, so placement and its repair never see the load.
+The thirteenth pass buffers every net longer than 80 um in the placement's repair, and reads
+-460.7 ps at global route for 1.5% more area (`flow-pass13`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +50,7 @@ route comes out 2.6 times the placement's estimate, so placement and its repair 
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
 | Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS -8.7 ps, TNS -0.02 ns (ideal clocks) on the eleventh pass; -10.1 ps, -0.15 ns on the tenth | `flow-pass11`, `flow-pass10` |
-| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its setup and hold repair: WNS -3.9 ps, TNS -0.01 ns on the eleventh pass, -3.0 ps on the twelfth; at global route before repair: -993.1 ps, -267.4 ns on the twelfth (open) | `flow-pass11`, `flow-pass12` |
+| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its setup and hold repair: WNS -3.9 ps, TNS -0.01 ns on the eleventh pass, -3.0 ps on the twelfth; at global route before repair: -460.7 ps, -250.2 ns on the thirteenth, -993.1 ps on the twelfth (open) | `flow-pass11`, `flow-pass12`, `flow-pass13` |
 | Core clock routed, both modes, SS, TT and FF | setup and hold met | func setup -1,055.5 ps at SS, -570.0 at TT, -317.6 at FF; hold -246.3 to -209.6 ps; shift setup met, removal of `rst_n` -33.9 ps at SS (open) | `signoff-pass11` |
 | Utilization of the L | 52% at the floorplan | 51.99% of 62,386.4 um2 | `flow-pass11` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
@@ -137,9 +139,9 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   routes come out 2.6 times the placement's estimate, so the routed design misses setup by about
   1 ns at SS, on lane paths and on the read data themselves (`runs/flow-pass12.rst`). Hold misses
   by up to 246 ps on lane register-to-SI paths. The repairs at global route did not run on the
-  routed pass. Wire-length limits in the placement repair, repair at global route, and a register
-  stage beside each LLR memory (one more cycle of read latency) are the candidates, none judged
-  yet.
+  routed pass. A wire-length limit of 80 um in the placement repair took the thirteenth pass's
+  global route from -993.1 to -460.7 ps; repair at global route gained nothing on the twelfth.
+  A register stage beside each LLR memory (one more cycle of read latency) is not tried yet.
 - Routing. The twelfth pass's global route overflows 1,114 after 10 rounds, in the lanes' band
   above `u_llr_mem1`. The eleventh pass routed with 2,679 violations and 217 shorts in LVS.
 - Sign-off. On the routed eleventh pass, LVS, electrical, slack and clocks fail under their
