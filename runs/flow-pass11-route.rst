@@ -83,7 +83,7 @@ size            PASS    2 of 2                                                  
 structure       PASS    7 of 7; one listed constant output, 22 listed unread inputs        117 s
 design          PASS    14 of 14                                                           136 s
 equiv           PASS    6 of 6                                                             290 s
-rtl             ERROR   Yosys was killed by the kernel at 17.3 GB while other checks ran   377 s
+rtl             ERROR   Yosys was stopped by the kernel at 17.3 GB while other checks ran  377 s
 grid            PASS    7 of 7                                                             450 s
 coverage        PASS    3 of 3                                                             945 s
 bench           PASS    14 of 14                                                           1,360 s
@@ -103,7 +103,18 @@ clocks          OPEN    14 of 16: clock slew at TT in both modes                
 constrained     PASS    19 of 19                                                           6,730 s
 sdc             PASS    21 of 21                                                           6,730 s
 macros          PASS    15 of 15                                                           6,868 s
+routing         OPEN    4 of 35 rule items; cut shorts and cut spacing among them          10,351 s
+drc             FAIL    3 of 15; 181 markers in 12 rules on 180 of 900 windows, M4 most    10,572 s
+                        (58 bends, 70 spacing); 232,280 markers in 17 rules that stock
+                        blocks break too are not judged
+mutants         PASS    28 of 30 (93.3%) and 19 of 20 (95%); survivors 2, 25 and 97        10,933 s
+goals           PASS    2 of 2                                                             0 s
+record          ERROR   ``runs/signoff.csv`` has no row; no run has used ``--record``       0 s
 =============== ======= ================================================================== ========
+
+The verdict line read ``SIGNOFF FAIL``: 20 passed; rtl, ir, drc and record failed; routing, lvs,
+slack, clocks and electrical open. Mutants 11 and 105 are caught by the ``polar_lineage`` jobs in
+this draw.
 
 ``frozen`` and ``rebuilt`` had nothing to judge, and ``antenna`` is N/A, because the kit has no
 antenna rules. OPEN marks a check whose failures all stand on the pending list.

@@ -129,5 +129,5 @@ flow-pass12,2026-12-26,place,-0.007,-0.009,,,,35382,"LLR channel bodies at 25% f
 flow-pass12,2026-12-26,cts,-0.003,-0.003,0.003,,,36603,"1,446 s on 4 threads, 1,783 hold buffers"
 flow-pass12,2026-12-26,global_route,-0.993,-267.387,-0.116,1114,,,"FLOW_GRT_ITERATIONS=10, FLOW_GRT_REPAIR=0, 4 threads: 1,114 overflow (M2 216, M4 676, M6 202), 2.44 m; worst paths from LLR read data with 121 fF of routed wire"
 flow-pass12,2026-12-26,global_route_repair,-0.995,-290.455,-0.142,1547,,,"repair_design at global route (about 70 min, 1,263 buffers on 640 nets) and an incremental route: overflow 1,114 to 1,547, WNS -993.1 to -994.9 ps; stopped before hold repair"
-signoff-pass11,2026-12-26,signoff,-1.056,-561.200,-0.246,,2679,,"whole signoff run -j 4 on flow-pass11-route (bench with polar_lineage): 18 checks pass; ir within 2% (VDD 1.80%, VSS 1.20%), only its pending row to remove; lvs 217 shorts, electrical, slack and clocks open; rtl error (Yosys stopped by the kernel at 17.3 GB); routing, drc and mutants not ended at landing; bench runs 39.4 s"
+signoff-pass11,2026-12-26,signoff,-1.056,-561.200,-0.246,,2679,,"whole signoff run -j 4 on flow-pass11-route (bench with polar_lineage): 18 checks pass; ir within 2% (VDD 1.80%, VSS 1.20%), only its pending row to remove; lvs 217 shorts, electrical, slack and clocks open; rtl error (Yosys stopped by the kernel at 17.3 GB); routing open (4 of 35); drc 181 markers in 12 rules; mutants 28 of 30 and 19 of 20; record error (no --record row); SIGNOFF FAIL; 3 h 2 min; bench runs 39.4 s"
 flow-pass13,2026-12-26,global_route,-0.461,-250.178,-0.096,1277,,,"flow-pass12's scan stitch with repair_design -max_wire_length 80 and detailed placement up to 1,000 sites and 200 rows: placed -1.8 ps, 35,917 um2; tree -8.3 ps, hold +1.9 ps, 1,952 hold buffers; global route 1,277 overflow, 2.48 m, WNS -460.7 ps before repair"

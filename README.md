@@ -28,8 +28,9 @@ bench on both netlists, exceptions, constrained, sdc and macros. The drop check 
 rails (VDD 1.80%, VSS 1.20%), so its pending row is removed. LVS (217 shorts), electrical, slack and
 clocks fail under their pending rows. The `rtl` proof did not reach a verdict, because the kernel
 stopped its Yosys process for memory while other checks ran; on the same pass's tree database it
-passes (`signoff-pass11-tree`). The routing, DRC and mutant checks had not ended when this commit
-was made.
+passes (`signoff-pass11-tree`). Routing is open and DRC fails with 181 judged markers in 12 rules,
+most of them on M4 in the lanes' band. The mutant draw catches 28 of 30 and 19 of 20. The verdict
+is SIGNOFF FAIL, on rtl, ir (its stale pending row), drc and record (no run has used `--record`).
 
 The twelfth pass (`runs/flow-pass12.rst`) keeps lane and crossbar logic out of the LLR pin
 channels with a soft blockage over each channel's body, and halves the global route's overflow
@@ -45,7 +46,7 @@ The thirteenth pass buffers every net longer than 80 um in the placement's repai
 | RM throughput | at most 64 cycles | 45 cycles | `rtl-timing-merge` |
 | Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 39.4 s in the whole run, 42.1 s when measured beside another bench run at a load of 12 to 15 (open) | `signoff-pass11`, `tb/README.rst` |
 | Line and branch coverage | at least 90% | 99.8% (3,541 of 3,547) and 99.0% (1,455 of 1,469) | `flow-pass11` (`signoff run --only lock,design,bench,coverage` on this commit's RTL and bench) |
-| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 90% (18 of 20) on the bench before `polar_lineage`; survivors 11 and 105 fail `function` since then, made by hand and on the draw's own netlist, but no draw has run on this bench (open) | `signoff-pass11-mutants` (`tb/README.rst`) |
+| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30) and 95% (19 of 20); survivors 2, 25 and 97 argued in `tb/README.rst` | `signoff-pass11` |
 | Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed eleventh pass's netlists | `signoff-pass11` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
@@ -63,7 +64,7 @@ The thirteenth pass buffers every net longer than 80 um in the placement's repai
 | Global routing overflow | none | 1,114 after 10 rounds (M4 676, M2 216, M6 202), 2.44 m of wire, on the twelfth pass; 2,350 on the eleventh (open) | `flow-pass12`, `flow-pass11` |
 | Detailed routing | no violation | 2,679 after four rounds on the eleventh pass (open) | `flow-pass11-route` |
 | Equivalence and RTL proofs | pass | on the eleventh pass's tree database, with the constant `scan_out[0]` net renamed as the finishing stage does: `equiv` 6 of 6 items, `rtl` every proof item (63,672 compare points, one of them on 20,000 random cycles) | `signoff-pass11-tree` |
-| Whole sign-off run on a routed database | SIGNOFF PASS | on the routed eleventh pass: 18 checks pass; lvs, electrical, slack and clocks open; ir fails only on its pending row, now removed; rtl stopped for memory; routing, drc and mutants not ended at this commit (open) | `signoff-pass11` |
+| Whole sign-off run on a routed database | SIGNOFF PASS | on the routed eleventh pass: 18 checks pass; lvs, electrical, slack and clocks open; ir fails only on its pending row, now removed; rtl stopped for memory; drc 181 markers; routing open; verdict SIGNOFF FAIL (open) | `signoff-pass11` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
@@ -144,20 +145,15 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   A register stage beside each LLR memory (one more cycle of read latency) is not tried yet.
 - Routing. The twelfth pass's global route overflows 1,114 after 10 rounds, in the lanes' band
   above `u_llr_mem1`. The eleventh pass routed with 2,679 violations and 217 shorts in LVS.
-- Sign-off. On the routed eleventh pass, LVS, electrical, slack and clocks fail under their
-  pending rows. The `rtl` proof stopped for memory, and the routing, DRC and mutant checks had
-  not ended when this commit was made.
-- Mutants. The draw on the eleventh pass's RTL caught 27 of 30 and 18 of 20. Survivors 11 and
-  105, in the pointer tables' landing, fail the `function` run on the `polar_lineage` jobs when made
-  by hand and on the draw's own netlist, but no draw has run on this bench. Survivors 2, 25 and 97
-  are argued as unobservable in `tb/README.rst`.
+- Sign-off. On the routed eleventh pass, routing, LVS, electrical, slack and clocks fail under
+  their pending rows, DRC under a new one. The `rtl` proof stopped for memory and has not been
+  repeated on the routed database. No run has used `--record` yet.
 - The bench's runs take 39.4 s together in the whole run, against the 40 s that the specification
   allows, and over 40 s on a loaded machine (`runs/bench-time.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
 - `make signoff` has not run from a clean checkout as one command. The eleventh pass's stages add
-  up to about four hours before the sign-off run, and that run, with four jobs, had not ended its
-  routing, DRC and mutant checks after two hours.
+  up to about four hours before the sign-off run, and that run took 3 h 2 min with four jobs.
 - Format 3 jobs fill the channel buffer more slowly than the polar decoder decodes, so a stream of
   large format 3 jobs is limited by the front end, not by the decoder (`doc/units/deprecoder.rst`).
 
