@@ -1,4 +1,14 @@
+# FLOW_GRT_RESUME=1 starts from the database that this stage writes before
+# its repairs (5_1_grt_unrepaired), so that the repairs can run again
+# without routing the design again.
+set grt_resume 0
+if {[info exists ::env(FLOW_GRT_RESUME)]} {
+  set grt_resume $::env(FLOW_GRT_RESUME)
+}
 set input 4_cts
+if {$grt_resume} {
+  set input 5_1_grt_unrepaired
+}
 set timing 1
 set clock_tree_built 1
 source flow/setup.tcl
@@ -17,9 +27,11 @@ foreach {layer adjustment} $route_adjustments {
 if {[info exists ::env(FLOW_GRT_ITERATIONS)]} {
   set route_congestion_iterations $::env(FLOW_GRT_ITERATIONS)
 }
-pin_access
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
-  -congestion_report_file $build_dir/reports/congestion.rpt
+if {!$grt_resume} {
+  pin_access
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -28,8 +40,10 @@ report_tns
 
 # The database before repair is kept, so that a repair that runs long can
 # be stopped and the routing read.
-global_connect
-write_db $build_dir/5_1_grt_unrepaired.odb
+if {!$grt_resume} {
+  global_connect
+  write_db $build_dir/5_1_grt_unrepaired.odb
+}
 
 # REPAIR
 # FLOW_GRT_REPAIR=0 leaves the repairs at global route out. repair_design
@@ -54,7 +68,7 @@ if {$grt_repair == 1} {
   report_worst_slack -min
   report_tns
   if {$late_repair_passes > 0} {
-    repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes
+    repair_timing -setup -skip_last_gasp -max_passes $late_repair_passes -verbose
   }
 }
 if {$grt_repair == 1 || $grt_repair eq "hold"} {
@@ -63,6 +77,18 @@ if {$grt_repair == 1 || $grt_repair eq "hold"} {
   detailed_placement
   global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $build_dir/reports/congestion_repair.rpt
+}
+
+# A resumed stage routes the whole design again once its repairs are done.
+# Its incremental routes see only the nets that they take up: read from the
+# database in a new session, the other nets' routes add no demand to the
+# router's grid (2.5% usage reported after repair_design on the fifteenth
+# pass, against 39% in the session that routed the design), so the overflow
+# that they report is not the design's.
+if {$grt_resume} {
+  pin_access
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/congestion_resume.rpt
 }
 
 estimate_parasitics -global_routing

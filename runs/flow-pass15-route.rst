@@ -1,0 +1,69 @@
+Fifteenth pass: repairs at global route, detailed routing and sign-off
+=====================================================================
+
+The fifteenth pass carries the LLR quarter layout and the counter carry flags (RTL of commit
+``f4d27d3``, ``runs/flow-pass14.rst``). Its placement, tree and first global route are recorded
+there. This record starts from the database that the global-route stage writes before its repairs
+(``5_1_grt_unrepaired.odb``: overflow 29, -446.0 ps, TNS -276.3 ns, hold -237.1 ps at FF).
+
+Repairs at global route, resumed
+--------------------------------
+
+``flow/global_route.tcl`` takes ``FLOW_GRT_RESUME=1`` to start from that database, so that the
+repairs can run again without routing the design again. The run (``flow-pass15-grt-resume``,
+``FLOW_GRT_REPAIR=1``, 4 threads, 3,395 s, 4.3 GB) printed the progress of ``repair_timing`` this
+time (``-verbose``), and took it to the end:
+
+================================== ====================== ======================
+Step                               Setup WNS, TNS at SS   Hold WNS at FF
+================================== ====================== ======================
+before repair                      -446.0 ps, -276.3 ns   -237.1 ps
+``repair_design``: 921 buffers     -281.7 ps, -181.2 ns   -235.4 ps
+on 515 nets, 186 resized
+``repair_timing``: 373 buffers,    -68.4 ps, -1.33 ns,
+3,024 resized (2,258 by Vt),       52 endpoints
+63 removed, 20 cloned, 192 swaps
+hold repair: 505 buffers           -70.2 ps, -1.59 ns     +10.0 ps
+================================== ====================== ======================
+
+Area after the repairs: 36,902 um2. The 52 endpoints left were 21 ``psum_base_select`` registers
+of ``polar_pointers`` (up to -70.2 ps), lane operand registers, two metric registers of
+``polar_paths`` and the partial-sum memories' read address. The worst path runs from
+``op_stage[0]`` through the pointer decision to a net that crosses the die in four wire buffers of
+95 to 123 ps each and fans out, through five load buffers, to the ``psum_base_select`` registers;
+its capture clock arrives 45 ps before the launch clock.
+
+The incremental routes were wrong in one respect. Read from the database in a new session, the
+other nets' routes add no demand to the router's grid: after ``repair_design`` the incremental
+route reported 2.46% usage (the 1,249 nets that it took up), against 39% in the session that
+routed the design, and after the hold repair 3.11% (1,732 nets). So the nets that the repairs
+changed were routed as if the die were empty, and no overflow figure of that database is the
+design's. The resumed stage now routes the whole design again once its repairs are done. On this
+pass that block ran as a session of its own on the stage's output (``flow-pass15-grt-full``,
+10 rounds, 8 threads, 2,365 s, 5.9 GB), since the repairs had started before it was written:
+
+================================== ====================== ======================
+Figure                             Incremental routes     Whole design routed
+                                                          again
+================================== ====================== ======================
+overflow                           not known              37 (M2 5, M3 2, M4 10,
+                                                          M5 1, M6 18, M7 1)
+global route wire                  2.14 m                 2.22 m
+setup WNS, TNS at SS               -70.2 ps, -1.59 ns     -270.1 ps, -62.8 ns
+hold WNS at FF                     +9.9 ps                -26.9 ps
+core_clk setup skew                325.9 ps               198.6 ps
+================================== ====================== ======================
+
+The same netlist reads 200 ps worse once every net is routed with the others' demand. The repairs
+had been made against routes that the full route does not keep: in the lanes' band, where the
+routes detour, what a net costs depends on the order and the demand that the router sees. The
+lane nets of the worst paths before repair are an example: a stage register's output with seven
+pins in a 70.7 um box came out at 35.5 fF routed, against 16.7 fF in the placement's estimate, and
+its guides climb 40 um north of the box on M5 before they return. Clock leaf nets detour too:
+``clknet_1_0__leaf__161085__clone1``, five pins in a 25.3 um by 3.2 um box, had 202 um of guides,
+and the eight ``operand_b[4]`` registers of lane 2 behind it had 713 to 725 ps of insertion
+delay at SS against about 400 ps elsewhere (613 clock pins over 500 ps), which sets the 325.9 ps
+of setup skew above.
+
+Detailed routing went ahead on the database routed whole (overflow 37), since its overflow and
+slack are the design's.
