@@ -147,3 +147,5 @@ flow-pass15,2026-12-26,cts,-0.001,-0.006,-0.018,,,36655,"1,321 s; 164 hold buffe
 flow-pass15,2026-12-26,global_route,-0.446,-276.323,-0.237,29,,,"FLOW_GRT_ITERATIONS=10 on 8 threads (14 min 19 s): overflow 29 (M2 5, M4 7, M6 14), 2.17 m; worst paths lane stage registers on routed nets of 25 to 35 fF"
 flow-pass15,2026-12-26,global_route_repair,-0.364,-203.568,-0.129,,,,"FLOW_GRT_REPAIR=1: repair_design 936 buffers on 515 nets; repair_timing started on 2,943 endpoints and was stopped after 37 minutes without a result; no repaired database written"
 flow-pass15-early,2026-12-26,early,,,,,,,"signoff run --early on flow-pass15's scan-stitch database: placement, exceptions, constrained and sdc pass (84,454 timed endpoints, 12 exceptions); tests/xcheck/run.sh on this commit's RTL: XCHECK PASS (507 core and 49 APB edges)"
+flow-pass15-grt-resume,2026-12-27,global_route_repair,-0.070,-1.585,0.010,,,36902,"FLOW_GRT_RESUME=1 FLOW_GRT_REPAIR=1 on 4 threads from 5_1_grt_unrepaired (3,395 s): repair_design 921 buffers on 515 nets -281.7 ps; repair_timing 373 buffers, 3,024 resized, -68.4 ps, 52 endpoints (psum_base_select of polar_pointers worst); 505 hold buffers, hold +10.0 ps; incremental routes saw no demand from the other nets (3.11% usage), so overflow not known"
+flow-pass15-grt-full,2026-12-27,global_route,-0.270,-62.794,-0.027,37,,36902,"the resumed stage's full route of the repaired netlist, 10 rounds on 8 threads as a session of its own (2,365 s): overflow 37 (M2 5, M3 2, M4 10, M5 1, M6 18, M7 1), 2.22 m; setup skew 198.6 ps; input of detailed routing"
