@@ -33,7 +33,51 @@ proc split_sinks {sinks count} {
 }
 
 # A split into groups of at most fanout pins, each no wider or taller than
-# span um, halving the longer side each time.
+# span um, halving the longer side each time. A group within those bounds
+# that has members on both sides of one of cluster_obstacles (boxes in
+# database units, the macros where the caller lists them) is then cut at that
+# obstacle's centre line. A gate clone and its tree serve one group, and a
+# group on both sides of a memory drives its leaf nets round it: on the
+# fifteenth pass 62 clock nets spanned a memory, most of them the history
+# memory, and one leaf net with five pins in a 25 um box had 202 um of global
+# route (runs/flow-pass15-route.rst). obstacle_between gives the axis and the
+# centre line of the first obstacle that lies between a group's members.
+proc obstacle_between {xs ys} {
+  global cluster_obstacles
+  if {![info exists cluster_obstacles]} {
+    return {}
+  }
+  set xmin [lindex $xs 0]
+  set xmax [lindex $xs end]
+  set ymin [lindex $ys 0]
+  set ymax [lindex $ys end]
+  foreach box $cluster_obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$xmin < $x0 && $xmax > $x1 && $ymin < $y1 && $ymax > $y0} {
+      return [list x [expr {($x0 + $x1) / 2}]]
+    }
+    if {$ymin < $y0 && $ymax > $y1 && $xmin < $x1 && $xmax > $x0} {
+      return [list y [expr {($y0 + $y1) / 2}]]
+    }
+  }
+  return {}
+}
+
+proc split_at_line {sinks cut} {
+  lassign $cut axis centre
+  set low {}
+  set high {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    if {[set $axis] < $centre} {
+      lappend low $sink
+    } else {
+      lappend high $sink
+    }
+  }
+  return [list $low $high]
+}
+
 proc split_compact {sinks fanout span} {
   global dbu
   set xs {}
@@ -46,11 +90,20 @@ proc split_compact {sinks fanout span} {
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set side [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-  if {[llength $sinks] < 2 || ([llength $sinks] <= $fanout && $side <= $span)} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
+  if {[llength $sinks] <= $fanout && $side <= $span} {
+    set cut [obstacle_between $xs $ys]
+    if {$cut eq ""} {
+      return [list $sinks]
+    }
+    set halves [split_at_line $sinks $cut]
+  } else {
+    set halves [split_sinks $sinks 2]
+  }
   set groups {}
-  foreach half [split_sinks $sinks 2] {
+  foreach half $halves {
     lappend groups {*}[split_compact $half $fanout $span]
   }
   return $groups

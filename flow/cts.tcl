@@ -40,9 +40,17 @@ puts "[llength $memory_gates] memory clock gates off the tree"
 # A gate at the root of a wide tree is clocked far ahead of its registers, and
 # the gating check of its enable loses that insertion delay. Each gate is
 # split by location into clones of at most gate_fanout sinks spread over at
-# most gate_span um, each at its sinks' centre, so every gate sits one or two
-# buffer levels above its registers. The synthesized ICGx1 gives 120 ps of
-# slew into a tree, so every gate takes gate_cell.
+# most gate_span um, on one side of every memory, each at its sinks' centre,
+# so every gate sits one or two buffer levels above its registers. The
+# synthesized ICGx1 gives 120 ps of slew into a tree, so every gate takes
+# gate_cell.
+set cluster_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend cluster_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set clones 0
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set memory_gate_names [lmap entry $memory_gates {[lindex $entry 0] getName}]

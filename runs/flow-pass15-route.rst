@@ -65,5 +65,34 @@ and the eight ``operand_b[4]`` registers of lane 2 behind it had 713 to 725 ps o
 delay at SS against about 400 ps elsewhere (613 clock pins over 500 ps), which sets the 325.9 ps
 of setup skew above.
 
+That clock net straddles the history memory. ``u_hist_mem`` stands from x = 106.1 to 122.8 um
+and from the south edge to y = 86.2 um; the net's driver, its parent and the gate clone
+``_161085__clone1`` that feeds them lie west of it at x = 101.6 to 102.9 um, and the four
+registers east of it at x = 125.6 to 128.2 um, above ``u_llr_mem0``. Its guides run north on M2
+and M3 to y = 102.6 um, past the memory's top, and back south. Neither the gate cloning of
+``flow/cts.tcl`` (``gate_span`` 40 um) nor the tree builder looks at the memories when it groups
+sinks, so a group can have members on both sides of one.
+
 Detailed routing went ahead on the database routed whole (overflow 37), since its overflow and
 slack are the design's.
+
+Gate clones on one side of each memory
+--------------------------------------
+
+``split_compact`` (``flow/clusters.tcl``), which groups each clock gate's sinks for the gate clones
+of ``flow/cts.tcl``, now cuts a group that has members on both sides of a memory at the memory's
+centre line, once the group is within ``gate_fanout`` and ``gate_span``. The cloning part of
+``flow/cts.tcl`` was run alone, before and after the change, on the fifteenth pass's placed
+database (``3_place.odb``), and the groups counted (run ``flow-pass15-clones``):
+
+================================================ =========== ===========
+Figure                                           Before      After
+================================================ =========== ===========
+gate clones added                                937         955
+clone groups with members on both sides of a     12          0
+memory
+clone groups whose spread overlaps a memory      21          16
+================================================ =========== ===========
+
+The tree below each clone, the tree stage's repairs and everything after it have not run with this
+change yet: the fifteenth pass was built before it, and its routed figures below do not include it.
