@@ -20,7 +20,7 @@ RUN_STAGE = @mkdir -p $(FLOW_LOGS) && \
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/pucch_decoder.sdc
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place cts route final gds views final-checks signoff ci-flow ci-flow-steps early flow-checks ir-estimate bumps floorplan-image placed-image FORCE
+.PHONY: synth floorplan place cts route final gds views final-checks signoff ci-flow ci-flow-steps early flow-checks ir-estimate bumps floorplan-image placed-image routed-image FORCE
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -126,6 +126,10 @@ floorplan-image: $(FLOW_BUILD)/2_floorplan.odb
 placed-image: $(FLOW_BUILD)/3_place.odb
 	IMAGE_INPUT=3_place QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 	convert $(FLOW_BUILD)/3_place.png -resize 50% -colors 32 doc/images/placed.png
+
+routed-image: $(FLOW_BUILD)/6_final.odb
+	IMAGE_INPUT=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	convert $(FLOW_BUILD)/6_final.png -resize 50% -colors 32 doc/images/routed.png
 
 # HAND-OFF VIEWS
 # Abstract LEF, netlist, pin list, SPEF and a timing model for each corner,

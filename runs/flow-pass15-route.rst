@@ -96,3 +96,30 @@ clone groups whose spread overlaps a memory      21          16
 
 The tree below each clone, the tree stage's repairs and everything after it have not run with this
 change yet: the fifteenth pass was built before it, and its routed figures below do not include it.
+
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` on the database routed whole (run ``flow-pass15-route``, 12 threads,
+8,872 s, 28.6 GB at its peak), with the stage's five rounds:
+
+===================== ============================ ============================
+Round                 Fifteenth pass               Eleventh pass
+===================== ============================ ============================
+0                     97,854                       85,010 at 100%
+1                     25,518                       29,868
+2                     21,188                       25,402
+3                     1,161                        2,512
+4                     66                           2,679 (its last)
+5                     23                           (not run)
+===================== ============================ ============================
+
+The 23 left are 14 metal spacing (11 of them on M3, mostly a signal beside a supply rail), four
+shorts on M2 between signal nets (one of them an ``u_llr_mem1`` read-data net), three end-of-line
+keep-outs, one end-of-line spacing and one cut spacing on V3. The wire is 1.859 m with 2.45 million
+vias. The kit's technology LEF has no antenna rules, so ``check_antennas`` reports nothing
+(``antenna.rpt`` is empty), as on every pass.
+
+The eleventh pass's global route had overflowed by over 1,000 in the lanes' band; this one's by 37,
+and its detailed route converges in the rounds that the stage allows. Fill and the views took 29 s
+(``flow/finish.tcl``) and the GDS about a minute.
