@@ -123,3 +123,27 @@ vias. The kit's technology LEF has no antenna rules, so ``check_antennas`` repor
 The eleventh pass's global route had overflowed by over 1,000 in the lanes' band; this one's by 37,
 and its detailed route converges in the rounds that the stage allows. Fill and the views took 29 s
 (``flow/finish.tcl``) and the GDS about a minute.
+
+Clock tree on the routed wires
+------------------------------
+
+The project's clock-tree check (``scripts/checks/clock_tree.tcl``) estimated the wires from
+placement on every database, so on the routed fifteenth pass it repeated the tree stage's figures
+(core_clk insertion 339 ps, skew 96 ps). It now extracts a routed database with the kit's rules, as
+the post-route ECO does, and reads it through a SPEF (run ``flow-pass15-clocks``):
+
+=========================================== ================== ==================
+Figure at SS                                Placement estimate Extracted, routed
+=========================================== ================== ==================
+core_clk register clock pins, min to max    (tree stage)       399.1 to 620.0 ps
+core_clk insertion delay                    339 ps             656.9 ps
+core_clk skew at the registers              96 ps              221.0 ps
+port registers from their interface's mean  21.6 ps            32.6 ps
+macros from their registers                 16.2 ps            26.9 ps
+apb_clk insertion, skew                     108 ps, 8 ps       132 ps, 8 ps
+=========================================== ================== ==================
+
+The check fails on the insertion delay (limit 350 ps) and on one ``s_axis_ant`` register 32.6 ps
+from its interface's mean (limit 30 ps). The latest register pin sits behind ``u_llr_mem1``'s
+group. The routed clock takes about 140 ps more than the tree stage timed, and its spread doubles,
+which is the detour of the leaf nets seen at global route.

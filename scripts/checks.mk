@@ -12,4 +12,4 @@ scan-shift:
 
 clock-tree:
 	@set -o pipefail; CHECK_DB=$(CLOCK_TREE_DB) openroad -no_init -exit scripts/checks/clock_tree.tcl 2>&1 \
-	  | grep -E '^(clock |-----|core_clk|apb_clk|PASS|FAIL|  |Error)'
+	  | grep -E '^(parasitics|clock |-----|core_clk|apb_clk|PASS|FAIL|  |Error)'

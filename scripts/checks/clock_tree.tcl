@@ -20,11 +20,34 @@ foreach {corner code} {slow SS fast FF} {
 read_sdc constraints/pucch_decoder.sdc
 
 # PARASITICS
-# Wires are estimated from placement with the flow's clock layer, on a routed
-# database too, so the figures follow the flow's own timing of the tree.
+# Before routing, wires are estimated from placement with the flow's clock
+# layer, so the figures follow the flow's own timing of the tree. A routed
+# database is extracted with the kit's rules, as the post-route ECO does:
+# on the routed fifteenth pass the placement estimate repeated the tree
+# stage's figures, while its global route had clock leaf nets of up to ten
+# times their pins' spread (runs/flow-pass15-route.rst).
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # The timer reads extracted parasitics only from a SPEF.
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_tree_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  puts "parasitics: extracted from the routed clock and signal wires"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: estimated from placement"
+}
 set_propagated_clock [all_clocks]
 sta::find_timing
 
