@@ -147,3 +147,44 @@ The check fails on the insertion delay (limit 350 ps) and on one ``s_axis_ant`` 
 from its interface's mean (limit 30 ps). The latest register pin sits behind ``u_llr_mem1``'s
 group. The routed clock takes about 140 ps more than the tree stage timed, and its spread doubles,
 which is the detour of the leaf nets seen at global route.
+
+Sign-off on the routed pass
+---------------------------
+
+``signoff run signoff/pucch_decoder.toml`` ran on the routed database in four groups side by side,
+each with ``--only`` and its own ``--out`` (run ``signoff-pass15``): timing and layout
+(``-j 4``), logic (``-j 2``), the decks (``-j 2``) and routing. The eleventh pass's whole run had
+taken three hours with four jobs, most of it in the DRC deck and the routing check.
+
+========================= =========================================================================
+Check                     Result
+========================= =========================================================================
+size, structure, design,  pass
+equiv, crossings
+placement, grid,          pass
+parasitics, power,
+corners
+slack                     open: func setup -345.0 ps at SS (2,479 of 43,076 endpoints, 176.7 ns in
+                          all), -103.2 ps at TT (56), met at FF (+39.2 ps); shift setup met; hold
+                          -26.5 ps at SS (35), -33.0 ps at TT (218), -39.1 ps at FF (399) on
+                          ``pol_metric`` to ``u_crc_out.slot_held`` paths, in both modes; removal
+                          of ``apb_presetn`` at the APB reset synchronizer -24.0 ps at SS in shift
+electrical                open: 2,476 pins over the slew limit at SS, 476 at TT, 416 at FF, the
+                          worst the inverse DFT's ``s1_base[*][30]`` registers at 8.41 ns; one or
+                          two pins over the capacitance limit (up to 29.5 fF against 23.04 fF)
+lvs                       open: 3 shorts between signal nets, the detailed route's M2 shorts; every
+                          other item passes
+routing                   open: 4 shorts; the first run's rules item was stopped by the kernel for
+                          memory (openroad exited with -9) beside the other groups, and the check
+                          was run again alone
+========================= =========================================================================
+
+The worst setup path at SS runs inside lane 2, from ``node_out[12][2]`` to ``rate0_high[6]``. On
+the eleventh pass the same command had read -1,055.5 ps at SS and hold -246.3 ps, with 217 shorts.
+The checks that had not reported when this record was written are listed in the README.
+
+The project's own checks on the routed database (``scripts/checks``, ``scripts/scan_shift.sh``,
+``tests/xcheck/run.sh``): utilization 51.76%, keep-outs, pin sides, macro orientation, routing
+layers (177,816 routed nets on M2 to M7), scan chains and SLVT share (10.8%) pass; the scan shift
+passes through all 16 chains (19,941 flops); the four-state reset check passes; the clock-tree
+check fails as above.

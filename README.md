@@ -6,43 +6,44 @@ to 6-bit QPSK LLRs, recovers the mother code of each code block and decodes it w
 decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 block,
 `pucch_decoder`, at 900 MHz, with nine SRAM macros in an L-shaped outline.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture is the placed database of run `flow-pass15` (`runs/flow-pass14.rst`), drawn
-without the supply mesh by `make placed-image`: the L with the estimator's notch at the top right,
-the channel buffers on the west edge, the history memory and the four LLR memories along the south
-edge with their 30 um pin channels, thinned by a soft blockage, and the partial-sum pair against
-the east edge.
+The picture is the routed database of run `flow-pass15-route` (`runs/flow-pass15-route.rst`),
+drawn without the supply mesh by `make routed-image`: the L with the estimator's notch at the top
+right, the channel buffers on the west edge, the history memory and the four LLR memories along
+the south edge with their 30 um pin channels, and the partial-sum pair against the east edge. The
+same pass's placement is in `doc/images/placed.png` (`make placed-image`).
 
 ## Status
 
-The design is **not signed off**. The last routed pass is the eleventh (`runs/flow-pass11-route.rst`),
-on the RTL before this commit's two changes. Its detailed routing left 2,679 violations after four
-rounds, in the lanes' band above `u_llr_mem1` where its global route had overflowed, and routed it
-reads -1,055.5 ps at SS.
+The design is **not signed off**. The last routed pass is the fifteenth (`runs/flow-pass15-route.rst`),
+on the RTL of commit `f4d27d3`: each LLR memory holds a quarter of every path's word, and the
+output event counters take their carries from registered byte flags (`runs/flow-pass14.rst`).
 
-The whole `signoff run` on that pass (`signoff-pass11`) passes lock, size, structure, design,
-equiv, grid, coverage, bench, placement, power, crossings, parasitics, corners, the gate-level
-bench on both netlists, exceptions, constrained, sdc and macros, and the drop check on both rails
-(VDD 1.80%, VSS 1.20%). LVS (217 shorts), electrical, slack and clocks fail under their pending
-rows, and DRC with 181 judged markers in 12 rules. The `rtl` proof stopped for memory; on the same
-pass's tree database it passes (`signoff-pass11-tree`). The verdict is SIGNOFF FAIL.
+- Its global route overflowed 29 times before repair, against over 1,000 on the eleventh pass.
+- The repairs at global route, resumed from the database before them, took setup from -446.0 ps
+  to -70.2 ps (TNS -1.59 ns) and hold to +10.0 ps, measured on incremental routes. Those routes
+  were made in a new session and saw none of the other nets' demand. Routed again as a whole, the
+  same netlist overflows 37 times and reads -270.1 ps, TNS -62.8 ns, hold -26.9 ps: in the lanes'
+  band the routes detour, and the repairs had been made against routes that the full route does
+  not keep.
+- Detailed routing of that database left 23 violations after the stage's rounds (four of them
+  shorts), against 2,679 on the eleventh pass.
+- Clock leaf nets that span a memory detour round it; the tree stage now cuts its gate clone
+  groups at a memory between their members (12 such groups on this pass's placement, none after).
+  No pass has been built with that change yet.
 
-The overflow in that band had one cause in the RTL. Each LLR memory held two whole paths, so every
-read-data bit fed a crossbar input in each of the eight lanes, about 250 um apart. From this
-commit each memory holds one 32-bit quarter of every path's word, and each quarter of the crossbar
-reads one memory. Behaviour and cycle counts are unchanged. On the fourteenth pass the global route
-overflows 86 times against 1,277 on the thirteenth, and with the band clear the repairs at global
-route now work: setup goes from -481.2 ps to -279.3 ps and TNS from -173.5 ns to -1.6 ns, with 13
-endpoints left, all on the output event counters (`runs/flow-pass14.rst`). Those counters now take
-their carries from registered byte flags, proven equivalent to the counters before.
-
-The fifteenth pass carries both changes. It meets the period after the placement's repair and reads
--1.4 ps after the tree. Its global route overflows 29 times with 2.17 m of wire, against 2.53 m on
-the fourteenth. Before repair it reads -446.0 ps, on lane stage registers whose routed nets
-`repair_design` buffers, and after `repair_design` -364.3 ps with 2,943 failing endpoints. Its
-`repair_timing` at global route had not ended after 37 minutes and was stopped, so no pass with
-the quarter layout has reached detailed routing yet.
+The sign-off command ran on the routed fifteenth pass in four groups side by side (run
+`signoff-pass15`), since the whole run had taken three hours on the eleventh. Passed: size,
+structure, design, equiv, crossings, placement, grid, parasitics, power and corners. Open under their
+pending rows: slack (func setup -345.0 ps at SS, -103.2 ps at TT, met at FF; hold -26.5 to -39.1 ps;
+shift setup met), electrical (2,476 slew pins at SS), lvs (3 shorts, every other item passing) and
+routing (4 shorts). The drop, the clock checks, the DRC deck, the gate-level bench and the `rtl`
+proof had not reported when this commit was written, and `rtl`, `bench`, `coverage` and `mutants`
+were not run on this pass (the RTL is that of `bench-clear-sweep-mutants`). The project's own
+checks on the routed database: floorplan and scan targets pass (SLVT 10.8%), scan shift passes
+through all 16 chains, the four-state reset check passes, and the clock-tree check fails on the
+routed clock (insertion 656.9 ps, skew 221 ps).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,20 +56,20 @@ the quarter layout has reached detailed routing yet.
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
 | Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS +0.0 ps after the placement's repair and -33.1 ps, TNS -0.13 ns after legalisation (ideal clocks) on the fifteenth pass; -8.7 ps on the eleventh | `flow-pass15`, `flow-pass11` |
-| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its repairs: -1.4 ps, TNS -5.9 ps on the fifteenth pass; at global route after `repair_design` and `repair_timing`: -279.3 ps, TNS -1.6 ns, 13 endpoints on the counters, on the fourteenth; the fifteenth reads -446.0 ps before repair and -364.3 ps, TNS -203.6 ns after `repair_design`, on lane paths; its `repair_timing` was stopped after 37 minutes without a result (open) | `flow-pass15`, `flow-pass14-grt-repair` |
-| Core clock routed, both modes, SS, TT and FF | setup and hold met | func setup -1,055.5 ps at SS, -570.0 at TT, -317.6 at FF; hold -246.3 to -209.6 ps; shift setup met, removal of `rst_n` -33.9 ps at SS (open) | `signoff-pass11` |
+| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its repairs: -1.4 ps, TNS -5.9 ps on the fifteenth pass; its repairs at global route, resumed in a new session: -70.2 ps, TNS -1.59 ns on their incremental routes, -270.1 ps, TNS -62.8 ns once the whole design was routed again (open) | `flow-pass15`, `flow-pass15-grt-resume`, `flow-pass15-grt-full` |
+| Core clock routed, both modes, SS, TT and FF | setup and hold met | fifteenth pass: func setup -345.0 ps at SS (2,479 endpoints), -103.2 ps at TT, met at FF; shift setup met; hold -26.5 ps at SS, -33.0 at TT, -39.1 at FF in both modes; removal of `apb_presetn` -24.0 ps at SS in shift (open); the eleventh read -1,055.5 ps and hold -246.3 ps | `signoff-pass15`, `signoff-pass11` |
 | Utilization of the L | 52% at the floorplan | 51.76% of 62,386.4 um2 on the fifteenth pass's synthesis, 51.99% on the eleventh | `flow-pass15`, `flow-pass11` |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
 | Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VDD 1.80% (12.6 mV), VSS 1.20% (8.4 mV), at 106 mW | `signoff-pass11` |
-| SLVT share | at most 35% of cells | 6.8% of logic cells at scan stitch on the fifteenth pass; 10.3% on the routed eleventh | `flow-pass15`, `flow-pass11-route` |
+| SLVT share | at most 35% of cells | 10.8% on the routed fifteenth pass (28,288 LVT, 128,550 RVT, 18,989 SLVT) | `flow-pass15-route` (`scripts/checks/slvt_share.tcl` on its final database) |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,317 flops on clk, 1 of 199 on apb_pclk, 19,941 flops | `flow-pass15` |
-| Scan shift through every chain | every chain passes | 16 of 16 chains, 19,930 flops, on the routed netlist | `flow-pass11-route` |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | 339 ps insertion, 96 ps skew; port registers within 21.6 ps of their interface's mean; memories within 16.2 ps of their registers | `flow-pass15` (`make clock-tree` on its tree database) |
-| Hold at FF after the tree | 0 ps | -18.1 ps with 164 hold buffers on the fifteenth pass (the repair stopped at -14.6 ps on one SI pin); +10.0 ps with 1,900 on the fourteenth (open) | `flow-pass15`, `flow-pass14` |
-| Global routing overflow | none | 86 after 10 rounds (M2 10, M4 34, M6 34), 2.53 m of wire, on the fourteenth pass before repair; 1,277 on the thirteenth (open) | `flow-pass14`, `flow-pass13` |
-| Detailed routing | no violation | 2,679 after four rounds on the eleventh pass (open) | `flow-pass11-route` |
+| Scan shift through every chain | every chain passes | 16 of 16 chains, 19,941 flops, on the routed fifteenth pass's netlist | `flow-pass15-route` (`scripts/scan_shift.sh`) |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | routed and extracted, fifteenth pass: 656.9 ps insertion, register pins 399.1 to 620.0 ps, 221 ps skew; port registers within 32.6 ps of their interface's mean (limit 30), memories within 26.9 ps (FAIL, open); the tree stage's estimate had read 339 ps and 96 ps | `flow-pass15-clocks`, `flow-pass15` |
+| Hold at FF after the tree and at global route | 0 ps | -18.1 ps with 164 hold buffers after the tree; +10.0 ps after 505 more at global route on incremental routes, -26.9 ps once routed again whole (open) | `flow-pass15`, `flow-pass15-grt-resume`, `flow-pass15-grt-full` |
+| Global routing overflow | none | 29 before repair and 37 after the repairs, routed whole (M2 5, M3 2, M4 10, M5 1, M6 18, M7 1), 2.22 m of wire, on the fifteenth pass; 1,277 on the thirteenth (open) | `flow-pass15`, `flow-pass15-grt-full` |
+| Detailed routing | no violation | 23 after the stage's rounds on the fifteenth pass (14 metal spacing, 4 shorts on M2), against 2,679 on the eleventh (open) | `flow-pass15-route` |
 | Equivalence and RTL proofs | pass | on the eleventh pass's tree database, with the constant `scan_out[0]` net renamed as the finishing stage does: `equiv` 6 of 6 items, `rtl` every proof item (63,672 compare points, one of them on 20,000 random cycles) | `signoff-pass11-tree` |
-| Whole sign-off run on a routed database | SIGNOFF PASS | on the routed eleventh pass: 18 checks pass; lvs, electrical, slack and clocks open; ir fails only on its pending row, now removed; rtl stopped for memory; drc 181 markers; routing open; verdict SIGNOFF FAIL (open) | `signoff-pass11` |
+| Whole sign-off run on a routed database | SIGNOFF PASS | fifteenth pass, in groups: size, structure, design, equiv, crossings, placement, grid, parasitics, power and corners pass; slack, electrical, lvs (3 shorts) and routing (4 shorts) open; ir, clocks, drc, gatesim and rtl had not reported at this commit (open); the eleventh pass's whole run was SIGNOFF FAIL | `signoff-pass15`, `signoff-pass11` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
@@ -152,26 +153,33 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 
 ## What is open
 
-- Timing. On the fourteenth pass the repairs at global route reach -279.3 ps, TNS -1.6 ns, with
-  only the event counters left, which the fifteenth pass's carry flags meet after placement and the
-  tree. On the fifteenth pass `repair_design` leaves -364.3 ps on lane paths, and its
-  `repair_timing` at global route has not been completed (`runs/flow-pass14.rst`). The routed
-  eleventh pass missed setup by about 1 ns and hold by up to 246 ps.
-- Hold. The fifteenth pass reads -18.1 ps after the tree and -237.1 ps at global route before
-  repair. `flow/eco.tcl`, the post-route ECO, extracts the routed design as sign-off does, but its
-  incremental detailed route took up every net again, so it is not yet a stage of the flow.
-- Routing. Global route overflows 29 times on the fifteenth pass (86 on the fourteenth, 1,277 on
-  the thirteenth). No pass since the eleventh, which left 2,679 violations and 217 shorts in LVS,
-  has been routed in detail.
-- Sign-off. On the routed eleventh pass, routing, LVS, electrical, slack and clocks fail under
-  their pending rows, and DRC under its own. The `rtl` proof stopped for memory and has not been
-  repeated on the routed database. No run has used `--record` yet.
+- Timing. The routed fifteenth pass misses func setup by 345.0 ps at SS (2,479 endpoints, lane
+  paths) and by 103.2 ps at TT, and hold by 26.5 to 39.1 ps on `pol_metric` to `u_crc_out`
+  paths. Its repairs at global route were made in a new session on incremental routes that saw
+  none of the other nets' demand (-70.2 ps there); routed again whole the netlist read -270.1 ps.
+  The flow's stage that routes and repairs in one session (`FLOW_GRT_RESUME` unset) was started
+  on the same tree database and stopped in `repair_timing` so that this commit could land. The
+  worst path at global route after repair reaches the `psum_base_select` registers of
+  `polar_pointers` through four wire buffers across the die.
+- Clock tree. Routed and extracted, `core_clk` reaches its registers at 399 to 620 ps, with
+  656.9 ps of insertion delay against the 350 ps limit and 221 ps of skew; the tree stage had
+  timed 339 ps and 96 ps on its estimate. Leaf nets that span a memory detour round it; the tree
+  stage's gate clones are now cut at such memories, and no pass has been built with that yet.
+- Post-route ECO. `flow/eco.tcl` extracts the routed design as sign-off does, but its detailed
+  route in a new session takes up every net again, so it is not yet a stage of the flow.
+- Routing. Detailed routing of the fifteenth pass leaves 23 violations, four of them shorts that
+  LVS and the routing check report. Global route overflows 37 times after the repairs.
+- Sign-off. Slack, electrical (2,476 slew pins at SS), lvs and routing are open on the fifteenth
+  pass. The drop, clock, DRC, gate-level bench and `rtl` checks on it had not reported when this
+  commit was written; the routing check's first run was stopped by the kernel for memory beside
+  the other groups and was run again. No run has used `--record` yet.
 - The bench's runs take 39.5 s together at a load of 3 to 9, against the 40 s that the
   specification allows, and over 40 s on a loaded machine (`runs/bench-time.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
-- `make signoff` has not run from a clean checkout as one command. The eleventh pass's stages add
-  up to about four hours before the sign-off run, and that run took 3 h 2 min with four jobs.
+- `make signoff` has not run from a clean checkout as one command. The fifteenth pass's stages add
+  up to about six hours before the sign-off run (detailed routing alone 2 h 28 min), and the
+  eleventh pass's whole sign-off run took 3 h 2 min with four jobs.
 - Format 3 jobs fill the channel buffer more slowly than the polar decoder decodes, so a stream of
   large format 3 jobs is limited by the front end, not by the decoder (`doc/units/deprecoder.rst`).
 
@@ -207,7 +215,7 @@ make ci
 It runs the model's self-tests, the four-state reset check, `signoff run signoff/pucch_decoder.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching,
 `signoff run --early` on the placed database, and the project's floorplan and scan checks.
-`.ci/run` calls it. On the landing of commit `736fb97` it took 74 minutes (4,432 s), against the 20
+`.ci/run` calls it. On the landing of commit `f5a7afa` it took 61 minutes (3,632 s), against the 20
 that CI aims at. On this commit's RTL the mutant check alone took 30 minutes with three jobs on a
 loaded machine (`rtl-pipe-register`).
 
@@ -220,6 +228,6 @@ loaded machine (`rtl-pipe-register`).
 | `make signoff` | everything to GDS, the whole `signoff run`, and the project's own checks on the routed design: scan shift through every chain, clock skew and insertion delay, the floorplan and scan targets, SLVT share and the four-state reset check |
 | `make views` | hand-off views: abstract LEF, netlist, pin list, SPEF and a timing model for each corner |
 | `make bumps` | the drop estimate on the floorplan's grid and the bump points of `signoff/pucch_decoder.bumps.toml` |
-| `make placed-image` | the picture above, from the placed database |
+| `make routed-image`, `make placed-image` | the picture above, from the routed database, and the placed picture in `doc/images/placed.png` |
 
 The project's own checks stand only for what the `signoff` command does not measure.
