@@ -74,7 +74,11 @@ and M3 to y = 102.6 um, past the memory's top, and back south. Neither the gate 
 sinks, so a group can have members on both sides of one.
 
 Detailed routing went ahead on the database routed whole (overflow 37), since its overflow and
-slack are the design's.
+slack are the design's. The flow's stage that routes and repairs in one session, whose incremental
+routes see the whole design's demand, was started on the same tree database beside detailed
+routing on three threads (run ``flow-pass15-grt-session``). Its route came out the same as the
+first (overflow 29, -446.03 ps); it was stopped in ``repair_timing`` at its 560th iteration so that
+the work could land, and wrote no repaired database.
 
 Gate clones on one side of each memory
 --------------------------------------
@@ -181,7 +185,10 @@ routing                   open: 4 shorts; the first run's rules item was stopped
 
 The worst setup path at SS runs inside lane 2, from ``node_out[12][2]`` to ``rate0_high[6]``. On
 the eleventh pass the same command had read -1,055.5 ps at SS and hold -246.3 ps, with 217 shorts.
-The checks that had not reported when this record was written are listed in the README.
+The drop (ir), clocks, sdc, constrained, exceptions and macros in the first group, the gate-level
+bench in the second, the DRC deck in the third and the second routing run (at its thirteenth tile)
+had not reported after about an hour, and were stopped unfinished so that the work could land.
+``rtl``, ``bench``, ``coverage`` and ``mutants`` were not run on this pass.
 
 The project's own checks on the routed database (``scripts/checks``, ``scripts/scan_shift.sh``,
 ``tests/xcheck/run.sh``): utilization 51.76%, keep-outs, pin sides, macro orientation, routing

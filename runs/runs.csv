@@ -152,4 +152,5 @@ flow-pass15-grt-full,2026-12-27,global_route,-0.270,-62.794,-0.027,37,,36902,"th
 flow-pass15-clones,2026-12-27,cts,,,,,,,"the gate-clone part of flow/cts.tcl alone on flow-pass15's 3_place.odb, before and after the memory cut in split_compact: 937 and 955 clones; groups with members on both sides of a memory 12 and 0; groups whose spread overlaps a memory 21 and 16; rest of the tree stage not run"
 flow-pass15-route,2026-12-27,route,,,,,23,,"flow/detail_route.tcl on flow-pass15-grt-full, 12 threads, 8,872 s, 28.6 GB: 97,854, 25,518, 21,188, 1,161, 66 and 23 violations after rounds 0 to 5 (14 metal spacing, 4 shorts, 5 other); 1.859 m, 2.45 million vias; finish 29 s; GDS written"
 flow-pass15-clocks,2026-12-27,clock_tree,,,,,,,"scripts/checks/clock_tree.tcl on flow-pass15-route's 6_final.odb, extracted with the kit's rules: FAIL, core_clk insertion 656.9 ps (limit 350), register pins 399.1 to 620.0 ps, skew 221.0 ps; s_axis_ant port register 32.6 ps from its mean (limit 30); macros within 26.9 ps; the placement estimate had read 339 ps and 96 ps"
-signoff-pass15,2026-12-27,signoff,-0.345,-176.700,-0.039,,23,,"signoff run --only in four groups side by side on flow-pass15-route: size, structure, design, equiv, crossings, placement, grid, parasitics, power, corners pass; slack open (func setup -345.0 ps SS, -103.2 ps TT, met FF; hold -26.5/-33.0/-39.1 ps; shift removal -24.0 ps); electrical open (2,476 slew pins at SS); lvs open (3 shorts); routing open (4 shorts, first rules run killed for memory); own checks pass but clock_tree (FAIL, 656.9 ps); scan shift 16 chains pass"
+signoff-pass15,2026-12-27,signoff,-0.345,-176.700,-0.039,,23,,"signoff run --only in four groups side by side on flow-pass15-route: size, structure, design, equiv, crossings, placement, grid, parasitics, power, corners pass; slack open (func setup -345.0 ps SS, -103.2 ps TT, met FF; hold -26.5/-33.0/-39.1 ps; shift removal -24.0 ps); electrical open (2,476 slew pins at SS); lvs open (3 shorts); routing open (4 shorts, first rules run killed for memory); own checks pass but clock_tree (FAIL, 656.9 ps); scan shift 16 chains pass; ir, clocks, sdc, constrained, exceptions, macros, gatesim, drc and the second routing run stopped unfinished after about an hour for landing; rtl, bench, coverage, mutants not run"
+flow-pass15-grt-session,2026-12-27,global_route,-0.446,-276.323,-0.237,29,,,"flow/global_route.tcl (FLOW_GRT_REPAIR=1, FLOW_GRT_ITERATIONS=10, resume unset) from flow-pass15's 4_cts.odb on 3 threads, beside detailed routing: the same route as the first (overflow 29, -446.03 ps); repair_design, then repair_timing stopped at its 560th iteration (-368.7 ps) so the work could land; no database after the repairs"

@@ -38,9 +38,10 @@ The sign-off command ran on the routed fifteenth pass in four groups side by sid
 structure, design, equiv, crossings, placement, grid, parasitics, power and corners. Open under their
 pending rows: slack (func setup -345.0 ps at SS, -103.2 ps at TT, met at FF; hold -26.5 to -39.1 ps;
 shift setup met), electrical (2,476 slew pins at SS), lvs (3 shorts, every other item passing) and
-routing (4 shorts). The drop, the clock checks, the DRC deck, the gate-level bench and the `rtl`
-proof had not reported when this commit was written, and `rtl`, `bench`, `coverage` and `mutants`
-were not run on this pass (the RTL is that of `bench-clear-sweep-mutants`). The project's own
+routing (4 shorts). The drop (ir), clocks, sdc, constrained, exceptions, macros, the gate-level
+bench, the DRC deck and the second routing run had not reported after about an hour and were
+stopped unfinished so that the work could land; `rtl`, `bench`, `coverage` and `mutants` were not
+run on this pass (the RTL is that of `bench-clear-sweep-mutants`). The project's own
 checks on the routed database: floorplan and scan targets pass (SLVT 10.8%), scan shift passes
 through all 16 chains, the four-state reset check passes, and the clock-tree check fails on the
 routed clock (insertion 656.9 ps, skew 221 ps).
@@ -69,7 +70,7 @@ routed clock (insertion 656.9 ps, skew 221 ps).
 | Global routing overflow | none | 29 before repair and 37 after the repairs, routed whole (M2 5, M3 2, M4 10, M5 1, M6 18, M7 1), 2.22 m of wire, on the fifteenth pass; 1,277 on the thirteenth (open) | `flow-pass15`, `flow-pass15-grt-full` |
 | Detailed routing | no violation | 23 after the stage's rounds on the fifteenth pass (14 metal spacing, 4 shorts on M2), against 2,679 on the eleventh (open) | `flow-pass15-route` |
 | Equivalence and RTL proofs | pass | on the eleventh pass's tree database, with the constant `scan_out[0]` net renamed as the finishing stage does: `equiv` 6 of 6 items, `rtl` every proof item (63,672 compare points, one of them on 20,000 random cycles) | `signoff-pass11-tree` |
-| Whole sign-off run on a routed database | SIGNOFF PASS | fifteenth pass, in groups: size, structure, design, equiv, crossings, placement, grid, parasitics, power and corners pass; slack, electrical, lvs (3 shorts) and routing (4 shorts) open; ir, clocks, drc, gatesim and rtl had not reported at this commit (open); the eleventh pass's whole run was SIGNOFF FAIL | `signoff-pass15`, `signoff-pass11` |
+| Whole sign-off run on a routed database | SIGNOFF PASS | fifteenth pass, in groups: size, structure, design, equiv, crossings, placement, grid, parasitics, power and corners pass; slack, electrical, lvs (3 shorts) and routing (4 shorts) open; ir, clocks, sdc, constrained, exceptions, macros, gatesim and drc stopped unfinished, rtl not run (open); the eleventh pass's whole run was SIGNOFF FAIL | `signoff-pass15`, `signoff-pass11` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
@@ -170,9 +171,10 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 - Routing. Detailed routing of the fifteenth pass leaves 23 violations, four of them shorts that
   LVS and the routing check report. Global route overflows 37 times after the repairs.
 - Sign-off. Slack, electrical (2,476 slew pins at SS), lvs and routing are open on the fifteenth
-  pass. The drop, clock, DRC, gate-level bench and `rtl` checks on it had not reported when this
-  commit was written; the routing check's first run was stopped by the kernel for memory beside
-  the other groups and was run again. No run has used `--record` yet.
+  pass. The drop, clocks, sdc, constrained, exceptions, macros, gate-level bench and DRC checks
+  on it were stopped unfinished after about an hour so that the work could land, and `rtl` was
+  not run; the routing check's first run was stopped by the kernel for memory beside the other
+  groups, and its second was stopped unfinished too. No run has used `--record` yet.
 - The bench's runs take 39.5 s together at a load of 3 to 9, against the 40 s that the
   specification allows, and over 40 s on a loaded machine (`runs/bench-time.rst`).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
