@@ -4,8 +4,8 @@ source flow/setup.tcl
 
 # The wire-length repair puts buffers along a net's straight path, over the
 # memories too, up to 45 um from the nearest row, so legalisation may move a
-# cell that far.
-detailed_placement -max_displacement {1000 200}
+# cell that far. The bound is in microns.
+detailed_placement -max_displacement {45 45}
 optimize_mirroring
 check_placement -verbose
 

@@ -3,10 +3,9 @@ set utilization 0.52
 set aspect_ratio 1.5
 set core_margin 2.16
 # Cell and macro area that sizes the L, measured on the synthesized netlist at
-# RTL freeze and again after each timing change that followed it: the last,
-# the survivor sort of the seventh pass (runs/flow-pass7.rst), measured
-# 32,365.5 um2. The outline does not follow the netlist between such changes.
-set frozen_area_um2 32365.5
+# RTL freeze (31,254.6 um2, a 353.160 x 236.520 um box). The outline is fixed
+# there and does not follow the netlist.
+set frozen_area_um2 31254.6
 
 # MACROS
 set macro_halo 2.16                 ;# keep-out for cells round every macro
