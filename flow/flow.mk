@@ -132,14 +132,21 @@ routed-image: $(FLOW_BUILD)/6_final.odb
 	convert $(FLOW_BUILD)/6_final.png -resize 50% -colors 32 doc/images/routed.png
 
 # HAND-OFF VIEWS
-# Abstract LEF, netlist, pin list, SPEF and a timing model for each corner,
-# with the mode SDCs and the GDS beside them.
-views: $(FLOW_BUILD)/views/pucch_decoder_slow.lib $(FLOW_BUILD)/views/pucch_decoder_fast.lib $(FLOW_BUILD)/6_final.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/pucch_decoder.sdc $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/
+# Abstract LEF, netlist, pin list, SPEF, a timing model for each corner and
+# each mode's SDC with its budgets resolved, with the GDS beside them.
+views: $(FLOW_BUILD)/views/pucch_decoder_slow.lib $(FLOW_BUILD)/views/pucch_decoder_fast.lib \
+  $(FLOW_BUILD)/views/pucch_decoder_shift.sdc $(FLOW_BUILD)/6_final.gds
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/
 
-$(FLOW_BUILD)/views/pucch_decoder_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON)
-	@mkdir -p $(FLOW_LOGS) && VIEW_CORNER=$* openroad -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl \
-	  > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+VIEWS_STAGE = @mkdir -p $(FLOW_LOGS) && VIEW_CORNER=$(1) VIEW_MODE=$(2) openroad -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl \
+  > $(FLOW_LOGS)/views_$(1)_$(2).log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$(1)_$(2).log; exit 1; }
+
+$(FLOW_BUILD)/views/pucch_decoder_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call VIEWS_STAGE,$*,func)
+
+# The shift SDC is resolved on the slow corner's SPEF.
+$(FLOW_BUILD)/views/pucch_decoder_shift.sdc: $(FLOW_BUILD)/views/pucch_decoder_slow.lib constraints/shift.sdc
+	$(call VIEWS_STAGE,slow,shift)
 
 # CHECKS
 # The shift SDC is left to sign-off: OpenSTA passes no edge through a clock

@@ -33,12 +33,18 @@ if {[info exists timing] && $timing} {
   set_wire_rc -clock -layer M5
 
   # Port budgets count from the registers' mean clock arrival, so once the
-  # tree is built its nets need parasitics before the SDC is read.
-  if {[info exists clock_tree_built] && $clock_tree_built} {
-    estimate_parasitics -placement
+  # tree is built its nets need parasitics before the SDC is read. A stage
+  # that sets flow_sdc to "" reads its own parasitics and SDC.
+  if {![info exists flow_sdc]} {
+    set flow_sdc constraints/pucch_decoder.sdc
   }
-  set flow_timing 1
-  read_sdc constraints/pucch_decoder.sdc
+  if {$flow_sdc ne ""} {
+    if {[info exists clock_tree_built] && $clock_tree_built} {
+      estimate_parasitics -placement
+    }
+    set flow_timing 1
+    read_sdc $flow_sdc
+  }
 
   # The fractional-drive cells and the scan-less DFFHQx4 stay out, as in
   # synthesis. The fractional clock inverters have Liberty views but no LEF,

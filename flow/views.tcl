@@ -1,18 +1,37 @@
 # Timing views are written one corner per session, because with both corners
 # loaded the fast view takes the slow clock-to-output delays.
 set view_corner $::env(VIEW_CORNER)
+set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set corners [list $view_corner [dict get {slow SS fast FF} $view_corner]]
 set input 6_final
 set timing 1
 set clock_tree_built 1
+set flow_sdc ""
 source flow/setup.tcl
 set views $build_dir/views
 file mkdir $views
 
 # PARASITICS
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/pucch_decoder_$view_corner.spef
+# The routed wires are extracted and read back, so the models and the port
+# budgets are timed on the same parasitics as the SPEF handed over.
+set spef $views/pucch_decoder_$view_corner.spef
+if {$view_mode eq "func"} {
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+
+# CONSTRAINTS
+# The sign-off mode's SDC, without the flow's bound on the test inputs. The
+# copy handed over has every budget resolved, so it stands alone.
+read_sdc constraints/$view_mode.sdc
+if {$view_corner eq "slow"} {
+  write_sdc -no_timestamp $views/pucch_decoder_$view_mode.sdc
+}
+if {$view_mode ne "func"} {
+  exit
+}
 
 # TIMING MODEL
 # The SDC's driving cell would be counted into every arc of the model, so

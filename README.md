@@ -150,7 +150,7 @@ These RTL changes came after the freeze, each for a reason from a report:
   stage missed by 275.3 ps there (`runs/flow-pass14.rst`). The module is proven sequentially
   equivalent to the one before (`tests/equiv/run.sh`).
 
-Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`rtl-pipe-register`).
+Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`rtl-pipe-register`), measured on the reference model's frozen set, which ranks leaves by polarization weight and differs from that of 38.212 section 5.3.1.2 (`doc/schedule.rst`).
 
 ## What is open
 
@@ -228,7 +228,7 @@ loaded machine (`rtl-pipe-register`).
 | `make place` | the flow through detailed placement |
 | `make cts`, `make route`, `make gds` | the clock tree, global and detailed routing, fill and the GDS |
 | `make signoff` | everything to GDS, the whole `signoff run`, and the project's own checks on the routed design: scan shift through every chain, clock skew and insertion delay, the floorplan and scan targets, SLVT share and the four-state reset check |
-| `make views` | hand-off views: abstract LEF, netlist, pin list, SPEF and a timing model for each corner |
+| `make views` | hand-off views: abstract LEF, netlist, pin list, SPEF, a timing model for each corner on the routed parasitics, and each mode's SDC with its budgets resolved |
 | `make bumps` | the drop estimate on the floorplan's grid and the bump points of `signoff/pucch_decoder.bumps.toml` |
 | `make routed-image`, `make placed-image` | the picture above, from the routed database, and the placed picture in `doc/images/placed.png` |
 
