@@ -112,6 +112,10 @@ with one status word whose ``error`` bit is set:
   (every later beat up to the next ``tlast`` then belongs to the malformed job), or ``tuser`` high
   on a sample beat or low on a header beat.
 
+A job swallowed by a missing ``tlast`` takes no weights, so the estimator's weights for it would be
+taken by the job after it. The SoC must withhold the weights of such a job, or reset the core, to
+keep the weight stream in step.
+
 Samples
 -------
 
@@ -194,7 +198,8 @@ Offset  Name          Type Fields
                            0 to 24 (reset 10); [12:8] ``pre_shift``, right shift of combined format 3
                            values before the inverse DFT, 0 to 24 (reset 8); other bits read 0
 0x008   STATUS        RO   [0] ``core_in_reset``; [1] ``settings_busy``, a settings transfer to the
-                           core is in flight; [2] ``settings_valid``, the core holds the current settings
+                           core is in flight; [2] ``settings_valid``, the core holds the current settings;
+                           [31:3] read 0
 0x00C   JOBS          RO   jobs completed since the counters were last cleared
 0x010   CRC_FAILS     RO   polar code blocks whose chosen path failed its CRC
 0x014   ERRORS        RO   malformed jobs and weight count errors
@@ -208,8 +213,14 @@ Offset  Name          Type Fields
 An access gets ``apb_pslverr`` when it reads a write-only or writes a read-only register, addresses
 an unmapped offset, or when it touches LLR_SHIFT, JOBS, CRC_FAILS, ERRORS, CLEAR or DECODE_CYCLES
 while the core is
-in reset. An erroneous write changes nothing. Values written to LLR_SHIFT above 24 in either field
-are stored as 24.
+in reset. An erroneous write changes nothing. ``apb_prdata`` is 0 in the access phase of a write and
+of an access that gets ``apb_pslverr``. Values written to LLR_SHIFT above 24 in either field are
+stored as 24.
+
+The APB side sees the core reset through a synchronizer. For up to three cycles of ``apb_pclk`` after
+``rst_n`` falls, and after the core reset ends, STATUS bit 0 and the ``apb_pslverr`` of the core
+registers may show either state, and a core reset shorter than one ``apb_pclk`` cycle may not show at
+all.
 
 Settings reach the core through a request and acknowledge handshake. A write to LLR_SHIFT starts a
 transfer when none is in flight, and otherwise is sent when the one in flight ends, so the core always
@@ -219,7 +230,14 @@ sends its current settings again, and the core takes no header beat until they h
 
 The counters live in the core and are copied to the APB side after every change; a read returns the
 last copy. JOBS counts every job including malformed ones, and wraps at 2^32. CLEAR reaches the core
-through the same kind of handshake.
+through the same kind of handshake. A CLEAR that an APB reset cuts short may or may not clear the
+counters.
+
+New counts reach the APB registers at most 13 cycles of ``apb_pclk`` (130 ns) after the ``apb_pclk``
+edge that ends a CLEAR's access phase, and after the ``clk`` edge that takes the ``tlast`` beat
+completing a job, provided that no earlier CLEAR is still in flight. A read whose setup phase starts
+after that returns them. The figure allows one extra cycle at every synchronizer for metastability and
+a counter copy that started just before.
 
 Resets
 ------
@@ -231,11 +249,14 @@ A core reset aborts every job in the block. Both sources must drop the rest of a
 after a core reset ends the antenna stream starts with the first header beat of a new job and the weight
 port with the first weight of a new job's first hop. While the core is in reset ``s_axis_ant_tready``,
 ``wgt_ready`` and ``m_axis_dec_tvalid`` are low and the output register slice is empty. A core reset
-alone leaves the APB registers as they are; JOBS, CRC_FAILS and ERRORS read 0 once the settings
-transfer after the reset has completed.
+alone leaves the APB registers as they are; JOBS, CRC_FAILS, ERRORS and DECODE_CYCLES read 0 once
+the settings transfer after the reset has completed.
 
 An APB reset alone returns LLR_SHIFT to its reset value, which is then sent to the core; jobs in the
 core continue, and a job whose first header beat is taken after the new settings arrive uses them.
+The APB reset reaches the APB logic through its synchronizer and two flops, so a settings transfer
+can still start at the first two edges of ``apb_pclk`` after ``apb_presetn`` falls, and it then
+carries the value held before the reset.
 
 ``rst_n`` must stay low for at least 8 cycles of ``clk`` and ``apb_presetn`` for at least 8 cycles of
 ``apb_pclk``. The specification derives these lengths.
@@ -251,14 +272,16 @@ APB write to LLR_SHIFT during a job             the running job keeps its settin
                                                 uses the new value
 Two writes to LLR_SHIFT in quick succession     the core ends with the second value; it may or may not
                                                 have held the first for some jobs
-Weights for the next hop while the table is     held on the weight port (``wgt_ready`` low) until the
-in use                                          current hop's resource elements are combined
+Weights for the next hop while the table is     the port's two-entry register slice takes up to two
+in use                                          beats, then the port is held (``wgt_ready`` low) until
+                                                the current hop's resource elements are combined
 Weights before the header                       one beat is taken; the rest wait until the header
                                                 is parsed, so the antenna source must send a
                                                 job's header without waiting for its weights
-Samples of a hop before all its weights         held on the antenna port (``s_axis_ant_tready`` low);
-                                                the weight port stays free, so the block never waits for
-                                                a sample while it waits for a weight
+Samples of a hop before all its weights         the port's two-entry register slice takes up to two
+                                                beats, then the port is held (``s_axis_ant_tready``
+                                                low); the weight port stays free, so the block never
+                                                waits for a sample while it waits for a weight
 Back-pressure on the decoded stream             the whole core holds; no beat is lost or repeated, and
                                                 the antenna and weight ports fill their register slices
                                                 and then hold

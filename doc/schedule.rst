@@ -23,8 +23,12 @@ each step as follows:
 
 ``polar1024_cycles`` counts from the start on a full channel buffer to the acceptance of the status
 beat with ``tready`` high. The job is N = 1,024, A = 500 (C = 1, K = 511) with E = 768, which is the
-throughput job of the testbench (format 3, 16 PRBs, two data symbols). Its frozen set has 22 rate-0
-nodes of 64.
+throughput job of the testbench (format 3, 16 PRBs, two data symbols). Every count and measurement
+here uses the reference model's frozen set, which ranks the leaves by polarization weight in place of
+the reliability sequence of 38.212 Table 5.3.1.2-1, and so do the test cases. That set has 22 rate-0
+nodes of 64 for this job. The frozen set of 38.212 section 5.3.1.2, which the SoC sends, has
+21 (a figure not recomputed here, because the model does not carry the table), so the cycle count of
+a real job can differ from the one measured here.
 
 Results
 -------
@@ -49,8 +53,8 @@ The target is 4,600 cycles. With eight units the schedule meets it by 5% without
 but only by 4%. The reference model always decodes all-frozen groups of 16 as rate-0 nodes because
 the metric they give differs from leaf-by-leaf decoding, so the RTL must take them too.
 
-With E = 1,024 (no shortening) the same payload leaves 17 rate-0 nodes, and the count with eight
-units is 3,895.
+With E = 1,024 (no shortening) the same payload leaves 17 rate-0 nodes in the model's frozen set
+(15 in that of 38.212), and the count with eight units is 3,895.
 
 Measured on the RTL
 -------------------

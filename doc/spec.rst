@@ -134,6 +134,8 @@ gives 0), and 0 otherwise.
   path's parity register.
 * An information leaf extends each active path by ``u = 0`` and ``u = 1``.
 
+Frozen and parity-check leaves add the penalty of their bit to each path's metric.
+
 History entries of inactive slots are 0.
 
 Metrics are 16-bit unsigned and saturate at 65535. At the start only path slot 0 is active, with
@@ -173,7 +175,8 @@ and columns 6 to 10 are the masks. For each mask value ``m`` (``a_6`` to ``a_10`
 ``F(v) = sum over u of x(u) (-1)^(popcount(u and v))``. The search covers indices ``v`` from 0 to
 ``2^(min(K,6) - 1) - 1``, masks in ascending order and indices in ascending order within a mask, and
 keeps the first largest ``|F|``. The payload is ``a_0 = 1`` when that ``F`` is negative, ``a_1`` to
-``a_5`` the bits of ``v`` (``a_n`` is bit ``n-1``) and ``a_6`` onwards the bits of ``m``. The metric is
+``a_5`` the bits of ``v`` (``a_n`` is bit ``n-1``) and ``a_6`` onwards the bits of ``m`` (``a_n`` is
+bit ``n-6``). The metric is
 ``|F|``. Restricting ``v`` for ``K`` below 6 keeps codewords that use unused basis columns out of the
 search.
 
@@ -305,9 +308,11 @@ clocks in both modes, with 5% OCV derates on cells and nets (10% on the macros, 
 view only).
 
 Each domain has a ``reset_sync`` (asynchronous assertion, release after two edges, bypassed by
-``test_mode``) followed by two ordinary flops. Only the output of the second flop resets registers,
-gates the ports and forces ``pipe_en``, so assertion reaches the logic as a timed synchronous signal
-and never in the middle of a cycle. Every functional register has a synchronous reset or none, because
+``test_mode``) followed by ordinary flops, so assertion reaches the logic as a timed synchronous
+signal and never in the middle of a cycle. In the core the second flop resets the registers. The
+three port gates and the flop that forces ``pipe_en`` are first stages of their own, so the ports
+close, and ``pipe_en`` is forced high, one edge before the registers see the reset. In the APB domain
+the second flop resets the registers. Every functional register has a synchronous reset or none, because
 ASAP7's scan flops have no asynchronous reset.
 
 Settings cross from APB to core, and counters from core to APB, by a four-phase request and

@@ -99,7 +99,8 @@ register one more. The top-level bench reports ``polar1024_cycles`` of 4,090 aga
 
 Status words follow the decoded-stream format of the interface document. A malformed job reports a
 metric of 0, ``crc_ok`` clear and block 0. The counter events are ``event_job`` on every last status
-word, ``event_crc_fail`` on every polar status word with ``crc_ok`` clear, and ``event_errors`` on the
+word, ``event_crc_fail`` on the status word of every decoded polar block with ``crc_ok`` clear (a
+malformed job is not decoded and does not count), and ``event_errors`` on the
 last status word with the number of set flags among ``error`` and ``wgt_error``.
 
 Clock-domain crossings
