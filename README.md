@@ -167,7 +167,9 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   timed 339 ps and 96 ps on its estimate. Leaf nets that span a memory detour round it; the tree
   stage's gate clones are now cut at such memories, and no pass has been built with that yet.
 - Post-route ECO. `flow/eco.tcl` extracts the routed design as sign-off does, but its detailed
-  route in a new session takes up every net again, so it is not yet a stage of the flow.
+  route in a new session takes up every net again, so it is not yet a stage of the flow. It stays
+  in the tree outside the build and CI, and runs as committed at `6b63135` on the eleventh pass's
+  routed database (`runs/flow-pass14.rst`).
 - Routing. Detailed routing of the fifteenth pass leaves 23 violations, four of them shorts that
   LVS and the routing check report. Global route overflows 37 times after the repairs.
 - Sign-off. Slack, electrical (2,476 slew pins at SS), lvs and routing are open on the fifteenth
