@@ -25,6 +25,7 @@ class JobSpec:
     payload: list = None
     c_init: int = None
     full_scale: bool = False
+    code: tuple = None          # frozen flags and parity-check leaves in place of the constructed ones
 
 
 @dataclass
@@ -58,7 +59,7 @@ def encode_uci(spec, e, rng):
     k_r = a_r + length
     e_r = e // c
     size = 1 << mother_code_log2(k_r, e_r)
-    flags, pc = code_construction(k_r, e_r, size, a)
+    flags, pc = spec.code if spec.code is not None else code_construction(k_r, e_r, size, a)
     coded = []
     for block in range(c):
         bits = padded[block * a_r:(block + 1) * a_r]
