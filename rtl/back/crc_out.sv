@@ -95,6 +95,15 @@ module crc_out (
     end
   end
 
+  // CRC LENGTH
+  // The descriptor carries no CRC length, so it is found from A = C * A_r - filler. The header
+  // checks give every polar job of 20 bits and up CRC-11, two-block jobs included.
+  logic [10:0] payload_bits;       // A of the whole job
+  logic        crc_long;
+
+  assign payload_bits = head.two_blocks ? ({head.a_r, 1'b0} - 11'(head.filler)) : 11'(head.a_r);
+  assign crc_long     = (payload_bits >= 11'd20);
+
   // JOB SEQUENCE
   typedef enum logic [3:0] {
     IDLE,
@@ -171,8 +180,7 @@ module crc_out (
         POLAR_WAIT: begin
           skip_filler <= head.filler && !block;
           bits_left   <= head.a_r - 10'(head.filler && !block);
-          // Only polar jobs of 12 to 19 bits carry CRC-6, and they are never segmented.
-          last_entry  <= 11'(head.a_r) + ((head.a_r < 10'd20) ? 11'd5 : 11'd10);
+          last_entry  <= 11'(head.a_r) + (crc_long ? 11'd10 : 11'd5);
           if (pol_valid) begin
             state <= KEYS;
           end
