@@ -10,8 +10,7 @@ def choose(metrics, crc_ok, active):
     return slot, bool(passing)
 
 
-def polar_block(rng, a_r, skip_filler):
-    k_r = a_r + (6 if a_r < 20 else 11)
+def polar_block(rng, a_r, k_r, skip_filler):
     entries = [[(rng.randint(0, 1), rng.randint(0, 7)) for _ in range(8)] for _ in range(k_r)]
     active = [1] + [rng.randint(0, 1) for _ in range(7)]
     crc_ok = [rng.randint(0, 1) if rng.random() < 0.7 else 0 for _ in range(8)]
@@ -57,6 +56,7 @@ def main():
     for _ in range(24):
         kind = rng.choice(["rm", "rm", "polar", "polar_seg", "malformed"])
         jobs.append((kind, None, rng.random() < 0.15, rng.random() < 0.5))
+    jobs.append(("polar_seg", 27, False, False))    # CRC-11 on blocks of 14 bits
     crc_fails = 0
     error_events = 0
     for kind, fixed_a, wgt_error, polar_code in jobs:
@@ -82,7 +82,7 @@ def main():
             error_events += int(wgt_error)
             for block in range(2 if two else 1):
                 history, metrics, crc_ok, active, words, metric, passed = polar_block(
-                    rng, a_r, filler and block == 0)
+                    rng, a_r, a_r + (6 if a <= 19 else 11), filler and block == 0)
                 flags = 0
                 for k in range(8):
                     flags |= metrics[k] << (16 * k)
