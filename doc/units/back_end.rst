@@ -64,7 +64,8 @@ once per code block.
   The register keeps the decoder's metric flops and the first compare in separate cycles, because the
   metrics come from the far side of the polar decoder. Slot 0 is always active, so the choice is never
   empty. The payload length and ``K_r - 1`` are taken from the descriptor in the same cycles.
-* Traceback. ``K_r`` is ``A_r + 6`` for ``A_r`` below 20 and ``A_r + 11`` otherwise. The history macro
+* Traceback. ``K_r`` is ``A_r + 11`` when the job's A is 20 or more and ``A_r + 6`` otherwise. The
+  descriptor has no CRC length, so A is recovered as ``C * A_r`` less the filler bit. The history macro
   (``u_hist_mem``) is read from word ``(K_r - 1) / 4`` down to word 0, one word a cycle. The read data
   is registered, and the slot chain resolves four entries a cycle from that register. In the first word
   the entries above ``K_r - 1`` are replaced on capture by entries that keep every slot and decide 0.
