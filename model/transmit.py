@@ -25,6 +25,7 @@ class JobSpec:
     payload: list = None
     c_init: int = None
     full_scale: bool = False
+    code: tuple = None            # frozen flags and parity-check names as sent, instead of the construction
 
 
 @dataclass
@@ -58,7 +59,10 @@ def encode_uci(spec, e, rng):
     k_r = a_r + length
     e_r = e // c
     size = 1 << mother_code_log2(k_r, e_r)
-    flags, pc = code_construction(k_r, e_r, size, a)
+    if spec.code is not None:
+        flags, pc = spec.code
+    else:
+        flags, pc = code_construction(k_r, e_r, size, a)
     coded = []
     for block in range(c):
         bits = padded[block * a_r:(block + 1) * a_r]
@@ -70,7 +74,7 @@ def encode_uci(spec, e, rng):
     header.log2n = size.bit_length() - 1
     header.flags = flags
     header.npc = len(pc)
-    header.pc = tuple(pc + [0] * (3 - len(pc)))
+    header.pc = tuple(list(pc) + [0] * (3 - len(pc)))
     return payload, header, coded
 
 
