@@ -107,6 +107,7 @@ module front_ctrl
   logic        flag_q_valid;
   logic [3:0]  flag_q_index;
   logic [10:0] info_count;
+  logic [2:0]  pc_counted;        // name listed, below N and not a repeat
   logic [1:0]  pc_free;
   logic [3:0][4:0] free_leaves_q;  // zero flags in each quarter of the beat
   logic [1:0]  pc_free_q;
@@ -241,6 +242,7 @@ module front_ctrl
     if (rst) begin
       job           <= '0;
       one_flag_word <= 1'b0;
+      pc_counted    <= '0;
     end else begin
       if ((state == S_IDLE) & beat_take) begin
         job.format3    <= in_data[0];
@@ -270,6 +272,10 @@ module front_ctrl
         job.filler <= job.two_blocks & job.a[0];
         job.k_r    <= k_r_full[10:0];
         job.e_r    <= e_r_full[12:0];
+        pc_counted[0] <= (job.npc > 2'd0) & ({1'b0, job.pc0} < leaf_count);
+        pc_counted[1] <= (job.npc > 2'd1) & ({1'b0, job.pc1} < leaf_count) & (job.pc1 != job.pc0);
+        pc_counted[2] <= (job.npc > 2'd2) & ({1'b0, job.pc2} < leaf_count) & (job.pc2 != job.pc0)
+                       & (job.pc2 != job.pc1);
       end
       if (state == S_CHECK) begin
         if ({1'b0, job.e_r} >= (14'd1 << job.log2n)) begin
@@ -364,13 +370,13 @@ module front_ctrl
 
   always_comb begin
     pc_free = '0;
-    if ((job.npc > 2'd0) & (job.pc0[9:6] == flag_q_index) & ({1'b0, job.pc0} < leaf_count) & ~flag_q[job.pc0[5:0]]) begin
+    if (pc_counted[0] & (job.pc0[9:6] == flag_q_index) & ~flag_q[job.pc0[5:0]]) begin
       pc_free = pc_free + 2'd1;
     end
-    if ((job.npc > 2'd1) & (job.pc1[9:6] == flag_q_index) & ({1'b0, job.pc1} < leaf_count) & ~flag_q[job.pc1[5:0]]) begin
+    if (pc_counted[1] & (job.pc1[9:6] == flag_q_index) & ~flag_q[job.pc1[5:0]]) begin
       pc_free = pc_free + 2'd1;
     end
-    if ((job.npc > 2'd2) & (job.pc2[9:6] == flag_q_index) & ({1'b0, job.pc2} < leaf_count) & ~flag_q[job.pc2[5:0]]) begin
+    if (pc_counted[2] & (job.pc2[9:6] == flag_q_index) & ~flag_q[job.pc2[5:0]]) begin
       pc_free = pc_free + 2'd1;
     end
   end
