@@ -973,7 +973,9 @@ module polar_decoder
 
   // LEAF FLAGS
   // The flags and the parity-check match of the current leaf are registered as the leaf
-  // advances, so that the leaf decision starts from registers.
+  // advances, so that the leaf decision starts from registers. A name on a frozen leaf is no
+  // match. The shifted word holds 0 past the end of its block, so the match of a leaf that starts
+  // a new block is cleared when that block's word arrives.
   always_ff @(posedge clk) begin
     if (rst) begin
       flag_word   <= '0;
@@ -986,9 +988,11 @@ module polar_decoder
     end else if (cb_read_kind == READ_FLAG) begin
       flag_word   <= cb_rd_data[255:224];
       flags_ready <= 1'b1;
+      leaf_parity <= leaf_parity && !cb_rd_data[224];
     end else if (advance) begin
       flag_word   <= (state == S_RATE0_APPLY) ? (flag_word >> 16) : (flag_word >> 1);
-      leaf_parity <= parity_leaf(next_leaf[9:0], npc, pc0, pc1, pc2);
+      leaf_parity <= parity_leaf(next_leaf[9:0], npc, pc0, pc1, pc2)
+                  && !((state == S_RATE0_APPLY) ? flag_word[16] : flag_word[1]);
       if (next_leaf[4:0] == 5'd0) begin
         flags_ready <= 1'b0;
       end
