@@ -48,7 +48,10 @@ it is taken (zero flags by an adder tree, less the parity-check leaves of that b
 and compares the total with ``K_r`` after the last flag beat. The tree ends in four counts of 16 flags
 each, which are registered and added into the total in the next cycle. For ``N = 32`` the upper half of
 the flag beat is set to 1 as the beat is registered, by a flag decoded from the first header beat, so
-the tree starts from flops alone. Only then are the combiner, the demapper
+the tree starts from flops alone. A name counts as a parity-check leaf only when it is among the first
+``npc``, lies below ``N`` and repeats no earlier name. These tests are registered per name together with
+the derived sizes, so the count of a flag beat adds only the beat compare and the flag select. Only then
+are the combiner, the demapper
 and the deprecoder started. The samples follow, exactly ``E`` beats.
 
 A malformed job is handled in one of two ways, which give the same status word at the port:

@@ -227,7 +227,9 @@ later.
 
 The flags and the parity-check match of the current leaf are registered, so the decision of a leaf
 starts from registers. The flag word is held shifted, bit 0 for the current leaf, and is fetched
-only when the leaf enters a new block of 32.
+only when the leaf enters a new block of 32. A name that points at a frozen leaf gives no match. The
+match of the next leaf is cleared by its flag in the shifted word, or, when that leaf starts a new
+block, by bit 0 of the fetched word.
 
 Timing and size
 ---------------
