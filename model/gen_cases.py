@@ -9,6 +9,7 @@ import numpy as np
 
 from job import run_stream
 from job import FORMAT3_PRBS, derive
+from polar import code_construction, mother_code_log2
 from scl import traceback
 from transmit import JobSpec, build_job
 
@@ -124,6 +125,18 @@ def rm_jobs():
     return case
 
 
+def renamed_code(a, e, parity, names):
+    """The construction's information leaves of a one-block job, with the parity-check leaves and the
+    header names given."""
+    k_r = a + (6 if a <= 19 else 11)
+    size = 1 << mother_code_log2(k_r, e)
+    flags, pc = code_construction(k_r, e, size, a)
+    flags = [int(flag or leaf in pc) for leaf, flag in enumerate(flags)]
+    for leaf in parity:
+        flags[leaf] = 0
+    return flags, list(names)
+
+
 def polar_format2():
     case = Case("polar_f2", llr_shift=10, pre_shift=8, seed=3, dump_jobs=(0, 7, 12, 18))
     for a in range(12, 20):
@@ -137,6 +150,16 @@ def polar_format2():
     case.add(JobSpec(format3=0, polar=1, a=30, mrb=10, nsym=2, hop=1, nsym_hop1=1, snr_db=3), "hopping")
     case.add(JobSpec(format3=0, polar=1, a=13, mrb=6, nsym=2, hop=1, nsym_hop1=1, snr_db=1), "hopping")
     case.add(JobSpec(format3=0, polar=0, a=9, mrb=2, nsym=2, snr_db=3))
+
+    # IGNORED PARITY-CHECK NAMES
+    for a, mrb, parity, names, note in (
+            (13, 4, (62, 103), (62, 103, 103), "pc2 repeats pc1"),
+            (54, 10, (), (405, 407, 39), "every name on a frozen leaf"),
+            (12, 1, (12, 17), (12, 12, 17), "pc1 repeats pc0"),
+            (12, 1, (12, 17), (12, 17, 12), "pc2 repeats pc0"),
+            (12, 1, (), (12, 12, 45), "a frozen name repeated, pc2 at or above N")):
+        code = renamed_code(a, 32 * mrb, parity, names)
+        case.add(JobSpec(format3=0, polar=1, a=a, mrb=mrb, nsym=2, snr_db=30, code=code), note)
     return case
 
 
