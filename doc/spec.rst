@@ -130,7 +130,8 @@ leaf with LLR ``y`` is ``|y|`` when ``u`` differs from the hard decision (``y < 
 gives 0), and 0 otherwise.
 
 * A frozen leaf sets ``u = 0``.
-* A parity-check leaf (``pc0`` to ``pc2``, the first ``npc`` of them) sets ``u`` to bit 0 of the
+* A parity-check leaf (``pc0`` to ``pc2``, the first ``npc`` of them, less any name that repeats an
+  earlier one or points at a frozen leaf or at a leaf at or above ``N``) sets ``u`` to bit 0 of the
   path's parity register.
 * An information leaf extends each active path by ``u = 0`` and ``u = 1``.
 
