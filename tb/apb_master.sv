@@ -49,18 +49,23 @@ module apb_master #(
   // Requests change SKEW_NS after an edge, never on it. Like a master in the same
   // reset domain, no access starts while presetn is low. The ready never falls,
   // but a few waits are allowed so that a broken pready fails instead of hanging.
+  // A back-to-back access must be called as the access before it returns, and
+  // its setup phase then follows that access phase with no idle cycle.
   task automatic access(input bit is_write, input logic [11:0] address, input logic [31:0] write_data,
-                        output logic [31:0] read_data, output logic error, output bit completed);
+                        output logic [31:0] read_data, output logic error, output bit completed,
+                        input bit back_to_back = 1'b0);
     int waits;
     wait (!busy);
     busy = 1;
     completed = 0;
     read_data = '0;
     error = 1'b0;
-    do begin
-      @(posedge pclk);
-      #(SKEW_NS);
-    end while (!presetn);
+    if (!back_to_back || !presetn) begin
+      do begin
+        @(posedge pclk);
+        #(SKEW_NS);
+      end while (!presetn);
+    end
     aborted = 0;
     psel    = 1'b1;
     penable = 1'b0;

@@ -753,6 +753,8 @@ module pucch_decoder_tb;
     pucch_job    traffic;
     pucch_job    hopping;
     logic [31:0] value;
+    logic        error;
+    bit          completed;
     int          base;
     int          base_weights;
     load_sets('{"polar_f2", "rm", "low_snr"}, jobs);
@@ -863,6 +865,28 @@ module pucch_decoder_tb;
     expect_counter(ADDR_ERRORS, 0, "ERRORS after a core reset");
     send_job(fresh);
     wait_drained(20000, "job after a long core reset");
+
+    // Reset behind two back-to-back writes
+    // rst_n falls 0.4 ns after the second write's access phase and rises 9.7 ns later, while the
+    // first value's request is still high. The job offered from the release must use the second value.
+    apb_write(ADDR_SHIFT, shift_word(24, 22), 1'b0);
+    fork
+      u_apb.access(1'b1, ADDR_SHIFT, shift_word(core_llr_shift, core_pre_shift), value, error, completed, 1'b1);
+      begin
+        wait_apb_cycles(2);
+        #0.4;
+        rst_n = 1'b0;
+        drop_sources();
+        #9.7;
+        queue_weights(fresh, 0, fresh.wgt_data.size());
+        queue_samples(fresh, 0, fresh.ant_data.size());
+        rst_n = 1'b1;
+      end
+    join
+    check(completed && !error, $sformatf("second of two back-to-back writes: pslverr %0b", error));
+    expect_output(fresh);
+    wait_drained(20000, "job after a core reset behind two writes");
+    apb_expect(ADDR_SHIFT, shift_word(core_llr_shift, core_pre_shift));
   endtask
 
   // APB RESET
@@ -941,9 +965,12 @@ module pucch_decoder_tb;
   task automatic test_reset_both();
     pucch_job jobs[$];
     pucch_job plain;
+    pucch_job changed;
     load_sets('{"polar_f2", "rm", "low_snr"}, jobs);
     plain = pick(jobs, -1, -1, -1, 64, SHIFT_RESET, PRE_RESET);
     need(plain, "a short job at the reset settings");
+    changed = pick_changed(jobs);
+    need(changed, "a short job at other settings");
     start_up();
     for (int round = 0; round < 6; round++) begin
       set_stalls(20 + 10 * (round % 3));
@@ -969,6 +996,30 @@ module pucch_decoder_tb;
       send_job(plain);
       wait_drained(20000, "job after both resets");
     end
+
+    // APB reset inside a core reset
+    // rst_n falls 6 ns after an APB edge, so the APB side starts a resend of the old value at the
+    // first edge after apb_presetn falls, and that request is still high when rst_n rises. The job
+    // offered from the core's release must wait for the reset values.
+    use_settings(changed);
+    @(posedge apb_pclk);
+    #6.0;
+    rst_n = 1'b0;
+    drop_sources();
+    #15.5;
+    apb_presetn = 1'b0;
+    #21.0;
+    queue_weights(plain, 0, plain.wgt_data.size());
+    queue_samples(plain, 0, plain.ant_data.size());
+    rst_n = 1'b1;
+    expect_output(plain);
+    repeat (8) @(posedge apb_pclk);
+    #(apb_period_ns / 4.0);
+    apb_presetn = 1'b1;
+    core_llr_shift = SHIFT_RESET;
+    core_pre_shift = PRE_RESET;
+    wait_drained(20000, "job offered between the ends of a core and an APB reset");
+    apb_expect(ADDR_SHIFT, shift_word(SHIFT_RESET, PRE_RESET));
   endtask
 
   // RESET DURING A SETTINGS TRANSFER

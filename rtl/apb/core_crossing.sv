@@ -60,9 +60,22 @@ module core_crossing (
 
   // SETTINGS SHADOW
   // set_data has been stable for at least two core cycles when the synchronized request is seen.
+  // A request that is still high when a core reset ends is acknowledged but not captured, because
+  // a newer write can wait behind it on the APB side. settings_needed then stays high, and the APB
+  // side sends its current value again once that handshake has ended. sync_2ff has no reset, so a
+  // request in flight never looks low just because the core was reset.
   logic settings_capture;
+  logic set_req_seen_low;                  // set_req seen low since the core reset
 
-  assign settings_capture = set_req_sync && !set_ack;
+  assign settings_capture = set_req_sync && !set_ack && set_req_seen_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_req_seen_low <= 1'b0;
+    end else if (!set_req_sync) begin
+      set_req_seen_low <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -9,6 +9,15 @@
 # read_slang elaborates the synchronizers into both.
 read_slang gold.sv gate.sv sync_2ff.sv --top gold --top gate
 proc; opt_clean
+# gate captures settings only once set_req has been seen low since the core
+# reset, so that a request left over from before the reset is acknowledged
+# without a capture. gold has no such flag and is not equivalent after a
+# reset. The flag is tied high in gate to prove everything else, and the
+# reset runs of the bench cover the flag itself.
+cd gate
+connect -set set_req_seen_low 1'b1
+cd ..
+opt_clean
 memory_map; opt_clean
 equiv_make gold gate equiv
 hierarchy -top equiv
