@@ -135,6 +135,11 @@ written.
 * After a core reset ``settings_needed`` is high until the next capture. The APB side sees it and
   resends, so the resend does not depend on the APB side seeing the reset itself. A core reset shorter
   than one APB cycle can be missed by STATUS bit 0, and that is its only effect.
+* The core captures a request only after it has seen ``set_req`` low since its reset
+  (``set_req_seen_low``). A request that it sees high in its first cycle after the reset, whether left
+  over from before the reset or raised during it, is acknowledged without a capture, because a newer
+  write or an APB reset can stand behind it. ``settings_needed`` stays high, so the APB side sends its
+  current value once that handshake has ended.
 * After an APB reset the pending flag comes up set and the reset values are sent. ``set_data`` has no
   reset, so an APB reset never changes it under a capture in flight.
 * The core counts events only in cycles with ``pipe_en`` high, because those are the cycles in which
