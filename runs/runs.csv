@@ -154,3 +154,4 @@ flow-pass15-route,2026-12-27,route,,,,,23,,"flow/detail_route.tcl on flow-pass15
 flow-pass15-clocks,2026-12-27,clock_tree,,,,,,,"scripts/checks/clock_tree.tcl on flow-pass15-route's 6_final.odb, extracted with the kit's rules: FAIL, core_clk insertion 656.9 ps (limit 350), register pins 399.1 to 620.0 ps, skew 221.0 ps; s_axis_ant port register 32.6 ps from its mean (limit 30); macros within 26.9 ps; the placement estimate had read 339 ps and 96 ps"
 signoff-pass15,2026-12-27,signoff,-0.345,-176.700,-0.039,,23,,"signoff run --only in four groups side by side on flow-pass15-route: size, structure, design, equiv, crossings, placement, grid, parasitics, power, corners pass; slack open (func setup -345.0 ps SS, -103.2 ps TT, met FF; hold -26.5/-33.0/-39.1 ps; shift removal -24.0 ps); electrical open (2,476 slew pins at SS); lvs open (3 shorts); routing open (4 shorts, first rules run killed for memory); own checks pass but clock_tree (FAIL, 656.9 ps); scan shift 16 chains pass; ir, clocks, sdc, constrained, exceptions, macros, gatesim, drc and the second routing run stopped unfinished after about an hour for landing; rtl, bench, coverage, mutants not run"
 flow-pass15-grt-session,2026-12-27,global_route,-0.446,-276.323,-0.237,29,,,"flow/global_route.tcl (FLOW_GRT_REPAIR=1, FLOW_GRT_ITERATIONS=10, resume unset) from flow-pass15's 4_cts.odb on 3 threads, beside detailed routing: the same route as the first (overflow 29, -446.03 ps); repair_design, then repair_timing stopped at its 560th iteration (-368.7 ps) so the work could land; no database after the repairs"
+bench-settings-reset,2026-12-27,bench,,,,,,,"signoff run --only bench -j 3 with the two new reset cases: on a copy of c4edb41 the first job after a core reset decodes with older settings in reset_core and reset_both; on the fixed core_crossing all ten runs pass, 1,002 us simulated against 999 us, 32.2 and 38.4 s against 36.5 s"
