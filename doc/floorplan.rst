@@ -13,8 +13,8 @@ with it.
 Outline
 -------
 
-We size the L from the cell and macro area of the synthesized netlist, before scan swap and repair,
-at 52% utilization of the L's core:
+We size the L from the cell and macro area of the synthesized netlist at RTL freeze, before scan swap
+and repair, at 52% utilization of the L's core:
 
 - the core of the L needs ``A / 0.52``, where ``A`` is the cell and macro area,
 - with a bounding box of ``W`` by ``H = W / 1.5`` and a core margin ``m``, the core of the L is
@@ -25,21 +25,20 @@ at 52% utilization of the L's core:
 ================================ ======================
 Figure                           Value
 ================================ ======================
-cell and macro area ``A``        32,365.5 um2
+cell and macro area ``A``        31,254.6 um2
 of which memories                11,302.9 um2
-core of the L needed             62,241.3 um2
-die bounding box                 359.640 x 240.840 um
-notch                            179.820 x 120.420 um
-core of the L                    62,386.4 um2
-utilization of the L's core      51.88%
+core of the L needed             60,105.0 um2
+die bounding box                 353.160 x 236.520 um
+notch                            176.580 x 118.260 um
+core of the L                    60,118.3 um2
+utilization of the L's core      51.99%
 ================================ ======================
 
-The outline followed the synthesized area until RTL freeze, when the measured area was written to
-``frozen_area_um2`` in ``flow/settings.tcl``. It moved twice more: when the timing changes that
-followed the second placement added 913 um2, and when the survivor sort of the seventh pass added
-198 um2 (``runs/flow-pass7.rst``). The specification's Size section works through these
-figures. The area is about 55% over the plan's first estimate of 20,800 um2, because the synthesized
-netlist holds 168,370 cells against the 55,000 that were estimated.
+The measured area was written to ``frozen_area_um2`` in ``flow/settings.tcl`` at RTL freeze, and the
+outline does not follow the netlist after it. The RTL changes since then bring the sixteenth pass's
+netlist to 32,271.4 um2, 53.68% of the core. The specification's Size section works through these
+figures. The area is about 50% over the plan's first estimate of 20,800 um2, because the synthesized
+netlist holds about 160,000 cells against the 55,000 that were estimated.
 
 Rectilinear die
 ~~~~~~~~~~~~~~~
@@ -65,13 +64,13 @@ is cut out of the rows and covered by a placement blockage.
 ==================== ====================== ============= ========== ======================
 Instance             Master                 Size (um)     Orient     Origin (um)
 ==================== ====================== ============= ========== ======================
-``u_llr_mem0``       ``fakeram7_64x256``    33.25 x 46.8  MY         127.120, 2.160
-``u_llr_mem1``       ``fakeram7_64x256``    33.25 x 46.8  R0         190.370, 2.160
-``u_llr_mem2``       ``fakeram7_64x256``    33.25 x 46.8  MY         227.940, 2.160
-``u_llr_mem3``       ``fakeram7_64x256``    33.25 x 46.8  R0         291.190, 2.160
-``u_psum_mem0``      ``fakeregfile_128x64`` 8.36 x 33.6   MY         328.760, 43.392
-``u_psum_mem1``      ``fakeregfile_128x64`` 8.36 x 33.6   R0         349.120, 43.392
-``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         106.080, 2.160
+``u_llr_mem0``       ``fakeram7_64x256``    33.25 x 46.8  MY         120.640, 2.160
+``u_llr_mem1``       ``fakeram7_64x256``    33.25 x 46.8  R0         183.890, 2.160
+``u_llr_mem2``       ``fakeram7_64x256``    33.25 x 46.8  MY         221.460, 2.160
+``u_llr_mem3``       ``fakeram7_64x256``    33.25 x 46.8  R0         284.710, 2.160
+``u_psum_mem0``      ``fakeregfile_128x64`` 8.36 x 33.6   MY         322.280, 42.288
+``u_psum_mem1``      ``fakeregfile_128x64`` 8.36 x 33.6   R0         342.640, 42.288
+``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         99.600, 2.160
 ``u_chan_buf1``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 30.144
 ``u_chan_buf0``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 83.424
 ==================== ====================== ============= ========== ======================
@@ -81,7 +80,7 @@ The coordinates come from these rules:
 - The four LLR memories stand on the core's south edge as two mirrored pairs, each pair's pins facing
   a shared channel of 30 um. The first pair's channel would be centred on the inner corner, under the
   lane group; the row moves west until it ends at the partial-sum pair's halo, which puts that
-  channel's centre 4.45 um west of the corner and the row 52.7 um west of it. The pairs stand
+  channel's centre 7.69 um west of the corner and the row 55.94 um west of it. The pairs stand
   4.32 um apart, back to back.
 - Each memory's 521 signal pins take 521 of the 975 M4 tracks along its 46.8 um edge, and the pair's
   1,042 nets leave the channel through its open north end on the vertical layers M3, M5 and M7. The

@@ -427,41 +427,34 @@ outlines of every instance and gets 31,254.6 um2. The difference of 272.1 um2 is
 LEF outlines over their Liberty areas (6 x 38.7 + 2 x 5.7 + 28.5 um2). At RTL freeze this figure was
 written to ``frozen_area_um2`` in ``flow/settings.tcl``, and the outline no longer follows the netlist.
 
-The timing changes that followed the second placement (``runs/rtl-polar-paths.rst``,
-``runs/rtl-front-paths.rst``) added 8,284 cells. Yosys then gave 168,370 cells and 31,895.8 um2, and
-the floorplan step 32,167.9 um2, which is 53.5% of the old core. That figure replaced the frozen one,
-so the outline keeps 52%.
-
-The survivor sort of the seventh pass (``runs/rtl-polar-sort.rst``, ``runs/flow-pass7.rst``) settles
-most of the survivor order from registered metrics a cycle earlier, for the select cycle's slack.
-Yosys then gave 170,461 cells and 32,093.4 um2, and the floorplan step 32,365.5 um2, 52.31% of the
-outline before it. That figure replaced the frozen one in the same way.
-
 The outline is a 3:2 box of width ``W`` and height ``H`` with its top-right quarter, ``W/2`` by
 ``H/2``, removed as the notch for the estimator's memory. The core sits ``m`` = 2.16 um inside every
 edge of the L, the notch edges included, so the core of the L is
-``(W - 2m)(H/2 - 2m) + (W/2 - 2m)(H/2)``. It must hold the area at 52% utilization:
+``(W - 2m)(H/2 - 2m) + (W/2 - 2m)(H/2)``. It must hold the frozen area at 52% utilization:
 
-* The core needed is 32,365.5 / 0.52 = 62,241.3 um2.
-* Three quarters of a 3:2 box is ``W^2 / 2``, so ``W`` starts at ``sqrt(2 x 62,241.3)`` = 352.8 um,
+* The core needed is 31,254.6 / 0.52 = 60,105.0 um2.
+* Three quarters of a 3:2 box is ``W^2 / 2``, so ``W`` starts at ``sqrt(2 x 60,105.0)`` = 346.7 um,
   rounded up to two sites (0.108 um).
 * ``H`` is ``W / 1.5`` rounded up to four rows (1.08 um), so the inner corner sits on the site and row
-  grid. ``W`` grows by two sites until the core of the L holds 62,241.3 um2.
+  grid. ``W`` grows by two sites until the core of the L holds 60,105.0 um2.
 
 ================================ ======================================================
 Figure                           Value
 ================================ ======================================================
-bounding box ``W`` x ``H``       359.640 x 240.840 um
-notch                            179.820 x 120.420 um
-die of the L                     64,961.8 um2
-core of the L                    355.320 x 116.100 + 175.500 x 120.420 = 62,386.4 um2
-utilization                      32,365.5 / 62,386.4 = 51.88%
+bounding box ``W`` x ``H``       353.160 x 236.520 um
+notch                            176.580 x 118.260 um
+die of the L                     62,647.1 um2
+core of the L                    348.840 x 113.940 + 172.260 x 118.260 = 60,118.3 um2
+utilization at freeze            31,254.6 / 60,118.3 = 51.99%
 ================================ ======================================================
 
-The box is 1.493:1 rather than 3:2. ``W / 1.5`` is 239.760 um, 222 groups of four rows, but the
-script reaches ``W`` as a sum of two-site steps, whose floating-point quotient lies just above 222, so
-``H`` rounds up to 223 groups. The previous outline, 358.344 x 239.760 um, was 1.495:1, because its
-``W / 1.5`` (238.896 um) rounded up to 222 groups. The outline at freeze was 353.160 x 236.520 um, with a core of 60,118.3 um2.
+The box is 1.493:1 rather than 3:2. ``W / 1.5`` is 235.440 um, 218 groups of four rows, but the
+script reaches ``W`` as a sum of two-site steps, whose floating-point quotient lies just above 218, so
+``H`` rounds up to 219 groups.
+
+The RTL changes after the freeze add cells, so the netlist now fills more of this core than 52%. The
+outline does not grow with them. The sixteenth pass's netlist measures 32,271.4 um2 at the floorplan
+step, 53.68% of the core of the L, before scan, repair and the clock tree.
 The macro coordinates and pins that follow from this outline are in the floorplan document.
 
 Processing elements

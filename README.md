@@ -85,18 +85,18 @@ timing figure that crosses a macro is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen from commit `4fa9394`. The outline is sized from the cell and macro area measured on
-the synthesized netlist at 52% utilization of the L's core (`frozen_area_um2` in
-`flow/settings.tcl`). The timing changes below added 1,111 um2, so the area was measured again on
-their netlist and the outline follows it:
+The RTL is frozen from commit `4fa9394`. The outline is sized from the cell and macro area measured
+on the synthesized netlist at freeze, at 52% utilization of the L's core (`frozen_area_um2` in
+`flow/settings.tcl`), and it does not grow after the freeze:
 
-| Figure | At freeze | Now |
-|---|---|---|
-| cell and macro area | 31,254.6 um2 | 32,365.5 um2 (11,303 um2 of it in the nine macros) |
-| bounding box | 353.160 x 236.520 um | 359.640 x 240.840 um (86,615.7 um2) |
-| notch, top right | 176.580 x 118.260 um | 179.820 x 120.420 um (21,653.9 um2) |
-| die area of the L | 62,647.1 um2 | 64,961.8 um2 |
-| core of the L | 60,118.3 um2 | 62,386.4 um2 |
+| Figure | Value |
+|---|---|
+| cell and macro area at freeze | 31,254.6 um2 |
+| cell and macro area of the sixteenth pass's netlist | 32,271.4 um2 (11,303 um2 of it in the nine macros), 53.68% of the core |
+| bounding box | 353.160 x 236.520 um (83,529.4 um2) |
+| notch, top right | 176.580 x 118.260 um (20,882.4 um2) |
+| die area of the L | 62,647.1 um2 |
+| core of the L | 60,118.3 um2 |
 
 These RTL changes came after the freeze, each for a reason from a report:
 
