@@ -155,3 +155,4 @@ flow-pass15-clocks,2026-12-27,clock_tree,,,,,,,"scripts/checks/clock_tree.tcl on
 signoff-pass15,2026-12-27,signoff,-0.345,-176.700,-0.039,,23,,"signoff run --only in four groups side by side on flow-pass15-route: size, structure, design, equiv, crossings, placement, grid, parasitics, power, corners pass; slack open (func setup -345.0 ps SS, -103.2 ps TT, met FF; hold -26.5/-33.0/-39.1 ps; shift removal -24.0 ps); electrical open (2,476 slew pins at SS); lvs open (3 shorts); routing open (4 shorts, first rules run killed for memory); own checks pass but clock_tree (FAIL, 656.9 ps); scan shift 16 chains pass; ir, clocks, sdc, constrained, exceptions, macros, gatesim, drc and the second routing run stopped unfinished after about an hour for landing; rtl, bench, coverage, mutants not run"
 flow-pass15-grt-session,2026-12-27,global_route,-0.446,-276.323,-0.237,29,,,"flow/global_route.tcl (FLOW_GRT_REPAIR=1, FLOW_GRT_ITERATIONS=10, resume unset) from flow-pass15's 4_cts.odb on 3 threads, beside detailed routing: the same route as the first (overflow 29, -446.03 ps); repair_design, then repair_timing stopped at its 560th iteration (-368.7 ps) so the work could land; no database after the repairs"
 bench-settings-reset,2026-12-27,bench,,,,,,,"signoff run --only bench -j 3 with the two new reset cases: on a copy of c4edb41 the first job after a core reset decodes with older settings in reset_core and reset_both; on the fixed core_crossing all ten runs pass, 1,002 us simulated against 999 us, 32.2 and 38.4 s against 36.5 s"
+rtl-pass16-function,2026-12-27,signoff,,,,,,,"make test (model pytest, four-state reset check, signoff run --only lock,design,bench,coverage,mutants -j 4) on the RTL and bench of d3c2546 (the four RTL mends of the sixteenth pass) beside the flow: model 68 passed; XCHECK PASS; design pass; bench 14 of 14 items, rtl_simulation_s 37.2; coverage lines 99.8%, branches 98.9%; mutants 93.3% (28 of 30), control 95.0%; lock N/A outside the checkout"
