@@ -70,7 +70,7 @@ Instance             Master                 Size (um)     Orient     Origin (um)
 ``u_llr_mem3``       ``fakeram7_64x256``    33.25 x 46.8  R0         284.710, 2.160
 ``u_psum_mem0``      ``fakeregfile_128x64`` 8.36 x 33.6   MY         322.280, 42.288
 ``u_psum_mem1``      ``fakeregfile_128x64`` 8.36 x 33.6   R0         342.640, 42.288
-``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         99.600, 2.160
+``u_hist_mem``       ``fakeram_256x128``    16.72 x 84.0  R0         157.700, 150.336
 ``u_chan_buf1``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 30.144
 ``u_chan_buf0``      ``fakeram7_64x256``    33.25 x 46.8  MY         2.160, 83.424
 ==================== ====================== ============= ========== ======================
@@ -106,8 +106,15 @@ The coordinates come from these rules:
   to 3 to 5 a gcell, and the channel opened only to the south (``runs/flow-pass2.rst``). Against the
   east edge no through traffic crosses them. From the seventh pass, ``u_llr_mem3``'s halo meets the
   pair's halo.
-- The history memory stands on the south edge 4.32 um west of ``u_llr_mem0``, pins facing west
-  towards ``crc_out``.
+- The history memory stands upright in the north-east corner of the upper arm, against the notch's
+  west edge and the north edge, pins facing west towards ``crc_out``. The plan put it on the south
+  edge between ``crc_out`` and the LLR row, and there it stood 84 um tall across the lower arm's band
+  of lane logic. On the sixteenth pass's placement 1,355 nets had pins on both sides of it and lay
+  wholly below its top, where M6 is the only horizontal layer with about 1,000 tracks left after
+  the straps and the router's derating. Lane nets detoured round it: one with three pins 54.6 um
+  apart at y = 67 um was routed north to y = 115 um, at 35.0 fF against 9.5 fF estimated at
+  placement (``runs/flow-pass16.rst``). In the corner no net crosses it, because the notch lies to
+  its east.
 - The channel buffers stand on the west edge, mirrored so that their pins face east towards rate
   recovery and the inverse DFT. They start 28 um above the core's south edge, which leaves a band for
   the APB registers and the crossings, and stand 6.48 um apart.
@@ -127,7 +134,7 @@ antenna stream (68)      west, upper half                             above ``u_
                                                                       clear of the corner
 weights (83)             notch west edge (42) and notch south edge    from 4.8 um off the inner corner,
                          (41)                                         0.48 um pitch
-APB, test, clocks,       south                                        west of ``u_hist_mem``, in that
+APB, test, clocks,       south                                        west of ``u_llr_mem0``, in that
 resets, decoded stream                                                order from the west
 (154)
 ======================== ============================================ =================================

@@ -41,6 +41,7 @@ set llr_height 46.8
 set psum_width 8.36
 set psum_height 33.6
 set hist_width 16.72
+set hist_height 84.0
 
 # LLR ROW
 # Two mirrored pairs along the south edge, each pair's pins facing its own
@@ -74,9 +75,13 @@ place [find_macro fakeregfile_128x64 u_psum_mem0] $psum0_x $psum_y MY
 place [find_macro fakeregfile_128x64 u_psum_mem1] $psum1_x $psum_y R0
 
 # HISTORY
-# Upright west of the LLR row, pins facing crc_out.
-set hist_x [expr {$llr0_x - $hist_gap - $hist_width}]
-place [find_macro fakeram_256x128 u_hist_mem] $hist_x $bottom R0
+# Upright in the north-east corner of the upper arm, against the notch, pins
+# facing west. West of the LLR row its 84 um stood across the lower arm's
+# band, and about 1,350 nets of the polar decoder with pins on both sides of
+# it had only M6 to cross it on (runs/flow-pass16.rst).
+set hist_x [expr {$width / 2 - $core_margin - $hist_width}]
+set hist_y [expr {$height - $core_margin - $hist_height}]
+place [find_macro fakeram_256x128 u_hist_mem] $hist_x $hist_y R0
 
 # CHANNEL BUFFERS
 # Against the west edge above the APB and crossing logic, pins facing rate

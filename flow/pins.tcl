@@ -48,7 +48,7 @@ proc bus {name high {low 0}} {
 
 # FREE SPANS
 # The antenna pins sit above the channel buffers, and the south pins west of
-# the history macro, so that no pin lands against a memory.
+# the LLR row, so that no pin lands against a memory.
 set west_top 0.0
 set south_end $width
 foreach inst [$block getInsts] {

@@ -18,7 +18,6 @@ set macro_halo 2.16                 ;# keep-out for cells round every macro
 set llr_channel 30.0                ;# shared pin channel of each LLR pair
 set llr_pair_gap 4.32               ;# between the two LLR pairs, no pins
 set psum_channel 12.0               ;# shared pin channel of the partial-sum pair
-set hist_gap 4.32                   ;# history macro to LLR0, no pins
 set apb_band 28.0                   ;# logic below the channel buffers
 set chan_buf_gap 6.48               ;# between the two channel buffers
 
@@ -80,13 +79,17 @@ set min_clock_layer M4
 # was too generous for this density. The lower layers, which also serve the
 # cells' pin access, are derated most, as in the platform's own setting of a
 # quarter; the upper layers keep more of their tracks, so that long wires move
-# up. The derating is set at global route only, so that the placer does not
+# up. M6 keeps all of its tracks: it is the only horizontal layer over the
+# memories and the widest one above the lanes' band, where lane nets detoured
+# for horizontal room, and at 0.15 the sixteenth pass's first route read
+# -547.3 ps and 51 overflow against -330.9 ps and 5 with none
+# (runs/flow-pass16.rst). The derating is set at global route only, so that the placer does not
 # inflate cells by it. The router gets the stock fifty congestion rounds,
 # which removed the fourth pass's local overflow at the memories' channels
 # (runs/flow-pass5.rst). The detailed router stops after a bounded number of
 # rounds, so that the stage ends and the violations that are left can be
 # read.
-set route_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set route_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.0 M7 0.15}
 set route_congestion_iterations 50
 set route_iterations 5
 # FLOW_ROUTE_ITERATIONS sets the detailed router's rounds for a first pass

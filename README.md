@@ -6,13 +6,15 @@ to 6-bit QPSK LLRs, recovers the mother code of each code block and decodes it w
 decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 block,
 `pucch_decoder`, at 900 MHz, with nine SRAM macros in an L-shaped outline.
 
-![Routed design](doc/images/routed.png)
+![Placed design](doc/images/placed.png)
 
-The picture is the routed database of run `flow-pass15-route` (`runs/flow-pass15-route.rst`),
-drawn without the supply mesh by `make routed-image`: the L with the estimator's notch at the top
-right, the channel buffers on the west edge, the history memory and the four LLR memories along
-the south edge with their 30 um pin channels, and the partial-sum pair against the east edge. The
-same pass's placement is in `doc/images/placed.png` (`make placed-image`).
+The picture is the placed database of the sixteenth pass (run `flow-pass16`,
+`runs/flow-pass16.rst`), drawn by `make placed-image`: the L with the estimator's notch at the top
+right, the channel buffers on the west edge, the history memory in the north-east corner of the
+upper arm against the notch, the four LLR memories along the south edge with their 30 um pin
+channels, and the partial-sum pair against the east edge. The routed picture in
+`doc/images/routed.png` (`make routed-image`) is still that of the fifteenth pass, in its larger
+outline with the history memory on the south edge; the sixteenth pass has not been routed in detail.
 
 ## Status
 
