@@ -14,19 +14,9 @@ if {$frozen_area_um2 ne ""} {
 }
 
 # OUTLINE
-# A 3:2 box without its top-right quarter. The width steps by two sites and
-# the height by four rows, so the notch corner sits on the site and row grid.
-set site_width 0.054
-set row_height 0.27
-set core_needed [expr {$area / $utilization}]
-set width [expr {2 * $site_width * ceil(sqrt(2.0 * $core_needed) / (2 * $site_width))}]
-while 1 {
-  set height [expr {4 * $row_height * ceil($width / $aspect_ratio / (4 * $row_height))}]
-  set m $core_margin
-  set core_l [expr {($width - 2*$m) * ($height/2 - 2*$m) + ($width/2 - 2*$m) * $height/2}]
-  if {$core_l >= $core_needed} break
-  set width [expr {$width + 2 * $site_width}]
-}
+source flow/outline.tcl
+lassign [outline_size $area] width height core_l
+set m $core_margin
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 puts [format "outline %.3f x %.3f um, notch %.3f x %.3f um, core %.1f um2" \
