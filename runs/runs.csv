@@ -156,3 +156,9 @@ signoff-pass15,2026-12-27,signoff,-0.345,-176.700,-0.039,,23,,"signoff run --onl
 flow-pass15-grt-session,2026-12-27,global_route,-0.446,-276.323,-0.237,29,,,"flow/global_route.tcl (FLOW_GRT_REPAIR=1, FLOW_GRT_ITERATIONS=10, resume unset) from flow-pass15's 4_cts.odb on 3 threads, beside detailed routing: the same route as the first (overflow 29, -446.03 ps); repair_design, then repair_timing stopped at its 560th iteration (-368.7 ps) so the work could land; no database after the repairs"
 bench-settings-reset,2026-12-27,bench,,,,,,,"signoff run --only bench -j 3 with the two new reset cases: on a copy of c4edb41 the first job after a core reset decodes with older settings in reset_core and reset_both; on the fixed core_crossing all ten runs pass, 1,002 us simulated against 999 us, 32.2 and 38.4 s against 36.5 s"
 rtl-pass16-function,2026-12-27,signoff,,,,,,,"make test (model pytest, four-state reset check, signoff run --only lock,design,bench,coverage,mutants -j 4) on the RTL and bench of d3c2546 (the four RTL mends of the sixteenth pass) beside the flow: model 68 passed; XCHECK PASS; design pass; bench 14 of 14 items, rtl_simulation_s 37.2; coverage lines 99.8%, branches 98.9%; mutants 93.3% (28 of 30), control 95.0%; lock N/A outside the checkout"
+flow-pass16-trial,2026-12-27,global_route,-0.504,-239.013,-0.038,38,,36714,"RTL of c4edb41 (before the four mends) in the frozen outline 353.160 x 236.520 um: placed +0.0 ps after repair, -33.8 ps legalised (largest move 37.7 um within the 45 um bound); tree -27.0 ps, 2,251 hold buffers; first global route (10 rounds, no repair) overflow 38, 2.22 m; lane nets at 2.5 to 3.7 times their placement wire cap, one detouring round u_hist_mem; 1,355 nets with pins on both sides of u_hist_mem wholly below its top"
+flow-pass16-south,2026-12-27,global_route,-0.199,-36.663,-0.046,110,,36939,"RTL of d3c2546, frozen outline, history memory on the south edge: placed +0.1 ps (1,729 s), -23.0 ps legalised (35.3 um); tree -7.4 ps, hold +2.5 ps, 1,703 hold buffers (1,755 s); global route in one session (M6 at 0.15, 10 rounds, 5,882 s): first route overflow 40, 2.22 m, -512.6 ps, TNS -305.9 ns; after repair_design (839 buffers) -439.0 ps, overflow 73; repair_timing to -132.0 ps; hold repair 8 buffers (RSZ-0064); final -198.9 ps, TNS -36.7 ns, hold -45.8 ps, overflow 110, 2.28 m"
+flow-pass16,2026-12-27,cts,-0.002,-0.005,0.006,,,36602,"RTL of d3c2546, frozen outline, history memory in the upper arm's north-east corner: placed +0.0 ps (835 s), -19.0 ps legalised (43.6 um); tree 589 s, 981 gate clones, 2,294 hold buffers, -1.5 ps, hold +6.1 ps; clock-tree check on the estimate PASS (core_clk 340 ps, skew 98 ps); first global route with M6 at 0.15: overflow 51, 2.16 m, -547.3 ps, TNS -222.5 ns, hold -54.4 ps"
+flow-pass16-m6,2026-12-27,global_route,-0.331,-93.759,-0.000,5,,,"first global route of flow-pass16's tree database with M6 not derated (10 rounds, no repair, 6 threads): overflow 5 (M2 1, M4 2, M6 2), 2.06 m, -330.9 ps, TNS -93.8 ns, hold -0.2 ps, against 51, 2.16 m, -547.3 ps with M6 at 0.15"
+flow-pass16-grt,2026-12-27,global_route,-0.033,-0.078,-0.010,4,,36741,"flow/global_route.tcl in one session on flow-pass16's tree database, M6 not derated (FLOW_GRT_ITERATIONS=10, 8 threads, 2,817 s): first route -330.9 ps, overflow 5; repair_design 564 buffers, -237.1 ps, overflow 4; repair_timing to +0.1 ps (112 buffers, 978 resized, 21 cloned); hold repair 4 buffers, stopped at -9.6 ps on scan inputs (RSZ-0064); final -33.3 ps, TNS -0.08 ns, hold -9.6 ps, overflow 4, 2.10 m; not yet routed in detail"
+flow-pass16-bumps,2026-12-27,floorplan,,,,,,,"make bumps on the frozen outline's grid: drop estimate VDD 0.99%, VSS 1.50%; bump points of signoff/pucch_decoder.bumps.toml rewritten"

@@ -18,58 +18,52 @@ outline with the history memory on the south edge; the sixteenth pass has not be
 
 ## Status
 
-The design is **not signed off**. The last routed pass is the fifteenth (`runs/flow-pass15-route.rst`),
-on the RTL of commit `f4d27d3`: each LLR memory holds a quarter of every path's word, and the
-output event counters take their carries from registered byte flags (`runs/flow-pass14.rst`).
+The design is **not signed off**. The current pass is the sixteenth (`runs/flow-pass16.rst`), on
+the RTL of commit `d3c2546`: the parity-check names that the interface says are ignored no longer
+count or act in `front_ctrl` and `polar_decoder`, the traceback of two-block jobs of 20 to 38 bits
+starts at `K_r - 1`, and after a core reset the core takes only a settings transfer started after
+it. It stands in the outline fixed at RTL freeze, 353.160 x 236.520 um, which its netlist fills to
+53.68%. It has been placed, its tree built and its global route repaired; it has not been routed in
+detail, and no sign-off run has judged it.
 
-- Its global route overflowed 29 times before repair, against over 1,000 on the eleventh pass.
-- The repairs at global route, resumed from the database before them, took setup from -446.0 ps
-  to -70.2 ps (TNS -1.59 ns) and hold to +10.0 ps, measured on incremental routes. Those routes
-  were made in a new session and saw none of the other nets' demand. Routed again as a whole, the
-  same netlist overflows 37 times and reads -270.1 ps, TNS -62.8 ns, hold -26.9 ps: in the lanes'
-  band the routes detour, and the repairs had been made against routes that the full route does
-  not keep.
-- Detailed routing of that database left 23 violations after the stage's rounds (four of them
-  shorts), against 2,679 on the eleventh pass.
-- Clock leaf nets that span a memory detour round it; the tree stage now cuts its gate clone
-  groups at a memory between their members (12 such groups on this pass's placement, none after).
-  No pass has been built with that change yet.
+- The history memory stands in the north-east corner of the upper arm. On the south edge it stood
+  across the lanes' band, 1,355 nets had to cross it on M6 alone, and lane nets detoured round it.
+- M6 keeps all its tracks at global route. The first route then read -330.9 ps and 5 overflow,
+  against -547.3 ps and 51 with M6 derated by 0.15 (`flow-pass16-m6`).
+- The repairs at global route, in one session, reach -33.3 ps (TNS -0.08 ns), hold -9.6 ps at FF
+  and 4 overflow (`flow-pass16-grt`). The same stage with the history memory on the south edge and
+  M6 derated ended at -198.9 ps and 110 overflow (`flow-pass16-south`).
 
-The sign-off command ran on the routed fifteenth pass in four groups side by side (run
-`signoff-pass15`), since the whole run had taken three hours on the eleventh. Passed: size,
-structure, design, equiv, crossings, placement, grid, parasitics, power and corners. Open under their
-pending rows: slack (func setup -345.0 ps at SS, -103.2 ps at TT, met at FF; hold -26.5 to -39.1 ps;
-shift setup met), electrical (2,476 slew pins at SS), lvs (3 shorts, every other item passing) and
-routing (4 shorts). The drop (ir), clocks, sdc, constrained, exceptions, macros, the gate-level
-bench, the DRC deck and the second routing run had not reported after about an hour and were
-stopped unfinished so that the work could land; `rtl`, `bench`, `coverage` and `mutants` were not
-run on this pass (the RTL is that of `bench-clear-sweep-mutants`). The project's own
-checks on the routed database: floorplan and scan targets pass (SLVT 10.8%), scan shift passes
-through all 16 chains, the four-state reset check passes, and the clock-tree check fails on the
-routed clock (insertion 656.9 ps, skew 221 ps).
+The last routed pass is the fifteenth, in the larger outline (359.640 x 240.840 um) on the RTL
+before the mends. Its sign-off run (`signoff-pass15`, in four groups) passed size, structure,
+design, equiv, crossings, placement, grid, parasitics, power and corners, and left slack (func setup
+-345.0 ps at SS), electrical, lvs (3 shorts) and routing (4 shorts) open. Those figures are kept in
+the table below and in `signoff/pending` as the last sign-off measurements; they describe neither
+the current RTL nor the current outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,090 cycles | `rtl-timing-merge` (bench `+test=workload`, DECODE_CYCLES register) |
 | RM throughput | at most 64 cycles | 45 cycles | `rtl-timing-merge` |
-| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 39.5 s on this commit's bench at a load of 3 to 9, 41 s beside a global route (open) | `bench-clear-sweep`, `bench-clear-sweep-mutants`, `tb/README.rst` |
-| Line and branch coverage | at least 90% | 99.8% (3,566 of 3,572) and 98.9% (1,457 of 1,473); the counters' new carry terms into bytes 1 and 2 are among the 16 branches not reached | `rtl-counter-flags` (`signoff run --only lock,design,bench,coverage` on this commit's RTL and bench) |
-| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30) and 95% (19 of 20); survivors 2, 25 and 97 argued in `tb/README.rst`; mutant 6 of the counter-flag RTL caught by the `apb` CLEAR sweep | `bench-clear-sweep-mutants` |
+| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 37.2 s on `d3c2546` beside two layout runs, 38 to 42 s on earlier commits with the load of the machine | `rtl-pass16-function`, `tb/README.rst` |
+| Line and branch coverage | at least 90% | 99.8% and 98.9% on `d3c2546`; on `f4d27d3` 3,566 of 3,572 lines and 1,457 of 1,473 branches, the counters' carry terms into bytes 1 and 2 among those not reached | `rtl-pass16-function`, `rtl-counter-flags` |
+| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30) and 95% (19 of 20) on `d3c2546`; survivors argued in `tb/README.rst` | `rtl-pass16-function`, `bench-clear-sweep-mutants` |
 | Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed eleventh pass's netlists | `signoff-pass11` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
 | Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
-| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS +0.0 ps after the placement's repair and -33.1 ps, TNS -0.13 ns after legalisation (ideal clocks) on the fifteenth pass; -8.7 ps on the eleventh | `flow-pass15`, `flow-pass11` |
-| Core clock at SS after the tree and at global route | 1.111 ns | after the tree and its repairs: -1.4 ps, TNS -5.9 ps on the fifteenth pass; its repairs at global route, resumed in a new session: -70.2 ps, TNS -1.59 ns on their incremental routes, -270.1 ps, TNS -62.8 ns once the whole design was routed again (open) | `flow-pass15`, `flow-pass15-grt-resume`, `flow-pass15-grt-full` |
+| Die outline | at most 353.16 x 236.52 um (the outline at RTL freeze) | 353.160 x 236.520 um on the sixteenth pass; the fifteenth stood on 359.640 x 240.840 um | `flow-pass16` |
+| Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS +0.0 ps after the placement's repair and -19.0 ps, TNS -0.12 ns after legalisation (ideal clocks) on the sixteenth pass | `flow-pass16` |
+| Core clock at SS after the tree and at global route | 1.111 ns | sixteenth pass: -1.5 ps, TNS -4.8 ps after the tree and its repairs; -33.3 ps, TNS -0.08 ns after the repairs at global route in one session (open); the fifteenth read -270.1 ps once routed whole | `flow-pass16`, `flow-pass16-grt`, `flow-pass15-grt-full` |
 | Core clock routed, both modes, SS, TT and FF | setup and hold met | fifteenth pass: func setup -345.0 ps at SS (2,479 endpoints), -103.2 ps at TT, met at FF; shift setup met; hold -26.5 ps at SS, -33.0 at TT, -39.1 at FF in both modes; removal of `apb_presetn` -24.0 ps at SS in shift (open); the eleventh read -1,055.5 ps and hold -246.3 ps | `signoff-pass15`, `signoff-pass11` |
-| Utilization of the L | 52% at the floorplan | 51.76% of 62,386.4 um2 on the fifteenth pass's synthesis, 51.99% on the eleventh | `flow-pass15`, `flow-pass11` |
-| Static IR drop, floorplan estimate | at most 2% per rail | 0.90% VDD, 0.66% VSS | `flow-pass7` (estimate, `make bumps`) |
+| Utilization of the L | 52% fixes the L at RTL freeze | 31,254.6 um2 at freeze fills 51.99% of the L's 60,118.3 um2 core; the sixteenth pass's netlist fills 53.68% of it | `flow-pass16` (`scripts/checks/utilization.tcl`) |
+| Static IR drop, floorplan estimate | at most 2% per rail | 0.99% VDD, 1.50% VSS on the frozen outline | `flow-pass16-bumps` (estimate, `make bumps`) |
 | Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VDD 1.80% (12.6 mV), VSS 1.20% (8.4 mV), at 106 mW | `signoff-pass11` |
 | SLVT share | at most 35% of cells | 10.8% on the routed fifteenth pass (28,288 LVT, 128,550 RVT, 18,989 SLVT) | `flow-pass15-route` (`scripts/checks/slvt_share.tcl` on its final database) |
-| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,317 flops on clk, 1 of 199 on apb_pclk, 19,941 flops | `flow-pass15` |
+| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,317 flops on clk, 1 of 199 on apb_pclk, 19,945 flops on the sixteenth pass | `flow-pass16` |
 | Scan shift through every chain | every chain passes | 16 of 16 chains, 19,941 flops, on the routed fifteenth pass's netlist | `flow-pass15-route` (`scripts/scan_shift.sh`) |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | routed and extracted, fifteenth pass: 656.9 ps insertion, register pins 399.1 to 620.0 ps, 221 ps skew; port registers within 32.6 ps of their interface's mean (limit 30), memories within 26.9 ps (FAIL, open); the tree stage's estimate had read 339 ps and 96 ps | `flow-pass15-clocks`, `flow-pass15` |
-| Hold at FF after the tree and at global route | 0 ps | -18.1 ps with 164 hold buffers after the tree; +10.0 ps after 505 more at global route on incremental routes, -26.9 ps once routed again whole (open) | `flow-pass15`, `flow-pass15-grt-resume`, `flow-pass15-grt-full` |
-| Global routing overflow | none | 29 before repair and 37 after the repairs, routed whole (M2 5, M3 2, M4 10, M5 1, M6 18, M7 1), 2.22 m of wire, on the fifteenth pass; 1,277 on the thirteenth (open) | `flow-pass15`, `flow-pass15-grt-full` |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | sixteenth pass, placement estimate after the tree: 340 ps, skew 98 ps (pass, not yet routed); routed and extracted, fifteenth pass: 656.9 ps insertion, 221 ps skew (FAIL, open) | `flow-pass16`, `flow-pass15-clocks` |
+| Hold at FF after the tree and at global route | 0 ps | sixteenth pass: +6.1 ps with 2,294 hold buffers after the tree; -9.6 ps at global route, where the hold repair stopped within its margin after 4 buffers (open) | `flow-pass16`, `flow-pass16-grt` |
+| Global routing overflow | none | 5 at the first route and 4 after the repairs on the sixteenth pass, 2.10 m of wire (open); 37 on the fifteenth | `flow-pass16-m6`, `flow-pass16-grt`, `flow-pass15-grt-full` |
 | Detailed routing | no violation | 23 after the stage's rounds on the fifteenth pass (14 metal spacing, 4 shorts on M2), against 2,679 on the eleventh (open) | `flow-pass15-route` |
 | Equivalence and RTL proofs | pass | on the eleventh pass's tree database, with the constant `scan_out[0]` net renamed as the finishing stage does: `equiv` 6 of 6 items, `rtl` every proof item (63,672 compare points, one of them on 20,000 random cycles) | `signoff-pass11-tree` |
 | Whole sign-off run on a routed database | SIGNOFF PASS | fifteenth pass, in groups: size, structure, design, equiv, crossings, placement, grid, parasitics, power and corners pass; slack, electrical, lvs (3 shorts) and routing (4 shorts) open; ir, clocks, sdc, constrained, exceptions, macros, gatesim and drc stopped unfinished, rtl not run (open); the eleventh pass's whole run was SIGNOFF FAIL | `signoff-pass15`, `signoff-pass11` |
@@ -79,10 +73,12 @@ outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, a
 commit `b169ae6`, on the outline before this commit's. The seventh carries the RTL of commit
 `d5b6cb8`, the eighth that of commit `bb7e515`, the ninth that of commit `4bcdce0`, the tenth that
 of commit `6408cd2`, with the LLR select split only, the eleventh to thirteenth that of commit
-`736fb97`, the fourteenth that of commit `c181bd0` (the LLR quarter layout), and the fifteenth this
-commit's RTL. The twelfth to fifteenth carry this commit's channel blockages, and the seventh to
-fifteenth stand on this commit's outline. The eighth and ninth were synthesized without
-`-nofsm`, and their tree stages ran without this commit's tree cells. Every SRAM has a typical Liberty view only, so every
+`736fb97`, the fourteenth that of commit `c181bd0` (the LLR quarter layout), the fifteenth that of
+commit `f4d27d3`, and the sixteenth this commit's RTL. The twelfth to sixteenth carry this commit's
+channel blockages. The seventh to fifteenth stand on an outline of 359.640 x 240.840 um, sized from
+a later netlist, and the sixteenth on the outline of the freeze with the history memory in the upper
+arm. The eighth and ninth were synthesized without `-nofsm`, and their tree stages ran without this
+commit's tree cells. Every SRAM has a typical Liberty view only, so every
 timing figure that crosses a macro is an estimate.
 
 ## RTL freeze
@@ -156,31 +152,37 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 
 ## What is open
 
-- Timing. The routed fifteenth pass misses func setup by 345.0 ps at SS (2,479 endpoints, lane
-  paths) and by 103.2 ps at TT, and hold by 26.5 to 39.1 ps on `pol_metric` to `u_crc_out`
-  paths. Its repairs at global route were made in a new session on incremental routes that saw
-  none of the other nets' demand (-70.2 ps there); routed again whole the netlist read -270.1 ps.
-  The flow's stage that routes and repairs in one session (`FLOW_GRT_RESUME` unset) was started
-  on the same tree database and stopped in `repair_timing` so that this commit could land. The
-  worst path at global route after repair reaches the `psum_base_select` registers of
-  `polar_pointers` through four wire buffers across the die.
-- Clock tree. Routed and extracted, `core_clk` reaches its registers at 399 to 620 ps, with
-  656.9 ps of insertion delay against the 350 ps limit and 221 ps of skew; the tree stage had
-  timed 339 ps and 96 ps on its estimate. Leaf nets that span a memory detour round it; the tree
-  stage's gate clones are now cut at such memories, and no pass has been built with that yet.
+- Detailed routing, fill, the GDS and the whole sign-off run of the sixteenth pass. Its global
+  route after repair (`5_1_grt.odb` of `flow-pass16-grt`) reads -33.3 ps, hold -9.6 ps at FF and
+  4 overflow, all on the router's estimate. The fifteenth pass lost 75 ps from global route to the
+  sign-off timing of its routed database, so setup is not yet closed.
+- Clock tree. On the routed fifteenth pass `core_clk` reached its registers at 399 to 620 ps, with
+  656.9 ps of insertion delay against the 350 ps limit and 221 ps of skew, where the tree stage's
+  estimate had read 339 ps and 96 ps. The sixteenth pass has the gate clones cut at memories and no
+  memory across the lanes' band, and its estimate reads 340 ps and 98 ps; its routed clock is not
+  yet known.
+- The hand-off views (`make views`) are written from the routed parasitics read back, in the
+  functional mode's constraints, with each mode's SDC resolved; the script has run only on a placed
+  database, without extraction, so its models on a routed pass are still to be seen.
 - Post-route ECO. `flow/eco.tcl` extracts the routed design as sign-off does, but its detailed
   route in a new session takes up every net again, so it is not yet a stage of the flow. It stays
   in the tree outside the build and CI, and runs as committed at `6b63135` on the eleventh pass's
   routed database (`runs/flow-pass14.rst`).
-- Routing. Detailed routing of the fifteenth pass leaves 23 violations, four of them shorts that
-  LVS and the routing check report. Global route overflows 37 times after the repairs.
-- Sign-off. Slack, electrical (2,476 slew pins at SS), lvs and routing are open on the fifteenth
-  pass. The drop, clocks, sdc, constrained, exceptions, macros, gate-level bench and DRC checks
-  on it were stopped unfinished after about an hour so that the work could land, and `rtl` was
-  not run; the routing check's first run was stopped by the kernel for memory beside the other
-  groups, and its second was stopped unfinished too. No run has used `--record` yet.
-- The bench's runs take 39.5 s together at a load of 3 to 9, against the 40 s that the
-  specification allows, and over 40 s on a loaded machine (`runs/bench-time.rst`).
+- Sign-off on the fifteenth pass left slack, electrical (2,476 slew pins at SS), lvs and routing
+  open. Its drop, clocks, sdc, constrained, exceptions, macros, gate-level bench and DRC checks
+  were stopped unfinished, and `rtl` was not run. No run has used `--record` yet.
+- The bench's runs take 37.2 s together on the current RTL beside two layout runs, against the 40 s
+  that the specification allows, and have taken up to 42 s on a loaded machine
+  (`runs/bench-time.rst`).
+- One mutant of the settings mend survives by reasoning: setting `set_req_seen_low` on a high
+  request instead of a low one only adds one handshake after each reset, and the interface gives no
+  settings latency that a test could hold it to (`runs/bench-settings-reset.rst`).
+- The two-block traceback mend takes the CRC length from A, rebuilt from the descriptor's `A_r` and
+  filler, while `polar_decoder` reads the header's `crc` field. They agree only because the header
+  checks tie `crc` to A.
+- The model's frozen sets rank leaves by polarization weight, not by the reliability sequence of
+  38.212, so the test of a parity-check name on a frozen leaf uses names chosen to show the fault
+  on the model's sets (405, 407 and 39 in place of 387, 407 and 39).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
 - `make signoff` has not run from a clean checkout as one command. The fifteenth pass's stages add
