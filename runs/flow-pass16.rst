@@ -124,6 +124,14 @@ The hold repair stopped within its margin on scan inputs of lane control registe
 ``core_clk``'s setup skew at global route is 246.6 ps, from ``pipe_en`` at 503.3 ps to the
 partial-sum memories' clock gate at 284.0 ps.
 
+The project's clock-tree check, run on the stage's database with the global routes' parasitics in
+place of the placement estimate (a copy of ``scripts/checks/clock_tree.tcl`` with
+``estimate_parasitics -global_routing``), reads ``core_clk`` at 505.1 ps of insertion delay
+against 340 ps on the tree stage's estimate, with 79 ps of skew, and the ``m_axis_dec`` port
+registers 34.8 ps from their mean at SS (limit 30). The tree is therefore built against clock wires
+far lighter than the routes give it, as on the fifteenth pass (656.9 ps once routed and extracted),
+and the insertion limit of 350 ps will not be met by this tree.
+
 What was not run
 ----------------
 

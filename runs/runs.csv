@@ -162,3 +162,4 @@ flow-pass16,2026-12-27,cts,-0.002,-0.005,0.006,,,36602,"RTL of d3c2546, frozen o
 flow-pass16-m6,2026-12-27,global_route,-0.331,-93.759,-0.000,5,,,"first global route of flow-pass16's tree database with M6 not derated (10 rounds, no repair, 6 threads): overflow 5 (M2 1, M4 2, M6 2), 2.06 m, -330.9 ps, TNS -93.8 ns, hold -0.2 ps, against 51, 2.16 m, -547.3 ps with M6 at 0.15"
 flow-pass16-grt,2026-12-27,global_route,-0.033,-0.078,-0.010,4,,36741,"flow/global_route.tcl in one session on flow-pass16's tree database, M6 not derated (FLOW_GRT_ITERATIONS=10, 8 threads, 2,817 s): first route -330.9 ps, overflow 5; repair_design 564 buffers, -237.1 ps, overflow 4; repair_timing to +0.1 ps (112 buffers, 978 resized, 21 cloned); hold repair 4 buffers, stopped at -9.6 ps on scan inputs (RSZ-0064); final -33.3 ps, TNS -0.08 ns, hold -9.6 ps, overflow 4, 2.10 m; not yet routed in detail"
 flow-pass16-bumps,2026-12-27,floorplan,,,,,,,"make bumps on the frozen outline's grid: drop estimate VDD 0.99%, VSS 1.50%; bump points of signoff/pucch_decoder.bumps.toml rewritten"
+flow-pass16-clocks,2026-12-27,clock_tree,,,,,,,"scripts/checks/clock_tree.tcl copied with estimate_parasitics -global_routing in place of the placement estimate, on flow-pass16-grt's 5_1_grt.odb: FAIL, core_clk insertion 505.1 ps (limit 350), skew 79 ps, m_axis_dec port registers 34.8 ps from their mean at SS (limit 30), apb_clk 142 ps; the placement estimate after the tree had read 340 ps and 98 ps"

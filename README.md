@@ -61,7 +61,7 @@ the current RTL nor the current outline.
 | SLVT share | at most 35% of cells | 10.8% on the routed fifteenth pass (28,288 LVT, 128,550 RVT, 18,989 SLVT) | `flow-pass15-route` (`scripts/checks/slvt_share.tcl` on its final database) |
 | Scan chains | one domain each, under 1,400 flops | 15 of at most 1,317 flops on clk, 1 of 199 on apb_pclk, 19,945 flops on the sixteenth pass | `flow-pass16` |
 | Scan shift through every chain | every chain passes | 16 of 16 chains, 19,941 flops, on the routed fifteenth pass's netlist | `flow-pass15-route` (`scripts/scan_shift.sh`) |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | sixteenth pass, placement estimate after the tree: 340 ps, skew 98 ps (pass, not yet routed); routed and extracted, fifteenth pass: 656.9 ps insertion, 221 ps skew (FAIL, open) | `flow-pass16`, `flow-pass15-clocks` |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | sixteenth pass: 340 ps, skew 98 ps on the placement estimate after the tree, 505.1 ps, skew 79 ps on its global routes (FAIL, open); routed and extracted, fifteenth pass: 656.9 ps, 221 ps skew | `flow-pass16`, `flow-pass16-grt`, `flow-pass15-clocks` |
 | Hold at FF after the tree and at global route | 0 ps | sixteenth pass: +6.1 ps with 2,294 hold buffers after the tree; -9.6 ps at global route, where the hold repair stopped within its margin after 4 buffers (open) | `flow-pass16`, `flow-pass16-grt` |
 | Global routing overflow | none | 5 at the first route and 4 after the repairs on the sixteenth pass, 2.10 m of wire (open); 37 on the fifteenth | `flow-pass16-m6`, `flow-pass16-grt`, `flow-pass15-grt-full` |
 | Detailed routing | no violation | 23 after the stage's rounds on the fifteenth pass (14 metal spacing, 4 shorts on M2), against 2,679 on the eleventh (open) | `flow-pass15-route` |
@@ -159,8 +159,9 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 - Clock tree. On the routed fifteenth pass `core_clk` reached its registers at 399 to 620 ps, with
   656.9 ps of insertion delay against the 350 ps limit and 221 ps of skew, where the tree stage's
   estimate had read 339 ps and 96 ps. The sixteenth pass has the gate clones cut at memories and no
-  memory across the lanes' band, and its estimate reads 340 ps and 98 ps; its routed clock is not
-  yet known.
+  memory across the lanes' band, and its estimate reads 340 ps and 98 ps, but on its global routes
+  the same tree reads 505.1 ps of insertion and 79 ps of skew, so the tree is built against clock
+  wires far lighter than the routes give it.
 - The hand-off views (`make views`) are written from the routed parasitics read back, in the
   functional mode's constraints, with each mode's SDC resolved; the script has run only on a placed
   database, without extraction, so its models on a routed pass are still to be seen.
