@@ -130,7 +130,10 @@ place of the placement estimate (a copy of ``scripts/checks/clock_tree.tcl`` wit
 against 340 ps on the tree stage's estimate, with 79 ps of skew, and the ``m_axis_dec`` port
 registers 34.8 ps from their mean at SS (limit 30). The tree is therefore built against clock wires
 far lighter than the routes give it, as on the fifteenth pass (656.9 ps once routed and extracted),
-and the insertion limit of 350 ps will not be met by this tree.
+and the insertion limit of 350 ps will not be met by this tree. The tree is also deep: on the
+placement estimate the clock of ``u_polar_decoder.u_sort.sum[5][1]`` passes fourteen cells (the
+input buffer, the root, five levels of the register tree with two delay buffers among them, a leaf
+buffer, the gate clone and two levels under it) and arrives at 465.1 ps.
 
 What was not run
 ----------------
