@@ -138,7 +138,11 @@ buffer, the gate clone and two levels under it) and arrives at 465.1 ps.
 What was not run
 ----------------
 
-* Detailed routing, fill, the GDS and the hand-off views of this pass have not run, so neither the
+* Detailed routing of ``flow-pass16-grt``'s database was started on 12 threads only to read its
+  first round, and stopped after it so that the work could land (``flow-pass16-drt-probe``): 92,554
+  violations after round 0 in 13 min 46 s (the fifteenth pass had 97,854), 2,456 of them shorts on
+  M6, and 1.77 m of wire. The pass's detailed routing is still to be run whole.
+* Fill, the GDS and the hand-off views of this pass have not run, so neither the
   whole sign-off run nor the project's routed checks (scan shift, clock tree on the extracted
   wires, the four-state check on the final netlist) judge it yet. ``5_1_grt.odb`` of
   ``flow-pass16-grt`` is the start of the next stage.

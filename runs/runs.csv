@@ -163,3 +163,5 @@ flow-pass16-m6,2026-12-27,global_route,-0.331,-93.759,-0.000,5,,,"first global r
 flow-pass16-grt,2026-12-27,global_route,-0.033,-0.078,-0.010,4,,36741,"flow/global_route.tcl in one session on flow-pass16's tree database, M6 not derated (FLOW_GRT_ITERATIONS=10, 8 threads, 2,817 s): first route -330.9 ps, overflow 5; repair_design 564 buffers, -237.1 ps, overflow 4; repair_timing to +0.1 ps (112 buffers, 978 resized, 21 cloned); hold repair 4 buffers, stopped at -9.6 ps on scan inputs (RSZ-0064); final -33.3 ps, TNS -0.08 ns, hold -9.6 ps, overflow 4, 2.10 m; not yet routed in detail"
 flow-pass16-bumps,2026-12-27,floorplan,,,,,,,"make bumps on the frozen outline's grid: drop estimate VDD 0.99%, VSS 1.50%; bump points of signoff/pucch_decoder.bumps.toml rewritten"
 flow-pass16-clocks,2026-12-27,clock_tree,,,,,,,"scripts/checks/clock_tree.tcl copied with estimate_parasitics -global_routing in place of the placement estimate, on flow-pass16-grt's 5_1_grt.odb: FAIL, core_clk insertion 505.1 ps (limit 350), skew 79 ps, m_axis_dec port registers 34.8 ps from their mean at SS (limit 30), apb_clk 142 ps; the placement estimate after the tree had read 340 ps and 98 ps"
+flow-pass16-drt-probe,2026-12-27,detail_route,,,,,92554,,"flow/detail_route.tcl on flow-pass16-grt's 5_1_grt.odb, 12 threads, stopped after its first round so that the work could land: 92,554 violations after round 0 (13 min 46 s, 26.3 GB peak; the fifteenth pass had 97,854), shorts 7,226 on M2, 2,714 on M4, 2,456 on M6; 1.77 m of wire; no database written"
+flow-ci-pass16,2026-12-27,scan_stitch,,,,,,,"make ci-flow from a clean clone of 05c6afe beside detailed routing: synthesis to the scan stitch in the frozen outline with the history memory in the upper arm, signoff run --early 4 checks pass, flow checks all pass (utilization 51.99% frozen, 53.68% netlist); 18 min 23 s; same cell, flop and Vt counts as flow-pass16"
