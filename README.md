@@ -154,7 +154,8 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 
 - Detailed routing, fill, the GDS and the whole sign-off run of the sixteenth pass. Its global
   route after repair (`5_1_grt.odb` of `flow-pass16-grt`) reads -33.3 ps, hold -9.6 ps at FF and
-  4 overflow, all on the router's estimate. The fifteenth pass lost 75 ps from global route to the
+  4 overflow, all on the router's estimate. A probe of its detailed routing was stopped after the
+  first round, at 92,554 violations (`flow-pass16-drt-probe`). The fifteenth pass lost 75 ps from global route to the
   sign-off timing of its routed database, so setup is not yet closed.
 - Clock tree. On the routed fifteenth pass `core_clk` reached its registers at 399 to 620 ps, with
   656.9 ps of insertion delay against the 350 ps limit and 221 ps of skew, where the tree stage's
