@@ -21,18 +21,28 @@ read_sdc constraints/pucch_decoder.sdc
 
 # PARASITICS
 # Before routing, wires are estimated from placement with the flow's clock
-# layer, so the figures follow the flow's own timing of the tree. A routed
-# database is extracted with the kit's rules, as the post-route ECO does:
-# on the routed fifteenth pass the placement estimate repeated the tree
-# stage's figures, while its global route had clock leaf nets of up to ten
-# times their pins' spread (runs/flow-pass15-route.rst).
+# layer, so the figures follow the flow's own timing of the tree. A database
+# with global routes is read through them, and a routed one is extracted with
+# the kit's rules, as the post-route ECO does: on the routed fifteenth pass the
+# placement estimate repeated the tree stage's figures, while its global route
+# had clock leaf nets of up to ten times their pins' spread
+# (runs/flow-pass15-route.rst).
+# The clocks are propagated before any estimate. The estimate leaves the nets
+# of an ideal clock without parasitics, and the sixteenth pass's tree read
+# 340 ps here where its wires give 484 ps (runs/flow-clock-tree.rst).
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
 set routed 0
+set guided 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getWire] ne "NULL"} {
     set routed 1
     break
+  }
+  if {[llength [$net getGuides]]} {
+    set guided 1
   }
 }
 if {$routed} {
@@ -44,11 +54,13 @@ if {$routed} {
   read_spef $spef
   file delete $spef
   puts "parasitics: extracted from the routed clock and signal wires"
+} elseif {$guided} {
+  estimate_parasitics -global_routing
+  puts "parasitics: estimated from the global routes"
 } else {
   estimate_parasitics -placement
   puts "parasitics: estimated from placement"
 }
-set_propagated_clock [all_clocks]
 sta::find_timing
 
 set misses {}
