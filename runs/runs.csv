@@ -165,3 +165,12 @@ flow-pass16-bumps,2026-12-27,floorplan,,,,,,,"make bumps on the frozen outline's
 flow-pass16-clocks,2026-12-27,clock_tree,,,,,,,"scripts/checks/clock_tree.tcl copied with estimate_parasitics -global_routing in place of the placement estimate, on flow-pass16-grt's 5_1_grt.odb: FAIL, core_clk insertion 505.1 ps (limit 350), skew 79 ps, m_axis_dec port registers 34.8 ps from their mean at SS (limit 30), apb_clk 142 ps; the placement estimate after the tree had read 340 ps and 98 ps"
 flow-pass16-drt-probe,2026-12-27,detail_route,,,,,92554,,"flow/detail_route.tcl on flow-pass16-grt's 5_1_grt.odb, 12 threads, stopped after its first round so that the work could land: 92,554 violations after round 0 (13 min 46 s, 26.3 GB peak; the fifteenth pass had 97,854), shorts 7,226 on M2, 2,714 on M4, 2,456 on M6; 1.77 m of wire; no database written"
 flow-ci-pass16,2026-12-27,scan_stitch,,,,,,,"make ci-flow from a clean clone of 05c6afe beside detailed routing: synthesis to the scan stitch in the frozen outline with the history memory in the upper arm, signoff run --early 4 checks pass, flow checks all pass (utilization 51.99% frozen, 53.68% netlist); 18 min 23 s; same cell, flop and Vt counts as flow-pass16"
+flow-clock-tree-read,2026-12-27,clock_tree,,,,,,,"flow-pass16's 4_cts.odb (placement estimate) and 5_1_grt.odb (global routes) read by scratch scripts: register clock pins 410.6 to 483.7 ps on the estimate and 423.5 to 505.1 ps on the routes at SS; 13.0 cells a path (11 to 16), cells 357 of 449 ps; every gate drives one root buffer, 2.03 buffers below each gate (57 ps); clock routes 1.71 times their HPWL, 60% on M2 and M3, 1.21 times the estimate's capacitance and 1.78 times its resistance"
+flow-clock-tree-check,2026-12-27,clock_tree,,,,,,,"scripts/checks/clock_tree.tcl with the clocks propagated before the estimate and global routes read where present: flow-pass16 4_cts.odb FAIL 483.7 ps (340 ps before the fix, clock nets without wires), skew 71 ps; 5_1_grt.odb FAIL 505.1 ps, skew 79 ps, m_axis_dec 34.8 ps from its mean"
+flow-clock-tree-gates,2026-12-27,clock_tree,,,,,,,"what-if on flow-pass16's 5_1_grt.odb placement: eight gates driving their registers directly; ICGx8DC reaches 32 registers (18.8 um HPWL) in 30.2 ps with 34.3 ps slew at SS, ICGx2 65.7 ps and 117.7 ps"
+flow-clock-tree-t1,2026-12-27,cts,-0.002,-0.002,-0.011,,,37196,"flow/cts.tcl on flow-pass16's 3_place.odb with -clk_nets, ICGx8DC clones of 32 sinks within 20 um (3 threads, 693 s): 1,981 clones, 364 gate leaves, path depth 8; before repair -75.0 ps, hold -57.7 ps; 10 hold buffers, stopped at -10.8 ps on u_hist_mem wd_in (RSZ-0064)"
+flow-clock-tree-t1-grt,2026-12-27,global_route,-0.393,-96.136,-0.038,10,,,"scratch global route of flow-clock-tree-t1 (layers and derating of flow/global_route.tcl, 10 rounds, no repairs, 3 threads, 1,564 s): 2.076 m; clock check FAIL 481.4 ps (u_hist_mem), registers 372.0 to 459.1 ps, skew 81 ps, ports 14.7 ps, memories up to 63.0 ps from their registers (FAIL)"
+flow-clock-tree-t2,2026-12-27,cts,-0.0003,-0.0003,-0.036,,,36783,"as t1 with unit gate clones on ICGx2 and eight gates to a leaf within 50 um (723 s): 183 gate leaves, path depth 7; before repair -104.7 ps, hold -40.5 ps; 42 hold buffers, stopped at -35.5 ps on u_psum_mem1 wdata_in, that memory clocked 79 ps after its target"
+flow-clock-tree-t3,2026-12-27,cts,-0.0003,-0.0003,0.003,,,36756,"as t2 with memory taps read at each net's latest load, one memory gate a net (696 s): before repair -104.7 ps, hold -34.2 ps; after -0.3 ps, hold +2.8 ps, 168 hold buffers (flow-pass16: 2,294); clock check on the estimate FAIL 448.1 ps, skew 87 ps, ports 15.6 ps"
+flow-clock-tree-t3-grt,2026-12-27,global_route,-0.262,-91.495,-0.017,11,,,"scratch global route of flow-clock-tree-t3 as t1-grt (1,448 s): 2.064 m; clock check FAIL 456.9 ps (limit 350), skew 81 ps, ports 16.4 ps, memories 38.7 ps; register clock slew max 47.6 ps, memory clock slew 67.9 ps (flow-pass16: 39.1 and 207.3 ps)"
+flow-clock-tree-p16-grt,2026-12-27,global_route,-0.331,-93.759,-0.0002,5,,,"the scratch global route of flow-clock-tree-t1-grt on flow-pass16's own 4_cts.odb (1,194 s): 2.060 m, the same figures as that pass's first route; clock check FAIL 498.3 ps, skew 74 ps, ports 17.1 ps, memories 31.3 ps; register clock slew max 37.7 ps, memory clock slew 207.3 ps"
