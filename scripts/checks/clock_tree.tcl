@@ -27,9 +27,8 @@ read_sdc constraints/pucch_decoder.sdc
 # placement estimate repeated the tree stage's figures, while its global route
 # had clock leaf nets of up to ten times their pins' spread
 # (runs/flow-pass15-route.rst).
-# The clocks are propagated before any estimate. The estimate leaves the nets
-# of an ideal clock without parasitics, and the sixteenth pass's tree read
-# 340 ps here where its wires give 484 ps (runs/flow-clock-tree.rst).
+# The clocks are propagated before any estimate, because the estimate leaves
+# the nets of an ideal clock without parasitics (runs/flow-clock-tree.rst).
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
