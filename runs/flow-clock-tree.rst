@@ -8,7 +8,9 @@ and then built the tree again on the pass's placement (``3_place.odb``) with a c
 Arrivals are late arrivals at SS at the 19,748 register clock pins unless they say otherwise, and
 the check's skew is taken midway between early and late. The breakdown below was read by scratch
 scripts on the pass's databases (run ``flow-clock-tree-read``). The changed stage is meant for the
-next layout pass, and the sixteenth pass's databases stay as they were built.
+next layout pass. It is kept as ``flow/patches/tree-stage.patch``, outside the build, so that the
+committed flow still builds the sixteenth pass, and the sixteenth pass's databases stay as they
+were built.
 
 The tree stage's 340 ps
 -----------------------
@@ -258,8 +260,9 @@ What was not measured
 ---------------------
 
 - The trials were not repaired at global route and not routed in detail. The routed and extracted
-  fifteenth pass clocked its registers at up to 620 ps (656.9 ps of insertion), and the step from
-  global to detailed routes has not been measured on the sixteenth pass or on these trials.
+  fifteenth pass clocked its registers at up to 620 ps (656.9 ps of insertion). The sixteenth
+  pass, routed and extracted, reads 516.0 ps of insertion against 505.1 ps on its global routes
+  (``flow-pass16-route``), and the same step has not been measured on these trials.
 - Only SS was read for the insertion delay and slew. Sign-off reads its clock slew limit of
   60 ps at TT, and the trials' clock slew there is not known.
 - The scan chains were ordered again by ``flow/cts.tcl`` in every trial, and the scan shift
