@@ -6,15 +6,14 @@ to 6-bit QPSK LLRs, recovers the mother code of each code block and decodes it w
 decoder or a CRC-aided list-8 polar decoder. It is hardened as one flat ASAP7 block,
 `pucch_decoder`, at 900 MHz, with nine SRAM macros in an L-shaped outline.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture is the placed database of the sixteenth pass (run `flow-pass16`,
-`runs/flow-pass16.rst`), drawn by `make placed-image`: the L with the estimator's notch at the top
+The picture is the routed and filled database of the sixteenth pass (run `flow-pass16-route`,
+`runs/flow-pass16.rst`), drawn by `make routed-image`: the L with the estimator's notch at the top
 right, the channel buffers on the west edge, the history memory in the north-east corner of the
 upper arm against the notch, the four LLR memories along the south edge with their 30 um pin
-channels, and the partial-sum pair against the east edge. The routed picture in
-`doc/images/routed.png` (`make routed-image`) is still that of the fifteenth pass, in its larger
-outline with the history memory on the south edge; the sixteenth pass has not been routed in detail.
+channels, and the partial-sum pair against the east edge. The placed picture of the same pass is
+`doc/images/placed.png` (`make placed-image`).
 
 ## Status
 
@@ -23,50 +22,55 @@ the RTL of commit `d3c2546`: the parity-check names that the interface says are 
 count or act in `front_ctrl` and `polar_decoder`, the traceback of two-block jobs of 20 to 38 bits
 starts at `K_r - 1`, and after a core reset the core takes only a settings transfer started after
 it. It stands in the outline fixed at RTL freeze, 353.160 x 236.520 um, which its netlist fills to
-53.68%. It has been placed, its tree built and its global route repaired; it has not been routed in
-detail, and no sign-off run has judged it.
+53.68%, and it is routed, filled and written to GDS with its hand-off views.
 
-- The history memory stands in the north-east corner of the upper arm. On the south edge it stood
-  across the lanes' band, 1,355 nets had to cross it on M6 alone, and lane nets detoured round it.
-- M6 keeps all its tracks at global route. The first route then read -330.9 ps and 5 overflow,
-  against -547.3 ps and 51 with M6 derated by 0.15 (`flow-pass16-m6`).
-- The repairs at global route, in one session, reach -33.3 ps (TNS -0.08 ns), hold -9.6 ps at FF
-  and 4 overflow (`flow-pass16-grt`). The same stage with the history memory on the south edge and
-  M6 derated ended at -198.9 ps and 110 overflow (`flow-pass16-south`).
+The whole sign-off run on it (`signoff-pass16`, 3,524 s with six jobs) ended SIGNOFF FAIL:
 
-The last routed pass is the fifteenth, in the larger outline (359.640 x 240.840 um) on the RTL
-before the mends. Its sign-off run (`signoff-pass15`, in four groups) passed size, structure,
-design, equiv, crossings, placement, grid, parasitics, power and corners, and left slack (func setup
--345.0 ps at SS), electrical, lvs (3 shorts) and routing (4 shorts) open. Those figures are kept in
-the table below and in `signoff/pending` as the last sign-off measurements; they describe neither
-the current RTL nor the current outline.
+- 20 checks pass, among them equiv, crossings, gatesim, the bench, coverage, mutants, placement,
+  grid, power (106.6 mW), sdc, constrained, exceptions, corners and goals. The DRC deck and the
+  clock checks pass too, and failed only because their pending rows from the last pass were
+  still listed. Those rows are removed.
+- `rtl` stopped when the kernel ended its Yosys for memory beside the other checks. Run alone on
+  the same database (`signoff-pass16-rtl`) it passes.
+- `ir` fails: VDD 2.08% and VSS 2.77% at `u_psum_mem1`'s supply pins against the east edge, 47 um
+  from the last VSS bump column.
+- Open: slack (func setup -155.4 ps at SS, met at TT and FF; hold -5.1 ps at FF; removal of
+  `rst_n` at the core reset synchroniser -44.7 ps in shift), electrical (2,659 slew pins at SS,
+  the worst on one tie cell's net across the die at 7.12 ns), lvs (11 shorts) and routing (14
+  shorts, 44 markers), all from the 45 violations that detailed routing left, and record.
+
+Against the fifteenth pass, func setup at SS went from -345.0 to -155.4 ps and hold at FF from
+-39.1 to -5.1 ps. Detailed routing took 49 minutes against 2 h 28 min, and `core_clk` reaches its
+registers at 395.5 to 485.5 ps against 399.1 to 620.0 ps. The tree still misses the 350 ps
+insertion limit (516.0 ps routed). A changed tree stage for the next pass reads 456.9 ps at its
+first global route (`runs/flow-clock-tree.rst`, `flow/patches/tree-stage.patch`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Polar throughput, N = 1,024, A = 500 | at most 4,600 cycles | 4,090 cycles | `rtl-timing-merge` (bench `+test=workload`, DECODE_CYCLES register) |
 | RM throughput | at most 64 cycles | 45 cycles | `rtl-timing-merge` |
-| Bench runs, pass and time | all pass, under 40 s together | 14 items pass; 37.2 s on `d3c2546` beside two layout runs, 38 to 42 s on earlier commits with the load of the machine | `rtl-pass16-function`, `tb/README.rst` |
-| Line and branch coverage | at least 90% | 99.8% and 98.9% on `d3c2546`; on `f4d27d3` 3,566 of 3,572 lines and 1,457 of 1,473 branches, the counters' carry terms into bytes 1 and 2 among those not reached | `rtl-pass16-function`, `rtl-counter-flags` |
-| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30) and 95% (19 of 20) on `d3c2546`; survivors argued in `tb/README.rst` | `rtl-pass16-function`, `bench-clear-sweep-mutants` |
-| Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed eleventh pass's netlists | `signoff-pass11` |
+| Bench runs, pass and time | all pass, under 40 s together | 14 items pass in `signoff-pass16` with 19.6 s of simulation; 37.2 s on `d3c2546` in `make test` beside two layout runs, 38 to 42 s on earlier commits with the load of the machine | `signoff-pass16`, `rtl-pass16-function`, `tb/README.rst` |
+| Line and branch coverage | at least 90% | 99.8% and 98.9% on `d3c2546` | `signoff-pass16`, `rtl-pass16-function` |
+| Mutants caught, all and control | at least 85% and 70% | 93.3% (28 of 30) and 95% (19 of 20) on `d3c2546`; survivors 2, 25 and 97 argued in `tb/README.rst` | `signoff-pass16`, `rtl-pass16-function` |
+| Gate-level bench, synthesized and final netlists | pass from random starts and all ones | 20 of 20 runs pass on the routed sixteenth pass's netlists | `signoff-pass16` |
 | Four-state reset check (Icarus) | no unknown control output or register | pass | `tests/xcheck/run.sh` (`rtl-front-paths`, `rtl-polar-paths`) |
-| Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 153,442 cells (168,361 with buffers and ties), 20,186 flops | `flow-pass4` (`signoff run --only size` on its synthesis) |
+| Planned size | at most 165,000 cells (1.5 times 110,000), buffers and ties aside | 154,105 logic cells (169,458 with buffers and ties), 19,949 registers on the sixteenth pass's synthesis | `signoff-pass16` (`size`) |
 | Die outline | at most 353.16 x 236.52 um (the outline at RTL freeze) | 353.160 x 236.520 um on the sixteenth pass; the fifteenth stood on 359.640 x 240.840 um | `flow-pass16` |
 | Core clock at SS, 0.63 V, 100 C with OCV, placed | 1.111 ns | WNS +0.0 ps after the placement's repair and -19.0 ps, TNS -0.12 ns after legalisation (ideal clocks) on the sixteenth pass | `flow-pass16` |
 | Core clock at SS after the tree and at global route | 1.111 ns | sixteenth pass: -1.5 ps, TNS -4.8 ps after the tree and its repairs; -33.3 ps, TNS -0.08 ns after the repairs at global route in one session (open); the fifteenth read -270.1 ps once routed whole | `flow-pass16`, `flow-pass16-grt`, `flow-pass15-grt-full` |
-| Core clock routed, both modes, SS, TT and FF | setup and hold met | fifteenth pass: func setup -345.0 ps at SS (2,479 endpoints), -103.2 ps at TT, met at FF; shift setup met; hold -26.5 ps at SS, -33.0 at TT, -39.1 at FF in both modes; removal of `apb_presetn` -24.0 ps at SS in shift (open); the eleventh read -1,055.5 ps and hold -246.3 ps | `signoff-pass15`, `signoff-pass11` |
+| Core clock routed, both modes, SS, TT and FF | setup and hold met | sixteenth pass: func setup -155.4 ps at SS (1,472 of 43,128 endpoints, 51.8 ns), +68.8 ps at TT, +187.6 ps at FF; shift setup met; hold +15.2 ps at SS, +1.6 ps at TT, -5.1 ps at FF (2 scan inputs) in both modes; removal of `rst_n` at the core reset synchroniser -44.7 ps at SS, -36.0 at TT, -29.0 at FF in shift (open); the fifteenth read -345.0 ps and hold -39.1 ps | `signoff-pass16`, `signoff-pass15` |
 | Utilization of the L | 52% fixes the L at RTL freeze | 31,254.6 um2 at freeze fills 51.99% of the L's 60,118.3 um2 core; the sixteenth pass's netlist fills 53.68% of it | `flow-pass16` (`scripts/checks/utilization.tcl`) |
 | Static IR drop, floorplan estimate | at most 2% per rail | 0.99% VDD, 1.50% VSS on the frozen outline | `flow-pass16-bumps` (estimate, `make bumps`) |
-| Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VDD 1.80% (12.6 mV), VSS 1.20% (8.4 mV), at 106 mW | `signoff-pass11` |
-| SLVT share | at most 35% of cells | 10.8% on the routed fifteenth pass (28,288 LVT, 128,550 RVT, 18,989 SLVT) | `flow-pass15-route` (`scripts/checks/slvt_share.tcl` on its final database) |
-| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,317 flops on clk, 1 of 199 on apb_pclk, 19,945 flops on the sixteenth pass | `flow-pass16` |
-| Scan shift through every chain | every chain passes | 16 of 16 chains, 19,941 flops, on the routed fifteenth pass's netlist | `flow-pass15-route` (`scripts/scan_shift.sh`) |
-| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | sixteenth pass: 340 ps, skew 98 ps on the placement estimate after the tree, 505.1 ps, skew 79 ps on its global routes (FAIL, open); routed and extracted, fifteenth pass: 656.9 ps, 221 ps skew | `flow-pass16`, `flow-pass16-grt`, `flow-pass15-clocks` |
-| Hold at FF after the tree and at global route | 0 ps | sixteenth pass: +6.1 ps with 2,294 hold buffers after the tree; -9.6 ps at global route, where the hold repair stopped within its margin after 4 buffers (open) | `flow-pass16`, `flow-pass16-grt` |
+| Static IR drop at sign-off, every SRAM at 4 mW | at most 2% per rail | VDD 2.08% (14.6 mV), VSS 2.77% (19.4 mV) at 106.6 mW, both at `u_psum_mem1` (FAIL, open); the eleventh pass in its larger outline read 1.80% and 1.20% | `signoff-pass16`, `signoff-pass11` |
+| SLVT share | at most 35% of cells | 9.7% on the routed sixteenth pass (27,796 LVT, 130,157 RVT, 17,017 SLVT) | `flow-pass16-route` (`scripts/checks/slvt_share.tcl` on its final database) |
+| Scan chains | one domain each, under 1,400 flops | 15 of at most 1,317 flops on clk, 1 of 199 on apb_pclk, 19,945 flops on the routed sixteenth pass | `flow-pass16-route` |
+| Scan shift through every chain | every chain passes | 16 of 16 chains, 19,945 flops, on the routed sixteenth pass's netlist | `flow-pass16-route` (`scripts/scan_shift.sh`) |
+| Clock tree, core_clk insertion and skew at SS | insertion at most 350 ps | sixteenth pass routed and extracted: 516.0 ps, skew 90 ps, an `m_axis_dec` register 31.3 ps from its interface's mean (limit 30) (FAIL, open); 483.7 ps on the tree stage's own estimate; the fifteenth read 656.9 ps and 221 ps; sign-off's clock check (port skew, TT slew 33.4 ps) passes | `flow-pass16-route`, `flow-clock-tree-check`, `signoff-pass16` |
+| Hold at FF after the tree and at global route | 0 ps | sixteenth pass: +6.1 ps with 2,294 hold buffers after the tree; -9.6 ps at global route, where the hold repair stopped within its margin after 4 buffers; -5.1 ps routed (open) | `flow-pass16`, `flow-pass16-grt`, `signoff-pass16` |
 | Global routing overflow | none | 5 at the first route and 4 after the repairs on the sixteenth pass, 2.10 m of wire (open); 37 on the fifteenth | `flow-pass16-m6`, `flow-pass16-grt`, `flow-pass15-grt-full` |
-| Detailed routing | no violation | 23 after the stage's rounds on the fifteenth pass (14 metal spacing, 4 shorts on M2), against 2,679 on the eleventh (open) | `flow-pass15-route` |
-| Equivalence and RTL proofs | pass | on the eleventh pass's tree database, with the constant `scan_out[0]` net renamed as the finishing stage does: `equiv` 6 of 6 items, `rtl` every proof item (63,672 compare points, one of them on 20,000 random cycles) | `signoff-pass11-tree` |
-| Whole sign-off run on a routed database | SIGNOFF PASS | fifteenth pass, in groups: size, structure, design, equiv, crossings, placement, grid, parasitics, power and corners pass; slack, electrical, lvs (3 shorts) and routing (4 shorts) open; ir, clocks, sdc, constrained, exceptions, macros, gatesim and drc stopped unfinished, rtl not run (open); the eleventh pass's whole run was SIGNOFF FAIL | `signoff-pass15`, `signoff-pass11` |
+| Detailed routing | no violation | 45 after the stage's rounds on the sixteenth pass (18 shorts and cut shorts, 10 metal spacing), in 2,967 s; the fifteenth left 23 (open) | `flow-pass16-route`, `flow-pass15-route` |
+| Equivalence and RTL proofs | pass | on the routed sixteenth pass: `equiv` 6 of 6 items; `rtl` passes when run alone, with 1 of 63,717 compare points on 20,000 random cycles, and stopped for memory in the whole run | `signoff-pass16`, `signoff-pass16-rtl` |
+| Whole sign-off run on a routed database | SIGNOFF PASS | sixteenth pass: SIGNOFF FAIL, 20 checks pass; rtl stopped for memory; ir fails; clocks and drc failed only on stale pending rows; slack, electrical, lvs, routing and record open | `signoff-pass16` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
@@ -152,29 +156,35 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 
 ## What is open
 
-- Detailed routing, fill, the GDS and the whole sign-off run of the sixteenth pass. Its global
-  route after repair (`5_1_grt.odb` of `flow-pass16-grt`) reads -33.3 ps, hold -9.6 ps at FF and
-  4 overflow, all on the router's estimate. A probe of its detailed routing was stopped after the
-  first round, at 92,554 violations (`flow-pass16-drt-probe`). The fifteenth pass lost 75 ps from global route to the
-  sign-off timing of its routed database, so setup is not yet closed.
-- Clock tree. On the routed fifteenth pass `core_clk` reached its registers at 399 to 620 ps, with
-  656.9 ps of insertion delay against the 350 ps limit and 221 ps of skew, where the tree stage's
-  estimate had read 339 ps and 96 ps. The sixteenth pass has the gate clones cut at memories and no
-  memory across the lanes' band, and its estimate reads 340 ps and 98 ps, but on its global routes
-  the same tree reads 505.1 ps of insertion and 79 ps of skew, so the tree is built against clock
-  wires far lighter than the routes give it.
-- The hand-off views (`make views`) are written from the routed parasitics read back, in the
-  functional mode's constraints, with each mode's SDC resolved; the script has run only on a placed
-  database, without extraction, so its models on a routed pass are still to be seen.
-- Post-route ECO. `flow/eco.tcl` extracts the routed design as sign-off does, but its detailed
-  route in a new session takes up every net again, so it is not yet a stage of the flow. It stays
-  in the tree outside the build and CI, and runs as committed at `6b63135` on the eleventh pass's
-  routed database (`runs/flow-pass14.rst`).
-- Sign-off on the fifteenth pass left slack, electrical (2,476 slew pins at SS), lvs and routing
-  open. Its drop, clocks, sdc, constrained, exceptions, macros, gate-level bench and DRC checks
-  were stopped unfinished, and `rtl` was not run. No run has used `--record` yet.
-- The bench's runs take 37.2 s together on the current RTL beside two layout runs, against the 40 s
-  that the specification allows, and have taken up to 42 s on a loaded machine
+- Setup at SS. 1,472 endpoints of the polar decoder miss by up to 155.4 ps on the routed sixteenth
+  pass, most of them lane operand and control registers, path metrics and the survivor sort. The
+  worst path leaves the pointer table's `own_select[1]` through five load buffers and a 236.7 ps
+  wire into lane 1, and its capture clock arrives 47.6 ps before its launch clock.
+- Clock tree. Routed, `core_clk` has 516.0 ps of insertion delay against the 350 ps limit. Most of
+  it is depth: 11 to 16 cells from the port to a register, with a tree of its own under every
+  gate. `flow/patches/tree-stage.patch` lets the gate clones drive their registers and reads
+  456.9 ps at its first global route, still over the limit (`runs/flow-clock-tree.rst`). It is not
+  in the flow yet, so that the committed flow builds the sixteenth pass. The project's clock-tree
+  check had timed the tree stage's estimate without clock wires (340 ps where the wires give
+  483.7 ps). It now propagates the clocks first.
+- Detailed routing left 45 violations, which give the 11 LVS shorts and the routing check's 14
+  shorts. They lie over the pin edge of `u_llr_mem0` on M6, beside `u_llr_mem2` and at one gate
+  clone's leaf net. A second detailed route in a new session ended at 54 (`flow-pass16-route-again`).
+- Post-route ECO. `flow/eco.tcl` extracts the routed design, gives every tie load a tie cell of its
+  own, repairs slew and hold, and routes the changed nets again. On the sixteenth pass its
+  detailed route reported 5.5 million violations half way through its first round and was
+  stopped, as on the eleventh pass, so it is not a stage of the flow. Which step breaks the routed
+  wires is not known. The electrical misses (a tie net across the die at 7.12 ns, 2,659 slew pins
+  at SS), hold at FF (-5.1 ps) and the removal of `rst_n` in shift (-44.7 ps) wait for it.
+- Static drop. VDD 2.08% and VSS 2.77% at `u_psum_mem1` against the east edge, 47 um from the last
+  VSS bump column. The bump grid drops the next column, whose pad would leave the frozen outline,
+  and the floorplan's estimate read 0.99% and 1.50%.
+- The whole sign-off run must leave `rtl` room: beside the other checks its Yosys was stopped by the
+  kernel for memory, while alone it passes. No run has used `--record` yet.
+- The hand-off views were written on the routed pass and have not been read by a tool at the
+  integrator's level.
+- The bench's runs take 37.2 s together on the current RTL in `make test` beside two layout runs,
+  against the 40 s that the specification allows, and have taken up to 42 s on a loaded machine
   (`runs/bench-time.rst`).
 - One mutant of the settings mend survives by reasoning: setting `set_req_seen_low` on a high
   request instead of a low one only adds one handshake after each reset, and the interface gives no
@@ -187,9 +197,9 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   on the model's sets (405, 407 and 39 in place of 387, 407 and 39).
 - The four-state reset check does not judge the counter registers, whose copy handshake starts from
   unknown flops on both sides; the gate-level bench covers them from random starts.
-- `make signoff` has not run from a clean checkout as one command. The fifteenth pass's stages add
-  up to about six hours before the sign-off run (detailed routing alone 2 h 28 min), and the
-  eleventh pass's whole sign-off run took 3 h 2 min with four jobs.
+- `make signoff` has not run from a clean checkout as one command. The sixteenth pass's global
+  placement, placement repair, tree, global route and detailed route took 238, 835, 589, 2,817
+  and 2,967 s, and its whole sign-off run 59 minutes with six jobs.
 - Format 3 jobs fill the channel buffer more slowly than the polar decoder decodes, so a stream of
   large format 3 jobs is limited by the front end, not by the decoder (`doc/units/deprecoder.rst`).
 
@@ -225,9 +235,8 @@ make ci
 It runs the model's self-tests, the four-state reset check, `signoff run signoff/pucch_decoder.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching,
 `signoff run --early` on the placed database, and the project's floorplan and scan checks.
-`.ci/run` calls it. On the landing of commit `f5a7afa` it took 61 minutes (3,632 s), against the 20
-that CI aims at. On this commit's RTL the mutant check alone took 30 minutes with three jobs on a
-loaded machine (`rtl-pipe-register`).
+`.ci/run` calls it. On the landing of commit `76e03cb` CI passed in 1,669 s (28 minutes), against
+the 20 that CI aims at.
 
 ## Other targets
 
