@@ -175,7 +175,9 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
   detailed route reported 5.5 million violations half way through its first round and was
   stopped, as on the eleventh pass, so it is not a stage of the flow. Which step breaks the routed
   wires is not known. The electrical misses (a tie net across the die at 7.12 ns, 2,659 slew pins
-  at SS), hold at FF (-5.1 ps) and the removal of `rst_n` in shift (-44.7 ps) wait for it.
+  at SS), hold at FF (-5.1 ps) and the removal of `rst_n` in shift (-44.7 ps) wait for it. The
+  script's earlier form, tried on the eleventh pass's routed database, is that of commit
+  `6b63135` (`runs/flow-pass14.rst`).
 - Static drop. VDD 2.08% and VSS 2.77% at `u_psum_mem1` against the east edge, 47 um from the last
   VSS bump column. The bump grid drops the next column, whose pad would leave the frozen outline,
   and the floorplan's estimate read 0.99% and 1.50%.
