@@ -295,11 +295,16 @@ had kept its wires, and an incremental global route of that database with no cha
 its 2,006,406 guides in place, so neither step alone explains it. The script stays outside the
 flow.
 
+The command ran whole a second time on the same database, with this commit's pending rows and
+three jobs (run ``signoff-pass16b``, 6,405 s). It ended SIGNOFF OPEN: ``rtl``, ``clocks`` and ``drc``
+pass, and ``ir``, ``slack``, ``electrical``, ``lvs``, ``routing`` and ``record`` are open on their
+rows. A run with four jobs before it was ended by the kernel for memory when the command's own
+process reached 14 GB beside the ``rtl`` proofs.
+
 What was not run
 ----------------
 
-* No post-route ECO has closed anything on this pass (see above), and no second sign-off run was
-  made.
+* No post-route ECO has closed anything on this pass (see above).
 * The hand-off views were written, but no tool at the integrator's level has read them.
 * The routing check's 14 shorts were not mended. The detailed router's last rounds of the stage
   had not cleared them, and a second route in a new session did not either.

@@ -174,9 +174,10 @@ flow-clock-tree-t2,2026-12-27,cts,-0.0003,-0.0003,-0.036,,,36783,"as t1 with uni
 flow-clock-tree-t3,2026-12-27,cts,-0.0003,-0.0003,0.003,,,36756,"as t2 with memory taps read at each net's latest load, one memory gate a net (696 s): before repair -104.7 ps, hold -34.2 ps; after -0.3 ps, hold +2.8 ps, 168 hold buffers (flow-pass16: 2,294); clock check on the estimate FAIL 448.1 ps, skew 87 ps, ports 15.6 ps"
 flow-clock-tree-t3-grt,2026-12-27,global_route,-0.262,-91.495,-0.017,11,,,"scratch global route of flow-clock-tree-t3 as t1-grt (1,448 s): 2.064 m; clock check FAIL 456.9 ps (limit 350), skew 81 ps, ports 16.4 ps, memories 38.7 ps; register clock slew max 47.6 ps, memory clock slew 67.9 ps (flow-pass16: 39.1 and 207.3 ps)"
 flow-clock-tree-p16-grt,2026-12-27,global_route,-0.331,-93.759,-0.0002,5,,,"the scratch global route of flow-clock-tree-t1-grt on flow-pass16's own 4_cts.odb (1,194 s): 2.060 m, the same figures as that pass's first route; clock check FAIL 498.3 ps, skew 74 ps, ports 17.1 ps, memories 31.3 ps; register clock slew max 37.7 ps, memory clock slew 207.3 ps"
-flow-pass16-route,2026-12-27,detail_route,,,,,45,,"flow/detail_route.tcl on flow-pass16-grt's 5_1_grt.odb, 12 threads, 2,967 s, 27.9 GB peak: 92,554, 23,946, 20,411, 1,297, 135 and 45 violations after rounds 0 to 5 (16 shorts, 2 cut shorts, 10 metal spacing, 9 end-of-line keep-outs, 4 cut spacing, 3 end-of-line spacing, 1 recheck); 1.765 m, 2.39 million vias; finish 13 s, GDS 22 s; own checks on 6_final.odb: keep-outs, pin sides, macro orientation, routing layers (176,959 nets), chains, SLVT 9.7% and utilization pass; scan shift 16 chains 19,945 flops PASS; clock tree FAIL (core_clk insertion 516.0 ps, skew 90 ps, m_axis_dec 31.3 ps from its mean)"
+flow-pass16-route,2026-12-27,detail_route,,,,,45,,"flow/detail_route.tcl on flow-pass16-grt's 5_1_grt.odb, 12 threads, 2,967 s, 27.9 GB peak: 92,554, 23,946, 20,411, 1,297, 135 and 45 violations after rounds 0 to 5 (16 shorts, 2 cut shorts, 10 metal spacing, 9 end-of-line keep-outs, 4 cut spacing, 3 end-of-line spacing, 1 recheck); 1.765 m, 2.39 million vias; finish 13 s, GDS 22 s; own checks on 6_final.odb: keep-outs, pin sides, macro orientation, routing layers (176,959 nets), chains, SLVT 9.7% and utilization pass; scan shift 16 chains 19,945 flops PASS; clock tree FAIL (core_clk insertion 516.0 ps, skew 90 ps, m_axis_dec 31.3 ps from its mean; the check as of 76e03cb, whose routed branch extracts the wires as the fixed check does)"
 flow-pass16-route-again,2026-12-27,detail_route,,,,,54,,"scratch second detailed route of flow-pass16-route's 5_2_route.odb, 12 threads: DRT-1231 (no access point) on SE pins of routed flops in two attempts, then the wires of all 867 scan enable nets (21,462 pins) taken off and 3 more rounds: 13,747, 1,448, 646 and 54 violations (15 shorts); not used"
 flow-pass16-views,2026-12-27,views,-0.155,-51.798,-0.005,,,,"make views on flow-pass16-route's 6_final.odb as three sessions (slow func 197 s, fast func 182 s, slow shift 72 s): extracted SPEF per corner, slow and fast timing models (m_axis_dec_tvalid clock-to-output from 785.5 ps at SS and 482.6 ps at FF), LEF, netlist, pins, both standalone SDCs, GDS; func at SS -155.4 ps, TNS -51.8 ns (1,472 endpoints), hold +15.2 ps; at FF +187.6 ps, hold -5.1 ps"
 signoff-pass16,2026-12-27,signoff,-0.155,-51.800,-0.045,,45,,"whole signoff run -j 6 on flow-pass16-route (3,524 s): SIGNOFF FAIL; 20 checks pass (lock, size, structure, design, equiv, grid, bench, coverage, crossings, placement, power 106.6 mW, macros, parasitics, corners, gatesim 20 of 20, constrained, exceptions, sdc, mutants, goals); clocks and drc pass but fail on their stale pending rows; rtl error (read_slang stopped by the kernel for memory beside the other checks); ir FAIL VDD 2.08%, VSS 2.77% at u_psum_mem1; open: slack (func setup -155.4 ps SS, hold -5.1 ps FF, shift removal of rst_n -44.7 ps SS), electrical (2,659 slew pins at SS, a shared tie net at 7.12 ns), lvs (11 shorts), routing (18 rules items), record"
 signoff-pass16-rtl,2026-12-27,rtl,,,,,,,"signoff --only rtl -j 2 on flow-pass16-route beside the whole run: 1 of 1 item passes; 1 of 63,717 compare points (u_rate_recovery.u_address.side_area[13]) rests on 20,000 random cycles"
 flow-pass16-eco,2026-12-27,eco,,,,,,,"flow/eco.tcl on flow-pass16-route's 5_2_route.odb, 8 threads: extraction, 137 TIEHIx1 and 8 TIELOx1 for the tie loads, repair_design 466 buffers on 401 nets and 108 resized, hold repair 223 buffers for 220 endpoints on the flow SDC, 1,339 cells new, resized or moved, wires off 3,341 nets with the scan enable nets, incremental global route of 1,776 nets; detailed route round 0 at 3,103,136 violations at 20% and 5,469,225 at 50%, stopped after 24 minutes, no database; a scratch incremental global route of the routed database with no change kept all 2,006,406 guides"
+signoff-pass16b,2026-12-27,signoff,-0.155,-51.800,-0.045,,45,,"whole signoff run -j 3 on flow-pass16-route with the updated pending rows (6,405 s): SIGNOFF OPEN; 23 checks pass (rtl 7 of 7, clocks 16 of 16, drc 3 of 3 among them); open on their rows: ir, slack, electrical, lvs, routing, record; an earlier start with -j 4 was ended by the kernel for memory (the command's own process at 14 GB beside the rtl proofs)"

@@ -24,20 +24,22 @@ starts at `K_r - 1`, and after a core reset the core takes only a settings trans
 it. It stands in the outline fixed at RTL freeze, 353.160 x 236.520 um, which its netlist fills to
 53.68%, and it is routed, filled and written to GDS with its hand-off views.
 
-The whole sign-off run on it (`signoff-pass16`, 3,524 s with six jobs) ended SIGNOFF FAIL:
+The last whole sign-off run on it (`signoff-pass16b`, 6,405 s with three jobs, on this commit's
+pending rows) ended **SIGNOFF OPEN**: everything that fails is on the pending list. The first run
+(`signoff-pass16`, 3,524 s with six jobs) had ended SIGNOFF FAIL, and the list below is from both:
 
-- 20 checks pass, among them equiv, crossings, gatesim, the bench, coverage, mutants, placement,
-  grid, power (106.6 mW), sdc, constrained, exceptions, corners and goals. The DRC deck and the
-  clock checks pass too, and failed only because their pending rows from the last pass were
-  still listed. Those rows are removed.
-- `rtl` stopped when the kernel ended its Yosys for memory beside the other checks. Run alone on
-  the same database (`signoff-pass16-rtl`) it passes.
-- `ir` fails: VDD 2.08% and VSS 2.77% at `u_psum_mem1`'s supply pins against the east edge, 47 um
-  from the last VSS bump column.
+- 23 checks pass, among them rtl, equiv, crossings, gatesim, the bench, coverage, mutants,
+  placement, grid, power (106.6 mW), the DRC deck, clocks, sdc, constrained, exceptions, corners
+  and goals. In the first run clocks and drc had failed only because their pending rows from the
+  last pass were still listed, and those rows are removed.
+- In the first run the kernel ended the Yosys of `rtl` for memory beside the other checks, and a
+  start with four jobs was ended whole. With three jobs `rtl` passes.
+- `ir` is over its limit (open): VDD 2.08% and VSS 2.77% at `u_psum_mem1`'s supply pins against
+  the east edge, 47 um from the last VSS bump column.
 - Open: slack (func setup -155.4 ps at SS, met at TT and FF; hold -5.1 ps at FF; removal of
   `rst_n` at the core reset synchroniser -44.7 ps in shift), electrical (2,659 slew pins at SS,
   the worst on one tie cell's net across the die at 7.12 ns), lvs (11 shorts) and routing (14
-  shorts, 44 markers), all from the 45 violations that detailed routing left, and record.
+  shorts, 44 markers), both from the 45 violations that detailed routing left, and record.
 
 Against the fifteenth pass, func setup at SS went from -345.0 to -155.4 ps and hold at FF from
 -39.1 to -5.1 ps. Detailed routing took 49 minutes against 2 h 28 min, and `core_clk` reaches its
@@ -70,7 +72,7 @@ first global route (`runs/flow-clock-tree.rst`, `flow/patches/tree-stage.patch`)
 | Global routing overflow | none | 5 at the first route and 4 after the repairs on the sixteenth pass, 2.10 m of wire (open); 37 on the fifteenth | `flow-pass16-m6`, `flow-pass16-grt`, `flow-pass15-grt-full` |
 | Detailed routing | no violation | 45 after the stage's rounds on the sixteenth pass (18 shorts and cut shorts, 10 metal spacing), in 2,967 s; the fifteenth left 23 (open) | `flow-pass16-route`, `flow-pass15-route` |
 | Equivalence and RTL proofs | pass | on the routed sixteenth pass: `equiv` 6 of 6 items; `rtl` passes when run alone, with 1 of 63,717 compare points on 20,000 random cycles, and stopped for memory in the whole run | `signoff-pass16`, `signoff-pass16-rtl` |
-| Whole sign-off run on a routed database | SIGNOFF PASS | sixteenth pass: SIGNOFF FAIL, 20 checks pass; rtl stopped for memory; ir fails; clocks and drc failed only on stale pending rows; slack, electrical, lvs, routing and record open | `signoff-pass16` |
+| Whole sign-off run on a routed database | SIGNOFF PASS | sixteenth pass: SIGNOFF OPEN with three jobs, 23 checks pass; ir, slack, electrical, lvs, routing and record open; the first run with six jobs was SIGNOFF FAIL on stale pending rows and an rtl stopped for memory | `signoff-pass16b`, `signoff-pass16` |
 
 Runs are listed in `runs/runs.csv`. The second pass carries the RTL of commit `8810aef` and the
 outline of the freeze. The fourth and fifth carry the RTL of commit `d99bffa`, and the sixth that of
@@ -181,8 +183,8 @@ Together they give `polar1024_cycles` 4,090 and `polar1024_port_cycles` 6,014 (`
 - Static drop. VDD 2.08% and VSS 2.77% at `u_psum_mem1` against the east edge, 47 um from the last
   VSS bump column. The bump grid drops the next column, whose pad would leave the frozen outline,
   and the floorplan's estimate read 0.99% and 1.50%.
-- The whole sign-off run must leave `rtl` room: beside the other checks its Yosys was stopped by the
-  kernel for memory, while alone it passes. No run has used `--record` yet.
+- The whole sign-off run needs about 25 GB for the command itself once `rtl` has run, so it was
+  given three jobs. With four the kernel ended it for memory. No run has used `--record` yet.
 - The hand-off views were written on the routed pass and have not been read by a tool at the
   integrator's level.
 - The bench's runs take 37.2 s together on the current RTL in `make test` beside two layout runs,
