@@ -191,9 +191,13 @@ ci-flow-steps: $(FLOW_BUILD)/3_2_scan_stitch.odb
 # SIGN-OFF
 # The whole command on the routed design, then the project's own scripts for
 # what it does not measure. Every part runs even when an earlier one fails.
+# Three jobs fit in 47 GB: the command itself holds about 25 GB once rtl has
+# run, and with four jobs the kernel ended it (runs/flow-pass16.rst).
+SIGNOFF_RUN_JOBS ?= 3
+
 signoff: $(FLOW_BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/pucch_decoder.toml -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	signoff run signoff/pucch_decoder.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
